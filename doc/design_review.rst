@@ -1,0 +1,192 @@
+Visor-FSI design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the
+statement of work and the plan. They worked concrete cases through it and
+reported the faults they could show. Each row gives the failing case, its
+severity, the fix or the reason for none, and the testbench run or flow check
+that covers it. Testbench runs are named by their ``+test=`` plusarg.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A word-pair register with alternating write and read slots puts the
+       first word of a pair on a read slot when one idle or configuration cycle
+       falls inside the pair, so that word is written 8 cycles after its pin
+       cycle, over the limit of 7. A configuration word between pairs lets the
+       next word overwrite the pair register.
+     - high
+     - No pair register. Each word goes to the macro of its count's parity as
+       it leaves the capture register, 4 cycles after its pin cycle. The
+       reader stays an odd distance behind and advances only with the writer.
+     - ``+test=bursts`` (pin-to-write assertion on every word, idle and
+       configuration words at random places, inside bursts too),
+       ``+test=config``, ``+test=workload``
+   * - DR-2
+     - At an ID change each lag slot needs two windows at once, because the
+       last step's slot ``s`` at offset ``56 + s`` runs ``56 + s`` symbols into
+       the next block. Dropping either window leaves 8 phases of every ID
+       untested, and a subcarrier at such a phase never locks.
+     - high
+     - Step start rule with the extra advance and a double-buffered training
+       word. No window is dropped or overlapped, and a full search is 128.5
+       frames at ``LAGS = 8``.
+     - model/search_coverage.py for ``LAGS`` 6, 7, 8, 10 and 11 (fails on the
+       block-aligned schedule), ``+test=phases`` (phases 0 to 7 and 2,040 to
+       2,047)
+   * - DR-3
+     - A clock gate passes no edge while its enable is low, so the registers
+       of an idle subcarrier's deframer never see the synchronous reset. From
+       an all-ones start ``fec_valid`` rises with garbage, and a four-state run
+       leaves it unknown.
+     - high
+     - Each domain's reset is ORed into every functional clock-gate enable, and
+       the minimum reset length counts the gate's latch.
+     - ``+test=resets`` (minimum length, random start), the project's
+       four-state simulation (no control output unknown after reset)
+   * - DR-4
+     - A flush that only makes the top ignore the lanes leaves a held report
+       and the command state in each lane. After the switch the top takes the
+       old mode's report as the answer to its first command, every later report
+       is credited to the wrong command, and confirmation never succeeds.
+     - high
+     - The flush enters each lane and clears its report, commands, step state
+       and check arming. Reports carry the ID and group or phase they answer,
+       and the top drops a mismatch.
+     - ``+test=mode_switch`` (report pending and command in flight), the
+       mode-switch netlist simulation
+   * - DR-5
+     - With 166 x 40 um lanes at 58% and a 285 x 190 um die, the top's cells
+       see 11,160 um2 of open area, 26%, because the deframer channels and
+       spine were too wide and the FIFOs sat in the channels.
+     - high
+     - The die is sized from its parts, the deframer channels are about 9 um,
+       the FIFOs sit in the north-east and the macro halves are no taller than
+       the lane stack. The derivation puts the top at 46% with the unit
+       estimates and at 52% with about 20,500 placed cells.
+     - the CI floorplan check (utilization at placement), the runs/ record of
+       the first floorplan
+   * - DR-6
+     - With the confirmation in the step report, a training word at block
+       phase 0 ends its window at cycle 16 but is reported near cycle 533, when
+       word 528 has already overwritten word 16, so the confirming frame is
+       lost.
+     - medium
+     - A dedicated check slot reports at the end of its window. The read
+       distance of 63 words and the decision limit of 43 cycles are derived in
+       the specification.
+     - ``+test=phases`` (lock at block phase 0, confirming frame delivered
+       whole), ``+test=model``
+   * - DR-7
+     - Five reset synchronizers can release on different edges, so lane 3
+       leaves reset one cycle early and a configuration word in the first
+       cycle reaches the parser with 128 of its 512 bits.
+     - medium
+     - One synchronizer at the top and one register on the line clock feed
+       every lane, and every part leaves reset on the same edge.
+     - ``+test=resets`` (release at each phase of both line clocks, a
+       configuration and a sample word in the first cycle), ``+test=model``
+       (packet header in the first cycle)
+   * - DR-8
+     - On-chip variation takes about 48 ps of the 100 ps skew target when lane
+       and top clocks share only the port buffer, so trees that use all
+       100 ps fail.
+     - medium
+     - One trunk to the top's mux at the spine centre and balanced branches to
+       the lanes' muxes. The trees aim at 50 ps before derates and about
+       450 ps of insertion.
+     - the flat clock script (both levels, derates, ``func_a`` and
+       ``func_b``) from the first clock tree run, and its runs/ record
+   * - DR-9
+     - ``LAGS`` of 9 or 12 adds a slot that does not shorten the search, so its
+       cells serve no function.
+     - low
+     - ``LAGS`` is one of 6, 7, 8, 10 and 11.
+     - the size table of the specification, the first synthesis count in
+       runs/
+   * - DR-10
+     - Every macro input needs 50 ps of hold at FF while a scan flop switches
+       34 to 45 ps after its clock, so about 1,730 macro inputs miss by up to
+       26 ps.
+     - low
+     - About 1,700 delay cells are counted in the top. Clocking the macros
+       early was not chosen because it spends the skew target.
+     - hold at FF in the top's sign-off, the cell count in runs/
+
+Second review
+-------------
+
+The plan as fixed above was reviewed again for the same kind of fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The FIFOs hold 128 data bits per entry but no start-of-frame flag, and
+       ``fec_id`` has no path into the FCLK domain, so the FEC cannot find
+       frame starts.
+     - high
+     - A 64-entry flag array beside each FIFO, addressed by its pointers, and
+       ``fec_id`` captured on FCLK at the flagged word from a line register
+       that is stable while locked.
+     - ``+test=model`` and ``+test=workload`` (flag and ID checked on every
+       word), ``+test=loss`` (ID after a relock)
+   * - 2
+     - The port budgets ignore clock insertion. With about 450 ps of insertion,
+       a FEC output register timed from the port clock has no setup margin,
+       and an input register needs about 450 ps of hold delay on 512 inputs.
+     - medium
+     - Open for the constraints. The port budgets count from the mean clock
+       arrival at the port registers (``at_mean_arrival``), and the skew of the
+       lane input and FEC output registers is handled in the clock tree plan.
+       To be shown by the first clock tree run.
+     - the sign-off's port budget and port register skew checks, the runs/
+       record of the first clock tree run
+   * - 3
+     - The top's IR-drop analysis sees the lanes as macros with no current, so
+       the lanes' own drop is missing from the top's rails.
+     - medium
+     - The top's sign-off takes each hardened lane's current from that lane's
+       own run by default. The project adds a check that this run's power is
+       present before the top is analysed.
+     - the top's IR-drop result in runs/, the project's check for the lane's
+       power
+   * - 4
+     - Lane and top start their sample counts on different words after a
+       flush, so the lookahead address and the deframer's frame pointer are off
+       by the difference.
+     - high
+     - The lane forwards its count with every word, and the top derives every
+       address from it.
+     - ``+test=mode_switch``, ``+test=model``
+   * - 5
+     - A polarization swap that changes under lock is never applied, so every
+       later frame is delivered with X and Y exchanged.
+     - medium
+     - The swap of every check report above THRESH is compared with the lock's
+       and applied from that frame.
+     - ``+test=swap``
+   * - 6
+     - A false candidate makes its lane pause search steps for the
+       confirmation, so the full search grows and a real subcarrier can miss
+       its bound.
+     - medium
+     - A dedicated check slot confirms, and the search never pauses.
+     - ``+test=loss`` (a training word present in one frame only),
+       ``+test=phases``

@@ -1,0 +1,527 @@
+Visor-FSI interface
+===================
+
+The block has two data interfaces. The front end drives one 512-bit word per
+line clock cycle with no ready, carrying four symbols per polarization of four
+subcarriers, and configuration packets in-band. The FEC takes one 128-bit word
+per subcarrier and FCLK cycle with no ready. Inside the block, each lane talks
+to the top over a forward link and three valid/ready links. The frame format,
+the search and the pipelines are described in the specification. This document
+gives what you see at the ports and registers.
+
+Top ports
+---------
+
+.. list-table:: ``visor_fsi`` ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``fe_data``
+     - in
+     - 512
+     - line
+     - sample or configuration word, ``[128s + 32k +: 32]`` is symbol ``s`` of
+       subcarrier ``k`` as ``{Y_Q, Y_I, X_Q, X_I}``
+   * - ``fe_valid``
+     - in
+     - 1
+     - line
+     - a word is present
+   * - ``fe_ctrl``
+     - in
+     - 1
+     - line
+     - the word is a configuration word
+   * - ``fec_data``
+     - out
+     - 512
+     - FCLK
+     - ``[128k +: 128]`` is subcarrier ``k``'s payload word, same symbol layout
+   * - ``fec_valid``
+     - out
+     - 4
+     - FCLK
+     - bit ``k``: subcarrier ``k``'s word is present
+   * - ``fec_sof``
+     - out
+     - 4
+     - FCLK
+     - bit ``k``: the word is the first of a frame
+   * - ``fec_id``
+     - out
+     - 16
+     - FCLK
+     - ``[4k +: 4]``: hub ID of subcarrier ``k``'s current frame
+   * - ``fec_lock``
+     - out
+     - 4
+     - FCLK
+     - bit ``k``: lane ``k`` is locked
+   * - ``lclka``, ``lclkb``
+     - in
+     - 1
+     - 
+     - line clocks of mode A (1.0 GHz) and mode B (750 MHz)
+   * - ``fclk``
+     - in
+     - 1
+     - 
+     - FEC clock, 1.0 GHz
+   * - ``sclk``
+     - in
+     - 1
+     - 
+     - scan shift clock, 200 MHz
+   * - ``mode_sel``
+     - in
+     - 1
+     - async
+     - 0 selects LCLKA, 1 selects LCLKB
+   * - ``lrst_n``
+     - in
+     - 1
+     - async
+     - line reset, active low
+   * - ``frst_n``
+     - in
+     - 1
+     - async
+     - FCLK reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects SCLK in every clock mux
+   * - ``scan_en``
+     - in
+     - 1
+     - SCLK
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - SCLK
+     - chains ``4k`` to ``4k+3`` are lane ``k``'s, 16 to 19 the top's
+
+Sample bus
+----------
+
+A cycle with ``fe_valid`` high and ``fe_ctrl`` low carries a sample word. One
+with both high carries a configuration word. A cycle with ``fe_valid`` low is
+idle, and ``fe_ctrl`` and ``fe_data`` are then ignored. The block takes a word in
+every cycle in both modes. There is no ready, and no word is lost while the
+block is out of reset and not switching mode.
+
+Sample words are numbered from 0 after each reset and each mode switch. Word
+``n`` carries lane symbols ``4n`` to ``4n + 3`` of every subcarrier, and a
+frame's phase is the lane symbol index at which its training word starts,
+modulo 2048. Idle and configuration cycles do not advance the count, so you can
+place them anywhere, inside a frame or a training word included, without
+changing what is delivered.
+
+FEC bus
+-------
+
+Each subcarrier has its own ``fec_valid`` bit and delivers its words in order.
+A locked subcarrier delivers 496 words per frame, the first with ``fec_sof``
+high, and its words are spread over the frame's 512 line cycles at most. The
+FEC must take every word in the cycle it is valid. ``fec_data``, ``fec_sof``
+and ``fec_id`` of a subcarrier are meaningful only while its ``fec_valid`` bit
+is high.
+
+``fec_id[4k +: 4]`` is loaded with the frame's ID at the word with ``fec_sof``
+high and holds until the next such word. ``fec_lock[k]`` is lane ``k``'s locked
+state through a two-stage synchronizer on FCLK. It rises within three FCLK
+cycles of the lock decision, before the frame's first word, and falls within
+three FCLK cycles of the decision that drops the lock. Words of a frame that
+had started are still delivered after it falls.
+
+A delivered word holds four payload symbols. Output word ``j`` of a frame whose
+training word starts at lane symbol ``P`` holds lane symbols ``P + 64 + 4j`` to
+``P + 67 + 4j``, with X and Y exchanged when the lock's swap bit is set.
+
+Configuration
+-------------
+
+Packets
+~~~~~~~
+
+A packet is a header word followed by ``L`` body words (1 to 4). Its words are
+configuration words, which need not be in consecutive cycles, so idle cycles
+may fall between them. A sample word ends a packet. Only bits ``[127:0]`` of a
+configuration word are used, which the top reassembles from the four lanes'
+symbol-0 fields. Bits ``[511:128]`` are ignored.
+
+.. list-table:: Packet words
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - header
+     - ``[15:0]``
+     - ``16'h5A3C``
+   * - header
+     - ``[18:16]``
+     - ``L``, the number of body words (1 to 4)
+   * - header
+     - ``[63:19]``
+     - 0
+   * - header
+     - ``[127:64]``
+     - XOR of bits ``[63:0]`` of the ``L`` body words
+   * - body
+     - ``[7:0]``
+     - register address
+   * - body
+     - ``[15:8]``
+     - 0
+   * - body
+     - ``[47:16]``
+     - data, of which the register's width is used from bit 16 up
+   * - body
+     - ``[63:48]``
+     - 0
+   * - body
+     - ``[127:64]``
+     - ignored
+
+All writes of a good packet are committed together. If the last body word is
+at pin cycle ``c``, the registers hold the new values from cycle ``c + 4``. When
+two body words of one packet address the same register, the later one wins.
+
+A packet is malformed when its sync field is wrong, ``L`` is 0 or more than 4,
+a reserved bit is set, an address is unknown, or the checksum does not match.
+It is truncated when a sample word arrives before its last body word. Neither
+writes anything. After a malformed word the parser drops every configuration
+word until the next sample word, so a packet that follows a malformed one
+without a sample word in between is dropped too. After a good packet the next
+configuration word is taken as a header.
+
+Registers
+~~~~~~~~~
+
+.. list-table:: Configuration registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - width
+     - reset
+     - effect
+   * - ``0x01``
+     - THRESH
+     - 16
+     - 6144
+     - a report counts as a hit when its metric is greater than THRESH
+   * - ``0x02``
+     - MISS_LIMIT
+     - 4
+     - 3
+     - consecutive misses that drop a lock (0 acts as 1)
+   * - ``0x03``
+     - LANE_EN
+     - 4
+     - ``4'hF``
+     - bit ``k`` lets lane ``k`` search and lock
+   * - ``0x04``
+     - ID_MASK
+     - 16
+     - ``16'hFFFF``
+     - bit ``x`` lets the search visit ID ``x`` (0 acts as ``16'hFFFF``)
+
+LANE_EN and ID_MASK control the search only. Every lane forwards its samples and
+configuration words whatever its LANE_EN bit. The registers have no read path.
+When each new value takes effect is given under Collisions.
+
+Lane ports
+----------
+
+``visor_lane`` has one parameter, ``LAGS``, which the top never overrides. Its
+links follow the naming of "AMBA AXI Module 15: Reusable AXI RTL Templates",
+section 3, Naming and Interface Conventions. A port named ``s_`` receives
+transfers and one named ``m_`` sends them.
+
+.. list-table:: ``visor_lane`` ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``lclka``, ``lclkb``, ``sclk``
+     - in
+     - 1
+     - raw clocks into the lane's own clock mux
+   * - ``lrst_n``
+     - in
+     - 1
+     - raw line reset, used only by the mux flops
+   * - ``test_mode``
+     - in
+     - 1
+     - selects SCLK in the lane's mux
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and clock-gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains, stitched after synthesis (the RTL ties ``scan_out`` to 0)
+   * - ``s_clk_sel``
+     - in
+     - 1
+     - mux select from the top's register, 0 LCLKA, 1 LCLKB
+   * - ``m_clk_state``
+     - out
+     - 2
+     - ``{b_on, a_on}`` of the lane's mux
+   * - ``s_rst``
+     - in
+     - 1
+     - released line reset, active high, synchronous to the line clock
+   * - ``s_flush``
+     - in
+     - 1
+     - mode-switch flush, level, retimed inside the lane
+   * - ``s_smp_data``
+     - in
+     - 128
+     - the lane's sample slice, symbol ``s`` in ``[32s +: 32]``
+   * - ``s_smp_valid``, ``s_smp_ctrl``
+     - in
+     - 1
+     - ``fe_valid`` and ``fe_ctrl``
+   * - ``m_smp_data``
+     - out
+     - 128
+     - forward register (stage 2)
+   * - ``m_smp_valid``, ``m_smp_ctrl``
+     - out
+     - 1
+     - flags of the forward register
+   * - ``m_smp_cnt``
+     - out
+     - 9
+     - sample count of the forwarded sample word, modulo 512
+   * - ``s_cmd_valid``, ``s_cmd_ready``
+     - in, out
+     - 1
+     - search command handshake
+   * - ``s_cmd_id``, ``s_cmd_group``
+     - in
+     - 4, 4
+     - ID and lag group of the search step
+   * - ``s_chk_valid``, ``s_chk_ready``
+     - in, out
+     - 1
+     - check command handshake
+   * - ``s_chk_id``, ``s_chk_phase``, ``s_chk_en``
+     - in
+     - 4, 11, 1
+     - ID and phase to check, 1 arms and 0 disarms
+   * - ``m_pk_valid``, ``m_pk_ready``
+     - out, in
+     - 1
+     - report handshake
+   * - ``m_pk_kind``
+     - out
+     - 1
+     - 0 search step report, 1 check report
+   * - ``m_pk_id``, ``m_pk_group``
+     - out
+     - 4, 4
+     - the command the report answers (group 0 for a check)
+   * - ``m_pk_metric``
+     - out
+     - 16
+     - best metric
+   * - ``m_pk_phase``, ``m_pk_swap``
+     - out
+     - 11, 1
+     - phase and swap of the best window (a check reports its own phase)
+
+Lane links
+----------
+
+A sender on a valid/ready link holds valid and its payload unchanged until it
+sees ready in the same cycle, and a transfer takes place in every cycle in
+which both are high. Valid never waits for ready.
+
+The forward link has no handshake. Stage 1 captures the pin word one edge after
+its pin cycle and stage 2 one edge later, with ``m_smp_valid`` and
+``m_smp_ctrl``, and the top takes every forwarded word. ``m_smp_cnt`` counts
+sample words at stage 1 from 0 after a reset or flush and is meaningful only
+for sample words.
+
+The lane holds one current and one pending search command.
+``s_cmd_ready`` is high when the pending register is empty and the lane is
+neither in reset nor flushed. The step start rule and the report content are
+given in the specification. ``s_chk_ready`` is high except in reset or flush,
+so a check command is taken at once.
+
+The lane sends one report at a time on ``m_pk``. A check report goes before a
+search report when both are ready, and each is held until it is accepted. A
+search report carries the ID and group of its command, and a check report the
+ID and phase it was armed with, so the top drops a report that matches no
+command it has outstanding.
+
+Sequencer behaviour
+-------------------
+
+After a reset or a mode switch, the sequencer sends every lane in LANE_EN its
+first search command as soon as the lane's ``s_cmd_ready`` is high and keeps a
+command pending from then on. A lane's search pointer starts at its warm ID in
+the current mode (the last ID it locked in that mode), or at ID 0 when it has
+none, moved up to the first ID in ID_MASK. The pointer takes groups 0 to
+``GROUPS-1`` of an ID, then the next ID in ID_MASK in rising order with wrap.
+A reset clears the warm IDs.
+
+The top takes at most one report per cycle, from the lowest-numbered lane that
+presents one. A search report whose metric is greater than THRESH makes its
+ID the lane's candidate, and the top arms the lane's check slot with the
+reported ID and phase. The next window at that phase confirms the candidate
+when its metric is greater than THRESH, and the lane then locks with the check
+report's swap. A check report at or below THRESH drops the candidate, and the
+search, which never stopped, goes on.
+
+A locked lane receives no further search commands. Its check slot reports every
+frame. A check report greater than THRESH is a hit and clears the miss count.
+A report at or below THRESH is a miss. The frame of a miss is still delivered
+until the miss count reaches MISS_LIMIT. The lock then drops, the frame of that
+miss is not delivered, and the lane searches again from its warm ID.
+
+The first frame delivered after a lock is the frame whose training word
+confirmed it, provided that the decision latency stays within the
+specification's limit of 43 cycles from the pin cycle of the confirming
+window's last word.
+
+Resets
+------
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+
+   * - reset
+     - line side
+     - FCLK side
+   * - ``lrst_n`` alone
+     - every line clock stops and restarts on LCLKA, configuration registers
+       and warm IDs return to reset values, locks and all lane and sequencer
+       state are cleared, sample counts restart
+     - the FIFOs are emptied, ``fec_valid``, ``fec_sof``, ``fec_id`` and
+       ``fec_lock`` are low until the line side locks and delivers again
+   * - ``frst_n`` alone
+     - search and locks carry on, the deframers write nothing until the
+       next payload start after the FIFO write side leaves reset
+     - the FIFOs are emptied, outputs are low during the reset, and output
+       resumes at the next frame start with ``fec_sof``
+   * - both
+     - as ``lrst_n`` alone
+     - as ``lrst_n`` alone
+
+Both resets assert asynchronously. While a reset is active no port behind it
+takes a transfer. At the pins, the first word the block takes after ``lrst_n``
+rises is the one in the cycle that ends with the ninth rising LCLKA edge after
+the rise, counting the first edge after the rise as the first. When the rise
+meets the setup window of the muxes' reset synchronizers, it is the tenth. A
+sample or configuration word in that cycle is taken like any other, and words
+before it are ignored. After a line reset the block runs on LCLKA, and a high
+``mode_sel`` starts a mode switch.
+
+``lrst_n`` must stay low for at least 8.0 ns (8 LCLKA or 6 LCLKB cycles), and
+``frst_n`` for at least 4.0 ns (4 FCLK or 3 LCLKB cycles). When both are
+applied together, 8.0 ns holds. The derivation is in the specification.
+
+Mode switch
+-----------
+
+A change of ``mode_sel`` flushes the top and every lane. The flush lasts from the
+synchronized change until every mux shows only the new clock, and sample and
+configuration words that arrive during it are dropped and not counted. A
+packet that is cut by the flush writes nothing. The flush clears every lane's
+stages, sample count, report, current and pending command, step state and check
+arming, and it stops the deframers at once. Words already in the FIFOs are
+still delivered, so the FEC can see a frame shorter than 496 words, and the next
+word it sees starts a frame with ``fec_sof``. Locks are dropped, and after the
+flush every lane searches from its warm ID of the new mode. After a return to
+a mode in which a lane had locked, that lane relocks within one full search.
+
+Collisions
+----------
+
+.. list-table:: Requests that meet on one resource
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - THRESH written while reports arrive
+     - every report the top takes from the cycle the new value holds uses it,
+       earlier ones the old value
+   * - MISS_LIMIT written under lock
+     - the next miss is compared with the new value, so a lane whose count
+       already reaches it drops its lock at that miss, not at the write
+   * - LANE_EN clears a lane's bit
+     - the lane's candidate or lock is dropped and its check slot disarmed at
+       once, its deframer stops at the next payload start (a frame being
+       delivered is finished), commands already sent still run and their
+       reports are discarded
+   * - LANE_EN sets a lane's bit
+     - the lane starts searching from its warm ID at once
+   * - ID_MASK written while lanes search
+     - a lane moves off an ID that left the mask at its next command, commands
+       already sent run out, and their reports for IDs outside the mask are
+       discarded, while a candidate or lock on such an ID is kept
+   * - two lanes report one ID above THRESH
+     - the first report taken makes the candidate. A later report for that ID
+       from another lane displaces it only with a strictly greater metric,
+       and the displaced lane is disarmed and keeps searching. A locked ID is
+       never displaced and other lanes' reports for it are discarded
+   * - a stronger report for a lane's own candidate
+     - a search report of the same lane with a strictly greater metric
+       replaces the candidate and rearms the check slot
+   * - two lanes present reports in one cycle
+     - the lowest-numbered lane goes first, the other holds its report
+   * - a check and a search report ready in one lane
+     - the check report goes first, the search report is held until accepted
+   * - a report and a flush in one cycle
+     - the flush wins, the lane drops the report, and the top takes no report
+       while the flush is active
+   * - a mode switch with a report pending and a command in flight
+     - the flush clears both in every lane, and the top drops any report that
+       matches no command sent after the flush
+   * - a check command while a check window runs
+     - the running window is dropped without a report and the new arming
+       starts with the first sample word after the command
+   * - a disarm with a check report already presented
+     - the report is still sent and the top drops it
+   * - a false candidate
+     - the check window is at or below THRESH, the candidate is dropped, and
+       the search slots, which never paused, carry on with no step lost
+   * - a swap change under lock
+     - a check report above THRESH whose swap differs from the lock's updates
+       the deframer, which applies it from that frame's payload, while a
+       miss's swap is ignored
+   * - deframer settings change during a frame
+     - the frame is finished with its old settings, and the new ones take
+       effect at the next payload start
+   * - a FIFO at full
+     - the word is dropped, which cannot happen while FCLK runs at 1.0 GHz
+       because the deframer writes at most 496 words in 512 line cycles
+   * - a FIFO at empty
+     - ``fec_valid`` for that subcarrier is low
+   * - ``fec_sof`` and ``fec_id`` through the FIFO
+     - each entry carries its start-of-frame flag, and ``fec_id`` is loaded
+       only with a flagged word, so both stay with their word
+   * - a word in the first cycle after a line reset
+     - it is taken, whether sample or configuration word
+   * - a word in the first cycle after an FCLK reset
+     - sample and configuration words are taken as always, and the FEC sees
+       its first word at the next frame start
+   * - a packet ended early by a sample word
+     - nothing is written and the sample word is taken normally
