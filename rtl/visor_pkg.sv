@@ -3,7 +3,7 @@
 package visor_pkg;
 
   // search sizing
-  localparam int LAGS = 8;
+  localparam int LAGS = 7;
   localparam int GROUPS = (64 + LAGS - 1) / LAGS;
 
   // frame format, in symbols and bus words

@@ -1,0 +1,158 @@
+// FEC clock crossing FIFO
+
+module visor_fec_fifo
+  import visor_pkg::*;
+(
+  input  logic               clk,
+  input  logic               fclk,
+  input  logic               fifo_arst_line_n,
+  input  logic               fifo_arst_fclk_n,
+  input  logic               wr_valid,
+  input  logic               wr_sof,
+  input  logic [127:0]       wr_data,
+  input  logic [ID_BITS-1:0] wr_id,
+  output logic [127:0]       fec_data,
+  output logic               fec_valid,
+  output logic               fec_sof,
+  output logic [ID_BITS-1:0] fec_id
+);
+
+  logic [6:0]   write_bin;
+  logic [6:0]   write_bin_next;
+  logic [6:0]   write_gray;
+  logic [6:0]   write_gray_next;
+  logic [6:0]   write_gray_fclk;
+  logic [6:0]   read_bin;
+  logic [6:0]   read_bin_next;
+  logic [6:0]   read_gray;
+  logic [6:0]   read_gray_line;
+  logic         full;
+  logic         empty;
+  logic         write;
+  logic         read;
+  logic [63:0]  sof_flag;
+  logic         read_valid;
+  logic         read_sof;
+  logic [127:0] read_data;
+
+  // drop the word when full
+  assign write = wr_valid & ~full;
+  assign write_bin_next = write_bin + {6'd0, write};
+  assign write_gray_next = write_bin_next ^ (write_bin_next >> 1);
+
+  // Register the full flag from the next write pointer, so that the write
+  // enable fans out straight from two flops. The read pointer seen here
+  // is one cycle old, which only makes the flag conservative.
+  always_ff @(posedge clk or negedge fifo_arst_line_n) begin
+    if (!fifo_arst_line_n) begin
+      write_bin <= '0;
+      write_gray <= '0;
+      full <= 1'b0;
+    end else begin
+      write_bin <= write_bin_next;
+      write_gray <= write_gray_next;
+      full <= (write_gray_next == {~read_gray_line[6:5], read_gray_line[4:0]});
+    end
+  end
+
+  // store the frame-start flag beside each entry
+  always_ff @(posedge clk) begin
+    if (write) begin
+      sof_flag[write_bin[5:0]] <= wr_sof;
+    end
+  end
+
+  visor_regfile_64x64 u_regfile_low (
+    .wclk (clk),
+    .wen  (write),
+    .waddr(write_bin[5:0]),
+    .wdata(wr_data[63:0]),
+    .rclk (fclk),
+    .ren  (read),
+    .raddr(read_bin[5:0]),
+    .rdata(read_data[63:0])
+  );
+
+  visor_regfile_64x64 u_regfile_high (
+    .wclk (clk),
+    .wen  (write),
+    .waddr(write_bin[5:0]),
+    .wdata(wr_data[127:64]),
+    .rclk (fclk),
+    .ren  (read),
+    .raddr(read_bin[5:0]),
+    .rdata(read_data[127:64])
+  );
+
+  // cross the pointers
+  visor_sync #(
+    .WIDTH(7)
+  ) u_write_ptr_sync (
+    .clk  (fclk),
+    .rst_n(fifo_arst_fclk_n),
+    .d    (write_gray),
+    .q    (write_gray_fclk)
+  );
+
+  visor_sync #(
+    .WIDTH(7)
+  ) u_read_ptr_sync (
+    .clk  (clk),
+    .rst_n(fifo_arst_line_n),
+    .d    (read_gray),
+    .q    (read_gray_line)
+  );
+
+  // read whenever a word is waiting, since the FEC takes every word
+  assign empty = (read_gray == write_gray_fclk);
+  assign read = ~empty;
+  assign read_bin_next = read_bin + 7'd1;
+
+  always_ff @(posedge fclk or negedge fifo_arst_fclk_n) begin
+    if (!fifo_arst_fclk_n) begin
+      read_bin <= '0;
+      read_gray <= '0;
+    end else if (read) begin
+      read_bin <= read_bin_next;
+      read_gray <= read_bin_next ^ (read_bin_next >> 1);
+    end
+  end
+
+  // The flag array and the frame ID are line-side registers read here
+  // without a synchronizer. Both are stable when read, because an entry is
+  // written at least two FCLK edges before its pointer arrives, and the ID
+  // changes one word ahead of a frame and then holds for the whole frame.
+  always_ff @(posedge fclk) begin
+    read_valid <= read;
+    read_sof <= read & sof_flag[read_bin[5:0]];
+  end
+
+  // register the outputs
+  always_ff @(posedge fclk) begin
+    if (!fifo_arst_fclk_n) begin
+      fec_valid <= 1'b0;
+      fec_sof <= 1'b0;
+      fec_id <= '0;
+    end else begin
+      fec_valid <= read_valid;
+      fec_sof <= read_sof;
+      if (read_sof) begin
+        fec_id <= wr_id;
+      end
+    end
+  end
+
+  always_ff @(posedge fclk) begin
+    fec_data <= read_data;
+  end
+
+  // assertions, the first for the word that a full FIFO would drop
+  never_full: assert property (@(posedge clk) disable iff (!fifo_arst_line_n) !(wr_valid && full));
+
+  write_gray_steps: assert property (@(posedge clk) disable iff (!fifo_arst_line_n)
+    $onehot0(write_gray ^ $past(write_gray)));
+
+  read_gray_steps: assert property (@(posedge fclk) disable iff (!fifo_arst_fclk_n)
+    $onehot0(read_gray ^ $past(read_gray)));
+
+endmodule

@@ -1,0 +1,552 @@
+// Visor-FSI frame and subcarrier identifier
+
+module visor_fsi (
+  input  logic [511:0] fe_data,
+  input  logic         fe_valid,
+  input  logic         fe_ctrl,
+  output logic [511:0] fec_data,
+  output logic [3:0]   fec_valid,
+  output logic [3:0]   fec_sof,
+  output logic [3:0]   fec_lock,
+  output logic [15:0]  fec_id,
+  input  logic         lclka,
+  input  logic         lclkb,
+  input  logic         fclk,
+  input  logic         sclk,
+  input  logic         mode_sel,
+  input  logic         test_mode,
+  input  logic         lrst_n,
+  input  logic         frst_n,
+  input  logic         scan_en,
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out
+);
+
+  // clocks
+  logic             line_clk;
+  logic             fec_clk;
+  logic             clk_sel;
+  logic             top_a_on;
+  logic             top_b_on;
+  logic [3:0][1:0]  lane_clock_state;
+
+  // resets
+  logic             line_sync_n;
+  logic             lane_reset;
+  logic             line_rst;
+  logic             fclk_sync_n;
+  logic             both_sync_n;
+  logic             fifo_arst_line_n;
+  logic             fifo_arst_fclk_n;
+  logic             flush;
+
+  // sample path
+  logic [3:0][127:0] lane_samples;
+  logic [3:0][127:0] lane_data;
+  logic [3:0]        lane_valid;
+  logic [3:0]        lane_ctrl;
+  logic [3:0][8:0]   lane_cnt;
+  logic [3:0][127:0] cap_data;
+  logic              cap_valid;
+  logic              cap_ctrl;
+
+  // lane links
+  logic [3:0]        pk_valid;
+  logic [3:0]        pk_ready;
+  logic [3:0]        pk_kind;
+  logic [3:0][3:0]   pk_id;
+  logic [3:0][15:0]  pk_metric;
+  logic [3:0][10:0]  pk_phase;
+  logic [3:0]        pk_swap;
+  logic [3:0]        cmd_valid;
+  logic [3:0]        cmd_ready;
+  logic [3:0][3:0]   cmd_id;
+  logic [3:0][3:0]   cmd_group;
+  logic [3:0]        chk_valid;
+  logic [3:0]        chk_ready;
+  logic [3:0][3:0]   chk_id;
+  logic [3:0][10:0]  chk_phase;
+  logic [3:0]        chk_en;
+
+  // deframer settings
+  logic [3:0]        set_valid;
+  logic [3:0]        set_active;
+  logic [3:0]        set_swap;
+  logic [3:0][10:0]  set_phase;
+  logic [3:0][3:0]   set_id;
+
+  // configuration and lock
+  logic [15:0]       thresh;
+  logic [3:0]        miss_limit;
+  logic [3:0]        lane_en;
+  logic [15:0]       id_mask;
+  logic              config_updated;
+  logic [3:0]        locked;
+  logic [3:0]        lock_hold;
+  logic [3:0]        lock_seen;
+
+  // line clock and FCLK
+  visor_clock_mux u_clock_mux (
+    .clk_a    (lclka),
+    .clk_b    (lclkb),
+    .clk_scan (sclk),
+    .rst_n    (lrst_n),
+    .sel      (clk_sel),
+    .test_mode(test_mode),
+    .clk_out  (line_clk),
+    .a_on     (top_a_on),
+    .b_on     (top_b_on)
+  );
+
+  visor_clock_scan_mux u_fclk_mux (
+    .clk      (fclk),
+    .clk_scan (sclk),
+    .test_mode(test_mode),
+    .clk_out  (fec_clk)
+  );
+
+  // release the line reset once for the whole block
+  visor_reset_sync u_line_reset_sync (
+    .clk      (line_clk),
+    .rst_in_n (lrst_n),
+    .rst_out_n(line_sync_n)
+  );
+
+  // Every lane registers s_rst once more inside, so the top's logic takes
+  // its reset from a second register to leave reset on the same edge.
+  always_ff @(posedge line_clk) begin
+    lane_reset <= ~line_sync_n;
+    line_rst <= lane_reset;
+  end
+
+  // release the FCLK reset
+  visor_reset_sync u_fclk_reset_sync (
+    .clk      (fec_clk),
+    .rst_in_n (frst_n),
+    .rst_out_n(fclk_sync_n)
+  );
+
+  // FIFO resets, asserted by either domain and released on each side's clock
+  assign both_sync_n = line_sync_n & fclk_sync_n;
+
+  visor_reset_sync u_fifo_line_reset_sync (
+    .clk      (line_clk),
+    .rst_in_n (both_sync_n),
+    .rst_out_n(fifo_arst_line_n)
+  );
+
+  visor_reset_sync u_fifo_fclk_reset_sync (
+    .clk      (fec_clk),
+    .rst_in_n (both_sync_n),
+    .rst_out_n(fifo_arst_fclk_n)
+  );
+
+  // mode switch
+  visor_mode_ctrl u_mode_ctrl (
+    .clk        (line_clk),
+    .rst_n      (line_sync_n),
+    .rst        (line_rst),
+    .mode_sel   (mode_sel),
+    .clock_state({lane_clock_state, top_b_on, top_a_on}),
+    .clk_sel    (clk_sel),
+    .flush      (flush)
+  );
+
+  // slice the front-end bus by subcarrier
+  for (genvar k = 0; k < 4; k++) begin : g_slice
+    for (genvar s = 0; s < 4; s++) begin : g_symbol
+      assign lane_samples[k][32*s +: 32] = fe_data[128*s + 32*k +: 32];
+    end
+  end
+
+  // lanes
+  visor_lane u_lane0 (
+    .lclka       (lclka),
+    .lclkb       (lclkb),
+    .sclk        (sclk),
+    .lrst_n      (lrst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[0+:4]),
+    .scan_out    (scan_out[0+:4]),
+    .s_clk_sel   (clk_sel),
+    .m_clk_state (lane_clock_state[0]),
+    .s_rst       (lane_reset),
+    .s_flush     (flush),
+    .s_smp_data  (lane_samples[0]),
+    .s_smp_valid (fe_valid),
+    .s_smp_ctrl  (fe_ctrl),
+    .m_smp_data  (lane_data[0]),
+    .m_smp_valid (lane_valid[0]),
+    .m_smp_ctrl  (lane_ctrl[0]),
+    .m_smp_cnt   (lane_cnt[0]),
+    .s_cmd_valid (cmd_valid[0]),
+    .s_cmd_ready (cmd_ready[0]),
+    .s_cmd_id    (cmd_id[0]),
+    .s_cmd_group (cmd_group[0]),
+    .s_chk_valid (chk_valid[0]),
+    .s_chk_ready (chk_ready[0]),
+    .s_chk_id    (chk_id[0]),
+    .s_chk_phase (chk_phase[0]),
+    .s_chk_en    (chk_en[0]),
+    .m_pk_valid  (pk_valid[0]),
+    .m_pk_ready  (pk_ready[0]),
+    .m_pk_kind   (pk_kind[0]),
+    .m_pk_id     (pk_id[0]),
+    .m_pk_group  (),
+    .m_pk_metric (pk_metric[0]),
+    .m_pk_phase  (pk_phase[0]),
+    .m_pk_swap   (pk_swap[0])
+  );
+
+  visor_lane u_lane1 (
+    .lclka       (lclka),
+    .lclkb       (lclkb),
+    .sclk        (sclk),
+    .lrst_n      (lrst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[4+:4]),
+    .scan_out    (scan_out[4+:4]),
+    .s_clk_sel   (clk_sel),
+    .m_clk_state (lane_clock_state[1]),
+    .s_rst       (lane_reset),
+    .s_flush     (flush),
+    .s_smp_data  (lane_samples[1]),
+    .s_smp_valid (fe_valid),
+    .s_smp_ctrl  (fe_ctrl),
+    .m_smp_data  (lane_data[1]),
+    .m_smp_valid (lane_valid[1]),
+    .m_smp_ctrl  (lane_ctrl[1]),
+    .m_smp_cnt   (lane_cnt[1]),
+    .s_cmd_valid (cmd_valid[1]),
+    .s_cmd_ready (cmd_ready[1]),
+    .s_cmd_id    (cmd_id[1]),
+    .s_cmd_group (cmd_group[1]),
+    .s_chk_valid (chk_valid[1]),
+    .s_chk_ready (chk_ready[1]),
+    .s_chk_id    (chk_id[1]),
+    .s_chk_phase (chk_phase[1]),
+    .s_chk_en    (chk_en[1]),
+    .m_pk_valid  (pk_valid[1]),
+    .m_pk_ready  (pk_ready[1]),
+    .m_pk_kind   (pk_kind[1]),
+    .m_pk_id     (pk_id[1]),
+    .m_pk_group  (),
+    .m_pk_metric (pk_metric[1]),
+    .m_pk_phase  (pk_phase[1]),
+    .m_pk_swap   (pk_swap[1])
+  );
+
+  visor_lane u_lane2 (
+    .lclka       (lclka),
+    .lclkb       (lclkb),
+    .sclk        (sclk),
+    .lrst_n      (lrst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[8+:4]),
+    .scan_out    (scan_out[8+:4]),
+    .s_clk_sel   (clk_sel),
+    .m_clk_state (lane_clock_state[2]),
+    .s_rst       (lane_reset),
+    .s_flush     (flush),
+    .s_smp_data  (lane_samples[2]),
+    .s_smp_valid (fe_valid),
+    .s_smp_ctrl  (fe_ctrl),
+    .m_smp_data  (lane_data[2]),
+    .m_smp_valid (lane_valid[2]),
+    .m_smp_ctrl  (lane_ctrl[2]),
+    .m_smp_cnt   (lane_cnt[2]),
+    .s_cmd_valid (cmd_valid[2]),
+    .s_cmd_ready (cmd_ready[2]),
+    .s_cmd_id    (cmd_id[2]),
+    .s_cmd_group (cmd_group[2]),
+    .s_chk_valid (chk_valid[2]),
+    .s_chk_ready (chk_ready[2]),
+    .s_chk_id    (chk_id[2]),
+    .s_chk_phase (chk_phase[2]),
+    .s_chk_en    (chk_en[2]),
+    .m_pk_valid  (pk_valid[2]),
+    .m_pk_ready  (pk_ready[2]),
+    .m_pk_kind   (pk_kind[2]),
+    .m_pk_id     (pk_id[2]),
+    .m_pk_group  (),
+    .m_pk_metric (pk_metric[2]),
+    .m_pk_phase  (pk_phase[2]),
+    .m_pk_swap   (pk_swap[2])
+  );
+
+  visor_lane u_lane3 (
+    .lclka       (lclka),
+    .lclkb       (lclkb),
+    .sclk        (sclk),
+    .lrst_n      (lrst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[12+:4]),
+    .scan_out    (scan_out[12+:4]),
+    .s_clk_sel   (clk_sel),
+    .m_clk_state (lane_clock_state[3]),
+    .s_rst       (lane_reset),
+    .s_flush     (flush),
+    .s_smp_data  (lane_samples[3]),
+    .s_smp_valid (fe_valid),
+    .s_smp_ctrl  (fe_ctrl),
+    .m_smp_data  (lane_data[3]),
+    .m_smp_valid (lane_valid[3]),
+    .m_smp_ctrl  (lane_ctrl[3]),
+    .m_smp_cnt   (lane_cnt[3]),
+    .s_cmd_valid (cmd_valid[3]),
+    .s_cmd_ready (cmd_ready[3]),
+    .s_cmd_id    (cmd_id[3]),
+    .s_cmd_group (cmd_group[3]),
+    .s_chk_valid (chk_valid[3]),
+    .s_chk_ready (chk_ready[3]),
+    .s_chk_id    (chk_id[3]),
+    .s_chk_phase (chk_phase[3]),
+    .s_chk_en    (chk_en[3]),
+    .m_pk_valid  (pk_valid[3]),
+    .m_pk_ready  (pk_ready[3]),
+    .m_pk_kind   (pk_kind[3]),
+    .m_pk_id     (pk_id[3]),
+    .m_pk_group  (),
+    .m_pk_metric (pk_metric[3]),
+    .m_pk_phase  (pk_phase[3]),
+    .m_pk_swap   (pk_swap[3])
+  );
+
+  // the top's own chains are stitched after synthesis
+  assign scan_out[19:16] = '0;
+
+  // search sequencer
+  visor_sequencer u_sequencer (
+    .clk           (line_clk),
+    .rst           (line_rst),
+    .flush         (flush),
+    .mode          (clk_sel),
+    .thresh        (thresh),
+    .miss_limit    (miss_limit),
+    .lane_en       (lane_en),
+    .id_mask       (id_mask),
+    .config_updated(config_updated),
+    .pk_valid      (pk_valid),
+    .pk_ready      (pk_ready),
+    .pk_kind       (pk_kind),
+    .pk_id         (pk_id),
+    .pk_metric     (pk_metric),
+    .pk_phase      (pk_phase),
+    .pk_swap       (pk_swap),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .cmd_id        (cmd_id),
+    .cmd_group     (cmd_group),
+    .chk_valid     (chk_valid),
+    .chk_ready     (chk_ready),
+    .chk_id        (chk_id),
+    .chk_phase     (chk_phase),
+    .chk_en        (chk_en),
+    .set_valid     (set_valid),
+    .set_active    (set_active),
+    .set_swap      (set_swap),
+    .set_phase     (set_phase),
+    .set_id        (set_id),
+    .locked        (locked)
+  );
+
+  // subcarrier datapaths
+  visor_channel u_channel0 (
+    .clk             (line_clk),
+    .fclk            (fec_clk),
+    .line_rst        (line_rst),
+    .flush           (flush),
+    .fifo_arst_line_n(fifo_arst_line_n),
+    .fifo_arst_fclk_n(fifo_arst_fclk_n),
+    .scan_en         (scan_en),
+    .lane_data       (lane_data[0]),
+    .lane_valid      (lane_valid[0]),
+    .lane_ctrl       (lane_ctrl[0]),
+    .lane_cnt        (lane_cnt[0]),
+    .cap_data        (cap_data[0]),
+    .cap_valid       (cap_valid),
+    .cap_ctrl        (cap_ctrl),
+    .set_valid       (set_valid[0]),
+    .set_active      (set_active[0]),
+    .set_swap        (set_swap[0]),
+    .set_phase       (set_phase[0]),
+    .set_id          (set_id[0]),
+    .fec_data        (fec_data[0+:128]),
+    .fec_valid       (fec_valid[0]),
+    .fec_sof         (fec_sof[0]),
+    .fec_id          (fec_id[0+:4])
+  );
+
+  visor_channel u_channel1 (
+    .clk             (line_clk),
+    .fclk            (fec_clk),
+    .line_rst        (line_rst),
+    .flush           (flush),
+    .fifo_arst_line_n(fifo_arst_line_n),
+    .fifo_arst_fclk_n(fifo_arst_fclk_n),
+    .scan_en         (scan_en),
+    .lane_data       (lane_data[1]),
+    .lane_valid      (lane_valid[1]),
+    .lane_ctrl       (lane_ctrl[1]),
+    .lane_cnt        (lane_cnt[1]),
+    .cap_data        (cap_data[1]),
+    .cap_valid       (),
+    .cap_ctrl        (),
+    .set_valid       (set_valid[1]),
+    .set_active      (set_active[1]),
+    .set_swap        (set_swap[1]),
+    .set_phase       (set_phase[1]),
+    .set_id          (set_id[1]),
+    .fec_data        (fec_data[128+:128]),
+    .fec_valid       (fec_valid[1]),
+    .fec_sof         (fec_sof[1]),
+    .fec_id          (fec_id[4+:4])
+  );
+
+  visor_channel u_channel2 (
+    .clk             (line_clk),
+    .fclk            (fec_clk),
+    .line_rst        (line_rst),
+    .flush           (flush),
+    .fifo_arst_line_n(fifo_arst_line_n),
+    .fifo_arst_fclk_n(fifo_arst_fclk_n),
+    .scan_en         (scan_en),
+    .lane_data       (lane_data[2]),
+    .lane_valid      (lane_valid[2]),
+    .lane_ctrl       (lane_ctrl[2]),
+    .lane_cnt        (lane_cnt[2]),
+    .cap_data        (cap_data[2]),
+    .cap_valid       (),
+    .cap_ctrl        (),
+    .set_valid       (set_valid[2]),
+    .set_active      (set_active[2]),
+    .set_swap        (set_swap[2]),
+    .set_phase       (set_phase[2]),
+    .set_id          (set_id[2]),
+    .fec_data        (fec_data[256+:128]),
+    .fec_valid       (fec_valid[2]),
+    .fec_sof         (fec_sof[2]),
+    .fec_id          (fec_id[8+:4])
+  );
+
+  visor_channel u_channel3 (
+    .clk             (line_clk),
+    .fclk            (fec_clk),
+    .line_rst        (line_rst),
+    .flush           (flush),
+    .fifo_arst_line_n(fifo_arst_line_n),
+    .fifo_arst_fclk_n(fifo_arst_fclk_n),
+    .scan_en         (scan_en),
+    .lane_data       (lane_data[3]),
+    .lane_valid      (lane_valid[3]),
+    .lane_ctrl       (lane_ctrl[3]),
+    .lane_cnt        (lane_cnt[3]),
+    .cap_data        (cap_data[3]),
+    .cap_valid       (),
+    .cap_ctrl        (),
+    .set_valid       (set_valid[3]),
+    .set_active      (set_active[3]),
+    .set_swap        (set_swap[3]),
+    .set_phase       (set_phase[3]),
+    .set_id          (set_id[3]),
+    .fec_data        (fec_data[384+:128]),
+    .fec_valid       (fec_valid[3]),
+    .fec_sof         (fec_sof[3]),
+    .fec_id          (fec_id[12+:4])
+  );
+
+  // configuration words, bits [127:0] of the bus from the four captures
+  visor_cfg_parser u_cfg_parser (
+    .clk       (line_clk),
+    .rst       (line_rst),
+    .flush     (flush),
+    .word_valid(cap_valid),
+    .word_ctrl (cap_ctrl),
+    .word_data ({cap_data[3][31:0], cap_data[2][31:0], cap_data[1][31:0], cap_data[0][31:0]}),
+    .thresh    (thresh),
+    .miss_limit(miss_limit),
+    .lane_en   (lane_en),
+    .id_mask   (id_mask),
+    .updated   (config_updated)
+  );
+
+  // Clear the lock flags at once on either reset, because the sequencer
+  // keeps its old state while the line clock is stopped in reset.
+  always_ff @(posedge line_clk or negedge fifo_arst_line_n) begin
+    if (!fifo_arst_line_n) begin
+      lock_hold <= '0;
+    end else begin
+      lock_hold <= locked;
+    end
+  end
+
+  // lock flags to FCLK
+  visor_sync #(
+    .WIDTH(4)
+  ) u_lock_sync (
+    .clk  (fec_clk),
+    .rst_n(fifo_arst_fclk_n),
+    .d    (lock_hold),
+    .q    (lock_seen)
+  );
+
+  always_ff @(posedge fec_clk or negedge fifo_arst_fclk_n) begin
+    if (!fifo_arst_fclk_n) begin
+      fec_lock <= '0;
+    end else begin
+      fec_lock <= lock_seen;
+    end
+  end
+
+  // Check that every sample word at the pins is written into its lookahead
+  // macro on the fourth edge after its pin cycle. The check runs at that
+  // edge and looks back three edges to the pins. Reset and flush are taken
+  // as sampled values rather than through disable iff, which would see them
+  // after the edge. The lanes retime the flush, so words up to six cycles
+  // after it are exempt.
+  property pin_to_write(logic [127:0] sample, logic [8:0] count,
+                        logic even_enable, logic even_write, logic [7:0] even_address, logic [127:0] even_data,
+                        logic odd_enable, logic odd_write, logic [7:0] odd_address, logic [127:0] odd_data);
+    @(posedge line_clk)
+    ($past(fe_valid && !fe_ctrl, 3)
+     && !line_rst && !$past(line_rst, 1) && !$past(line_rst, 2) && !$past(line_rst, 3)
+     && !flush && !$past(flush, 1) && !$past(flush, 2) && !$past(flush, 3)
+     && !$past(flush, 4) && !$past(flush, 5) && !$past(flush, 6))
+    |-> ($past(count[0], 1)
+         ? (odd_enable && odd_write && odd_address == $past(count[8:1], 1) && odd_data == $past(sample, 3))
+         : (even_enable && even_write && even_address == $past(count[8:1], 1) && even_data == $past(sample, 3)));
+  endproperty
+
+  sample_written_0 : assert property (pin_to_write(
+    lane_samples[0], lane_cnt[0],
+    u_channel0.u_sram_even.u_macro.ce_in, u_channel0.u_sram_even.u_macro.we_in,
+    u_channel0.u_sram_even.u_macro.addr_in, u_channel0.u_sram_even.u_macro.wd_in,
+    u_channel0.u_sram_odd.u_macro.ce_in, u_channel0.u_sram_odd.u_macro.we_in,
+    u_channel0.u_sram_odd.u_macro.addr_in, u_channel0.u_sram_odd.u_macro.wd_in));
+
+  sample_written_1 : assert property (pin_to_write(
+    lane_samples[1], lane_cnt[1],
+    u_channel1.u_sram_even.u_macro.ce_in, u_channel1.u_sram_even.u_macro.we_in,
+    u_channel1.u_sram_even.u_macro.addr_in, u_channel1.u_sram_even.u_macro.wd_in,
+    u_channel1.u_sram_odd.u_macro.ce_in, u_channel1.u_sram_odd.u_macro.we_in,
+    u_channel1.u_sram_odd.u_macro.addr_in, u_channel1.u_sram_odd.u_macro.wd_in));
+
+  sample_written_2 : assert property (pin_to_write(
+    lane_samples[2], lane_cnt[2],
+    u_channel2.u_sram_even.u_macro.ce_in, u_channel2.u_sram_even.u_macro.we_in,
+    u_channel2.u_sram_even.u_macro.addr_in, u_channel2.u_sram_even.u_macro.wd_in,
+    u_channel2.u_sram_odd.u_macro.ce_in, u_channel2.u_sram_odd.u_macro.we_in,
+    u_channel2.u_sram_odd.u_macro.addr_in, u_channel2.u_sram_odd.u_macro.wd_in));
+
+  sample_written_3 : assert property (pin_to_write(
+    lane_samples[3], lane_cnt[3],
+    u_channel3.u_sram_even.u_macro.ce_in, u_channel3.u_sram_even.u_macro.we_in,
+    u_channel3.u_sram_even.u_macro.addr_in, u_channel3.u_sram_even.u_macro.wd_in,
+    u_channel3.u_sram_odd.u_macro.ce_in, u_channel3.u_sram_odd.u_macro.we_in,
+    u_channel3.u_sram_odd.u_macro.addr_in, u_channel3.u_sram_odd.u_macro.wd_in));
+
+endmodule
