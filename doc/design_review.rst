@@ -29,21 +29,22 @@ Plan review
      - No pair register. Each word goes to the macro of its count's parity as
        it leaves the capture register, 4 cycles after its pin cycle. The
        reader stays an odd distance behind and advances only with the writer.
-     - ``+test=bursts`` (pin-to-write assertion on every word, idle and
-       configuration words at random places, inside bursts too),
-       ``+test=config``, ``+test=workload``
+     - the pin-to-write assertion in the top's RTL on every sample word of
+       every run, with ``+test=bursts`` (idle and configuration words at
+       random places, inside bursts too), ``+test=config`` and
+       ``+test=workload``
    * - DR-2
      - At an ID change each lag slot needs two windows at once, because the
        last step's slot ``s`` at offset ``56 + s`` runs ``56 + s`` symbols into
        the next block. Dropping either window leaves 8 phases of every ID
        untested, and a subcarrier at such a phase never locks.
      - high
-     - Step start rule with the extra advance and a double-buffered training
-       word. No window is dropped or overlapped, and a full search is 128.5
-       frames at ``LAGS = 8``.
+     - Step start rule with the extra advance, and training signs looked up
+       for each of the lane's two command entries. No window is dropped or
+       overlapped, and a full search is 160.5 frames at ``LAGS = 7``.
      - model/search_coverage.py for ``LAGS`` 6, 7, 8, 10 and 11 (fails on the
-       block-aligned schedule), ``+test=phases`` (phases 0 to 7 and 2,040 to
-       2,047)
+       block-aligned schedule and on one without the extra advance),
+       ``+test=phases`` (phases 0 to 7 and 2,040 to 2,047)
    * - DR-3
      - A clock gate passes no edge while its enable is low, so the registers
        of an idle subcarrier's deframer never see the synchronous reset. From
@@ -52,8 +53,9 @@ Plan review
      - high
      - Each domain's reset is ORed into every functional clock-gate enable, and
        the minimum reset length counts the gate's latch.
-     - ``+test=resets`` (minimum length, random start), the project's
-       four-state simulation (no control output unknown after reset)
+     - ``+test=resets`` (resets at their minimum lengths in mid-traffic),
+       the project's four-state simulation (``make fourstate``, no control
+       output unknown after reset)
    * - DR-4
      - A flush that only makes the top ignore the lanes leaves a held report
        and the command state in each lane. After the switch the top takes the
@@ -64,7 +66,8 @@ Plan review
        and check arming. Reports carry the ID and group or phase they answer,
        and the top drops a mismatch.
      - ``+test=mode_switch`` (report pending and command in flight), the
-       mode-switch netlist simulation
+       mode-switch netlist simulation of ``make signoff``, which is not
+       written yet
    * - DR-5
      - With 166 x 40 um lanes at 58% and a 285 x 190 um die, the top's cells
        see 11,160 um2 of open area, 26%, because the deframer channels and
@@ -83,10 +86,12 @@ Plan review
        lost.
      - medium
      - A dedicated check slot reports at the end of its window. The read
-       distance of 63 words and the decision limit of 43 cycles are derived in
-       the specification.
-     - ``+test=phases`` (lock at block phase 0, confirming frame delivered
-       whole), ``+test=model``
+       distance of 63 words, the deadline and the decision limit of 43 cycles
+       are derived in the specification. The RTL decides in 10 cycles, 56
+       cycles inside the deadline.
+     - ``+test=phases`` (lock at frame phase 0, confirming frame delivered
+       whole), ``+test=model`` (the confirming frame is the first one
+       expected)
    * - DR-7
      - Five reset synchronizers can release on different edges, so lane 3
        leaves reset one cycle early and a configuration word in the first
@@ -94,9 +99,10 @@ Plan review
      - medium
      - One synchronizer at the top and one register on the line clock feed
        every lane, and every part leaves reset on the same edge.
-     - ``+test=resets`` (release at each phase of both line clocks, a
-       configuration and a sample word in the first cycle), ``+test=model``
-       (packet header in the first cycle)
+     - ``+test=resets`` (line resets released at four phases of LCLKA, a
+       configuration and a sample word in the first cycle), ``+test=mode_b``
+       (a line reset released on LCLKB), ``+test=model`` (packet header in
+       the first cycle)
    * - DR-8
      - On-chip variation takes about 48 ps of the 100 ps skew target when lane
        and top clocks share only the port buffer, so trees that use all
@@ -105,14 +111,17 @@ Plan review
      - One trunk to the top's mux at the spine centre and balanced branches to
        the lanes' muxes. The trees aim at 50 ps before derates and about
        450 ps of insertion.
-     - the flat clock script (both levels, derates, ``func_a`` and
-       ``func_b``) from the first clock tree run, and its runs/ record
+     - the flat clock script of ``make signoff`` (both levels, derates,
+       ``func_a`` and ``func_b``), which is not written yet, and the runs/
+       record of the first clock tree run
    * - DR-9
      - ``LAGS`` of 9 or 12 adds a slot that does not shorten the search, so its
        cells serve no function.
      - low
-     - ``LAGS`` is one of 6, 7, 8, 10 and 11.
-     - the size table of the specification, the first synthesis count in
+     - ``LAGS`` is one of 6, 7, 8, 10 and 11. The first synthesis counted
+       21,892, 24,288 and 26,512 lane cells at 6, 7 and 8, so ``LAGS`` is 7,
+       the nearest to 24,000.
+     - the size tables of the specification, the first synthesis count in
        runs/
    * - DR-10
      - Every macro input needs 50 ps of hold at FF while a scan flop switches
@@ -179,8 +188,8 @@ The plan as fixed above was reviewed again for the same kind of fault.
      - A polarization swap that changes under lock is never applied, so every
        later frame is delivered with X and Y exchanged.
      - medium
-     - The swap of every check report above THRESH is compared with the lock's
-       and applied from that frame.
+     - The swap of every check report at or above THRESH is compared with the
+       lock's and applied from that frame.
      - ``+test=swap``
    * - 6
      - A false candidate makes its lane pause search steps for the
@@ -188,5 +197,5 @@ The plan as fixed above was reviewed again for the same kind of fault.
        its bound.
      - medium
      - A dedicated check slot confirms, and the search never pauses.
-     - ``+test=loss`` (a training word present in one frame only),
-       ``+test=phases``
+     - none yet. No testbench run presents a training word in one frame
+       only, so a false candidate is not exercised.

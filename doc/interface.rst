@@ -123,26 +123,37 @@ modulo 2048. Idle and configuration cycles do not advance the count, so you can
 place them anywhere, inside a frame or a training word included, without
 changing what is delivered.
 
+In this document cycle ``n`` is the line clock period that begins with edge
+``n``, and a word on the pins in cycle ``c`` is captured by the lanes at edge
+``c+1``.
+
 FEC bus
 -------
 
 Each subcarrier has its own ``fec_valid`` bit and delivers its words in order.
 A locked subcarrier delivers 496 words per frame, the first with ``fec_sof``
 high, and its words are spread over the frame's 512 line cycles at most. The
-FEC must take every word in the cycle it is valid. ``fec_data``, ``fec_sof``
-and ``fec_id`` of a subcarrier are meaningful only while its ``fec_valid`` bit
-is high.
-
-``fec_id[4k +: 4]`` is loaded with the frame's ID at the word with ``fec_sof``
-high and holds until the next such word. ``fec_lock[k]`` is lane ``k``'s locked
-state through a two-stage synchronizer on FCLK. It rises within three FCLK
-cycles of the lock decision, before the frame's first word, and falls within
-three FCLK cycles of the decision that drops the lock. Words of a frame that
-had started are still delivered after it falls.
+FEC must take every word in the cycle it is valid. ``fec_data`` is loaded in
+every FCLK cycle and is undefined while the subcarrier's ``fec_valid`` bit is
+low, and ``fec_sof`` is low then.
 
 A delivered word holds four payload symbols. Output word ``j`` of a frame whose
 training word starts at lane symbol ``P`` holds lane symbols ``P + 64 + 4j`` to
-``P + 67 + 4j``, with X and Y exchanged when the lock's swap bit is set.
+``P + 67 + 4j``, with X and Y exchanged when the lock's swap bit is set. It is
+written into the FIFO at the seventh line edge after the pin cycle of the
+sample word that holds lane symbol ``P + 320 + 4j``, and appears on
+``fec_valid`` after the fourth FCLK edge that follows (the fifth when the first
+one meets the pointer synchronizer's setup window).
+
+``fec_id[4k +: 4]`` is loaded with the frame's ID at the word with ``fec_sof``
+high and holds until the next such word. It is 0 after either reset.
+``fec_lock[k]`` is lane ``k``'s LOCKED state, registered on the line clock and
+passed through a two-stage synchronizer and an output register on FCLK. It
+follows the lock decision by one line edge and three FCLK edges (four when the
+change meets the synchronizer's setup window), so it rises before the frame's
+first word. It falls the same way at the decision that drops the lock, at a
+mode switch and at once when either reset is asserted. Words of a frame that
+had started are still delivered after it falls.
 
 Configuration
 -------------
@@ -182,7 +193,8 @@ symbol-0 fields. Bits ``[511:128]`` are ignored.
      - 0
    * - body
      - ``[47:16]``
-     - data, of which the register's width is used from bit 16 up
+     - data, of which the register's width is used from bit 16 up and the
+       rest is ignored
    * - body
      - ``[63:48]``
      - 0
@@ -191,8 +203,8 @@ symbol-0 fields. Bits ``[511:128]`` are ignored.
      - ignored
 
 All writes of a good packet are committed together. If the last body word is
-at pin cycle ``c``, the registers hold the new values from cycle ``c + 4``. When
-two body words of one packet address the same register, the later one wins.
+on the pins in cycle ``c``, the registers change at edge ``c + 4``. When two
+body words of one packet address the same register, the later one wins.
 
 A packet is malformed when its sync field is wrong, ``L`` is 0 or more than 4,
 a reserved bit is set, an address is unknown, or the checksum does not match.
@@ -200,7 +212,8 @@ It is truncated when a sample word arrives before its last body word. Neither
 writes anything. After a malformed word the parser drops every configuration
 word until the next sample word, so a packet that follows a malformed one
 without a sample word in between is dropped too. After a good packet the next
-configuration word is taken as a header.
+configuration word is taken as a header. A reset or a mode switch discards a
+packet that has not been committed.
 
 Registers
 ~~~~~~~~~
@@ -217,12 +230,12 @@ Registers
      - THRESH
      - 16
      - 6144
-     - a report counts as a hit when its metric is greater than THRESH
+     - a report counts as a hit when its metric is at or above THRESH
    * - ``0x02``
      - MISS_LIMIT
      - 4
      - 3
-     - consecutive misses that drop a lock (0 acts as 1)
+     - consecutive misses that drop a lock (a write of 0 is stored as 1)
    * - ``0x03``
      - LANE_EN
      - 4
@@ -232,7 +245,8 @@ Registers
      - ID_MASK
      - 16
      - ``16'hFFFF``
-     - bit ``x`` lets the search visit ID ``x`` (0 acts as ``16'hFFFF``)
+     - bit ``x`` lets the search visit ID ``x`` (a write of 0 is stored as
+       ``16'hFFFF``)
 
 LANE_EN and ID_MASK control the search only. Every lane forwards its samples and
 configuration words whatever its LANE_EN bit. The registers have no read path.
@@ -316,7 +330,8 @@ transfers and one named ``m_`` sends them.
    * - ``s_cmd_id``, ``s_cmd_group``
      - in
      - 4, 4
-     - ID and lag group of the search step
+     - ID and lag group of the search step (a group of ``GROUPS`` or more
+       runs slot 0 alone)
    * - ``s_chk_valid``, ``s_chk_ready``
      - in, out
      - 1
@@ -359,47 +374,99 @@ its pin cycle and stage 2 one edge later, with ``m_smp_valid`` and
 sample words at stage 1 from 0 after a reset or flush and is meaningful only
 for sample words.
 
-The lane holds one current and one pending search command.
-``s_cmd_ready`` is high when the pending register is empty and the lane is
-neither in reset nor flushed. The step start rule and the report content are
-given in the specification. ``s_chk_ready`` is high except in reset or flush,
-so a check command is taken at once.
+.. list-table:: Lane timing
+   :header-rows: 1
 
-The lane sends one report at a time on ``m_pk``. A check report goes before a
-search report when both are ready, and each is held until it is accepted. A
+   * - event
+     - edge
+   * - stage 1 captures the word of pin cycle ``c``
+     - ``c+1``
+   * - ``m_smp_*`` carry that word
+     - ``c+2``
+   * - ``m_pk_valid`` rises with a check report, ``c`` being the pin cycle of
+       the word that holds the window's last symbol
+     - ``c+7``
+   * - ``m_pk_valid`` rises with a search report, ``c`` being the pin cycle of
+       the word that holds the step's last symbol
+     - ``c+10``, or ``c+11`` when a check report takes the link in that cycle
+   * - ``s_cmd_ready`` rises after both command entries were held
+     - ``c+10`` of the step that frees its entry
+
+The lane holds two search commands, and ``s_cmd_ready`` is high while one
+entry is free. A command keeps its entry until its step report is made. The
+step start rule is given in the specification (Schedule).
+
+``s_chk_ready`` is high except during the lane's clear, so a check command is
+taken at once. A check command accepted at edge ``A`` applies from the first
+sample word on the pins in cycle ``A`` or later, and every window of the new
+arming starts at or after that word's first symbol. Any check command, arm or
+disarm, drops a running window whose last word is on the pins in cycle ``A``
+or later, without a report. A window whose last word was on the pins before
+cycle ``A`` still reports, with the ID and phase it was armed with.
+
+The lane has one buffer for each kind of report behind its link register. A
+check report goes to the link before a search report, and a buffered report
+goes before a new one of its kind. A report on the link is held until it is
+taken and is never replaced by another. A report that finds the buffer of its
+kind still full is dropped, which cannot happen while the top takes reports. A
 search report carries the ID and group of its command, and a check report the
 ID and phase it was armed with, so the top drops a report that matches no
-command it has outstanding.
+command it has outstanding. Only ``m_pk_kind`` of the payload is reset.
+
+The lane's clear is one register of ``s_rst`` or the retimed flush. It is high
+in cycle ``t`` when ``s_rst`` was high in cycle ``t-1`` or ``s_flush`` in cycle
+``t-3``. While it is high the lane takes no pin word and clears its stages,
+sample count, commands, steps, check arming and report buffers.
+``m_smp_valid``, ``m_pk_valid``, ``s_cmd_ready`` and ``s_chk_ready`` are
+registered and are already low in the first cycle of the clear. The first pin
+word taken after a clear is the one in the first cycle with the clear low.
 
 Sequencer behaviour
 -------------------
 
+The top takes every report (``m_pk_ready`` is high except in reset and flush)
+into a two-entry queue for each lane, and decides one report per cycle, from
+the lowest-numbered lane that has one queued.
+
 After a reset or a mode switch, the sequencer sends every lane in LANE_EN its
-first search command as soon as the lane's ``s_cmd_ready`` is high and keeps a
-command pending from then on. A lane's search pointer starts at its warm ID in
-the current mode (the last ID it locked in that mode), or at ID 0 when it has
-none, moved up to the first ID in ID_MASK. The pointer takes groups 0 to
+first search command as soon as the lane's ``s_cmd_ready`` is high, and keeps a
+command pending from then on. A command is taken two edges after
+``s_cmd_ready`` rises. A lane's search pointer starts at its warm ID in the
+current mode, or at ID 0 when it has none, and at group 0. It takes groups 0 to
 ``GROUPS-1`` of an ID, then the next ID in ID_MASK in rising order with wrap.
-A reset clears the warm IDs.
+The pointer is checked against ID_MASK at each command, and an ID that is not
+in the mask is passed over for the next one that is, starting at group 0. The
+warm ID of a lane and mode is the last ID the lane locked in that mode. Warm IDs
+are kept through a mode switch and cleared by a line reset.
 
-The top takes at most one report per cycle, from the lowest-numbered lane that
-presents one. A search report whose metric is greater than THRESH makes its
-ID the lane's candidate, and the top arms the lane's check slot with the
-reported ID and phase. The next window at that phase confirms the candidate
-when its metric is greater than THRESH, and the lane then locks with the check
-report's swap. A check report at or below THRESH drops the candidate, and the
-search, which never stopped, goes on.
+A search report is used only while its lane is in SEARCH and only when its ID
+is in ID_MASK. A search report whose metric is at or above THRESH makes its ID
+the lane's candidate (CONFIRM), and the top arms the lane's check slot with the
+reported ID and phase. While the lane is in CONFIRM its search goes on, and its
+search reports are dropped. A check report is used only when its ID and phase
+match the lane's arming. The next window at the candidate's phase confirms it
+when its metric is at or above THRESH, and the lane locks (LOCKED) with the
+candidate's ID and phase and the check report's swap. A check report below
+THRESH drops the candidate and disarms the check slot, and the lane returns to
+SEARCH.
 
-A locked lane receives no further search commands. Its check slot reports every
-frame. A check report greater than THRESH is a hit and clears the miss count.
-A report at or below THRESH is a miss. The frame of a miss is still delivered
-until the miss count reaches MISS_LIMIT. The lock then drops, the frame of that
-miss is not delivered, and the lane searches again from its warm ID.
+A locked lane receives no further search commands. Commands already in the
+lane run out, and their reports are dropped. The check slot reports every
+frame. A check report at or above THRESH is a hit and clears the miss count,
+and a hit whose swap differs from the lock's loads the deframer with the new
+swap. A report below THRESH is a miss. The frame of a miss is still delivered
+until the miss count reaches MISS_LIMIT. The lock then drops, the check slot is
+disarmed, the deframer is loaded with ``active = 0``, the frame of that miss is
+not delivered, and the lane searches again from its warm ID at group 0.
+
+The deframer is loaded only at a lock, at a swap change under lock and at a
+deactivation. The lane takes the check command three edges after the top takes
+the report that made the candidate, and ``set_valid`` rises two edges after the
+top takes the confirming or checking report. Each is one edge later for every
+report ahead of it in lane order, seven at most.
 
 The first frame delivered after a lock is the frame whose training word
-confirmed it, provided that the decision latency stays within the
-specification's limit of 43 cycles from the pin cycle of the confirming
-window's last word.
+confirmed it. The specification (Lookahead reader) derives the margin.
 
 Resets
 ------
@@ -419,38 +486,49 @@ Resets
    * - ``frst_n`` alone
      - search and locks carry on, the deframers write nothing until the
        next payload start after the FIFO write side leaves reset
-     - the FIFOs are emptied, outputs are low during the reset, and output
-       resumes at the next frame start with ``fec_sof``
+     - the FIFOs are emptied, outputs are low during the reset, output
+       resumes at the next frame start with ``fec_sof``, and ``fec_lock``
+       shows the locks again a few cycles after the release
    * - both
      - as ``lrst_n`` alone
      - as ``lrst_n`` alone
 
-Both resets assert asynchronously. While a reset is active no port behind it
-takes a transfer. At the pins, the first word the block takes after ``lrst_n``
-rises is the one in the cycle that ends with the ninth rising LCLKA edge after
-the rise, counting the first edge after the rise as the first. When the rise
-meets the setup window of the muxes' reset synchronizers, it is the tenth. A
-sample or configuration word in that cycle is taken like any other, and words
-before it are ignored. After a line reset the block runs on LCLKA, and a high
-``mode_sel`` starts a mode switch.
+Both resets assert asynchronously, and they may be asserted and released in
+either order. While a reset is active no port behind it takes a transfer. At
+the pins, the first word the block takes after ``lrst_n`` rises is the one in
+the cycle that ends with the ninth rising LCLKA edge after the rise, counting
+the first edge after the rise as the first. When the rise meets the setup
+window of the muxes' reset synchronizers, it is the tenth. A sample or
+configuration word in that cycle is taken like any other, and words before it
+are ignored. After a line reset the block runs on LCLKA, and a high
+``mode_sel`` starts a mode switch. An FCLK reset alone does not touch the line
+side, so the sample bus takes words as always.
 
 ``lrst_n`` must stay low for at least 8.0 ns (8 LCLKA or 6 LCLKB cycles), and
 ``frst_n`` for at least 4.0 ns (4 FCLK or 3 LCLKB cycles). When both are
-applied together, 8.0 ns holds. The derivation is in the specification.
+applied together, 8.0 ns holds. Every flop that a reset must clear either
+resets asynchronously or is cleared by the fixed sequence that runs after the
+release (specification, Resets), so the length of the pulse does not change
+what is cleared. The lengths only have to let the clock gates whose enables
+were cleared finish the pulse in progress, which takes at most half an LCLKB
+cycle (0.67 ns), and they keep a wide margin over it. The testbench applies
+exactly these lengths.
 
 Mode switch
 -----------
 
-A change of ``mode_sel`` flushes the top and every lane. The flush lasts from the
-synchronized change until every mux shows only the new clock, and sample and
-configuration words that arrive during it are dropped and not counted. A
-packet that is cut by the flush writes nothing. The flush clears every lane's
-stages, sample count, report, current and pending command, step state and check
-arming, and it stops the deframers at once. Words already in the FIFOs are
-still delivered, so the FEC can see a frame shorter than 496 words, and the next
-word it sees starts a frame with ``fec_sof``. Locks are dropped, and after the
-flush every lane searches from its warm ID of the new mode. After a return to
-a mode in which a lane had locked, that lane relocks within one full search.
+A change of ``mode_sel`` flushes the top and every lane. ``mode_sel`` is
+asynchronous, and a change during a switch is handled after the switch ends.
+Sample and configuration words from the cycle of the change until the switch
+ends are dropped and not counted, and a packet that is cut by the flush
+writes nothing. The flush clears every lane's stages, sample count, report,
+current and pending commands, step state and check arming, and it stops the
+deframers at once. Words already in the FIFOs are still delivered, so the FEC
+can see a frame shorter than 496 words, and the next word it sees starts a
+frame with ``fec_sof``. Locks are dropped, and after the flush every lane
+searches from its warm ID of the new mode. After a return to a mode in which a
+lane had locked, that lane relocks within one full search. The sequence and its
+duration are given in the specification (Mode switch).
 
 Collisions
 ----------
@@ -461,55 +539,63 @@ Collisions
    * - case
      - outcome
    * - THRESH written while reports arrive
-     - every report the top takes from the cycle the new value holds uses it,
-       earlier ones the old value
+     - each report is compared with the value that THRESH holds in the cycle
+       before the report is decided
    * - MISS_LIMIT written under lock
      - the next miss is compared with the new value, so a lane whose count
        already reaches it drops its lock at that miss, not at the write
    * - LANE_EN clears a lane's bit
-     - the lane's candidate or lock is dropped and its check slot disarmed at
-       once, its deframer stops at the next payload start (a frame being
-       delivered is finished), commands already sent still run and their
-       reports are discarded
+     - the lane is turned off at once. A candidate is dropped and the check
+       slot disarmed, a lock is dropped and the deframer stops at the next
+       payload start (a frame being delivered is finished), and commands
+       already sent still run and their reports are discarded
    * - LANE_EN sets a lane's bit
      - the lane starts searching from its warm ID at once
    * - ID_MASK written while lanes search
      - a lane moves off an ID that left the mask at its next command, commands
        already sent run out, and their reports for IDs outside the mask are
-       discarded, while a candidate or lock on such an ID is kept
-   * - two lanes report one ID above THRESH
-     - the first report taken makes the candidate. A later report for that ID
-       from another lane displaces it only with a strictly greater metric,
-       and the displaced lane is disarmed and keeps searching. A locked ID is
-       never displaced and other lanes' reports for it are discarded
+       discarded, while a candidate or lock on such an ID is kept. Commands
+       are held back for one cycle after the write
+   * - two lanes report one ID at or above THRESH
+     - the first report decided makes the candidate. A later search report for
+       that ID from another lane displaces it with a strictly greater metric,
+       or with an equal metric from a lower-numbered lane, and the displaced
+       lane is disarmed and returns to SEARCH. A locked ID is never displaced,
+       and other lanes' reports for it are discarded
    * - a stronger report for a lane's own candidate
-     - a search report of the same lane with a strictly greater metric
-       replaces the candidate and rearms the check slot
-   * - two lanes present reports in one cycle
-     - the lowest-numbered lane goes first, the other holds its report
+     - search reports of a lane in CONFIRM are not used, so a stronger peak
+       in the same lane is taken only after the confirmation has failed
+   * - reports of two lanes in one cycle
+     - both are taken into their queues, and the lower-numbered lane's report
+       is decided first
    * - a check and a search report ready in one lane
      - the check report goes first, the search report is held until accepted
    * - a report and a flush in one cycle
-     - the flush wins, the lane drops the report, and the top takes no report
-       while the flush is active
+     - the flush wins, the top takes no report while the flush is active, and
+       the lane's clear drops the report
    * - a mode switch with a report pending and a command in flight
      - the flush clears both in every lane, and the top drops any report that
        matches no command sent after the flush
    * - a check command while a check window runs
-     - the running window is dropped without a report and the new arming
-       starts with the first sample word after the command
-   * - a disarm with a check report already presented
+     - a window whose last word is on the pins in the cycle of the accepting
+       edge or later is dropped without a report, and the new arming starts
+       with the first sample word of that cycle or later
+   * - a disarm with a check report already made
      - the report is still sent and the top drops it
    * - a false candidate
-     - the check window is at or below THRESH, the candidate is dropped, and
-       the search slots, which never paused, carry on with no step lost
+     - the check window is below THRESH, the candidate is dropped, and the
+       search slots, which never paused, carry on with no step lost
    * - a swap change under lock
-     - a check report above THRESH whose swap differs from the lock's updates
-       the deframer, which applies it from that frame's payload, while a
-       miss's swap is ignored
+     - a check report at or above THRESH whose swap differs from the lock's
+       loads the deframer, which applies it from that frame's payload, while
+       a miss's swap is ignored
    * - deframer settings change during a frame
-     - the frame is finished with its old settings, and the new ones take
-       effect at the next payload start
+     - settings with the same phase apply at the next payload start, so the
+       frame is finished with its old settings. Settings with a new phase
+       apply at that phase's next payload start and cut the frame short, so
+       the FEC sees fewer than 496 words and then a word with ``fec_sof``
+   * - two settings before the first applies
+     - the second replaces the first
    * - a FIFO at full
      - the word is dropped, which cannot happen while FCLK runs at 1.0 GHz
        because the deframer writes at most 496 words in 512 line cycles

@@ -202,8 +202,8 @@ Assumptions
 -----------
 
 - The decision latency (from the pin cycle of the confirming window's last
-  word to the deframer holding the new settings) is at most {BUDGET} cycles, the
-  specification's limit. The model gives the same output for {', '.join(f'{n} ({l.decision()} cycles)' for n, l in LATENCIES.items())}.
+  word to the first cycle in which set_valid is high) is at most {BUDGET}
+  cycles, the specification's limit. The model gives the same output for {', '.join(f'{n} ({l.decision()} cycles)' for n, l in LATENCIES.items())}.
 - The sequencer sends lane 0's first two search commands within about 40
   cycles after reset, before the packet commits. If it sent only one, or
   none, the first delivered frame would move one or two frames earlier.

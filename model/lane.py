@@ -37,11 +37,14 @@ class Lane:
         self.current = None
         self.current_end = None
         self.pending = None
+        self.retiring = []
+        self.was_ready = True
         self.free_edge = None
-        self.previous_start = None
+        self.previous = None
         self.check = None
         self.check_close = None
         self.reports = []
+        self.presented = None
         self.steps = []
 
     def first_word_after(self, edge):
@@ -54,22 +57,37 @@ class Lane:
         return int(self.cycles[word]) + 1
 
     # take search commands
-    def ready(self):
-        return self.pending is None
+    def entries(self, edge):
+        # A finished step keeps its command entry until its report leaves.
+        running = (self.current is not None) + (self.pending is not None)
+        return running + sum(1 for retire in self.retiring if retire > edge)
+
+    def ready(self, edge):
+        return self.entries(edge) < 2
+
+    def poll(self, edge):
+        now = self.ready(edge)
+        if now and not self.was_ready:
+            self.free_edge = edge
+        self.was_ready = now
+
+    def earliest(self, accept_edge):
+        # start after the accepting edge and after the previous step's last symbol
+        first = 4 * self.first_word_after(accept_edge)
+        if self.previous is not None:
+            first = max(first, handover_earliest(self.previous))
+        return first
 
     def accept_search(self, edge, x, group):
         if self.current is None:
-            earliest = 4 * self.first_word_after(edge)
-            if self.previous_start is not None:
-                earliest = max(earliest, self.previous_start + FRAME_SYMBOLS)
-            self.begin(start_step(self.lags, x, group, earliest))
-            self.free_edge = edge
+            self.begin(start_step(self.lags, x, group, self.earliest(edge)))
         else:
-            self.pending = (x, group)
+            self.pending = (x, group, edge)
+        self.free_edge = edge
 
     def begin(self, step):
         self.current = step
-        self.previous_start = step.start
+        self.previous = step
         self.current_end = self.close_edge(step.last_symbol())
         self.steps.append(step)
 
@@ -78,14 +96,13 @@ class Lane:
         metric, phase, swap, _, _ = best_of_step(step, self.symbols)
         valid = edge - 1 + self.latency.lane_search
         self.reports.append(Report(valid, SEARCH, step.id, step.group, metric, phase, swap))
+        self.retiring.append(valid)
+        self.current = None
+        self.current_end = None
         if self.pending is not None:
-            x, group = self.pending
+            x, group, accepted = self.pending
             self.pending = None
-            self.free_edge = edge
-            self.begin(start_step(self.lags, x, group, handover_earliest(step)))
-        else:
-            self.current = None
-            self.current_end = None
+            self.begin(start_step(self.lags, x, group, self.earliest(accepted)))
 
     # take check commands
     def accept_check(self, edge, x, phase, enable):
@@ -113,12 +130,19 @@ class Lane:
             self.finish_check(edge)
 
     def offer(self, edge):
-        """Report the lane presents at this edge: a check report before a search report."""
-        ready = [r for r in self.reports if r.valid <= edge]
-        if not ready:
-            return None
-        checks = [r for r in ready if r.kind == CHECK]
-        return checks[0] if checks else ready[0]
+        """Report the lane presents at this edge: a check report before a search report.
+
+        A presented report stays on the link until it is taken, so a report
+        that becomes ready later never replaces it.
+        """
+        if self.presented is None:
+            ready = [r for r in self.reports if r.valid <= edge]
+            if not ready:
+                return None
+            checks = [r for r in ready if r.kind == CHECK]
+            self.presented = checks[0] if checks else ready[0]
+        return self.presented
 
     def take(self, report):
         self.reports.remove(report)
+        self.presented = None

@@ -1,10 +1,21 @@
 # Lane search schedule
 
+import pathlib
+import re
 from dataclasses import dataclass
 
 FRAME_SYMBOLS = 2048
 WINDOW = 64
 WINDOWS_PER_SLOT = FRAME_SYMBOLS // WINDOW
+PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "visor_pkg.sv"
+
+
+def package_lags(path=PACKAGE):
+    # take LAGS from the RTL package, so that model and RTL never differ
+    found = re.search(r"localparam\s+int\s+LAGS\s*=\s*(\d+)\s*;", path.read_text())
+    if not found:
+        raise RuntimeError(f"no LAGS parameter in {path}")
+    return int(found.group(1))
 
 
 def groups(lags):
@@ -56,8 +67,8 @@ def start_step(lags, x, group, earliest):
 
 
 def handover_earliest(previous):
-    # a pending command takes over inside the word in which the last window closes
-    return max(previous.start + FRAME_SYMBOLS, previous.last_symbol() + 1)
+    # start after the previous step's last symbol, which may lie in the same word
+    return previous.last_symbol() + 1
 
 
 def best_of_step(step, lane_symbols):

@@ -154,25 +154,22 @@ class Sequencer:
             self.log.append((edge, "drop", k, "search report matches no command"))
             return
         lane.outstanding.popleft()
-        if lane.state not in (SEARCHING, CONFIRM) or not self.mask() >> report.id & 1:
+        if lane.state != SEARCHING or not self.mask() >> report.id & 1:
             return
-        if report.metric <= self.registers[THRESH]:
-            return
-        if lane.state == CONFIRM and report.metric <= lane.candidate[3]:
+        if report.metric < self.registers[THRESH]:
             return
         other, kind = self.owner(report.id, k)
         if kind == LOCKED:
             self.log.append((edge, "skip", k, f"id {report.id} locked in lane {other}"))
             return
         if kind == CONFIRM:
-            if report.metric <= self.lanes[other].candidate[3]:
+            held = self.lanes[other].candidate[3]
+            if report.metric < held or (report.metric == held and k > other):
                 return
             self.log.append((edge, "displace", other, f"id {report.id} taken by lane {k}"))
             self.disarm(edge, other)
             self.lanes[other].candidate = None
             self.lanes[other].state = SEARCHING
-        if lane.state == CONFIRM:
-            self.disarm(edge, k)
         lane.state = CONFIRM
         lane.candidate = (report.id, report.phase, report.swap, report.metric)
         self.log.append((edge, "candidate", k, lane.candidate))
@@ -182,7 +179,7 @@ class Sequencer:
         if lane.armed != (report.id, report.phase):
             self.log.append((edge, "drop", k, "check report matches no arming"))
             return
-        hit = report.metric > self.registers[THRESH]
+        hit = report.metric >= self.registers[THRESH]
         if lane.state == CONFIRM:
             if hit:
                 lane.state = LOCKED

@@ -14,7 +14,7 @@ from config_packet import REGISTER_NAMES, ConfigParser, good_packet, ID_MASK, LA
 from correlator import LaneSymbols
 from deframer import Deframer
 from lane import Lane
-from schedule import full_search_symbols
+from schedule import full_search_symbols, package_lags
 from sequencer import LANES, Sequencer
 from stream import StreamBuilder, Subcarrier
 from words import config_bits, pack_lane_word
@@ -24,18 +24,21 @@ DRAIN_CYCLES = 200
 
 @dataclass
 class Latency:
-    """Cycle latencies the specification leaves to the RTL.
+    """Cycle latencies of the RTL.
 
     Lane latencies count from the pin cycle of the word that holds a window's
-    last symbol to the edge at which the report is valid. Sequencer latencies
-    count from the edge at which the top takes a report.
+    last symbol to the edge at which m_pk_valid rises, and the model handles
+    the report at that edge. The RTL's top takes it one edge later, the lane
+    takes the check command three edges after that (seq_check) and set_valid
+    rises two edges after it (seq_lock), both counted here from the rise. A
+    search command is taken seq_search edges after s_cmd_ready rises.
     """
 
     first_command: int = 2
-    lane_search: int = 5
-    lane_check: int = 4
+    lane_search: int = 10
+    lane_check: int = 7
     seq_search: int = 2
-    seq_check: int = 3
+    seq_check: int = 4
     seq_lock: int = 3
     config_commit: int = 4
 
@@ -144,6 +147,7 @@ def run_segment(segment, cycles, sequencer, commits, lags, latency, last, progre
         # clock the lanes
         for lane in segment.lanes:
             lane.clock(edge)
+            lane.poll(edge)
 
         # deliver check commands
         due = [c for c in sequencer.commands if c[0] == edge]
@@ -162,7 +166,7 @@ def run_segment(segment, cycles, sequencer, commits, lags, latency, last, progre
 
         # keep a search command pending
         for k, lane in enumerate(segment.lanes):
-            if sequencer.wants_command(k) and lane.ready() and edge >= lane.free_edge + latency.seq_search:
+            if sequencer.wants_command(k) and lane.ready(edge) and edge >= lane.free_edge + latency.seq_search:
                 x, group = sequencer.next_command(k)
                 lane.accept_search(edge, x, group)
 
@@ -172,7 +176,8 @@ def run_segment(segment, cycles, sequencer, commits, lags, latency, last, progre
         segment.frames += deframer.frames(segment.settings[k])
 
 
-def simulate(cycles, lags=8, latency=None, flushes=(), progress=print):
+def simulate(cycles, lags=None, latency=None, flushes=(), progress=print):
+    lags = lags or package_lags()
     latency = latency or Latency()
     commits, rejects = parse_configuration(cycles, flushes, latency)
     sequencer = Sequencer(lags, latency)
@@ -275,7 +280,8 @@ def main():
     parser.add_argument("--mask", type=lambda text: int(text, 0), default=0x1209,
                         help="ID_MASK written by the packet (default: %(default)#x)")
     parser.add_argument("--frames", type=int, default=40, help="frames of samples (default: %(default)s)")
-    parser.add_argument("--lags", type=int, default=8)
+    parser.add_argument("--lags", type=int, default=package_lags(),
+                        help="lag slots per lane (default: %(default)s, from the RTL package)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--switch", type=int, nargs="*", default=[],
                         help="frames at which the mode changes (a flush of --flush-cycles cycles)")

@@ -98,6 +98,6 @@ module visor_lag_slot
   end
 
   // no start inside a running step
-  assert property (@(posedge word_clk) disable iff (clear) !start || !busy || (&word && &window));
+  assert property (@(posedge word_clk) disable iff (clear !== 1'b0) !start || !busy || (&word && &window));
 
 endmodule

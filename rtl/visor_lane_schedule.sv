@@ -196,9 +196,9 @@ module visor_lane_schedule
   assign report_swap = best_swap;
 
   // pending never starts before current
-  assert property (@(posedge clk) disable iff (clear) !entry_started[~head] || entry_started[head]);
+  assert property (@(posedge clk) disable iff (clear !== 1'b0) !entry_started[~head] || entry_started[head]);
 
   // launches never overlap
-  assert property (@(posedge clk) disable iff (clear) !start || !launch_on);
+  assert property (@(posedge clk) disable iff (clear !== 1'b0) !start || !launch_on);
 
 endmodule

@@ -132,7 +132,7 @@ module visor_lane_step_best
       end
     end
 
-    assert property (@(posedge clk) disable iff (clear) (class_close & (class_close - 1'b1)) == '0);
+    assert property (@(posedge clk) disable iff (clear !== 1'b0) (class_close & (class_close - 1'b1)) == '0);
   end
 
 endmodule

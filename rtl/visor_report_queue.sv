@@ -46,7 +46,7 @@ module visor_report_queue #(
   // A lane sends at most one check and one search report a frame, and the
   // queues drain in a few cycles, so a push never meets a full queue.
   report_queue_no_overflow : assert property (
-    @(posedge clk) disable iff (clear)
+    @(posedge clk) disable iff (clear !== 1'b0)
     (push && tail_valid) |-> pop
   );
 
