@@ -1,0 +1,155 @@
+# Visor-FSI build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# thread counts
+SYNTH_THREADS := 4
+PNR_THREADS := 4
+SIM_THREADS := 4
+EQUIV_THREADS := 4
+SIGNOFF_CORES := 4
+
+include tools/tools.mk
+-include flow/flow.mk
+
+LEVEL ?= visor_lane
+LEVELS := visor_lane visor_fsi
+design_visor_lane := designs/visor_lane.json
+design_visor_fsi := design.json
+config_visor_lane := signoff/visor_lane.toml
+config_visor_fsi := signoff/visor_fsi.toml
+sdc_visor_lane := constraints/visor_lane_func_a.sdc
+sdc_visor_fsi := constraints/visor_fsi_func_a.sdc
+rtl_files = $(shell python3 scripts/design_info.py $(design_$(1)) files)
+
+# layout files that later targets read
+LANE_PLACED := build/visor_lane/3_place.odb
+LANE_PLACED_DEF := build/visor_lane/3_place.def
+LANE_PLACED_NETLIST := build/visor_lane/3_place.v
+final_def = build/$(1)/6_final.def
+final_gds = build/$(1)/6_final.gds
+views_of = $(addprefix build/$(1)/views/$(1),.gds .lef .v .sdc .spef _SS.lib _TT.lib _FF.lib)
+
+# Checks of the bench runs. Mutants join once the bench passes at both levels.
+BENCH_CHECKS := lock,design,bench
+
+# steps of the continuous-integration run, in order
+TEST_STEPS := bench-lane bench-top synth-lane place-lane check-placed equiv-lane synth-top early-lane early-top check-floorplan
+
+# Stop with a plain message where no rule builds a stage yet, then build it.
+define need
+	@for target in $(1); do \
+	  $(MAKE) --no-print-directory -n $$target > /dev/null 2>&1 || { echo "make: nothing builds $$target yet, so '$@' stops here"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory $(1)
+endef
+
+.PHONY: help synth synth-lane synth-top place-lane check-placed equiv-lane check-floorplan early early-lane early-top bench bench-lane bench-top \
+        sim fourstate test signoff views versions clean
+
+help:
+	@echo "targets: synth LEVEL=visor_lane|visor_fsi, synth-lane, synth-top, place-lane, check-placed, equiv-lane,"
+	@echo "         early, bench, sim, fourstate, test, signoff, views, versions, clean"
+
+# synthesis
+synth: build/$(LEVEL)/1_synth.v
+synth-lane: build/visor_lane/1_synth.v
+synth-top: build/visor_fsi/1_synth.v
+
+define synth_rule
+build/$(1)/1_synth.v: $(call rtl_files,$(1)) $(design_$(1)) $(sdc_$(1)) tools/synth.tcl
+	@mkdir -p build/$(1)
+	@echo "synthesis of $(1)"
+	SYNTH_SDC=$(sdc_$(1)) $(SYNTH) $(1) $(SYNTH_THREADS) > build/$(1)/synth.log 2>&1 || { tail -n 20 build/$(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040" build/$(1)/synth.log
+	@cat build/$(1)/synth_vt.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+# lane through global placement, and its database as DEF and netlist
+place-lane: $(LANE_PLACED_DEF)
+
+$(LANE_PLACED_DEF) $(LANE_PLACED_NETLIST) &: $(LANE_PLACED) scripts/export_layout.tcl
+	LAYOUT_DB=$(LANE_PLACED) LAYOUT_DEF=$(LANE_PLACED_DEF) LAYOUT_NETLIST=$(LANE_PLACED_NETLIST) \
+	  $(PNR) scripts/export_layout.tcl > build/visor_lane/export.log 2>&1 || { tail -n 20 build/visor_lane/export.log; exit 1; }
+
+# equivalence of the placed lane with its RTL
+equiv-lane: $(LANE_PLACED_NETLIST)
+	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV) visor_lane $(LANE_PLACED_NETLIST)
+
+# constraints and taps before routing
+early: early-lane early-top
+
+early-lane: $(LANE_PLACED_DEF)
+	signoff run $(config_visor_lane) --early $(LANE_PLACED_DEF) --out build/signoff/visor_lane.early -j $(SIGNOFF_CORES)
+
+early-top: build/visor_fsi/1_synth.v
+	signoff run $(config_visor_fsi) --early build/visor_fsi/1_synth.v --out build/signoff/visor_fsi.early -j $(SIGNOFF_CORES)
+
+# bench runs judged by the sign-off command
+bench: bench-lane bench-top
+
+bench-lane:
+	signoff run $(config_visor_lane) --only $(BENCH_CHECKS) --out build/signoff/visor_lane.bench -j $(SIGNOFF_CORES)
+
+bench-top:
+	signoff run $(config_visor_fsi) --only $(BENCH_CHECKS) --out build/signoff/visor_fsi.bench -j $(SIGNOFF_CORES)
+
+# the bench in the simulator, every run
+sim:
+	SIM="$(SIM)" bash scripts/run_bench.sh $(design_visor_fsi) build/sim
+
+# four-state run: no control output unknown after reset
+fourstate:
+	@mkdir -p build/fourstate
+	@printf '%s\n' $(call rtl_files,visor_fsi) tb/models/*.sv tb/cells/*.sv tb/visor_fourstate_tb.sv > build/fourstate/files.f
+	$(SIM) -f build/fourstate/files.f --top visor_fourstate_tb $(FOURSTATE_ARGS) > build/fourstate/run.log 2>&1; \
+	  status=$$?; grep "^fourstate:\|FOURSTATE\|^ERROR" build/fourstate/run.log | head -n 20; \
+	  [ $$status -eq 0 ] && grep -qx "FOURSTATE PASS" build/fourstate/run.log && ! grep -q "FOURSTATE FAIL" build/fourstate/run.log
+
+# placed lane: constraints, endpoints, macros and supplies in every mode
+check-placed: $(LANE_PLACED) scripts/check_placed.tcl
+	@for mode in func_a func_b shift; do \
+	  LEVEL=visor_lane MODE=$$mode $(PNR) scripts/check_placed.tcl > build/visor_lane/check_placed_$$mode.log 2>&1; \
+	  status=$$?; grep -h "^check_placed: \|^CHECK PLACED" build/visor_lane/check_placed_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# placed lane against the floorplan and scan targets
+check-floorplan: check-floorplan-visor_lane
+
+# what continuous integration runs
+test:
+	@bash scripts/run_steps.sh $(TEST_STEPS)
+
+# every level to GDS, the sign-off command and the own scripts
+signoff:
+	$(call need,$(call final_def,visor_lane))
+	$(call need,$(call final_gds,visor_lane))
+	$(call need,$(call views_of,visor_lane))
+	signoff run $(config_visor_lane) -j $(SIGNOFF_CORES)
+	$(call need,$(call final_def,visor_fsi))
+	$(call need,$(call final_gds,visor_fsi))
+	signoff run $(config_visor_fsi) -j $(SIGNOFF_CORES)
+	$(call need,fourstate)
+	$(call need,scan-shift)
+	$(call need,flat-timing)
+	$(call need,mode-switch)
+
+# hand-off views of both levels
+views:
+	$(call need,$(call views_of,visor_lane))
+	$(call need,$(call views_of,visor_fsi))
+
+versions:
+	@$(SYNTH_VERSION)
+	@$(PNR_VERSION)
+	@$(SIM_VERSION)
+	@$(EQUIV_VERSION)
+
+# Remove only what this Makefile writes, since build/ may be shared.
+clean:
+	rm -rf $(addprefix build/,$(LEVELS) signoff sim fourstate test)

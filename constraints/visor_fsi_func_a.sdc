@@ -1,0 +1,4 @@
+# Top constraints, mode A
+
+set mode func_a
+source [file join [file dirname [info script]] visor_fsi_common.sdc]

@@ -1,0 +1,4 @@
+# Top constraints, scan shift
+
+set mode shift
+source [file join [file dirname [info script]] visor_fsi_common.sdc]

@@ -1,0 +1,4 @@
+# Lane constraints, mode B
+
+set mode func_b
+source [file join [file dirname [info script]] visor_lane_common.sdc]

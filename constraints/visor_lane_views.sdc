@@ -1,0 +1,10 @@
+# Lane constraints for its timing views
+
+# Every clock that reaches the lane's registers, through its clock mux and scan mux
+create_clock -name LCLKA -period 1000 [get_ports lclka]
+create_clock -name LCLKB -period 1333.3 [get_ports lclkb]
+create_clock -name SCLK -period 5000 [get_ports sclk]
+
+# The mux selects, test_mode and scan_en are left free, so the views carry arcs to all three clock
+# pins and the top picks one clock per mode by case analysis on the other pins. Drivers, loads,
+# port delays and derates are left to the top, which would otherwise count them twice.

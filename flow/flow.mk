@@ -1,0 +1,73 @@
+# Layout stages of each level
+
+LAYOUT_LEVELS := visor_lane visor_fsi
+layout_common = flow/load.tcl flow/$(1).cfg.tcl $(wildcard constraints/$(1)_*.sdc)
+
+# Run one stage script of a level in the router, with its log beside the database
+define run_stage
+	@echo "$(2) of $(1)"
+	LEVEL=$(1) $(PNR) flow/$(3) > build/$(1)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(2).log; exit 1; }
+endef
+
+define layout_rules
+build/$(1)/2_1_floorplan.odb: build/$(1)/1_synth.v flow/floorplan.tcl $(call layout_common,$(1))
+	$$(call run_stage,$(1),2_1_floorplan,floorplan.tcl)
+
+build/$(1)/2_2_scan.odb: build/$(1)/2_1_floorplan.odb flow/scan_swap.tcl
+	$$(call run_stage,$(1),2_2_scan,scan_swap.tcl)
+
+build/$(1)/2_floorplan.odb build/$(1)/2_floorplan.def &: build/$(1)/2_2_scan.odb flow/pdn.tcl
+	$$(call run_stage,$(1),2_3_pdn,pdn.tcl)
+
+build/$(1)/3_place.odb: build/$(1)/2_floorplan.odb flow/place.tcl
+	$$(call run_stage,$(1),3_place,place.tcl)
+
+build/$(1)/%.png: build/$(1)/%.def flow/picture.tcl
+	LEVEL=$(1) STAGE=$$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/$(1)/$$*_picture.log 2>&1 \
+	  || { tail -n 20 build/$(1)/$$*_picture.log; exit 1; }
+
+# Timing of the placed level in one mode: make build/LEVEL/3_place_MODE.rpt
+build/$(1)/3_place_%.rpt: build/$(1)/3_place.odb flow/report_timing.tcl
+	LEVEL=$(1) MODE=$$* $(PNR) flow/report_timing.tcl > build/$(1)/3_place_$$*.log 2>&1 || { tail -n 30 build/$(1)/3_place_$$*.log; exit 1; }
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
+
+# The lane's abstract from its floorplan, for the top's floorplan
+build/visor_lane/views/visor_lane.lef: build/visor_lane/2_floorplan.odb flow/abstract.tcl
+	@mkdir -p build/visor_lane/views
+	$(call run_stage,visor_lane,abstract,abstract.tcl)
+
+# The lane's timing view of each corner, written one corner a session from the views' constraints
+build/visor_lane/views/visor_lane_%.lib: build/visor_lane/3_place.odb flow/timing_model.tcl constraints/visor_lane_views.sdc
+	@mkdir -p build/visor_lane/views
+	@echo "timing view of visor_lane at $*"
+	LEVEL=visor_lane MODE=views CORNER=$* $(PNR) flow/timing_model.tcl > build/visor_lane/timing_model_$*.log 2>&1 \
+	  || { tail -n 30 build/visor_lane/timing_model_$*.log; exit 1; }
+
+.PHONY: lane-views
+lane-views: build/visor_lane/views/visor_lane.lef $(foreach corner,SS TT FF,build/visor_lane/views/visor_lane_$(corner).lib)
+
+build/visor_fsi/2_1_floorplan.odb: build/visor_lane/views/visor_lane.lef
+build/visor_fsi/3_place.odb: build/visor_lane/views/visor_lane_SS.lib
+
+build/visor_fsi/3_place.def build/visor_fsi/3_place.v &: build/visor_fsi/3_place.odb scripts/export_layout.tcl
+	LAYOUT_DB=build/visor_fsi/3_place.odb LAYOUT_DEF=build/visor_fsi/3_place.def LAYOUT_NETLIST=build/visor_fsi/3_place.v \
+	  $(PNR) scripts/export_layout.tcl > build/visor_fsi/export.log 2>&1 || { tail -n 20 build/visor_fsi/export.log; exit 1; }
+
+.PHONY: floorplan-lane floorplan-top place-top placed-timing
+floorplan-lane: build/visor_lane/2_floorplan.png
+floorplan-top: build/visor_fsi/2_floorplan.png
+place-top: build/visor_fsi/3_place.def
+placed-timing: $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,func_a func_b shift,build/$(level)/3_place_$(mode).rpt))
+
+# Floorplan and scan targets of a placed level: make check-floorplan-visor_lane
+check-floorplan-%: build/%/3_place.def scripts/check_floorplan.tcl
+	LEVEL=$* DEF=build/$*/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on settings with a wrong layer and utilization
+.PHONY: check-floorplan-case
+check-floorplan-case: build/visor_lane/3_place.def scripts/check_floorplan.tcl
+	@if LEVEL=visor_lane DEF=build/visor_lane/3_place.def CONFIG=tests/cases/floorplan_wrong_layer.cfg.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > build/visor_lane/check_floorplan_case.log 2>&1; then \
+	  echo "check-floorplan-case: the check passed a bad settings file"; exit 1; \
+	else grep "FAIL" build/visor_lane/check_floorplan_case.log; fi

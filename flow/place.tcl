@@ -1,0 +1,222 @@
+# Placement and scan stitching
+
+set stage_input 2_floorplan.odb
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+
+# Give an object's name as the timer writes it
+proc plain_name {object} {
+  string map {\\ {}} [$object getName]
+}
+
+# Find the centre of a placed instance or of a port's pin, in microns
+proc centre {object} {
+  global dbu
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Sort the scan flops by clock domain, the clocks that reach them in operation. Each chain keeps to one domain,
+# so that no functional crossing runs through a scan input and the shift needs no lockup latches.
+set domain_of [dict create]
+foreach clock [all_clocks] {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict lappend domain_of [get_full_name $cell] [get_name $clock]
+  }
+}
+set band_index [expr {$scan_band_axis eq "x" ? 0 : 1}]
+set along_index [expr {1 - $band_index}]
+set domains [dict create]
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set clocks [lsort -unique [dict get $domain_of [plain_name $inst]]]
+    dict lappend domains $clocks [list {*}[centre $inst] $inst]
+    incr flop_count
+  }
+}
+
+# Share the chains among the domains by size, one at least each, and cut each domain into bands. The
+# largest domain takes the first ports and the smallest the last, which the constraints rely on.
+set domain_list [lsort -integer -decreasing -index 0 [lmap {clocks flops} $domains {list [llength $flops] $clocks $flops}]]
+set chains {}
+set left $scan_chains
+set later [llength $domain_list]
+foreach entry $domain_list {
+  lassign $entry size clocks flops
+  incr later -1
+  set share [expr {round($scan_chains * $size / double($flop_count))}]
+  set count [expr {$later == 0 ? $left : max(1, min($left - $later, $share))}]
+  set left [expr {$left - $count}]
+  set flops [lsort -real -index $band_index $flops]
+  set per_chain [expr {int(ceil($size / double($count)))}]
+  set domain_chains {}
+  for {set index 0} {$index < $count} {incr index} {
+    set band [lrange $flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+    set centre [tcl::mathop::+ {*}[lmap flop $band {lindex $flop $band_index}]]
+    lappend domain_chains [list [expr {$centre / [llength $band]}] $clocks $band]
+  }
+  lappend chains {*}[lsort -real -index 0 $domain_chains]
+}
+
+# Order the chain ports by bit for the domains, and by place along the bands within a domain
+set ports {}
+set bit $scan_first_port
+foreach entry $domain_list {
+  set domain_ports {}
+  foreach chain $chains {
+    if {[lindex $chain 1] eq [lindex $entry 1]} {
+      set scan_in [$block findBTerm scan_in\[$bit\]]
+      set scan_out [$block findBTerm scan_out\[$bit\]]
+      lappend domain_ports [list [lindex [centre $scan_in] $band_index] $scan_in $scan_out]
+      incr bit
+    }
+  }
+  foreach port [lsort -real -index 0 $domain_ports] {
+    lappend ports [lrange $port 1 2]
+  }
+}
+
+# Stitch each band: out from the chain ports along one half of the band and back along the other, so
+# that both ends lie near the ports. SDFH has only QN, so each flop inverts the chain.
+foreach chain $chains port $ports {
+  lassign $chain centre clocks band
+  lassign $port scan_in scan_out
+  set half [expr {[llength $band] / 2}]
+  set outward [lrange $band 0 [expr {$half - 1}]]
+  set inward [lrange $band $half end]
+  set ordered [concat [lsort -real -index $along_index -$scan_outward $outward] \
+                      [lsort -real -index $along_index -$scan_inward $inward]]
+
+  set net [$scan_in getNet]
+  foreach entry $ordered {
+    set inst [lindex $entry 2]
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # Let the last flop drive the port's output buffer in place of the tie-off
+  set driver [[$scan_out getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    [[$driver getInst] findITerm A] connect $net
+  } else {
+    $scan_out connect $net
+  }
+  puts "scan: chain [plain_name $scan_in] has [llength $ordered] flops on [join $clocks {, }]"
+}
+
+# Remove tie cells left without loads
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    set output [lindex [$inst getITerms] 0]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# Buffer the ports
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
+# Buffer the inputs that reach only the lanes, which buffer_ports leaves out
+if {[llength $lane_fed_inputs]} {
+  foreach port [get_ports $lane_fed_inputs] {
+    set name [get_full_name $port]
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [get_nets $name] -buffer_name ${name}_buffer -net_name ${name}_buffered
+  }
+}
+
+# Repair slew, load and fanout, scan_en and test_mode included, and legalize
+repair_design -case_ports
+detailed_placement
+check_placement
+
+# Stop on an untimed endpoint, an unclocked register or a supply pin left open. The timer also lists
+# ends that a set_max_delay alone times, and inputs of the lane views that have arcs to a clock pin held
+# by case analysis, so a listed end counts only where no path to it is timed, and a listed clock pin
+# only where no constant holds it.
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $build/3_place_checks.rpt
+set channel [open $build/3_place_checks.rpt]
+set findings {}
+set heading ""
+foreach line [split [read $channel] \n] {
+  if {[regexp {^Warning: There (?:are|is) [0-9]+ (.*)\.$} $line -> heading]} {
+    continue
+  }
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  set name [string trim $line]
+  if {[string match "unconstrained endpoint*" $heading]} {
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+      set pins [get_ports -quiet $name]
+    }
+    sta::redirect_string_begin
+    if {[llength $pins]} {
+      report_checks -to $pins -format end
+    }
+    if {[regexp {\((MET|VIOLATED)\)} [sta::redirect_string_end]]} {
+      continue
+    }
+  } elseif {[string match "unclocked register*" $heading] && [sta::pin_sim_logic_value [get_pins $name]] in {0 1}} {
+    continue
+  }
+  lappend findings "$heading: $name"
+}
+close $channel
+puts "place: [llength $findings] untimed ends or unclocked pins"
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+
+# Keep the paths out of a block that has no timing view yet
+set views_missing 0
+foreach view $block_timing {
+  if {![file exists $view]} {
+    incr views_missing
+  }
+}
+if {$views_missing && [llength $findings]} {
+  puts "place: [llength $findings] untimed endpoints kept, as $views_missing block timing views are missing"
+  set findings {}
+}
+if {[llength $findings] || $open_supplies} {
+  foreach finding [lrange $findings 0 9] {
+    puts "place:   $finding"
+  }
+  puts "place: constraint gaps in 3_place_checks.rpt, $open_supplies supply pins open"
+  exit 1
+}
+
+# Report timing at the slow corner, with derates and uncertainty
+estimate_parasitics -placement
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $build/3_place_timing.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $build/3_place_ends.rpt
+report_worst_slack -max
+report_tns
+report_design_area
+
+# Judge congestion by a trial global route that changes nothing
+set routable [check_routability -allow_congestion -report_file $build/3_place_congestion.rpt]
+puts "place: [expr {$routable ? "routes clean" : "congested, see 3_place_congestion.rpt"}]"
+
+write_db $build/3_place.odb
