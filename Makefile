@@ -14,6 +14,7 @@ SIGNOFF_CORES := 4
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/backend.mk
 
 LEVEL ?= visor_lane
 LEVELS := visor_lane visor_fsi

@@ -64,10 +64,23 @@ placed-timing: $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,func_a func_b shi
 check-floorplan-%: build/%/3_place.def scripts/check_floorplan.tcl
 	LEVEL=$* DEF=build/$*/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# The check must fail on settings with a wrong layer and utilization
+# The check must fail on lane settings with a wrong layer and utilization, and on a lane abstract that
+# leaves a layer open at the top
 .PHONY: check-floorplan-case
-check-floorplan-case: build/visor_lane/3_place.def scripts/check_floorplan.tcl
+check-floorplan-case: build/visor_lane/3_place.def build/visor_fsi/3_place.def scripts/check_floorplan.tcl
 	@if LEVEL=visor_lane DEF=build/visor_lane/3_place.def CONFIG=tests/cases/floorplan_wrong_layer.cfg.tcl \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > build/visor_lane/check_floorplan_case.log 2>&1; then \
-	  echo "check-floorplan-case: the check passed a bad settings file"; exit 1; \
+	  echo "check-floorplan-case: the check passed a bad lane settings file"; exit 1; \
 	else grep "FAIL" build/visor_lane/check_floorplan_case.log; fi
+	sed '/^ *OBS/,/^ *END *$$/{/LAYER M3 ;/{N;d}}' build/visor_lane/views/visor_lane.lef > build/visor_lane/views/visor_lane_open_m3.lef
+	@if LEVEL=visor_fsi DEF=build/visor_fsi/3_place.def CONFIG=tests/cases/floorplan_open_abstract.cfg.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > build/visor_fsi/check_floorplan_case.log 2>&1; then \
+	  echo "check-floorplan-case: the check passed a lane abstract with M3 open"; exit 1; \
+	else grep "FAIL" build/visor_fsi/check_floorplan_case.log; fi
+
+# Placed pictures for the documents, reduced to 32 colours to stay small
+.PHONY: doc-images
+doc-images: build/visor_lane/3_place.png build/visor_fsi/3_place.png
+	@mkdir -p doc/images
+	convert build/visor_lane/3_place.png -colors 32 PNG8:doc/images/visor_lane_place.png
+	convert build/visor_fsi/3_place.png -colors 32 PNG8:doc/images/visor_fsi_place.png

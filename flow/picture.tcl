@@ -18,6 +18,6 @@ foreach view $block_views {
 }
 read_def build/$level/$stage.def
 
-# Draw the whole level, with the supply nets left out so that the cells show
-save_image -resolution [expr {$level eq "visor_lane" ? 0.1 : 0.25}] \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} build/$level/$stage.png
+# Draw the whole level 1,100 pixels wide, where the top's cells still show, with the supply nets left
+# out
+save_image -width 1100 -display_option {Nets/Power false} -display_option {Nets/Ground false} build/$level/$stage.png

@@ -6,8 +6,31 @@ source flow/load.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Buffer the inputs that reach only the lanes, which buffer_ports leaves out. Each buffer drives its wire
+# over the lanes on M7, where no repeater can stand, so it is sized for the whole wire and repair leaves
+# the net alone. Repeaters added there would all pile up in the north strip.
+set lane_input_buffers {}
+foreach port [get_ports -quiet $lane_fed_inputs] {
+  set name [get_full_name $port]
+  set buffer [insert_buffer -buffer_cell $lane_input_buffer -net [get_nets $name] -buffer_name ${name}_buffer \
+                -net_name ${name}_buffered]
+  set wire [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  set_dont_touch $buffer
+  set_dont_touch $wire
+  set_net_routing -layers M7 $wire
+  lappend lane_input_buffers [$block findBTerm $name] [sta::sta_to_db_inst $buffer]
+}
+
 # Place for timing
 global_placement -timing_driven -density $place_density
+
+# Move each lane input buffer under its port, since the placer pulls it toward the far lanes, where no
+# row lies. The port's own net then stays short and needs no repair.
+set top_row [expr {[[$block getCoreArea] yMax] - round(0.27 * $dbu)}]
+foreach {bterm inst} $lane_input_buffers {
+  set box [$bterm getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $top_row
+}
 
 # Give an object's name as the timer writes it
 proc plain_name {object} {
@@ -129,14 +152,6 @@ foreach inst [$block getInsts] {
 # Buffer the ports
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-
-# Buffer the inputs that reach only the lanes, which buffer_ports leaves out
-if {[llength $lane_fed_inputs]} {
-  foreach port [get_ports $lane_fed_inputs] {
-    set name [get_full_name $port]
-    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [get_nets $name] -buffer_name ${name}_buffer -net_name ${name}_buffered
-  }
-}
 
 # Repair slew, load and fanout, scan_en and test_mode included, and legalize
 repair_design -case_ports

@@ -50,4 +50,5 @@ set scan_inward decreasing
 # Placement
 set top_layer M7
 set lane_fed_inputs {fe_data* fe_valid fe_ctrl}
+set lane_input_buffer BUFx6f_ASAP7_75t_SL
 set place_density 0.55

@@ -47,4 +47,5 @@ set scan_inward increasing
 # Placement
 set top_layer M6
 set lane_fed_inputs {}
+set lane_input_buffer {}
 set place_density 0.62

@@ -385,9 +385,13 @@ foreach view $block_views {
         lappend above M$layer
       }
     }
-    if {[llength $open] || [llength $above]} {
-      fail "$macro abstract leaves [join $open {, }] open and uses [join [lsort -unique $above] {, }] above M$block_top"
-    } else {
+    if {[llength $open]} {
+      fail "$macro abstract leaves [join $open {, }] open"
+    }
+    if {[llength $above]} {
+      fail "$macro abstract uses [join [lsort -unique $above] {, }] above M$block_top"
+    }
+    if {![llength $open] && ![llength $above]} {
       pass "$macro abstract closes M1 to M$block_top over its outline and leaves the layers above free"
     }
   }
