@@ -59,6 +59,7 @@
       "+test=config",
       "+test=bursts",
       "+test=phases",
+      "+test=peaks",
       "+test=swap",
       "+test=loss",
       "+test=resets",

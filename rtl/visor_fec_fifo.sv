@@ -149,10 +149,11 @@ module visor_fec_fifo
   // assertions, the first for the word that a full FIFO would drop
   never_full: assert property (@(posedge clk) disable iff (!fifo_arst_line_n) !(wr_valid && full));
 
+  // Both checks start one cycle after the reset, so a start state from before it is never compared.
   write_gray_steps: assert property (@(posedge clk) disable iff (!fifo_arst_line_n)
-    $onehot0(write_gray ^ $past(write_gray)));
+    $past(fifo_arst_line_n) |-> $onehot0(write_gray ^ $past(write_gray)));
 
   read_gray_steps: assert property (@(posedge fclk) disable iff (!fifo_arst_fclk_n)
-    $onehot0(read_gray ^ $past(read_gray)));
+    $past(fifo_arst_fclk_n) |-> $onehot0(read_gray ^ $past(read_gray)));
 
 endmodule

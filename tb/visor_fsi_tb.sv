@@ -1,0 +1,1419 @@
+// Visor-FSI top-level testbench
+
+`timescale 1ns/1ps
+
+module visor_fsi_tb;
+
+  import visor_tb_pkg::*;
+
+  // shortest resets, in ns
+  localparam real LINE_RESET_NS = 8.0;
+  localparam real FCLK_RESET_NS = 4.0;
+
+  // The first word taken after lrst_n rises is in the cycle that ends with this LCLKA edge.
+  localparam int RESET_FIRST_EDGE = 9;
+
+  // clock half periods
+  localparam real LCLKB_HALF = 0.667;
+  localparam real FCLK_HALF = 0.499;
+  localparam real FCLK_START = 0.213;
+  localparam real SCLK_HALF = 2.5;
+  localparam real DRIVE_DELAY = 0.05;
+
+  // search figures
+  localparam int LAGS = visor_pkg::LAGS;
+  localparam int GROUPS = (64 + visor_pkg::LAGS - 1) / visor_pkg::LAGS;
+  localparam int STEP_WORDS = (FRAME_SYMBOLS + visor_pkg::LAGS + 3) / 4;
+  localparam int FULL_SEARCH_WORDS = 16 * (GROUPS * FRAME_SYMBOLS + (GROUPS - 1) * visor_pkg::LAGS
+                                     + ((64 - ((GROUPS - 1) * visor_pkg::LAGS) % 64) % 64)) / 4;
+
+  // ports
+  logic lclka;
+  logic lclkb;
+  logic fclk;
+  logic sclk;
+  logic lrst_n;
+  logic frst_n;
+  logic mode_sel;
+  logic test_mode;
+  logic scan_en;
+  logic [19:0] scan_in;
+  wire [19:0] scan_out;
+  logic [511:0] fe_data;
+  logic fe_valid;
+  logic fe_ctrl;
+  wire [511:0] fec_data;
+  wire [3:0] fec_valid;
+  wire [3:0] fec_sof;
+  wire [3:0] fec_lock;
+  wire [15:0] fec_id;
+
+  visor_fsi dut (
+    .lclka(lclka),
+    .lclkb(lclkb),
+    .fclk(fclk),
+    .sclk(sclk),
+    .mode_sel(mode_sel),
+    .test_mode(test_mode),
+    .lrst_n(lrst_n),
+    .frst_n(frst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .fe_data(fe_data),
+    .fe_valid(fe_valid),
+    .fe_ctrl(fe_ctrl),
+    .fec_data(fec_data),
+    .fec_valid(fec_valid),
+    .fec_sof(fec_sof),
+    .fec_lock(fec_lock),
+    .fec_id(fec_id)
+  );
+
+  // clocks
+  real lclka_half = 0.5;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      lclka_half = period / 2.0;
+    end
+    lclka = 1'b0;
+    forever #(lclka_half) lclka = ~lclka;
+  end
+
+  initial begin
+    lclkb = 1'b0;
+    forever #(LCLKB_HALF) lclkb = ~lclkb;
+  end
+
+  initial begin
+    fclk = 1'b0;
+    #(FCLK_START);
+    forever #(FCLK_HALF) fclk = ~fclk;
+  end
+
+  initial begin
+    sclk = 1'b0;
+    forever #(SCLK_HALF) sclk = ~sclk;
+  end
+
+  // bench state
+  string test_name;
+  int seed;
+  Random rng;
+  SubcarrierGen gen [4];
+  Scoreboard board [4];
+  bit monitor_on;
+  bit quiet;
+  bit [3:0] id_low;
+  bit line_b;
+  longint line_cycles;
+  longint lane_words;
+
+  // throughput window
+  bit measuring;
+  longint window_cycles;
+  longint window_words;
+  int window_first [$];
+  int window_last [$];
+  real window_start_ns;
+  real window_end_ns;
+
+  // expected output of a replay
+  bit replay;
+  logic [127:0] replay_words [4][$];
+  logic replay_sof [4][$];
+  logic [3:0] replay_id [4][$];
+  int replay_seen [4];
+
+  // timing of a forked reset
+  real reset_assert_ns;
+  real reset_release_ns;
+  bit reset_line;
+  bit reset_fclk;
+  real fclk_assert_ns;
+  real fclk_release_ns;
+
+  // output monitor
+  always @(negedge fclk) begin
+    if (monitor_on) begin
+      if (quiet && (fec_valid !== '0 || fec_sof !== '0 || fec_id !== '0 || fec_lock !== '0)) begin
+        fail($sformatf("outputs not low during a reset: valid %b sof %b id %h lock %b", fec_valid,
+                       fec_sof, fec_id, fec_lock));
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (fec_valid[k] !== 1'b1 && fec_sof[k] !== 1'b0) begin
+          fail($sformatf("subcarrier %0d: fec_sof high without fec_valid", k));
+        end
+        if (id_low[k]) begin
+          if (fec_valid[k] === 1'b1) begin
+            id_low[k] = 0;
+          end else if (fec_id[4*k +: 4] !== 4'h0 || fec_sof[k] !== 1'b0) begin
+            fail($sformatf("subcarrier %0d: fec_id not 0 after a reset", k));
+          end
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if ($isunknown(fec_valid[k]) || $isunknown(fec_lock[k])) begin
+          fail($sformatf("subcarrier %0d: fec_valid or fec_lock unknown", k));
+        end else begin
+          if (replay) begin
+            board[k].locked = fec_lock[k];
+          end else if (fec_lock[k] && !board[k].locked) begin
+            board[k].lock_rose($realtime, model_lane_en[k]);
+          end else if (!fec_lock[k] && board[k].locked) begin
+            board[k].lock_fell($realtime);
+          end
+          if (fec_valid[k] && replay) begin
+            replay_take(k, fec_data[128*k +: 128], fec_sof[k], fec_id[4*k +: 4]);
+          end else if (fec_valid[k]) begin
+            if (quiet) begin
+              fail($sformatf("subcarrier %0d: fec_valid high during reset", k));
+            end else begin
+              board[k].take($realtime, fec_data[128*k +: 128], fec_sof[k], fec_id[4*k +: 4]);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void progress(string text);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // line-side words
+
+  function automatic void set_line_clock(bit mode_b);
+    line_b = mode_b;
+    line_period_ns = mode_b ? 2.0 * LCLKB_HALF : 2.0 * lclka_half;
+  endfunction
+
+  task automatic next_cycle();
+    if (line_b) begin
+      @(posedge lclkb);
+    end else begin
+      @(posedge lclka);
+    end
+    #(DRIVE_DELAY);
+    line_cycles++;
+    if (measuring) begin
+      window_cycles++;
+    end
+    if (line_cycles % 64 == 0) begin
+      for (int k = 0; k < 4; k++) begin
+        board[k].audit($realtime);
+      end
+    end
+  endtask
+
+  task automatic put_idle();
+    logic [511:0] noise;
+    next_cycle();
+    noise = rng.bits512();
+    fe_data = noise;
+    fe_valid = 1'b0;
+    fe_ctrl = noise[0];
+  endtask
+
+  task automatic put_config(logic [127:0] word);
+    logic [511:0] noise;
+    next_cycle();
+    noise = rng.bits512();
+    fe_data = {noise[511:128], word};
+    fe_valid = 1'b1;
+    fe_ctrl = 1'b1;
+  endtask
+
+  task automatic put_sample();
+    logic [511:0] word;
+    real now;
+    int first [4];
+    int last [4];
+    next_cycle();
+    now = $realtime;
+    for (int k = 0; k < 4; k++) begin
+      first[k] = (gen[k].position == 0) ? gen[k].next_index : gen[k].current.index;
+      for (int s = 0; s < 4; s++) begin
+        word[128*s + 32*k +: 32] = gen[k].next_symbol(now);
+      end
+      last[k] = gen[k].current.index;
+    end
+    fe_data = word;
+    fe_valid = 1'b1;
+    fe_ctrl = 1'b0;
+    lane_words++;
+    if (measuring) begin
+      window_words++;
+      for (int k = 0; k < 4; k++) begin
+        window_first.push_back(first[k]);
+        window_last.push_back(last[k]);
+      end
+    end
+  endtask
+
+  task automatic put_samples(int count);
+    repeat (count) put_sample();
+  endtask
+
+  task automatic put_idles(int count);
+    repeat (count) put_idle();
+  endtask
+
+  // Send a packet with idle cycles between words. A good packet updates the bench's copy
+  // of the registers as its last word goes out.
+  task automatic put_packet(ConfigPacket packet, int gap_percent);
+    int unsigned old_lane_en;
+    old_lane_en = model_lane_en;
+    for (int i = 0; i < packet.words.size(); i++) begin
+      while (i > 0 && rng.chance(gap_percent)) begin
+        put_idle();
+      end
+      put_config(packet.words[i]);
+    end
+    if (packet.good) begin
+      packet.commit();
+      for (int k = 0; k < 4; k++) begin
+        if (old_lane_en[k] && !model_lane_en[k]) begin
+          board[k].drop_allowed = 1;
+        end
+      end
+    end
+  endtask
+
+  task automatic configure(logic [7:0] addresses[$], logic [31:0] values[$]);
+    ConfigPacket packet;
+    packet = make_packet(addresses, values, rng);
+    put_packet(packet, 20);
+    progress($sformatf("configured THRESH %0d MISS_LIMIT %0d LANE_EN %b ID_MASK %h", model_thresh,
+                       model_miss_limit, model_lane_en[3:0], model_id_mask[15:0]));
+  endtask
+
+  // traffic with idle and configuration words, which must change nothing
+  int idle_percent;
+  int config_percent;
+  logic [127:0] harmless [$];
+
+  task automatic refill_harmless();
+    ConfigPacket packet;
+    logic [7:0] addresses [$];
+    logic [31:0] values [$];
+    int choice;
+    // Good packets rewrite the values in force. Spoiled ones would stop every lane.
+    choice = rng.range(0, 3);
+    addresses = {ADDRESS_THRESH, ADDRESS_MISS_LIMIT, ADDRESS_LANE_EN, ADDRESS_ID_MASK};
+    if (rng.chance(50)) begin
+      values = {model_thresh, model_miss_limit, model_lane_en, model_id_mask};
+      packet = make_packet(addresses[0:choice], values[0:choice], rng);
+    end else begin
+      values = {32'hffff, 32'h1, 32'h0, 32'h1};
+      packet = make_packet(addresses[0:choice], values[0:choice], rng);
+      packet.spoil(rng.range(0, 7), rng);
+    end
+    foreach (packet.words[i]) begin
+      harmless.push_back(packet.words[i]);
+    end
+  endtask
+
+  int gap_left;
+
+  task automatic put_traffic();
+    int draw;
+    if (gap_left > 0) begin
+      gap_left--;
+      if (rng.chance(70)) begin
+        put_idle();
+      end else begin
+        if (harmless.size() == 0) begin
+          refill_harmless();
+        end
+        put_config(harmless.pop_front());
+      end
+      return;
+    end
+    if (idle_percent > 0 && rng.chance(2)) begin
+      gap_left = rng.range(1, 24);
+    end
+    draw = rng.range(0, 99);
+    if (draw < idle_percent) begin
+      put_idle();
+    end else if (draw < idle_percent + config_percent) begin
+      if (harmless.size() == 0) begin
+        refill_harmless();
+      end
+      put_config(harmless.pop_front());
+    end else begin
+      put_sample();
+    end
+  endtask
+
+  // Drop what is left of an interrupted packet, so that no stale tail is taken for a header.
+  task automatic end_traffic();
+    harmless.delete();
+    put_sample();
+  endtask
+
+  // waits on the output side
+
+  function automatic bit all_locked(bit [3:0] lanes);
+    for (int k = 0; k < 4; k++) begin
+      if (lanes[k] && !board[k].locked) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit all_unlocked(bit [3:0] lanes);
+    for (int k = 0; k < 4; k++) begin
+      if (lanes[k] && board[k].locked) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_locked(bit [3:0] lanes, longint limit, string label);
+    longint start;
+    start = line_cycles;
+    while (!all_locked(lanes)) begin
+      if (line_cycles - start > limit) begin
+        fail($sformatf("%s: lanes %b not locked after %0d cycles", label, lanes, limit));
+        return;
+      end
+      put_traffic();
+    end
+    progress($sformatf("%s: lanes %b locked after %0d cycles", label, lanes, line_cycles - start));
+  endtask
+
+  task automatic wait_unlocked(bit [3:0] lanes, longint limit, string label);
+    longint start;
+    start = line_cycles;
+    while (!all_unlocked(lanes)) begin
+      if (line_cycles - start > limit) begin
+        fail($sformatf("%s: lanes %b still locked after %0d cycles", label, lanes, limit));
+        return;
+      end
+      put_traffic();
+    end
+    progress($sformatf("%s: lanes %b unlocked after %0d cycles", label, lanes, line_cycles - start));
+  endtask
+
+  // Wait until each lane delivers more whole frames.
+  task automatic wait_frames(bit [3:0] lanes, int count, string label);
+    int target [4];
+    longint start;
+    bit done;
+    start = line_cycles;
+    for (int k = 0; k < 4; k++) begin
+      target[k] = board[k].whole_frames + count;
+    end
+    do begin
+      done = 1;
+      for (int k = 0; k < 4; k++) begin
+        if (lanes[k] && board[k].whole_frames < target[k]) begin
+          done = 0;
+        end
+      end
+      if (!done) begin
+        if (line_cycles - start > longint'(count + 2) * 2 * FRAME_WORDS) begin
+          fail($sformatf("%s: lanes %b did not deliver %0d whole frames", label, lanes, count));
+          return;
+        end
+        put_traffic();
+      end
+    end while (!done);
+    progress($sformatf("%s: %0d whole frames delivered on lanes %b", label, count, lanes));
+  endtask
+
+  // stop just before the word that holds a frame's first symbol
+  task automatic wait_frame_start(int lane);
+    while (gen[lane].position != 0 && gen[lane].position <= FRAME_SYMBOLS - 4) begin
+      put_traffic();
+    end
+  endtask
+
+  // run start
+
+  function automatic int unsigned id_mask(int ids [$]);
+    int unsigned mask;
+    mask = 0;
+    foreach (ids[i]) begin
+      mask[ids[i]] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // distinct random IDs and carrier rotations, one per subcarrier
+  function automatic void pick_ids();
+    int ids [$];
+    int candidate;
+    while (ids.size() < 4) begin
+      candidate = rng.range(0, 15);
+      if (!(candidate inside {ids})) begin
+        ids.push_back(candidate);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      gen[k].id = ids[k];
+      gen[k].rotation = rng.range(0, 3);
+    end
+  endfunction
+
+  // a phase found by the first search step of an ID
+  function automatic int early_phase();
+    return 64 * rng.range(0, 31) + rng.range(0, visor_pkg::LAGS - 1);
+  endfunction
+
+  // Assert both resets with a falling edge, so that flops with an asynchronous reset see it
+  // from any start state.
+  task automatic apply_start_reset();
+    lrst_n = 1'b1;
+    frst_n = 1'b1;
+    #(0.1);
+    lrst_n = 1'b0;
+    frst_n = 1'b0;
+    #(LINE_RESET_NS);
+    lrst_n = 1'b1;
+    frst_n = 1'b1;
+  endtask
+
+  task automatic start_run(bit mode_b);
+    mode_sel = mode_b;
+    set_line_clock(mode_b);
+    fe_valid = 1'b0;
+    fe_ctrl = 1'b0;
+    fe_data = '0;
+    apply_start_reset();
+    id_low = 4'hf;
+    monitor_on = 1;
+    progress($sformatf("reset released, mode %s", mode_b ? "B" : "A"));
+
+    // A high mode_sel is handled as a mode change after reset, so wait for it.
+    put_idles(mode_b ? 160 : 24);
+    lane_words = 0;
+  endtask
+
+  task automatic set_phases(int phases [4]);
+    for (int k = 0; k < 4; k++) begin
+      gen[k].set_phase(phases[k], 4 * lane_words);
+    end
+  endtask
+
+  // resets in mid-traffic
+
+  function automatic real next_edge(real after, real first, real half);
+    real cycles;
+    cycles = $ceil((after - first) / (2.0 * half));
+    return first + cycles * 2.0 * half;
+  endfunction
+
+  // Run a reset beside the traffic. With both domains, frst_n moves by fclk_shift ns against
+  // lrst_n, so that either may go first.
+  task automatic forked_reset(real release_ns, bit line, bit fclk_domain, real fclk_shift);
+    reset_release_ns = release_ns;
+    reset_assert_ns = release_ns - (line ? LINE_RESET_NS : FCLK_RESET_NS);
+    reset_line = line;
+    reset_fclk = fclk_domain;
+    fclk_assert_ns = reset_assert_ns + (line ? fclk_shift : 0.0);
+    fclk_release_ns = reset_release_ns + (line ? fclk_shift : 0.0);
+    fork
+      begin
+        if (reset_line) begin
+          #(reset_assert_ns - $realtime);
+          lrst_n = 1'b0;
+          reset_model();
+          #(reset_release_ns - $realtime);
+          lrst_n = 1'b1;
+        end
+      end
+      begin
+        if (reset_fclk) begin
+          #(fclk_assert_ns - $realtime);
+          frst_n = 1'b0;
+          #(fclk_release_ns - $realtime);
+          frst_n = 1'b1;
+        end
+      end
+      begin
+        #((reset_fclk ? (fclk_assert_ns < reset_assert_ns ? fclk_assert_ns : reset_assert_ns)
+                      : reset_assert_ns) - $realtime);
+        for (int k = 0; k < 4; k++) begin
+          board[k].cut_allowed = 1;
+          if (reset_line) begin
+            board[k].drop_allowed = 1;
+          end else begin
+            board[k].ignore_lock = 1;
+          end
+        end
+
+        // Both resets clear the outputs asynchronously.
+        #(0.6);
+        quiet = 1;
+        id_low = 4'hf;
+        for (int k = 0; k < 4; k++) begin
+          board[k].in_frame = 0;
+          board[k].stop_expecting();
+        end
+        #((reset_fclk && fclk_release_ns > reset_release_ns ? fclk_release_ns : reset_release_ns)
+          - $realtime);
+        quiet = 0;
+      end
+    join_none
+  endtask
+
+  task automatic wait_release();
+    while ($realtime < reset_release_ns) begin
+      put_sample();
+    end
+  endtask
+
+  // pick a release time at a fraction of a cycle after a line or FCLK edge
+  typedef enum {ON_LCLKA, ON_LCLKB, ON_FCLK} clock_t;
+
+  function automatic real release_time(clock_t clock, real fraction);
+    real after;
+    after = $realtime + LINE_RESET_NS + 8.0;
+    case (clock)
+      ON_FCLK: return next_edge(after, FCLK_START + FCLK_HALF, FCLK_HALF) + fraction * 2.0 * FCLK_HALF;
+      ON_LCLKB: return next_edge(after, LCLKB_HALF, LCLKB_HALF) + fraction * 2.0 * LCLKB_HALF;
+      default: return next_edge(after, lclka_half, lclka_half) + fraction * 2.0 * lclka_half;
+    endcase
+  endfunction
+
+  function automatic string clock_phases(real at);
+    real a;
+    real b;
+    real f;
+    a = at - next_edge(at - 2.0 * lclka_half, lclka_half, lclka_half);
+    b = at - next_edge(at - 2.0 * LCLKB_HALF, LCLKB_HALF, LCLKB_HALF);
+    f = at - next_edge(at - 2.0 * FCLK_HALF, FCLK_START + FCLK_HALF, FCLK_HALF);
+    return $sformatf("%0.3f ns after LCLKA, %0.3f ns after LCLKB, %0.3f ns after FCLK", a, b, f);
+  endfunction
+
+  // workload
+
+  task automatic test_workload();
+    int phases [4];
+    int measure_frames;
+    int carried;
+    int lost;
+    bit ok;
+    real ratio;
+
+    measure_frames = 6;
+    pick_ids();
+    for (int k = 0; k < 4; k++) begin
+      gen[k].swap = rng.chance(50);
+      phases[k] = early_phase();
+    end
+    start_run(0);
+    configure({ADDRESS_ID_MASK}, {id_mask({gen[0].id, gen[1].id, gen[2].id, gen[3].id})});
+    set_phases(phases);
+    wait_locked(4'hf, (4 * GROUPS + 4) * STEP_WORDS, "full rate");
+
+    // Count the input words whose frames reached the FEC whole, training words included.
+    wait_frame_start(0);
+    progress($sformatf("measuring %0d frames", measure_frames));
+    window_start_ns = $realtime;
+    measuring = 1;
+    put_samples(measure_frames * FRAME_WORDS);
+    measuring = 0;
+    window_end_ns = $realtime;
+    put_samples(FRAME_WORDS + 160);
+
+    carried = 0;
+    for (longint i = 0; i < window_words; i++) begin
+      ok = 1;
+      for (int k = 0; k < 4; k++) begin
+        if (!board[k].whole.exists(window_first[4*i + k])
+            || !board[k].whole.exists(window_last[4*i + k])) begin
+          ok = 0;
+        end
+      end
+      carried += ok;
+    end
+    lost = int'(window_words) - carried;
+    ratio = real'(carried) / real'(window_cycles);
+    check(lost == 0, $sformatf("%0d input words in the window were not delivered whole", lost));
+    for (int k = 0; k < 4; k++) begin
+      check(board[k].whole_frames >= measure_frames,
+            $sformatf("subcarrier %0d delivered %0d whole frames", k, board[k].whole_frames));
+    end
+    $display("FIGURE words_per_cycle %0.4f", ratio);
+    $display("FIGURE window_start_ns %0.1f", window_start_ns);
+    $display("FIGURE window_end_ns %0.1f", window_end_ns);
+  endtask
+
+  // mode B from reset
+
+  task automatic test_mode_b();
+    int phases [4];
+    real release_ns;
+    pick_ids();
+    for (int k = 0; k < 4; k++) begin
+      gen[k].swap = rng.chance(50);
+      phases[k] = early_phase();
+    end
+    start_run(1);
+    configure({ADDRESS_THRESH, ADDRESS_ID_MASK},
+              {32'd12288, id_mask({gen[0].id, gen[1].id, gen[2].id, gen[3].id})});
+    set_phases(phases);
+    wait_locked(4'hf, (4 * GROUPS + 4) * STEP_WORDS, "mode B");
+    wait_frames(4'hf, 2, "mode B");
+
+    // After a line reset the block starts on LCLKA and switches to B again.
+    put_samples(rng.range(0, FRAME_WORDS));
+    release_ns = release_time(ON_LCLKB, 0.1 + 0.1 * rng.range(0, 8));
+    forked_reset(release_ns, 1, 0, 0.0);
+    progress($sformatf("line reset, release %s", clock_phases(release_ns)));
+    wait_release();
+    put_idles(160);
+    lane_words = 0;
+    configure({ADDRESS_ID_MASK}, {id_mask({gen[0].id, gen[1].id, gen[2].id, gen[3].id})});
+    for (int k = 0; k < 4; k++) begin
+      phases[k] = early_phase();
+    end
+    set_phases(phases);
+    wait_locked(4'hf, (4 * GROUPS + 4) * STEP_WORDS, "mode B after line reset");
+    wait_frames(4'hf, 1, "mode B after line reset");
+  endtask
+
+  // configuration packets
+
+  task automatic test_config();
+    int phases [4];
+    ConfigPacket packet;
+    int a;
+    int b;
+
+    // lane 1's ID sorts first, so it locks at its first step once enabled
+    pick_ids();
+    if (gen[1].id > gen[0].id) begin
+      a = gen[1].id;
+      gen[1].id = gen[0].id;
+      gen[0].id = a;
+    end
+    a = gen[0].id;
+    b = gen[1].id;
+    gen[3].id = a;
+    for (int k = 0; k < 4; k++) begin
+      gen[k].swap = rng.chance(50);
+      phases[k] = early_phase();
+    end
+    start_run(0);
+
+    // Disable every lane, then enable lane 0 with a packet right behind, which must be
+    // taken as a header. In it the later of two LANE_EN writes wins.
+    configure({ADDRESS_LANE_EN}, {32'h0});
+    configure({ADDRESS_LANE_EN, ADDRESS_ID_MASK, ADDRESS_LANE_EN}, {32'h0, id_mask({a}), 32'h1});
+    set_phases(phases);
+    wait_locked(4'b0001, (GROUPS + 4) * STEP_WORDS, "lane 0 only");
+
+    // malformed and truncated packets that would disable lane 0
+    for (int kind = 0; kind < 8; kind++) begin
+      packet = make_packet({ADDRESS_LANE_EN, ADDRESS_THRESH, ADDRESS_ID_MASK},
+                           {32'h0, 32'hffff, id_mask({b})}, rng);
+      packet.spoil(kind, rng);
+      put_packet(packet, 30);
+      progress($sformatf("sent malformed packet: %s", packet.label));
+      put_samples(rng.range(1, 6));
+    end
+    for (int keep = 1; keep <= 2; keep++) begin
+      packet = make_packet({ADDRESS_THRESH, ADDRESS_LANE_EN}, {32'hffff, 32'h0}, rng);
+      packet.truncate(keep);
+      put_packet(packet, 30);
+      progress($sformatf("sent packet %s", packet.label));
+      put_samples(rng.range(1, 6));
+    end
+
+    // After a malformed word, configuration words are dropped until a sample word.
+    packet = make_packet({ADDRESS_LANE_EN}, {32'h0}, rng);
+    packet.spoil(rng.range(0, 7), rng);
+    put_packet(packet, 0);
+    packet = make_packet({ADDRESS_LANE_EN}, {32'h0}, rng);
+    packet.good = 0;
+    put_packet(packet, 0);
+    progress($sformatf("sent a good packet right behind a malformed one (%s)", packet.label));
+
+    // A wrong THRESH write would show after MISS_LIMIT frames.
+    put_samples(4 * FRAME_WORDS);
+    check(board[0].locked, "lane 0 lost lock after packets that must change nothing");
+
+    // Enable lane 1, and lane 3, whose subcarrier repeats lane 0's ID. A locked ID is never
+    // displaced, so lane 3 must not lock even after its search has visited that ID.
+    configure({ADDRESS_LANE_EN, ADDRESS_ID_MASK}, {32'hb, id_mask({a, b})});
+    wait_locked(4'b0011, (GROUPS + 4) * STEP_WORDS, "lane 1 enabled");
+    put_samples((GROUPS + 3) * STEP_WORDS);
+    check(board[3].locks == 0, "lane 3 locked on an ID that lane 0 holds");
+
+    // a lock on an ID that leaves ID_MASK is kept
+    configure({ADDRESS_LANE_EN, ADDRESS_ID_MASK}, {32'h3, id_mask({b})});
+    wait_frames(4'b0011, 1, "lane 0's ID out of the mask");
+    configure({ADDRESS_ID_MASK}, {id_mask({a, b})});
+
+    // One above a perfect match, so lane 0 misses once.
+    configure({ADDRESS_THRESH, ADDRESS_MISS_LIMIT, ADDRESS_LANE_EN, ADDRESS_ID_MASK},
+              {32'd12289, 32'd1, 32'h1, id_mask({a, b})});
+    wait_unlocked(4'b0011, 2 * FRAME_WORDS, "threshold over the peak");
+
+    // A metric equal to THRESH is a hit, so lane 0 locks again.
+    configure({ADDRESS_THRESH, ADDRESS_ID_MASK}, {32'd12288, id_mask({a})});
+    wait_locked(4'b0001, (GROUPS + 4) * STEP_WORDS, "threshold at the peak");
+    wait_frames(4'b0001, 1, "lane 0");
+
+    // An ID_MASK of 0 acts as all IDs, so lane 1 finds its warm ID again, outside the old mask.
+    configure({ADDRESS_LANE_EN, ADDRESS_ID_MASK}, {32'h3, 32'h0});
+    wait_locked(4'b0011, (GROUPS + 4) * STEP_WORDS, "mask 0");
+    wait_frames(4'b0011, 1, "mask 0");
+    for (int k = 2; k < 4; k++) begin
+      check(!board[k].locked, $sformatf("disabled lane %0d is locked", k));
+    end
+  endtask
+
+  // idle and configuration words inside bursts
+
+  task automatic test_bursts();
+    int phases [4];
+    pick_ids();
+    for (int k = 0; k < 4; k++) begin
+      gen[k].swap = rng.chance(50);
+      phases[k] = early_phase();
+    end
+    start_run(0);
+    configure({ADDRESS_THRESH, ADDRESS_ID_MASK},
+              {32'd12288, id_mask({gen[0].id, gen[1].id, gen[2].id, gen[3].id})});
+    set_phases(phases);
+    idle_percent = 10;
+    config_percent = 8;
+    check_span = 0;
+    wait_locked(4'hf, (4 * GROUPS + 4) * STEP_WORDS * 3 / 2, "bursts");
+    wait_frames(4'hf, 4, "bursts");
+    end_traffic();
+    check(model_thresh == 12288 && model_lane_en == 4'hf
+          && model_id_mask == id_mask({gen[0].id, gen[1].id, gen[2].id, gen[3].id}),
+          "bench configuration changed by harmless packets");
+  endtask
+
+  // Clear the lanes' LANE_EN bits under lock. They must drop at once and stay unlocked
+  // while their subcarriers still carry training words, then relock once enabled.
+  task automatic disable_and_return(bit [3:0] lanes, string label);
+    configure({ADDRESS_LANE_EN}, {model_lane_en & ~lanes});
+    wait_unlocked(lanes, 64, $sformatf("%s disabled", label));
+    put_samples((GROUPS + 3) * STEP_WORDS);
+    configure({ADDRESS_LANE_EN}, {model_lane_en | lanes});
+    wait_locked(lanes, (GROUPS + 4) * STEP_WORDS, $sformatf("%s enabled", label));
+    wait_frames(lanes, 1, $sformatf("%s enabled", label));
+  endtask
+
+  // lock at the frame phases next to a frame boundary
+
+  task automatic test_phases();
+    int phases [4];
+    int slot;
+    bit [3:0] moved;
+
+    // The first 2 LAGS rounds use group 0, where lane k takes lag slot (round + 2k) mod LAGS
+    // with the straight pairing in one half and the swapped pairing in the other. The last
+    // two rounds cover phases 2040 to 2047. Lane 0 carries ID 0 at phase 0, so its training
+    // word starts its first search step.
+    pick_ids();
+    for (int k = 1; k < 4; k++) begin
+      if (gen[k].id < gen[0].id) begin
+        {gen[0].id, gen[k].id} = {gen[k].id, gen[0].id};
+      end
+    end
+    gen[0].id = 0;
+    start_run(0);
+    configure({ADDRESS_THRESH, ADDRESS_MISS_LIMIT, ADDRESS_ID_MASK},
+              {32'd12288, 32'd1, id_mask({gen[0].id, gen[1].id, gen[2].id, gen[3].id})});
+
+    for (int round = 0; round < 2 * LAGS + 2; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        slot = (round + 2 * k) % LAGS;
+        phases[k] = (round < 2 * LAGS) ? slot : 2040 + 4 * (round - 2 * LAGS) + k;
+      end
+      progress($sformatf("round %0d phases %0d %0d %0d %0d", round, phases[0], phases[1],
+                         phases[2], phases[3]));
+      if (round == 0) begin
+        for (int k = 0; k < 4; k++) begin
+          gen[k].swap = k % 2;
+        end
+        set_phases(phases);
+      end else begin
+
+        // Stop the training words, and move each lane to its new phase as soon as its
+        // lock drops, before its next search step passes that phase.
+        moved = 4'h0;
+        for (int k = 0; k < 4; k++) begin
+          gen[k].trained = 0;
+        end
+        for (int i = 0; i < 3 * FRAME_WORDS && moved != 4'hf; i++) begin
+          put_sample();
+          for (int k = 0; k < 4; k++) begin
+            if (!moved[k] && !board[k].locked) begin
+              gen[k].trained = 1;
+              gen[k].swap = (round < 2 * LAGS) ? (round / LAGS + k) % 2 : rng.chance(50);
+              gen[k].rotation = rng.range(0, 3);
+              gen[k].set_phase(phases[k], 4 * lane_words);
+              moved[k] = 1'b1;
+            end
+          end
+        end
+        check(moved == 4'hf, $sformatf("round %0d: lanes %b kept their locks", round, ~moved));
+      end
+      wait_locked(4'hf, (4 * GROUPS + 4) * STEP_WORDS, $sformatf("round %0d", round));
+      wait_frames(4'hf, 1, $sformatf("round %0d", round));
+    end
+  endtask
+
+  // peak selection between lanes that receive one ID
+
+  task automatic test_peaks();
+    int phases [4];
+    int x;
+    int y;
+    int locks;
+
+    // Lanes 0 and 2 receive ID x at equal strength, so the lower lane keeps the candidate.
+    // Lanes 1 and 3 receive ID y, lane 3 stronger, so it displaces lane 1. ID y sorts first.
+    pick_ids();
+    x = gen[0].id;
+    y = gen[1].id;
+    if (y > x) begin
+      {x, y} = {y, x};
+    end
+    gen[0].id = x;
+    gen[2].id = x;
+    gen[1].id = y;
+    gen[3].id = y;
+    gen[1].amplitude = 40;
+    for (int k = 0; k < 4; k++) begin
+      gen[k].swap = rng.chance(50);
+      phases[k] = early_phase();
+    end
+    start_run(0);
+    configure({ADDRESS_ID_MASK}, {id_mask({x, y})});
+    set_phases(phases);
+    wait_locked(4'b1001, (2 * GROUPS + 4) * STEP_WORDS, "strongest lanes");
+    put_samples((GROUPS + 2) * STEP_WORDS);
+    check(board[1].locks == 0 && board[2].locks == 0,
+          $sformatf("lanes 1 and 2 locked %0d and %0d times on IDs held by lanes 3 and 0",
+                    board[1].locks, board[2].locks));
+    wait_frames(4'b1001, 1, "strongest lanes");
+
+    // once lane 3 loses ID y, the weaker lane 1 takes it
+    gen[3].trained = 0;
+    wait_unlocked(4'b1000, 4 * FRAME_WORDS, "lane 3 lost");
+    wait_locked(4'b0010, (2 * GROUPS + 4) * STEP_WORDS, "lane 1 takes ID y");
+    wait_frames(4'b0011, 1, "lane 1");
+    check(board[2].locks == 0, "lane 2 locked on the ID that lane 0 holds");
+
+    // Turn lanes 1 and 3 off, and let their commands run out. Lane 3 gets its training words
+    // back at full strength.
+    locks = board[1].locks;
+    configure({ADDRESS_LANE_EN}, {32'h5});
+    wait_unlocked(4'b0010, 64, "lanes 1 and 3 off");
+    gen[3].trained = 1;
+    put_samples(3 * STEP_WORDS);
+
+    // Enable lane 3 so that its report comes about 1000 symbols before its next training
+    // word, and lane 1 about 256 symbols after lane 3. Lane 1's later and weaker report for
+    // lane 3's candidate must not displace it.
+    while (gen[3].position < 896 || gen[3].position >= 900) begin
+      put_sample();
+    end
+    configure({ADDRESS_LANE_EN}, {32'hd});
+    put_samples(64);
+    configure({ADDRESS_LANE_EN}, {32'hf});
+    wait_locked(4'b1000, (GROUPS + 4) * STEP_WORDS, "lane 3 first");
+    put_samples((GROUPS + 2) * STEP_WORDS);
+    check(board[1].locks == locks && !board[1].locked, "a later and weaker report displaced lane 3");
+    wait_frames(4'b1001, 1, "lane 3 first");
+  endtask
+
+  // polarization swap before and under lock
+
+  task automatic test_swap();
+    int phases [4];
+    int a;
+    pick_ids();
+    if (gen[2].id < gen[0].id) begin
+      a = gen[2].id;
+      gen[2].id = gen[0].id;
+      gen[0].id = a;
+    end
+    for (int k = 0; k < 4; k++) begin
+      gen[k].swap = 1;
+      phases[k] = early_phase();
+    end
+    start_run(0);
+    configure({ADDRESS_THRESH, ADDRESS_LANE_EN, ADDRESS_ID_MASK},
+              {32'd12288, 32'h5, id_mask({gen[0].id, gen[2].id})});
+    set_phases(phases);
+    wait_locked(4'b0101, (GROUPS + 5) * STEP_WORDS, "swapped");
+    wait_frames(4'b0101, 1, "swapped");
+
+    // flip the swap at frame starts, with the phase kept
+    gen[0].swap = 0;
+    wait_frames(4'b0101, 1, "lane 0 straight");
+    gen[2].swap = 0;
+    gen[0].swap = 1;
+    wait_frames(4'b0101, 2, "lane 0 swapped, lane 2 straight");
+    check(all_locked(4'b0101), "fec_lock fell across a swap change");
+    disable_and_return(4'b0101, "lanes 0 and 2");
+  endtask
+
+  // loss of training words and relock
+
+  task automatic test_loss();
+    int phases [4];
+    int locks;
+    int a;
+    int other;
+    pick_ids();
+    if (gen[3].id < gen[1].id) begin
+      a = gen[3].id;
+      gen[3].id = gen[1].id;
+      gen[1].id = a;
+    end
+    other = gen[0].id;
+    for (int k = 0; k < 4; k++) begin
+      gen[k].swap = rng.chance(50);
+      phases[k] = early_phase();
+    end
+    start_run(0);
+    configure({ADDRESS_LANE_EN, ADDRESS_ID_MASK}, {32'ha, id_mask({gen[1].id, gen[3].id})});
+    set_phases(phases);
+    wait_locked(4'b1010, (GROUPS + 5) * STEP_WORDS, "start");
+    wait_frames(4'b1010, 1, "start");
+
+    // two misses stay under the reset limit of 3
+    wait_frame_start(1);
+    gen[1].trained = 0;
+    put_samples(FRAME_WORDS + 8);
+    gen[1].trained = 1;
+    put_samples(FRAME_WORDS);
+    check(board[1].locked, "lane 1 lost lock after two misses");
+    progress("lane 1 missed two training words and kept its lock");
+
+    // Stop lane 1 and change lane 3's ID. Each returns as soon as its lock drops, so that
+    // the search from the warm ID finds it at once.
+    a = gen[3].id;
+    gen[1].trained = 0;
+    gen[3].id = other;
+    for (int i = 0; i < 5 * FRAME_WORDS && !all_unlocked(4'b1010); i++) begin
+      put_sample();
+      if (!board[1].locked) begin
+        gen[1].trained = 1;
+      end
+      if (!board[3].locked) begin
+        gen[3].id = a;
+      end
+    end
+    check(all_unlocked(4'b1010), "lanes 1 and 3 kept their locks after lost training words");
+    gen[1].trained = 1;
+    gen[3].id = a;
+    wait_locked(4'b1010, (GROUPS + 4) * STEP_WORDS, "training back");
+    wait_frames(4'b1010, 1, "training back");
+
+    // limit 1, then 0, which acts as 1
+    configure({ADDRESS_MISS_LIMIT}, {32'd1});
+    gen[1].trained = 0;
+    wait_unlocked(4'b0010, 3 * FRAME_WORDS, "limit 1");
+    gen[1].trained = 1;
+    configure({ADDRESS_MISS_LIMIT}, {32'd0});
+    gen[3].trained = 0;
+    wait_unlocked(4'b1000, 3 * FRAME_WORDS, "limit 0");
+    gen[3].trained = 1;
+    wait_locked(4'b1010, (GROUPS + 4) * STEP_WORDS, "relock");
+    wait_frames(4'b1010, 1, "relock");
+    disable_and_return(4'b1010, "lanes 1 and 3");
+
+    // Clear a lane's LANE_EN bit while it holds a candidate, about 770 words after its lock
+    // dropped: past the report of its first search step and before the confirming window.
+    for (int k = 1; k < 4; k += 2) begin
+      locks = board[k].locks;
+      gen[k].trained = 0;
+      wait_unlocked(4'h1 << k, 3 * FRAME_WORDS, $sformatf("lane %0d missed", k));
+      gen[k].trained = 1;
+      put_samples(760);
+      configure({ADDRESS_LANE_EN}, {model_lane_en & ~(32'h1 << k)});
+      put_samples(3 * FRAME_WORDS);
+      check(board[k].locks == locks, $sformatf("lane %0d locked after losing its LANE_EN bit", k));
+      configure({ADDRESS_LANE_EN}, {model_lane_en | (32'h1 << k)});
+      wait_locked(4'h1 << k, (GROUPS + 4) * STEP_WORDS, $sformatf("lane %0d enabled", k));
+      wait_frames(4'h1 << k, 1, $sformatf("lane %0d enabled", k));
+    end
+  endtask
+
+  // resets in mid-traffic
+
+  task automatic line_reset_event(bit with_fclk, bit config_first, real fraction);
+    real release_ns;
+    int phases [4];
+    ConfigPacket packet;
+    release_ns = release_time(ON_LCLKA, fraction);
+    forked_reset(release_ns, 1, with_fclk, config_first ? 0.37 : -0.37);
+    progress($sformatf("%s reset, release %s", with_fclk ? "line and FCLK" : "line",
+                       clock_phases(release_ns)));
+    wait_release();
+    check(all_unlocked(4'hf), "fec_lock high at the end of a line reset");
+
+    // line-clock edges inside the reset take no word
+    for (int i = 2; i < RESET_FIRST_EDGE - 2; i++) begin
+      put_sample();
+    end
+
+    // The last cycle before the first one taken holds the header of a packet that would
+    // disable lane 0. Were it taken, the next header would be read as its body.
+    if (config_first) begin
+      packet = make_packet({ADDRESS_LANE_EN}, {32'h0}, rng);
+      put_config(packet.words[0]);
+    end else begin
+      put_sample();
+    end
+    lane_words = 0;
+    phases = '{0, 0, 0, 0};
+    phases[0] = early_phase();
+    progress($sformatf("%s word in the first cycle after the reset",
+                       config_first ? "configuration" : "sample"));
+    if (config_first) begin
+      configure({ADDRESS_LANE_EN, ADDRESS_ID_MASK}, {32'h1, id_mask({gen[0].id})});
+      set_phases(phases);
+    end else begin
+      set_phases(phases);
+      put_sample();
+      configure({ADDRESS_LANE_EN, ADDRESS_ID_MASK}, {32'h1, id_mask({gen[0].id})});
+    end
+    wait_locked(4'b0001, (GROUPS + 4) * STEP_WORDS, "after line reset");
+    wait_frames(4'b0001, 1, "after line reset");
+  endtask
+
+  task automatic fclk_reset_event(bit config_first, real fraction);
+    real release_ns;
+    bit [3:0] lanes;
+    int first;
+    int last;
+    Frame f;
+
+    lanes = 4'h0;
+    for (int k = 0; k < 4; k++) begin
+      lanes[k] = board[k].locked;
+    end
+    release_ns = release_time(ON_FCLK, fraction);
+    forked_reset(release_ns, 0, 1, 0.0);
+    progress($sformatf("FCLK reset, release %s", clock_phases(release_ns)));
+    wait_release();
+
+    // first cycle after the reset
+    if (config_first) begin
+      configure({ADDRESS_LANE_EN, ADDRESS_ID_MASK}, {model_lane_en, model_id_mask});
+    end else begin
+      put_sample();
+    end
+
+    // Output resumes at the next frame start. No whole frame may be skipped.
+    for (int k = 0; k < 4; k++) begin
+      if (lanes[k]) begin
+        first = -1;
+        last = -1;
+        for (int i = gen[k].next_index - 3; i < gen[k].next_index; i++) begin
+          f = gen[k].find(i);
+          if (f != null && !f.orphan) begin
+            if (first < 0 && (f.payload_start < 0 || f.payload_start > reset_assert_ns - 100.0)) begin
+              first = i;
+            end
+            if (last < 0 && (f.payload_start < 0 || f.payload_start > reset_release_ns)) begin
+              last = i;
+            end
+          end
+        end
+        board[k].expect_range(first < 0 ? gen[k].next_index : first,
+                              last < 0 ? gen[k].next_index : last);
+      end
+    end
+    put_samples(48);
+    for (int k = 0; k < 4; k++) begin
+      check(board[k].locked == lanes[k], $sformatf("fec_lock[%0d] did not return after an FCLK reset", k));
+      board[k].ignore_lock = 0;
+    end
+    wait_frames(lanes, 1, "after FCLK reset");
+  endtask
+
+  task automatic test_resets();
+    int phases [4];
+    real fractions [4];
+
+    // Lane 0 takes a high ID, so without its ID_MASK write after a line reset its search
+    // would run long.
+    pick_ids();
+    for (int k = 1; k < 4; k++) begin
+      if (gen[k].id > gen[0].id) begin
+        {gen[0].id, gen[k].id} = {gen[k].id, gen[0].id};
+      end
+    end
+    if (gen[0].id < 10) begin
+      gen[0].id = rng.range(10, 15);
+    end
+    for (int k = 0; k < 4; k++) begin
+      phases[k] = early_phase();
+    end
+    start_run(0);
+    configure({ADDRESS_ID_MASK}, {id_mask({gen[0].id, gen[1].id, gen[2].id, gen[3].id})});
+    set_phases(phases);
+    wait_locked(4'hf, (4 * GROUPS + 4) * STEP_WORDS, "start");
+    wait_frames(4'hf, 1, "start");
+
+    // FCLK resets with every lane delivering, then line resets that bring back lane 0 only
+    fractions = '{0.08, 0.33, 0.58, 0.83};
+    for (int i = 0; i < 4; i++) begin
+      put_samples(rng.range(100, 400));
+      fclk_reset_event(i % 2, fractions[i] + 0.03 * rng.range(0, 3));
+    end
+    for (int i = 0; i < 2; i++) begin
+      put_samples(rng.range(100, 300));
+      line_reset_event(0, i % 2, fractions[i + 1] + 0.03 * rng.range(0, 3));
+    end
+    for (int i = 0; i < 2; i++) begin
+      put_samples(rng.range(100, 300));
+      line_reset_event(1, (i + 1) % 2, fractions[(i + 3) % 4] + 0.03 * rng.range(0, 3));
+    end
+  endtask
+
+  // mode switch under traffic
+
+  task automatic switch_mode(bit to_b);
+    for (int k = 0; k < 4; k++) begin
+      board[k].drop_allowed = 1;
+      board[k].cut_allowed = 1;
+    end
+    mode_sel = to_b;
+    progress($sformatf("mode_sel %0d", to_b));
+
+    // The front end follows a few cycles later. Words in between never reach the FEC.
+    put_samples(8);
+    set_line_clock(to_b);
+  endtask
+
+  task automatic test_mode_switch();
+    int phases [4];
+    int order [$];
+    int last;
+    pick_ids();
+    for (int k = 0; k < 4; k++) begin
+      gen[k].swap = rng.chance(50);
+      phases[k] = early_phase();
+      order.push_back(k);
+    end
+    order.sort() with (gen[item].id);
+    last = order[3];
+    start_run(0);
+    configure({ADDRESS_THRESH, ADDRESS_ID_MASK},
+              {32'd12288, id_mask({gen[0].id, gen[1].id, gen[2].id, gen[3].id})});
+    set_phases(phases);
+    wait_locked(4'hf & ~(4'h1 << last), (3 * GROUPS + 4) * STEP_WORDS, "mode A");
+    wait_frames(4'hf & ~(4'h1 << last), 1, "mode A");
+
+    // Switch as a locked lane's training word ends, so its check report is pending, while
+    // the last lane still searches with commands in flight.
+    while (gen[order[2]].position < 60 || gen[order[2]].position >= 64) begin
+      put_sample();
+    end
+    check(!board[last].locked, "the last lane locked before the switch");
+    switch_mode(1);
+    wait_unlocked(4'hf, 256, "to B");
+    put_samples(2 * FRAME_WORDS);
+
+    // back to A at a random point
+    put_samples(rng.range(0, FRAME_WORDS));
+    switch_mode(0);
+    wait_unlocked(4'hf, 256, "to A");
+    wait_locked(4'hf, FULL_SEARCH_WORDS + 3 * FRAME_WORDS, "back in A");
+    wait_frames(4'hf, 1, "back in A");
+  endtask
+
+  // replay of the reference model's vectors
+
+  function automatic void replay_take(int k, logic [127:0] data, logic sof, logic [3:0] id);
+    int index;
+    index = replay_seen[k]++;
+    checks++;
+    if (replay_words[k].size() == 0) begin
+      fail($sformatf("subcarrier %0d: word %0d %h beyond the expected output", k, index, data));
+      return;
+    end
+    if (data !== replay_words[k][0] || sof !== replay_sof[k][0] || id !== replay_id[k][0]) begin
+      fail($sformatf("subcarrier %0d: word %0d is sof %b id %h %h, expected sof %b id %h %h", k, index,
+                     sof, id, data, replay_sof[k][0], replay_id[k][0], replay_words[k][0]));
+    end
+    void'(replay_words[k].pop_front());
+    void'(replay_sof[k].pop_front());
+    void'(replay_id[k].pop_front());
+  endfunction
+
+  task automatic test_model();
+    int stim;
+    int expected;
+    int count;
+    int lines;
+    int lane;
+    int sof;
+    logic [3:0] id;
+    logic [127:0] word;
+    logic [1:0] flags;
+    logic [511:0] data;
+    int total;
+
+    stim = $fopen("tests/cases/model_basic.stim", "r");
+    expected = $fopen("tests/cases/model_basic.expect", "r");
+    if (stim == 0 || expected == 0) begin
+      fail("tests/cases/model_basic.stim or model_basic.expect is missing");
+      return;
+    end
+
+    // load the expected output
+    total = 0;
+    while (!$feof(expected)) begin
+      count = $fscanf(expected, "%d %d %h %h\n", lane, sof, id, word);
+      if (count == 4) begin
+        replay_words[lane].push_back(word);
+        replay_sof[lane].push_back(sof[0]);
+        replay_id[lane].push_back(id);
+        total++;
+      end else if (count > 0) begin
+        fail($sformatf("unreadable line %0d of model_basic.expect", total + 1));
+        return;
+      end else begin
+        break;
+      end
+    end
+    $fclose(expected);
+    progress($sformatf("%0d expected words", total));
+    check(total > 0, "model_basic.expect holds no words");
+
+    // The first line of the stimulus is the first cycle that the block takes after reset.
+    replay = 1;
+    mode_sel = 1'b0;
+    set_line_clock(0);
+    fe_valid = 1'b0;
+    fe_ctrl = 1'b0;
+    fe_data = '0;
+    apply_start_reset();
+    id_low = 4'hf;
+    monitor_on = 1;
+    for (int i = 1; i < RESET_FIRST_EDGE - 1; i++) begin
+      put_idle();
+    end
+    lines = 0;
+    while (!$feof(stim)) begin
+      count = $fscanf(stim, "%b %h\n", flags, data);
+      if (count != 2) begin
+        if (count > 0) begin
+          fail($sformatf("unreadable line %0d of model_basic.stim", lines + 1));
+        end
+        break;
+      end
+      next_cycle();
+      fe_valid = flags[1];
+      fe_ctrl = flags[0];
+      fe_data = data;
+      lines++;
+      if (lines % 1000 == 0) begin
+        progress($sformatf("%0d stimulus lines", lines));
+      end
+    end
+    $fclose(stim);
+    put_idles(200);
+    progress($sformatf("%0d stimulus lines replayed", lines));
+    for (int k = 0; k < 4; k++) begin
+      check(replay_words[k].size() == 0, $sformatf("subcarrier %0d: %0d expected words not delivered",
+                                                     k, replay_words[k].size()));
+    end
+  endtask
+
+  // run selection
+
+  initial begin
+    real watchdog_ns;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mode_sel = 1'b0;
+    lrst_n = 1'b1;
+    frst_n = 1'b1;
+    fe_valid = 1'b0;
+    fe_ctrl = 1'b0;
+    fe_data = '0;
+    monitor_on = 0;
+    id_low = 4'h0;
+    replay = 0;
+    quiet = 0;
+    measuring = 0;
+    line_cycles = 0;
+    window_cycles = 0;
+    window_words = 0;
+    idle_percent = 0;
+    config_percent = 0;
+    gap_left = 0;
+    replay_seen = '{0, 0, 0, 0};
+    errors = 0;
+    checks = 0;
+    reset_model();
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    rng = new(longint'(seed) * 1000003 + 17);
+    for (int k = 0; k < 4; k++) begin
+      gen[k] = new(k, longint'(seed) * 7919 + k);
+      board[k] = new(k, gen[k]);
+    end
+    $display("[%0.1f ns] %s: seed %0d, LAGS %0d", $realtime, test_name, seed, visor_pkg::LAGS);
+
+    watchdog_ns = 200000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "mode_b": test_mode_b();
+      "config": test_config();
+      "bursts": test_bursts();
+      "phases": test_phases();
+      "peaks": test_peaks();
+      "swap": test_swap();
+      "loss": test_loss();
+      "resets": test_resets();
+      "mode_switch": test_mode_switch();
+      "model": test_model();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // verdict
+    for (int k = 0; k < 4; k++) begin
+      $display("[%0.1f ns] %s: subcarrier %0d: %0d locks, %0d losses, %0d words, %0d whole frames",
+               $realtime, test_name, k, board[k].locks, board[k].losses, board[k].words,
+               board[k].whole_frames);
+    end
+    $display("FIGURE cycles %0d", line_cycles);
+    $display("%0d checks, %0d errors", checks, errors);
+    if (errors == 0 && checks > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
