@@ -21,3 +21,6 @@ SIM_VERSION = poppy --version
 # equivalence: $(EQUIV) LEVEL NETLIST proves the netlist against the RTL
 EQUIV = bash tools/equiv.sh
 EQUIV_VERSION = eqcheck --version
+
+# clock tree options of the place-and-route tool beyond OpenROAD's own
+export PNR_OPTIONS ?= tools/pnr_options.tcl
