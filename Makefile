@@ -34,8 +34,8 @@ final_def = build/$(1)/6_final.def
 final_gds = build/$(1)/6_final.gds
 views_of = $(addprefix build/$(1)/views/$(1),.gds .lef .v .sdc .spef _SS.lib _TT.lib _FF.lib)
 
-# Checks of the bench runs. Mutants join once the bench passes at both levels.
-BENCH_CHECKS := lock,design,bench
+# Checks of the bench runs, with mutants now that every run passes
+BENCH_CHECKS := lock,design,bench,mutants
 
 # steps of the continuous-integration run, in order
 TEST_STEPS := bench-lane bench-top synth-lane place-lane check-placed equiv-lane synth-top early-lane early-top check-floorplan
@@ -136,6 +136,7 @@ signoff:
 	$(call need,$(call final_gds,visor_fsi))
 	signoff run $(config_visor_fsi) -j $(SIGNOFF_CORES)
 	$(call need,fourstate)
+	$(call need,clock-report)
 	$(call need,scan-shift)
 	$(call need,flat-timing)
 	$(call need,mode-switch)

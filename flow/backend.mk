@@ -1,0 +1,47 @@
+# Clock tree, routing and final layout of the lane
+
+PYTHON ?= python3
+# PNR_OPTIONS (tools/tools.mk) names the router options that stock OpenROAD lacks
+lane_backend_common := flow/corners.tcl flow/visor_lane.cfg.tcl $(wildcard constraints/visor_lane_*.sdc)
+
+build/visor_lane/4_cts.odb: build/visor_lane/3_place.odb flow/cts.tcl $(PNR_OPTIONS) $(lane_backend_common)
+	$(call run_stage,visor_lane,4_cts,cts.tcl)
+
+build/visor_lane/5_route.odb: build/visor_lane/4_cts.odb flow/route.tcl $(lane_backend_common)
+	$(call run_stage,visor_lane,5_route,route.tcl)
+
+build/visor_lane/6_final.odb build/visor_lane/6_final.def build/visor_lane/6_final.v build/visor_lane/6_final.gds &: \
+    build/visor_lane/5_route.odb flow/finish.tcl flow/merge_gds.py
+	$(call run_stage,visor_lane,6_finish,finish.tcl)
+	@echo "GDS of visor_lane"
+	$(PYTHON) flow/merge_gds.py visor_lane > build/visor_lane/6_gds.log 2>&1 || { tail -n 20 build/visor_lane/6_gds.log; exit 1; }
+
+.PHONY: cts-lane route-lane final-lane eco-lane
+cts-lane: build/visor_lane/4_cts.odb
+route-lane: build/visor_lane/5_route.odb
+final-lane: build/visor_lane/6_final.gds
+
+# Repair the last misses on sign-off's parasitics: make eco-lane SIGNOFF_OUT=build/signoff/visor_lane.full ECO_MODE=func_b
+SIGNOFF_OUT ?= build/signoff/visor_lane
+ECO_MODE ?= func_a
+eco-lane: build/visor_lane/6_final.odb flow/eco.tcl
+	@echo "ECO of visor_lane on $(SIGNOFF_OUT)"
+	LEVEL=visor_lane MODE=$(ECO_MODE) SIGNOFF_OUT=$(SIGNOFF_OUT) $(PNR) flow/eco.tcl > build/visor_lane/6_eco.log 2>&1 || { tail -n 30 build/visor_lane/6_eco.log; exit 1; }
+	@grep "^eco: " build/visor_lane/6_eco.log
+	@if ! grep -q "^eco: nothing to repair" build/visor_lane/6_eco.log; then \
+	  $(PYTHON) flow/merge_gds.py visor_lane > build/visor_lane/6_gds.log 2>&1 || { tail -n 20 build/visor_lane/6_gds.log; exit 1; }; \
+	fi
+
+# Clock insertion and skew of the routed lane in each functional mode
+.PHONY: clock-report scan-shift
+clock-report: build/visor_lane/6_final.odb scripts/clock_report.tcl
+	@failed=0; \
+	for mode in func_a func_b; do \
+	  LEVEL=visor_lane MODE=$$mode $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) $(PNR) scripts/clock_report.tcl > build/visor_lane/clock_report_$$mode.log 2>&1 || failed=1; \
+	  grep -h "^clock_report: \|^CLOCK REPORT" build/visor_lane/clock_report_$$mode.log; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Scan shift through every chain of the final netlist
+scan-shift: build/visor_lane/6_final.v scripts/scan_shift.sh tb/visor_scan_shift_tb.sv
+	SIM="$(SIM)" bash scripts/scan_shift.sh build/visor_lane/6_final.v build/visor_lane/scan_shift

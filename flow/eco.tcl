@@ -1,0 +1,95 @@
+# Timing ECO on the routed lane
+
+set stage_input 6_final.odb
+set clock_tree_built 1
+source flow/corners.tcl
+set block [ord::get_db_block]
+
+# Read sign-off's extracted wires of each corner
+set parasitics $::env(SIGNOFF_OUT)/parasitics
+foreach {corner kit_corner} {slow SS fast FF} {
+  if {![file exists $parasitics/$kit_corner.spef]} {
+    puts "eco: no parasitics at $parasitics/$kit_corner.spef"
+    exit 1
+  }
+  read_spef -corner $corner $parasitics/$kit_corner.spef
+}
+
+# Count what is left to repair
+puts "eco: on sign-off's parasitics in $mode"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set limit_violations [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
+puts "eco: $limit_violations slew or capacitance violations"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0} {
+  puts "eco: nothing to repair, 6_final is kept"
+  exit 0
+}
+
+# Note every cell's master and place, to find what the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the routed database
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 15
+detailed_placement
+
+# Unroute every net on a new, resized or moved cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+
+# Route the changes
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $build/6_eco_drc.rpt -verbose 1
+set antenna_count [check_antennas -report_file $build/6_eco_antenna.rpt]
+puts "eco: $antenna_count antenna violations"
+
+# Fill the rows again
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# Time the result on its own extraction
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+puts "eco: after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v

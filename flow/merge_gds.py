@@ -1,0 +1,61 @@
+"""Stream a level's final DEF to GDS with the kit's cell layouts."""
+
+import os
+import sys
+
+import klayout.db as db
+
+level = sys.argv[1]
+build = os.path.join("build", level)
+platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+cell_lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
+
+# Read the DEF with the platform's layer map
+# LEF paths are given in full, because the technology file counts them from the DEF's folder and
+# the vias would be lost without a word.
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + cell_lefs
+lefdef.read_lef_with_def = False
+lefdef.macro_resolution_mode = 2
+layout = db.Layout()
+layout.read(os.path.join(build, "6_final.def"), options)
+top = layout.top_cell()
+print(f"merge_gds: {top.name} read from the DEF, {layout.cells()} cells")
+
+# Fill the cell placeholders with the kit's layouts
+placeholders = {cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty()}
+for path in cell_gds:
+    kit = db.Layout()
+    kit.read(path)
+    for name in sorted(placeholders):
+        source = kit.cell(name)
+        if source is None:
+            continue
+        target = layout.cell(name)
+        target.clear()
+        target.copy_tree(source)
+        placeholders.discard(name)
+print(f"merge_gds: {len(placeholders)} cells without a kit layout")
+for name in sorted(placeholders):
+    print(f"merge_gds: no layout for {name}")
+
+# Check that the signal vias came through
+vias = 0
+for layer_number in (21, 25, 35, 45, 55):
+    index = layout.find_layer(db.LayerInfo(layer_number, 0))
+    if index is not None:
+        vias += sum(1 for _ in top.begin_shapes_rec(index).each())
+print(f"merge_gds: {vias} via shapes on V1 to V5")
+
+# Write without time stamps, so that the same layout gives the same file
+output = os.path.join(build, "6_final.gds")
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
+print(f"merge_gds: wrote {output}")
+if placeholders or vias == 0:
+    sys.exit(1)
