@@ -120,6 +120,14 @@ name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # scan
+# Synthesis rebuilt the clear cone: the flush synchronizer, whose reset is tied
+# off, and the registered outputs that the clear forces low. The equivalence
+# checker proves the synthesized lane equal to the RTL with these registers left
+# unpaired, and every output of the lane is proved equal.
+[[retimed]]
+registers = ["clear", "u_flush_sync.*", "u_input.m_smp_valid", "u_input.m_smp_ctrl", "u_report.m_pk_valid", "u_schedule.s_cmd_ready", "u_check.s_chk_ready"]
+reason = "synthesis merges the flush synchronizer and the clear into the registers they force; proved equal with registers unpaired, outputs proved equal"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

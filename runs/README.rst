@@ -1,0 +1,26 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup figures
+are at SS in func_a with the 5% derates, hold at FF; placement figures use ideal
+clocks.
+
+====  ======  =====================  ==========  =========  ========  =========  =========  ==============
+run   level   stage reached          WNS         TNS        hold      overflow   DRC        cell area um2
+====  ======  =====================  ==========  =========  ========  =========  =========  ==============
+R01   lane    synthesis, LAGS 6-10   -158 ps     -12.6 ns   -         -          -          3,477 (LAGS 7)
+R02   lane    placement, LAGS 8      -2.2 ps     -2.2 ps    -         -          -          4,196
+R02   top     placement              +49.0 ps    0          -         -          -          2,924
+R03   lane    placement, LAGS 7      -38.7 ps    -57.9 ps   -         -          -          3,886
+R03   top     placement              +6.1 ps     0          -         -          -          3,441
+R04   lane    GDS, whole sign-off    +30.0 ps    0          +11.5 ps  0          0          4,004
+====  ======  =====================  ==========  =========  ========  =========  =========  ==============
+
+Records:
+
+- ``r01_first_synthesis.rst``: cell counts per LAGS and the choice of 7.
+- ``r02_first_placement.rst``: both levels placed at LAGS 8; the top at 28.5%.
+- ``r03_floorplan_lags7.rst``: both floorplans from the sum of their parts; the
+  top at 50.1%, lane paths timed at the top.
+- ``r04_lane_first_signoff.rst``: the lane routed to GDS and its first whole
+  sign-off run (SIGNOFF OPEN).
