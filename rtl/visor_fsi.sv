@@ -114,9 +114,17 @@ module visor_fsi (
 
   // Every lane registers s_rst once more inside, so the top's logic takes
   // its reset from a second register to leave reset on the same edge.
-  always_ff @(posedge line_clk) begin
-    lane_reset <= ~line_sync_n;
-    line_rst <= lane_reset;
+  // Both registers assert with lrst_n, because the line clock stops while it
+  // is low and would otherwise leave them at their power-up value. Release
+  // still follows the synchronizer.
+  always_ff @(posedge line_clk or negedge lrst_n) begin
+    if (!lrst_n) begin
+      lane_reset <= 1'b1;
+      line_rst <= 1'b1;
+    end else begin
+      lane_reset <= ~line_sync_n;
+      line_rst <= lane_reset;
+    end
   end
 
   // release the FCLK reset
