@@ -61,6 +61,7 @@
       "+test=phases",
       "+test=peaks",
       "+test=swap",
+      "+test=margins",
       "+test=loss",
       "+test=resets",
       "+test=mode_switch",

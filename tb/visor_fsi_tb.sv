@@ -318,8 +318,31 @@ module visor_fsi_tb;
 
   int gap_left;
 
+  // Put one idle cycle ahead of the word that holds a training word's fourth symbol but not its
+  // first, and one ahead of the word that starts between its 33rd and 36th symbols, so that
+  // check windows open and search windows run across idle cycles.
+  bit split_training;
+
+  task automatic put_split_sample();
+    bit due;
+    due = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (gen[k].position inside {[1:3], [32:35]}) begin
+        due = 1;
+      end
+    end
+    if (due) begin
+      put_idle();
+    end
+    put_sample();
+  endtask
+
   task automatic put_traffic();
     int draw;
+    if (split_training) begin
+      put_split_sample();
+      return;
+    end
     if (gap_left > 0) begin
       gap_left--;
       if (rng.chance(70)) begin
@@ -868,6 +891,69 @@ module visor_fsi_tb;
     end
   endtask
 
+  // locks at a threshold equal to the clean metric
+
+  task automatic test_margins();
+    localparam int TILT = 4;
+    localparam int ROUNDS = 8;
+    int lags [4];
+    int phases [4];
+    bit [3:0] moved;
+
+    // Lane 0's lag 13 is slot 6 of group 1, which takes its signs from the second command
+    // entry and the last tap. The other lanes use slots 3, 4 and 0 of group 0. Rotation and
+    // swap change from round to round, so that each half sum of each pairing leads once.
+    lags = '{13, 3, 4, 0};
+    pick_ids();
+    for (int k = 0; k < 4; k++) begin
+      gen[k].tilt = TILT;
+    end
+    start_run(0);
+    configure({ADDRESS_THRESH, ADDRESS_MISS_LIMIT, ADDRESS_ID_MASK},
+              {PERFECT_METRIC_PER_AMPLITUDE * (AMPLITUDE + TILT), 32'd1,
+               id_mask({gen[0].id, gen[1].id, gen[2].id, gen[3].id})});
+    check_span = 0;
+    split_training = 1;
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        phases[k] = 64 * rng.range(0, 31) + lags[k];
+      end
+      progress($sformatf("round %0d phases %0d %0d %0d %0d", round, phases[0], phases[1],
+                         phases[2], phases[3]));
+      if (round == 0) begin
+        for (int k = 0; k < 4; k++) begin
+          gen[k].rotation = k;
+          gen[k].swap = k / 2;
+        end
+        set_phases(phases);
+      end else begin
+
+        // Stop the training words and move each lane as soon as its lock drops.
+        moved = 4'h0;
+        for (int k = 0; k < 4; k++) begin
+          gen[k].trained = 0;
+        end
+        for (int i = 0; i < 3 * FRAME_WORDS && moved != 4'hf; i++) begin
+          put_split_sample();
+          for (int k = 0; k < 4; k++) begin
+            if (!moved[k] && !board[k].locked) begin
+              gen[k].trained = 1;
+              gen[k].rotation = (round + k) % 4;
+              gen[k].swap = (round / 4 + k / 2) % 2;
+              gen[k].set_phase(phases[k], 4 * lane_words);
+              moved[k] = 1'b1;
+            end
+          end
+        end
+        check(moved == 4'hf, $sformatf("round %0d: lanes %b kept their locks", round, ~moved));
+      end
+      wait_locked(4'hf, (4 * GROUPS + 4) * STEP_WORDS, $sformatf("round %0d", round));
+      wait_frames(4'hf, 1, $sformatf("round %0d", round));
+    end
+    split_training = 0;
+  endtask
+
   // peak selection between lanes that receive one ID
 
   task automatic test_peaks();
@@ -1357,6 +1443,7 @@ module visor_fsi_tb;
     idle_percent = 0;
     config_percent = 0;
     gap_left = 0;
+    split_training = 0;
     replay_seen = '{0, 0, 0, 0};
     errors = 0;
     checks = 0;
@@ -1393,6 +1480,7 @@ module visor_fsi_tb;
       "phases": test_phases();
       "peaks": test_peaks();
       "swap": test_swap();
+      "margins": test_margins();
       "loss": test_loss();
       "resets": test_resets();
       "mode_switch": test_mode_switch();

@@ -150,12 +150,19 @@ package visor_tb_pkg;
     return {symbol[15:0], symbol[31:16]};
   endfunction
 
-  function automatic logic [31:0] training_symbol(logic [255:0] word, int j, int amplitude);
+  // A tilt t turns each training symbol a little, to I = A*sI - t*sQ and Q = A*sQ + t*sI, so
+  // that re and im of a matched window are 128*A and 128*t and its metric is 256*(A + |t|).
+  function automatic logic [31:0] training_symbol(logic [255:0] word, int j, int amplitude, int tilt);
     int sign [4];
+    int part [4];
     for (int c = 0; c < 4; c++) begin
-      sign[c] = word[4*j + c] ? -amplitude : amplitude;
+      sign[c] = word[4*j + c] ? -1 : 1;
     end
-    return pack_symbol(sign[0], sign[1], sign[2], sign[3]);
+    for (int p = 0; p < 4; p += 2) begin
+      part[p] = amplitude * sign[p] - tilt * sign[p + 1];
+      part[p + 1] = amplitude * sign[p + 1] + tilt * sign[p];
+    end
+    return pack_symbol(part[0], part[1], part[2], part[3]);
   endfunction
 
   // Turn both polarizations by a multiple of 90 degrees, as a carrier phase offset does.
@@ -196,6 +203,7 @@ package visor_tb_pkg;
     bit swap;
     bit orphan;
     int amplitude;
+    int tilt;
     int rotation;
     int thresh_at_check;
     real train_start;
@@ -218,6 +226,11 @@ package visor_tb_pkg;
     endfunction
   endclass
 
+  // metric of a clean training window, divided by 256
+  function automatic int peak_amplitude(Frame f);
+    return f.amplitude + ((f.tilt < 0) ? -f.tilt : f.tilt);
+  endfunction
+
   // Symbol stream of one subcarrier
   class SubcarrierGen;
     int lane;
@@ -226,6 +239,7 @@ package visor_tb_pkg;
     bit swap;
     bit trained;
     int amplitude;
+    int tilt;
     int rotation;
     int position;
     int next_index;
@@ -241,6 +255,7 @@ package visor_tb_pkg;
       swap = 0;
       trained = 1;
       amplitude = AMPLITUDE;
+      tilt = 0;
       rotation = 0;
       position = 0;
       next_index = 0;
@@ -273,6 +288,7 @@ package visor_tb_pkg;
       current.swap = swap;
       current.orphan = 0;
       current.amplitude = amplitude;
+      current.tilt = tilt;
       current.rotation = rotation;
       current.train_start = now;
       frames[current.index] = current;
@@ -293,7 +309,7 @@ package visor_tb_pkg;
       end
       if (position < TRAIN_SYMBOLS) begin
         if (current.trained) begin
-          logical = rotate_symbol(training_symbol(word, position, current.amplitude), current.rotation);
+          logical = rotate_symbol(training_symbol(word, position, current.amplitude, current.tilt), current.rotation);
         end else begin
           logical = payload_symbol(rng);
         end
@@ -387,7 +403,7 @@ package visor_tb_pkg;
       if (f.id != locked_id) begin
         return 1;
       end
-      return PERFECT_METRIC_PER_AMPLITUDE * f.amplitude < f.thresh_at_check;
+      return PERFECT_METRIC_PER_AMPLITUDE * peak_amplitude(f) < f.thresh_at_check;
     endfunction
 
     // consecutive misses among the training words that ended before a time
