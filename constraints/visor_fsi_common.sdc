@@ -156,9 +156,11 @@ set_max_delay 800 -ignore_clock_latency -from [other_clocks $line_clock] -to $st
 set_false_path -hold -from [other_clocks $line_clock] -to $state_first
 
 set lane_state [get_pins {u_lane*/m_clk_state*}]
-# The lanes' mux states leave on the lanes' raw clocks, so the top's share of their path is bounded. The
-# paths start at the lanes' clock pins, and their hold stays timed as for the mode links.
-set_max_delay 400 -ignore_clock_latency -through $lane_state
+# The lanes' mux states leave on the lanes' raw clocks and pass the mode controller's synchronizer, so
+# their path is bounded like the top's own mux states. The paths start at the lanes' clock pins, and the
+# arc of a routed lane's view holds its own clock latency to the mux flops (about 300 ps), which
+# -ignore_clock_latency cannot take off. Their hold stays timed as for the mode links.
+set_max_delay 800 -ignore_clock_latency -through $lane_state
 
 # FIFO pointers, flags and lock status between the line clock and FCLK
 if {$mode ne "shift"} {

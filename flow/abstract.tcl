@@ -1,6 +1,6 @@
 # Lane abstract
 
-set stage_input 2_floorplan.odb
+set stage_input 6_final.odb
 source flow/load.tcl
 
 # Write the outline, the pins and the supply straps, with every layer up to M6 blocked over the lane

@@ -45,3 +45,29 @@ clock-report: build/visor_lane/6_final.odb scripts/clock_report.tcl
 # Scan shift through every chain of the final netlist
 scan-shift: build/visor_lane/6_final.v scripts/scan_shift.sh tb/visor_scan_shift_tb.sv
 	SIM="$(SIM)" bash scripts/scan_shift.sh build/visor_lane/6_final.v build/visor_lane/scan_shift
+
+# Clock tree, routing and final layout of the top, on the routed lane's views
+top_backend_common := flow/corners.tcl flow/visor_fsi.cfg.tcl $(wildcard constraints/visor_fsi_*.sdc) \
+  build/visor_lane/views/visor_lane.lef $(foreach corner,SS FF,build/visor_lane/views/visor_lane_$(corner).lib)
+
+build/visor_fsi/4_1_cts.odb: build/visor_fsi/3_place.odb flow/top_cts.tcl $(PNR_OPTIONS) $(top_backend_common)
+	$(call run_stage,visor_fsi,4_1_cts,top_cts.tcl)
+
+build/visor_fsi/4_cts.odb: build/visor_fsi/4_1_cts.odb flow/top_shift.tcl $(top_backend_common)
+	@echo "4_2_shift of visor_fsi"
+	LEVEL=visor_fsi MODE=shift $(PNR) flow/top_shift.tcl > build/visor_fsi/4_2_shift.log 2>&1 \
+	  || { tail -n 30 build/visor_fsi/4_2_shift.log; exit 1; }
+
+build/visor_fsi/5_route.odb: build/visor_fsi/4_cts.odb flow/top_route.tcl $(top_backend_common)
+	$(call run_stage,visor_fsi,5_route,top_route.tcl)
+
+build/visor_fsi/6_final.odb build/visor_fsi/6_final.def build/visor_fsi/6_final.v build/visor_fsi/6_final.gds &: \
+    build/visor_fsi/5_route.odb flow/finish.tcl flow/merge_top_gds.py build/visor_lane/6_final.gds
+	$(call run_stage,visor_fsi,6_finish,finish.tcl)
+	@echo "GDS of visor_fsi"
+	$(PYTHON) flow/merge_top_gds.py > build/visor_fsi/6_gds.log 2>&1 || { tail -n 20 build/visor_fsi/6_gds.log; exit 1; }
+
+.PHONY: cts-top route-top final-top
+cts-top: build/visor_fsi/4_cts.odb
+route-top: build/visor_fsi/5_route.odb
+final-top: build/visor_fsi/6_final.gds

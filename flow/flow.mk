@@ -32,13 +32,14 @@ build/$(1)/3_place_%.rpt: build/$(1)/3_place.odb flow/report_timing.tcl
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
-# The lane's abstract from its floorplan, for the top's floorplan
-build/visor_lane/views/visor_lane.lef: build/visor_lane/2_floorplan.odb flow/abstract.tcl
+# The lane's abstract from its final layout, for the top's floorplan
+build/visor_lane/views/visor_lane.lef: build/visor_lane/6_final.odb flow/abstract.tcl
 	@mkdir -p build/visor_lane/views
 	$(call run_stage,visor_lane,abstract,abstract.tcl)
 
-# The lane's timing view of each corner, written one corner a session from the views' constraints
-build/visor_lane/views/visor_lane_%.lib: build/visor_lane/3_place.odb flow/timing_model.tcl constraints/visor_lane_views.sdc
+# The lane's timing view of each corner from its routed layout, written one corner a session from the
+# views' constraints
+build/visor_lane/views/visor_lane_%.lib: build/visor_lane/6_final.odb flow/timing_model.tcl constraints/visor_lane_views.sdc
 	@mkdir -p build/visor_lane/views
 	@echo "timing view of visor_lane at $*"
 	LEVEL=visor_lane MODE=views CORNER=$* $(PNR) flow/timing_model.tcl > build/visor_lane/timing_model_$*.log 2>&1 \

@@ -16,8 +16,8 @@ if {$level eq "visor_lane"} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 } else {
-  # Build rails and straps up to M9, the top's feed points
-  define_pdn_grid -name core -voltage_domains CORE
+  # Build rails and straps up to M9, whose straps are the top's supply pins and feed points
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2

@@ -12,8 +12,10 @@ set dbu [$block getDbUnitsPerMicron]
 set lane_input_buffers {}
 foreach port [get_ports -quiet $lane_fed_inputs] {
   set name [get_full_name $port]
-  set buffer [insert_buffer -buffer_cell $lane_input_buffer -net [get_nets $name] -buffer_name ${name}_buffer \
-                -net_name ${name}_buffered]
+  # Keep brackets out of the new names, since the timer then fails to match them to the extracted wires
+  set plain [string map {[ _ ] _} $name]
+  set buffer [insert_buffer -buffer_cell $lane_input_buffer -net [get_nets $name] -buffer_name ${plain}_buffer \
+                -net_name ${plain}_buffered]
   set wire [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   set_dont_touch $buffer
   set_dont_touch $wire
@@ -152,6 +154,13 @@ foreach inst [$block getInsts] {
 # Buffer the ports
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Keep the buffers of the named inputs, which timing repair would strip again
+foreach port [get_ports -quiet $held_port_buffers] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    set_dont_touch [get_cells -of_objects $pin]
+  }
+}
 
 # Repair slew, load and fanout, scan_en and test_mode included, and legalize
 repair_design -case_ports

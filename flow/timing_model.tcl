@@ -1,9 +1,14 @@
 # Lane timing view of one corner
 
-set stage_input 3_place.odb
+set stage_input 6_final.odb
+set ::clock_tree_built 1
 source flow/load.tcl
 
-# Write the view with ideal clocks and placed wires, as the top times the lanes before its tree
-estimate_parasitics -placement
+# Time the routed lane on its own tree and extracted wires
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# Write the view
 file mkdir $build/views
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib

@@ -51,4 +51,6 @@ set scan_inward decreasing
 set top_layer M7
 set lane_fed_inputs {fe_data* fe_valid fe_ctrl}
 set lane_input_buffer BUFx6f_ASAP7_75t_SL
+# Timing repair removes the buffer of frst_n, whose only loads are the reset pins of its synchronizer
+set held_port_buffers {frst_n}
 set place_density 0.55

@@ -48,4 +48,5 @@ set scan_inward increasing
 set top_layer M6
 set lane_fed_inputs {}
 set lane_input_buffer {}
+set held_port_buffers {}
 set place_density 0.62

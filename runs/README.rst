@@ -14,6 +14,7 @@ R02   top     placement              +49.0 ps    0          -         -         
 R03   lane    placement, LAGS 7      -38.7 ps    -57.9 ps   -         -          -          3,886
 R03   top     placement              +6.1 ps     0          -         -          -          3,441
 R04   lane    GDS, whole sign-off    +30.0 ps    0          +11.5 ps  0          0          4,004
+R05   top     GDS, whole sign-off    +104.6 ps   0          +13.8 ps  0          0          3,581
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -24,3 +25,5 @@ Records:
   top at 50.1%, lane paths timed at the top.
 - ``r04_lane_first_signoff.rst``: the lane routed to GDS and its first whole
   sign-off run (SIGNOFF OPEN).
+- ``r05_top_first_signoff.rst``: the top routed to GDS on the routed lane's views
+  and its first whole sign-off run (IR drop and slew missed).

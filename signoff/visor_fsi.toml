@@ -80,8 +80,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "reset"
 from = ["lrst_n"]
-to = ["u_line_reset_sync.stage", "u_clock_mux.u_rst_a.stage", "u_clock_mux.u_rst_b.stage"]
-reason = "the raw line reset asserts at once and is released by one synchronizer on the line clock and one on each raw clock of the mux"
+to = ["u_line_reset_sync.stage", "u_clock_mux.u_rst_a.stage", "u_clock_mux.u_rst_b.stage", "lane_reset", "line_rst"]
+reason = "the raw line reset asserts at once and is released by one synchronizer on the line clock and one on each raw clock of the mux; the two reset registers after the synchronizer assert with it and release from it"
+
+[[crossing]]
+scheme = "other"
+from = ["lrst_n"]
+to = ["u_lane*.lrst_n"]
+reason = "each lane releases its own mux flops through a reset synchronizer on each raw clock; the lane's own crossings check verifies that structure inside the lane"
 
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,90 @@
+# Top clock tree
+
+set stage_input 3_place.odb
+source flow/corners.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Move the clock mux to the spine at mid-height
+# The raw clocks climb the spine from the south-edge ports, and the lanes take them at the middle of
+# their east edges. A mux halfway up the stack is about as far from the top's registers as the lane pins
+# are from it, so the branches into the lanes and into the top's tree start from one point.
+set lane_master [[ord::get_db] findMaster visor_lane]
+set lane_clock_pin [[$lane_master findMTerm lclka] getBBox]
+set pin_heights {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "visor_lane"} {
+    lappend pin_heights [expr {[lindex [$inst getLocation] 1] + ([$lane_clock_pin yMin] + [$lane_clock_pin yMax]) / 2}]
+    set spine_west [expr {[lindex [$inst getLocation] 0] + [$lane_master getWidth]}]
+  }
+}
+set mux_y [expr {round([tcl::mathop::+ {*}$pin_heights] / [llength $pin_heights])}]
+set mux_x [expr {$spine_west + round(1.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[string match u_clock_mux.* [$inst getName]]} {
+    $inst setLocation $mux_x $mux_y
+  }
+}
+detailed_placement
+puts [format "cts: clock mux at %.2f %.2f um" [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+
+# Estimate clock wires as M5, where the trunks run
+set_wire_rc -clock -layer M5
+
+# Let every clock through the muxes while the tree is built
+# The constraints of mode A hold gate b, test_mode and the lanes' lclkb and sclk pins at 0. Built so, the
+# LCLKB branches into the lanes came out as a chain of 12 buffers, with the lanes' registers 140 ps
+# behind the top's in mode B, and in shift sclk reached lane 0 77 ps after lane 3 and the FCLK registers
+# 40 ps before the line registers.
+unset_case_analysis [get_pins {u_clock_mux.u_gate_b.u_icg/ENA u_lane*/lclkb u_lane*/sclk}]
+unset_case_analysis [get_ports test_mode]
+create_clock -name SCLK -period 5000 [get_ports sclk]
+
+# Build the trees
+# The macros' clock pins stay on the tree. This builder balances them with the registers (their arrival
+# lies within that of the registers' pins), whereas hanging them on the nearest register leaf after the
+# tree left the FIFO write clocks on far leaves, 200 ps late.
+set tree_options {}
+if {[info exists ::env(PNR_OPTIONS)]} {
+  source $::env(PNR_OPTIONS)
+}
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  {*}$tree_options
+report_cts
+
+# Time the ports again from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/${level}_$mode.sdc
+estimate_parasitics -placement
+
+puts "cts: after the tree"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Repair slew and load, then setup at SS and hold at FF
+# Hold into the macros (50 ps at every corner) is met by delay cells at their inputs.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+
+# Report the tree and timing
+estimate_parasitics -placement
+puts "cts: after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew -setup -corner slow
+report_clock_latency -corner slow
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $build/4_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $build/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_cts_limits.rpt
+report_design_area
+
+write_db $build/4_1_cts.odb

@@ -14,10 +14,13 @@ func_a, func_b and shift.
 
 ![The top placed: four lanes at the west, lookahead macros and FIFO column at the east](doc/images/visor_fsi_place.png)
 
-**Status: not signed off.** The lane is routed to GDS and its whole sign-off run
-ends SIGNOFF OPEN with timing, DRC, LVS, IR drop and clocks passing (run R04). The
-top is placed with the lane's views but not yet routed. RTL freeze is not declared.
-Open items stand in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS. The lane's whole
+sign-off run ends SIGNOFF OPEN with timing, DRC, LVS, IR drop and clocks passing
+(run R04). The top's whole run (R05) meets setup and hold in every mode with DRC
+and LVS clean, and misses its IR-drop share (4.65% against 2.0%) and the slew
+limit on 37 pins. Flat timing through both levels and the mode-switch netlist
+simulation are not written yet, and RTL freeze is not declared. Open items stand
+in `signoff/pending`.
 
 ## Targets
 
@@ -31,17 +34,18 @@ give.
 | accumulate loop | one cycle | one adder and one select in the loop | RTL, `visor_correlator` |
 | setup, lane | 0 at SS, all modes | +30.0 ps func_a, +230.7 ps func_b and shift | R04 |
 | hold, lane | 0 at FF | +11.5 ps | R04 |
-| setup, top (placed, ideal clocks) | 0 at SS | +6.1 ps func_a and func_b, +91.1 ps shift | R03 |
-| front-end input delay | 400 ps (A), 530 ps (B) | in the constraints; met at placement | R03 |
-| FEC output delay | 500 ps | in the constraints; met at placement (+6.1 ps) | R03 |
-| clock insertion through both levels | at most 600 ps | lane alone 303.5 ps (A), 313.6 ps (B); through the top not measured | R04, `scripts/clock_report.tcl` |
-| clock skew through both levels | at most 100 ps | lane alone 58.6 ps (A), 67.1 ps (B); through the top not measured | R04 |
+| setup, top (routed) | 0 at SS | +104.6 ps func_a, +137.3 ps func_b | R05 |
+| hold, top | 0 at FF | +13.8 ps | R05 |
+| front-end input delay | 400 ps (A), 530 ps (B) | in the constraints; met after routing | R05 |
+| FEC output delay | 500 ps | in the constraints; met after routing | R05 |
+| clock insertion through both levels | at most 600 ps | lane alone 303.5 ps (A), 313.6 ps (B); top registers 419 ps; estimated 317 to 390 ps through both from the lane views, flat run not written | R04, R05 |
+| clock skew through both levels | at most 100 ps | lane alone 58.6 ps (A), 67.1 ps (B); top 49 ps; estimated 73 ps through both, flat run not written | R04, R05 |
 | SLVT share | at most 35% | lane 4.1% (routed), top 0.7% (synthesis) | R04, R01 |
 | utilization, lane | 58% | 58.4% at placement, 60.5% routed | R03, R04 |
-| utilization, top | 52% | 50.1% at placement | R03 |
+| utilization, top | 52% | 50.1% at placement (R03), 50.5% routed | R03, R05 |
 | plain channels between lanes | at most 12 um | 2.19 um | R03 |
-| routing layers | lane M6, top M7 | lane M6 (routed); top not routed | R04 |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.37%; top not run | R04 |
+| routing layers | lane M6, top M7 | lane M6, top M7 | R04, R05 |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.37%; top 4.65% (missed) | R04, R05 |
 | mode switch in a netlist simulation | no pulse under 450 ps, relock within one full search | RTL bench relocks within one full search; netlist run not written | bench `+test=mode_switch` |
 
 ## Building and testing
