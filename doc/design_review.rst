@@ -165,8 +165,9 @@ The plan as fixed above was reviewed again for the same kind of fault.
        arrival at the port registers (``at_mean_arrival``), and the skew of the
        lane input and FEC output registers is handled in the clock tree plan.
        To be shown by the first clock tree run.
-     - the sign-off's port budget and port register skew checks, the runs/
-       record of the first clock tree run
+     - the top's sign-off after its clock tree (runs/ R05): port budgets
+       counted from the mean clock arrival, setup and hold met in every mode,
+       16 ps of port register skew
    * - 3
      - The top's IR-drop analysis sees the lanes as macros with no current, so
        the lanes' own drop is missing from the top's rails.
@@ -174,8 +175,9 @@ The plan as fixed above was reviewed again for the same kind of fault.
      - The top's sign-off takes each hardened lane's current from that lane's
        own run by default. The project adds a check that this run's power is
        present before the top is analysed.
-     - the top's IR-drop result in runs/, the project's check for the lane's
-       power
+     - the top's IR-drop result in runs/ R05 (4.65%, over its 2.0% share,
+       listed as open). The project's own check that the lane's power is
+       present is not written yet.
    * - 4
      - Lane and top start their sample counts on different words after a
        flush, so the lookahead address and the deframer's frame pointer are off
