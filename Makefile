@@ -136,10 +136,79 @@ signoff:
 	$(call need,$(call final_gds,visor_fsi))
 	signoff run $(config_visor_fsi) -j $(SIGNOFF_CORES)
 	$(call need,fourstate)
+	$(call need,check-cells)
+	$(call need,check-routed)
 	$(call need,clock-report)
 	$(call need,scan-shift)
 	$(call need,flat-timing)
 	$(call need,mode-switch)
+
+# SLVT share of each routed level and of the top with its four lanes
+routed_def_visor_lane ?= $(call final_def,visor_lane)
+routed_def_visor_fsi ?= $(call final_def,visor_fsi)
+
+.PHONY: check-cells check-cells-case check-routed check-routed-case
+check-cells: $(routed_def_visor_lane) $(routed_def_visor_fsi) scripts/check_cells.py
+	@mkdir -p build/targets
+	python3 scripts/check_cells.py $(routed_def_visor_lane) $(routed_def_visor_fsi) | tee build/targets/check_cells.log
+
+# The check must fail on a lane over the share, on a component that it cannot read and on a missing layout
+check-cells-case: scripts/check_cells.py tests/cases/check_cells_over_limit.def tests/cases/check_cells_unparsed.def
+	@mkdir -p build/targets
+	@rm -f build/targets/absent.def
+	@for layout in tests/cases/check_cells_over_limit.def tests/cases/check_cells_unparsed.def build/targets/absent.def; do \
+	  if python3 scripts/check_cells.py $$layout > build/targets/check_cells_case.log 2>&1; then \
+	    echo "check-cells-case: the check passed $$layout"; exit 1; \
+	  fi; \
+	  grep -h "^check_cells: FAIL" build/targets/check_cells_case.log || { echo "check-cells-case: $$layout failed with no reason given"; exit 1; }; \
+	done
+
+# Floorplan and scan targets of the routed levels, utilization reported only
+check-routed: check-routed-visor_lane check-routed-visor_fsi
+
+define routed_rule
+.PHONY: check-routed-$(1)
+check-routed-$(1): $$(routed_def_$(1)) scripts/check_floorplan.tcl
+	@mkdir -p build/targets
+	LEVEL=$(1) DEF=$$(routed_def_$(1)) openroad -no_splash -exit scripts/check_floorplan.tcl > build/targets/check_routed_$(1).log 2>&1; \
+	  status=$$$$?; grep "^check_floorplan: \|^CHECK FLOORPLAN\|^Error" build/targets/check_routed_$(1).log; [ $$$$status -eq 0 ]
+endef
+$(foreach level,visor_lane visor_fsi,$(eval $(call routed_rule,$(level))))
+
+# The check must find the routed lane's M6 wires when the settings allow only M5
+check-routed-case: $(routed_def_visor_lane) scripts/check_floorplan.tcl tests/cases/floorplan_routed_m5.cfg.tcl
+	@mkdir -p build/targets
+	@if LEVEL=visor_lane DEF=$(routed_def_visor_lane) CONFIG=tests/cases/floorplan_routed_m5.cfg.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > build/targets/check_routed_case.log 2>&1; then \
+	  echo "check-routed-case: the check passed a routed lane with wires above its layer"; exit 1; \
+	fi
+	grep "signal nets above M5" build/targets/check_routed_case.log
+
+# Mode switch on the routed netlists of both levels, with their slow-corner parasitics from sign-off
+MODE_SWITCH_TOP ?= build/visor_fsi/6_final.v
+MODE_SWITCH_LANE ?= build/visor_lane/6_final.v
+MODE_SWITCH_TOP_SPEF ?= build/signoff/visor_fsi/parasitics/SS.spef
+MODE_SWITCH_LANE_SPEF ?= build/signoff/visor_lane/parasitics/SS.spef
+mode_switch_inputs = $(MODE_SWITCH_TOP) $(MODE_SWITCH_LANE) $(MODE_SWITCH_TOP_SPEF) $(MODE_SWITCH_LANE_SPEF)
+
+.PHONY: mode-switch mode-switch-case
+mode-switch:
+	SIM="$(SIM)" bash scripts/mode_switch.sh $(mode_switch_inputs) build/mode_switch
+
+# Edit one netlist so that its mux makes short pulses, and see the simulation fail on them
+define mode_switch_case
+	@mkdir -p build/mode_switch/$(1)
+	@if $(2)=tests/cases/mode_switch_$(1).sed SIM="$(SIM)" bash scripts/mode_switch.sh $(mode_switch_inputs) \
+	    build/mode_switch/$(1) > build/mode_switch/$(1).log 2>&1; then \
+	  echo "mode-switch-case: the simulation passed case $(1)"; exit 1; \
+	elif ! grep -m 2 "pulse of" build/mode_switch/$(1).log; then \
+	  echo "mode-switch-case: case $(1) failed without a short pulse"; tail -n 3 build/mode_switch/$(1).log; exit 1; \
+	fi
+endef
+
+mode-switch-case:
+	$(call mode_switch_case,lane_no_sync,LANE_EDIT)
+	$(call mode_switch_case,top_plain_gate,TOP_EDIT)
 
 # hand-off views of both levels
 views:

@@ -21,7 +21,7 @@ set targets {
   visor_lane {utilization 58.0 routing M6 grid M6 chains 4 first_port 0}
   visor_fsi  {utilization 52.0 routing M7 grid M9 chains 4 first_port 16}
 }
-set tolerance 2.0
+set tolerance 1.0
 set target [dict get $targets $level]
 
 # Check the settings
@@ -101,7 +101,19 @@ set percent [expr {100.0 * $cell_area / $row_area}]
 set wanted [dict get $target utilization]
 set message [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), target %.0f%% +- %.0f" \
                $percent $cell_area $row_area $wanted $tolerance]
-if {abs($percent - $wanted) > $tolerance} {
+
+# Judge the utilization on a placed layout only. The specification sets it at placement, and a routed
+# layout adds the clock tree, hold cells and repair buffers.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  puts "check_floorplan: info routed [string map {"target" "judged at placement against"} $message]"
+} elseif {abs($percent - $wanted) > $tolerance} {
   fail $message
 } else {
   pass $message
@@ -355,7 +367,21 @@ if {$level eq "visor_fsi"} {
 # nothing above it
 foreach view $block_views {
   set lef [read [open $view]]
-  foreach {-> macro body} [regexp -all -inline {MACRO (\S+)(.*?)END \1} $lef] {
+
+  # Find each macro's end by string search, because a regular expression with a back-reference takes
+  # minutes on a block abstract
+  set macros {}
+  set start 0
+  while {[regexp -start $start -indices -line {^MACRO (\S+)} $lef match name]} {
+    set macro [string range $lef {*}$name]
+    set start [string first "\nEND $macro" $lef [lindex $match 1]]
+    if {$start < 0} {
+      fail "$view does not end the macro $macro"
+      break
+    }
+    lappend macros $macro [string range $lef [lindex $match 1] $start]
+  }
+  foreach {macro body} $macros {
     set block_limits [read [open signoff/$macro.limits.toml]]
     if {![regexp {\[routing\][^\[]*top_layer\s*=\s*"M(\d+)"} $block_limits -> block_top]} {
       fail "signoff/$macro.limits.toml gives no routing top_layer"
@@ -397,14 +423,16 @@ foreach view $block_views {
   }
 }
 
-# Trace the scan chains from each scan_in port through buffers and scan inputs to its scan_out port
+# Trace the scan chains from each scan_in port through buffers, inverters and scan inputs to its scan_out
+# port. Timing repair after the clock tree puts inverter pairs into the chains. Only a scan_out port ends a
+# chain, because a flop's QN also drives functional outputs through inverters.
 proc next_stops {net} {
   set stops {}
   set todo [list $net]
   while {[llength $todo]} {
     set todo [lassign $todo net]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [plain_name $bterm]]} {
         lappend stops [list port [plain_name $bterm]]
       }
     }
@@ -417,7 +445,7 @@ proc next_stops {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $master] && $pin eq "SI"} {
         lappend stops [list flop $inst]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend todo [$output getNet]
@@ -485,10 +513,14 @@ if {$off_chain} {
   pass "all $scan_flops scan flops on [dict get $target chains] chains"
 }
 
-# Check the routing layers: no pin and no signal wire above the top layer
+# Check the routing layers: no signal pin and no signal wire above the top layer
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set above 0
 foreach bterm [$block getBTerms] {
+  # Skip the supply pins, which the top's grid raises to M9
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
@@ -497,17 +529,18 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set wire_opcodes [lmap name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT} {set odb::dbWireDecoder_$name}]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        incr above
-        break
-      }
+  $decoder begin $wire
+  for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+    if {$opcode in $wire_opcodes && [[$decoder getLayer] getRoutingLevel] > $top_level} {
+      incr above
+      break
     }
   }
 }
