@@ -61,9 +61,18 @@ build/visor_fsi/4_cts.odb: build/visor_fsi/4_1_cts.odb flow/top_shift.tcl $(top_
 build/visor_fsi/5_route.odb: build/visor_fsi/4_cts.odb flow/top_route.tcl $(top_backend_common)
 	$(call run_stage,visor_fsi,5_route,top_route.tcl)
 
+build/visor_fsi/6_1_fill.odb: build/visor_fsi/5_route.odb flow/finish.tcl
+	@echo "6_finish of visor_fsi"
+	LEVEL=visor_fsi FINAL_NAME=6_1_fill $(PNR) flow/finish.tcl > build/visor_fsi/6_finish.log 2>&1 \
+	  || { tail -n 30 build/visor_fsi/6_finish.log; exit 1; }
+
+# Repair the slew of the scan enable tree, which the routing stage's timer does not see
 build/visor_fsi/6_final.odb build/visor_fsi/6_final.def build/visor_fsi/6_final.v build/visor_fsi/6_final.gds &: \
-    build/visor_fsi/5_route.odb flow/finish.tcl flow/merge_top_gds.py build/visor_lane/6_final.gds
-	$(call run_stage,visor_fsi,6_finish,finish.tcl)
+    build/visor_fsi/6_1_fill.odb flow/eco.tcl flow/merge_top_gds.py build/visor_lane/6_final.gds
+	@echo "6_eco of visor_fsi"
+	LEVEL=visor_fsi ECO_INPUT=6_1_fill.odb $(PNR) flow/eco.tcl > build/visor_fsi/6_eco.log 2>&1 \
+	  || { tail -n 30 build/visor_fsi/6_eco.log; exit 1; }
+	@grep "^eco: " build/visor_fsi/6_eco.log
 	@echo "GDS of visor_fsi"
 	$(PYTHON) flow/merge_top_gds.py > build/visor_fsi/6_gds.log 2>&1 || { tail -n 20 build/visor_fsi/6_gds.log; exit 1; }
 

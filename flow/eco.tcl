@@ -1,34 +1,63 @@
-# Timing ECO on the routed lane
+# Timing and design-rule ECO on a routed level
 
-set stage_input 6_final.odb
+set stage_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final.odb"}]
 set clock_tree_built 1
 source flow/corners.tcl
 set block [ord::get_db_block]
 
-# Read sign-off's extracted wires of each corner
-set parasitics $::env(SIGNOFF_OUT)/parasitics
-foreach {corner kit_corner} {slow SS fast FF} {
-  if {![file exists $parasitics/$kit_corner.spef]} {
-    puts "eco: no parasitics at $parasitics/$kit_corner.spef"
-    exit 1
+# Read sign-off's extracted wires of each corner, or extract them here
+if {[info exists ::env(SIGNOFF_OUT)]} {
+  set parasitics $::env(SIGNOFF_OUT)/parasitics
+  foreach {corner kit_corner} {slow SS fast FF} {
+    if {![file exists $parasitics/$kit_corner.spef]} {
+      puts "eco: no parasitics at $parasitics/$kit_corner.spef"
+      exit 1
+    }
+    read_spef -corner $corner $parasitics/$kit_corner.spef
   }
-  read_spef -corner $corner $parasitics/$kit_corner.spef
+  puts "eco: on sign-off's parasitics in $mode"
+} else {
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  puts "eco: on extracted wires in $mode"
 }
 
+# Free the static test pins while design rules are judged. The timer leaves out the slew of a net that case
+# analysis holds constant, while sign-off reports it, so the scan enable tree was never repaired.
+set static_ports [get_ports {scan_en test_mode}]
+set static_level [expr {$mode eq "shift" ? 1 : 0}]
+proc hold_static_ports {} {
+  global static_ports static_level
+  set_case_analysis $static_level $static_ports
+}
+unset_case_analysis $static_ports
+
 # Count what is left to repair
-puts "eco: on sign-off's parasitics in $mode"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set limit_violations [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
 puts "eco: $limit_violations slew or capacitance violations"
+hold_static_ports
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "eco: setup %.1f ps, hold %.1f ps" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+
+# Write the result under the final name
+proc write_final {} {
+  global build
+  write_db $build/6_final.odb
+  write_def $build/6_final.def
+  write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
+}
 if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0} {
-  puts "eco: nothing to repair, 6_final is kept"
+  puts "eco: nothing to repair"
+  if {$stage_input ne "6_final.odb"} {
+    write_final
+  }
   exit 0
 }
 
@@ -38,10 +67,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair on the routed database
+# Repair design rules with the test pins free, then timing with them held
 remove_fillers
 global_route -start_incremental
+unset_case_analysis $static_ports
 repair_design
+hold_static_ports
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 15
 detailed_placement
@@ -89,7 +120,11 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+unset_case_analysis $static_ports
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set limit_violations [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
+puts "eco: $limit_violations slew or capacitance violations left"
+hold_static_ports
 
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
+write_final

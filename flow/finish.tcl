@@ -33,10 +33,11 @@ report_worst_slack -min
 report_tns -min
 report_design_area
 
-# Write the database, DEF and netlist
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
+# Write the database, DEF and netlist, under another name where an ECO stage follows
+set final_name [expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "6_final"}]
+write_db $build/$final_name.odb
+write_def $build/$final_name.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/$final_name.v
 if {$antenna_count || $unplaced} {
   exit 1
 }

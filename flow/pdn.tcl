@@ -23,8 +23,10 @@ if {$level eq "visor_lane"} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+  # M8 and M9 carry no signal at the top, so their straps stand every 10.8 um. At 21.6 um the FIFO column
+  # east of the last M9 strap dropped 4.65% through the M8 straps alone.
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
@@ -37,9 +39,18 @@ if {$level eq "visor_lane"} {
   define_pdn_grid -name lanes -macro -cells visor_lane -grid_over_pg_pins
   add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-  # Join the memories' M4 supply bars to the M5 straps
-  define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_64x64} -halo $keep_out
+  # Join the lookahead macros' M4 supply bars to the M5 straps
+  define_pdn_grid -name memories -macro -cells fakeram_256x128 -halo $keep_out
   add_pdn_connect -grid memories -layers {M4 M5}
+
+  # Give the FIFO macros a denser M5 and M6 mesh of their own. Each draws 2 mW through 19 narrow M4 bars, and on
+  # the core straps alone they dropped 2.4%, the worst of the top.
+  define_pdn_grid -name fifos -macro -cells fakeregfile_64x64 -halo $keep_out
+  add_pdn_stripe -grid fifos -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+  add_pdn_stripe -grid fifos -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.54
+  add_pdn_connect -grid fifos -layers {M4 M5}
+  add_pdn_connect -grid fifos -layers {M5 M6}
+  add_pdn_connect -grid fifos -layers {M6 M7} -cut_pitch {0.078 0.078}
 }
 
 pdngen

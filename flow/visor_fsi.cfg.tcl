@@ -18,7 +18,9 @@ set keep_out 1.08
 set lane_channel 2.16
 set south_strip 0.0
 set north_strip 6.0
-set spine_least 9.2
+# The least spine sets the outline, since the parts across the die need more than 1.5 times the lane stack.
+# At 8.7 um the top is placed at 52.7%, at 8.9 um at 51.3%, one row taller.
+set spine_least 8.7
 set deframer_channel 9.6
 set back_gap 1.08
 set fifo_channel 2.16
