@@ -140,6 +140,7 @@ signoff:
 	$(call need,check-routed)
 	$(call need,clock-report)
 	$(call need,scan-shift)
+	$(call need,scan-shift-top)
 	$(call need,flat-timing)
 	$(call need,mode-switch)
 

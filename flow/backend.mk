@@ -46,6 +46,34 @@ clock-report: build/visor_lane/6_final.odb scripts/clock_report.tcl
 scan-shift: build/visor_lane/6_final.v scripts/scan_shift.sh tb/visor_scan_shift_tb.sv
 	SIM="$(SIM)" bash scripts/scan_shift.sh build/visor_lane/6_final.v build/visor_lane/scan_shift
 
+# Scan shift through the 20 chains of the block, on the routed netlists of both levels
+SCAN_SHIFT_TOP ?= build/visor_fsi/6_final.v
+SCAN_SHIFT_LANE ?= build/visor_lane/6_final.v
+
+.PHONY: scan-shift-top scan-shift-top-case
+scan-shift-top:
+	SIM="$(SIM)" bash scripts/scan_shift.sh $(SCAN_SHIFT_TOP) build/scan_shift_top $(SCAN_SHIFT_LANE)
+
+# Edit the netlists and see the simulation fail on a chain of each level edited: $(1) the case,
+# $(2) the setting that edits, $(3) the chain numbers that must fail, as patterns
+define scan_shift_case
+	@mkdir -p build/scan_shift_top
+	@if $(2) SIM="$(SIM)" bash scripts/scan_shift.sh $(SCAN_SHIFT_TOP) build/scan_shift_top/$(1) $(SCAN_SHIFT_LANE) \
+	    > build/scan_shift_top/$(1).log 2>&1; then \
+	  echo "scan-shift-top-case: the simulation passed case $(1)"; exit 1; \
+	fi
+	@echo "scan-shift-top-case: case $(1) fails, on chains"
+	@for chains in $(3); do \
+	  grep -m 1 -E "^scan_shift: chain ($$chains) (does not return|has )" build/scan_shift_top/$(1).log \
+	    || { echo "scan-shift-top-case: case $(1) failed on no chain $$chains"; tail -n 3 build/scan_shift_top/$(1).log; exit 1; }; \
+	done
+endef
+
+scan-shift-top-case:
+	$(call scan_shift_case,break,BREAK_CHAIN=1,'[0-9]|1[0-5]' '1[6-9]')
+	$(call scan_shift_case,lane_gate,LANE_EDIT=tests/cases/scan_shift_lane_gate.sed,'[0-9]|1[0-5]')
+	$(call scan_shift_case,top_gate,TOP_EDIT=tests/cases/scan_shift_top_gate.sed,'1[6-9]')
+
 # Clock tree, routing and final layout of the top, on the routed lane's views
 top_backend_common := flow/corners.tcl flow/visor_fsi.cfg.tcl $(wildcard constraints/visor_fsi_*.sdc) \
   build/visor_lane/views/visor_lane.lef $(foreach corner,SS FF,build/visor_lane/views/visor_lane_$(corner).lib)

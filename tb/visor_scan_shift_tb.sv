@@ -1,23 +1,54 @@
-// Scan shift testbench of the lane netlist
+// Scan shift testbench
 
 `timescale 1ns / 1ps
 
 module visor_scan_shift_tb;
 
+`ifdef SCAN_SHIFT_BLOCK
+  localparam int CHAINS = 20;
+`else
   localparam int CHAINS = 4;
-  localparam int MAX_LENGTH = 2048;
-  localparam int CYCLES = MAX_LENGTH + 1024;
+`endif
   localparam real SCLK_HALF_NS = 2.5;
+  localparam int WALK_PERIOD = 32;
 
   logic lclka = 1'b0;
   logic lclkb = 1'b0;
+  logic fclk = 1'b0;
   logic sclk = 1'b0;
-  logic lrst_n = 1'b0;
   logic test_mode = 1'b1;
   logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
+  // Hold the resets inactive. A reset is ORed into every functional clock-gate enable, so an
+  // asserted one would keep the gates open and hide a test enable that is not connected.
+  logic lrst_n = 1'b1;
+  logic frst_n = 1'b1;
+
+`ifdef SCAN_SHIFT_BLOCK
+  visor_fsi dut (
+    .fclk      (fclk),
+    .fe_ctrl   (1'b0),
+    .fe_valid  (1'b0),
+    .frst_n    (frst_n),
+    .lclka     (lclka),
+    .lclkb     (lclkb),
+    .lrst_n    (lrst_n),
+    .mode_sel  (1'b0),
+    .scan_en   (scan_en),
+    .sclk      (sclk),
+    .test_mode (test_mode),
+    .fe_data   (512'd0),
+    .fec_data  (),
+    .fec_id    (),
+    .fec_lock  (),
+    .fec_sof   (),
+    .fec_valid (),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+`else
   visor_lane dut (
     .lclka       (lclka),
     .lclkb       (lclkb),
@@ -56,18 +87,20 @@ module visor_scan_shift_tb;
     .m_pk_phase  (),
     .m_pk_swap   ()
   );
+`endif
 
   always #(SCLK_HALF_NS) sclk = ~sclk;
 
-  logic pattern [CHAINS][CYCLES];
-  logic observed [CHAINS][CYCLES];
+  int segment;
+  logic pattern [CHAINS][];
+  logic observed [CHAINS][];
 
-  // Find the delay and polarity at which a chain returns its pattern
+  // Find the length and polarity at which a chain returns the random segment
   function automatic bit find_chain(input int chain, output int length, output bit inverted);
-    for (int delay = 1; delay <= MAX_LENGTH; delay++) begin
+    for (int delay = 1; delay <= segment / 2; delay++) begin
       for (int polarity = 0; polarity < 2; polarity++) begin
         bit match = 1'b1;
-        for (int cycle = delay; cycle < CYCLES && match; cycle++) begin
+        for (int cycle = delay; cycle < segment && match; cycle++) begin
           if (observed[chain][cycle] !== (pattern[chain][cycle - delay] ^ polarity[0])) begin
             match = 1'b0;
           end
@@ -88,21 +121,33 @@ module visor_scan_shift_tb;
     int failures;
     int length;
     bit inverted;
+    int mismatches;
+    int first_mismatch;
 
+    if (!$value$plusargs("segment=%d", segment)) begin
+      segment = 4096;
+    end
     if (!$value$plusargs("flops=%d", flops)) begin
       flops = -1;
     end
 
-    // Draw a random pattern for each chain
+    // Draw a random segment, then walk a one and a zero through every chain
+    // Each chain walks in its own phase, so that a chain returning another chain's data fails.
     for (int chain = 0; chain < CHAINS; chain++) begin
-      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      pattern[chain] = new[2 * segment];
+      observed[chain] = new[2 * segment];
+      for (int cycle = 0; cycle < segment; cycle++) begin
         pattern[chain][cycle] = 1'($urandom);
+      end
+      for (int cycle = 0; cycle < segment; cycle++) begin
+        pattern[chain][segment + cycle] = ((cycle % WALK_PERIOD) == chain) ^ (cycle >= segment / 2);
       end
     end
 
     // Shift the patterns in on SCLK and record what leaves
-    $display("scan_shift: shifting %0d cycles on SCLK with test_mode and scan_en high", CYCLES);
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+    $display("scan_shift: %0d chains, %0d random and %0d walking cycles on SCLK with test_mode and scan_en high",
+             CHAINS, segment, segment);
+    for (int cycle = 0; cycle < 2 * segment; cycle++) begin
       @(negedge sclk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         observed[chain][cycle] = scan_out[chain];
@@ -113,22 +158,41 @@ module visor_scan_shift_tb;
       end
     end
 
-    // Match each chain's output against its own pattern
+    // Find each chain on the random segment and check the walking segment against it
     total = 0;
     failures = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (find_chain(chain, length, inverted)) begin
-        $display("scan_shift: chain %0d returns its pattern after %0d flops, %s", chain, length,
-                 inverted ? "inverted" : "not inverted");
-        total += length;
-      end else begin
-        $display("scan_shift: chain %0d does not return its pattern within %0d cycles", chain, MAX_LENGTH);
+      if (!find_chain(chain, length, inverted)) begin
+        $display("scan_shift: chain %0d does not return its pattern within %0d cycles", chain, segment / 2);
         failures++;
+        continue;
       end
+      mismatches = 0;
+      first_mismatch = -1;
+      for (int cycle = segment; cycle < 2 * segment; cycle++) begin
+        if (observed[chain][cycle] !== (pattern[chain][cycle - length] ^ inverted)) begin
+          mismatches++;
+          if (first_mismatch < 0) begin
+            first_mismatch = cycle;
+          end
+        end
+      end
+      if (mismatches != 0) begin
+        $display("scan_shift: chain %0d has %0d flops, %s, and misses %0d walking bits from cycle %0d", chain,
+                 length, inverted ? "inverted" : "not inverted", mismatches, first_mismatch);
+        failures++;
+        continue;
+      end
+      $display("scan_shift: chain %0d returns both patterns after %0d flops, %s", chain, length,
+               inverted ? "inverted" : "not inverted");
+      total += length;
     end
 
     // Every scan flop of the netlist must sit on a chain
-    if (flops >= 0) begin
+    if (flops < 0) begin
+      $display("scan_shift: no flop count given");
+      failures++;
+    end else begin
       $display("scan_shift: %0d flops on the chains, %0d scan flops in the netlist", total, flops);
       if (failures == 0 && total != flops) begin
         $display("scan_shift: the chains leave out scan flops");
@@ -138,7 +202,7 @@ module visor_scan_shift_tb;
 
     if (failures != 0) begin
       $display("SCAN SHIFT FAIL");
-      $fatal(1, "scan shift failed on %0d chains", failures);
+      $fatal(1, "scan shift failed on %0d checks", failures);
     end
     $display("SCAN SHIFT PASS");
     $finish;
