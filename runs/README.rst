@@ -15,6 +15,7 @@ R03   lane    placement, LAGS 7      -38.7 ps    -57.9 ps   -         -         
 R03   top     placement              +6.1 ps     0          -         -          -          3,441
 R04   lane    GDS, whole sign-off    +30.0 ps    0          +11.5 ps  0          0          4,004
 R05   top     GDS, whole sign-off    +104.6 ps   0          +13.8 ps  0          0          3,581
+R06   top     GDS, partial sign-off  +95.5 ps    0          +12.2 ps  0          0          3,662
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -27,3 +28,6 @@ Records:
   sign-off run (SIGNOFF OPEN).
 - ``r05_top_first_signoff.rst``: the top routed to GDS on the routed lane's views
   and its first whole sign-off run (IR drop and slew missed).
+- ``r06_top_grid_outline.rst``: dense M8 and M9 straps and a FIFO mesh take the
+  top's drop from 4.65% to 1.36%, a narrower spine gives 52.7% at placement,
+  and the last stage becomes an ECO that sees the scan enable tree's slew.
