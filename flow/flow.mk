@@ -32,18 +32,34 @@ build/$(1)/3_place_%.rpt: build/$(1)/3_place.odb flow/report_timing.tcl
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
-# The lane's abstract from its final layout, for the top's floorplan
-build/visor_lane/views/visor_lane.lef: build/visor_lane/6_final.odb flow/abstract.tcl
-	@mkdir -p build/visor_lane/views
-	$(call run_stage,visor_lane,abstract,abstract.tcl)
+# Hand-off views of each level from its final layout. The lane's abstract and timing views are also what the
+# top is built and timed with. Timing views are written one corner a session from the views' constraints.
+define view_rules
+build/$(1)/views/$(1).lef: build/$(1)/6_final.odb flow/abstract.tcl
+	@mkdir -p build/$(1)/views
+	$$(call run_stage,$(1),abstract,abstract.tcl)
 
-# The lane's timing view of each corner from its routed layout, written one corner a session from the
-# views' constraints
-build/visor_lane/views/visor_lane_%.lib: build/visor_lane/6_final.odb flow/timing_model.tcl constraints/visor_lane_views.sdc
-	@mkdir -p build/visor_lane/views
-	@echo "timing view of visor_lane at $*"
-	LEVEL=visor_lane MODE=views CORNER=$* $(PNR) flow/timing_model.tcl > build/visor_lane/timing_model_$*.log 2>&1 \
-	  || { tail -n 30 build/visor_lane/timing_model_$*.log; exit 1; }
+build/$(1)/views/$(1)_%.lib: build/$(1)/6_final.odb flow/timing_model.tcl constraints/$(1)_views.sdc
+	@mkdir -p build/$(1)/views
+	@echo "timing view of $(1) at $$*"
+	LEVEL=$(1) MODE=views CORNER=$$* $$(PNR) flow/timing_model.tcl > build/$(1)/timing_model_$$*.log 2>&1 \
+	  || { tail -n 30 build/$(1)/timing_model_$$*.log; exit 1; }
+
+build/$(1)/views/$(1)_%.sdc: build/$(1)/6_final.odb flow/views.tcl $$(call layout_common,$(1))
+	@mkdir -p build/$(1)/views
+	LEVEL=$(1) MODE=$$* $$(PNR) flow/views.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -n 30 build/$(1)/views_$$*.log; exit 1; }
+
+build/$(1)/views/$(1).spef: build/$(1)/views/$(1)_func_a.sdc
+
+build/$(1)/views/$(1).gds: build/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/views/$(1).v: build/$(1)/6_final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level))))
 
 .PHONY: lane-views
 lane-views: build/visor_lane/views/visor_lane.lef $(foreach corner,SS TT FF,build/visor_lane/views/visor_lane_$(corner).lib)
