@@ -119,6 +119,30 @@ check-placed: $(LANE_PLACED) scripts/check_placed.tcl
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
+# Flat timing of both routed levels from their sign-off runs
+FLAT_LANE ?= build/signoff/visor_lane
+FLAT_TOP ?= build/signoff/visor_fsi
+
+.PHONY: flat-timing flat-timing-case
+flat-timing: scripts/flat_timing.sh scripts/flat_timing.tcl $(wildcard constraints/visor_flat_*.sdc)
+	bash scripts/flat_timing.sh $(FLAT_LANE) $(FLAT_TOP) build/flat_timing
+
+# The flat run must fail on a lane without parasitics and on a line clock tightened to 600 ps
+flat-timing-case: scripts/flat_timing.sh scripts/flat_timing.tcl tests/cases/flat_timing_tight_clock.sdc
+	@rm -rf build/flat_timing/case_spef && mkdir -p build/flat_timing/case_spef/lane
+	@ln -s $(abspath $(FLAT_LANE))/layout $(abspath $(FLAT_LANE))/report.json build/flat_timing/case_spef/lane/
+	@if bash scripts/flat_timing.sh build/flat_timing/case_spef/lane $(FLAT_TOP) build/flat_timing/case_spef > build/flat_timing/case_spef.log 2>&1; then \
+	  echo "flat-timing-case: the run passed a lane without parasitics"; exit 1; \
+	elif ! grep -q "FAIL missing input .*parasitics" build/flat_timing/case_spef.log; then \
+	  echo "flat-timing-case: the run failed without naming the missing parasitics"; exit 1; \
+	else grep -m 1 "FAIL missing input" build/flat_timing/case_spef.log; fi
+	@if MODES=func_a CORNERS=SS FLAT_SDC=tests/cases/flat_timing_tight_clock.sdc \
+	    bash scripts/flat_timing.sh $(FLAT_LANE) $(FLAT_TOP) build/flat_timing/case_clock > build/flat_timing/case_clock.log 2>&1; then \
+	  echo "flat-timing-case: the run passed a line clock of 600 ps"; exit 1; \
+	elif ! grep -q "FAIL setup slack is negative" build/flat_timing/case_clock.log; then \
+	  echo "flat-timing-case: the run failed without reporting the negative setup slack"; exit 1; \
+	else grep -m 1 "FAIL setup slack is negative" build/flat_timing/case_clock.log; fi
+
 # placed lane against the floorplan and scan targets
 check-floorplan: check-floorplan-visor_lane
 
