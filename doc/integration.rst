@@ -128,7 +128,8 @@ they face.
      - south
      - one group east of the clock pins
 
-The LEF view gives the outline and every pin's position and layer.
+The outline is 279.882 x 186.570 um, fixed at RTL freeze. The LEF view gives
+every pin's position and layer.
 
 Port timing
 -----------
@@ -188,7 +189,9 @@ and names the first view that nothing builds yet.
    * - parasitics
      - ``visor_fsi.spef``
    * - constraints
-     - ``visor_fsi.sdc``
+     - ``visor_fsi_func_a.sdc``, ``visor_fsi_func_b.sdc``,
+       ``visor_fsi_shift.sdc``, each written by the timer from the mode's
+       constraints
 
 The lane's views have the same names with ``visor_lane``. You need them only to
 rerun the block's own timing. The lookahead and FIFO memories have only a
@@ -199,8 +202,9 @@ Supply and grid
 ---------------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. The lanes run their
-grid up to M6. The top's grid joins them from M7 and rises to straps on M9,
-which are the block's feed points. Connect the chip's grid to the M9 straps.
+grid up to M6. The top's grid joins them from M7 and rises to 1.6 um straps on
+M8 and M9 every 10.8 um, and the M9 straps are the block's feed points. Connect
+the chip's grid to the M9 straps.
 Signals inside the block use M1 to M7. The static IR-drop target of 3% per rail
 covers the block from its M9 straps (1.0% in the lanes and 2.0% at the top),
 and it assumes 4 mW for each lookahead macro and 2 mW for each FIFO macro. The
@@ -215,8 +219,35 @@ selects SCLK in all five line clock muxes and in the FCLK mux, hold
 ``scan_en`` high, which also opens every clock gate, and keep ``lrst_n`` and
 ``frst_n`` high. The shift is timed at 200 MHz.
 
-The scan flops are SDFH cells, which have only an inverted output, so every
-flop in a chain inverts the data that it passes on. Take each chain's flop
-count, and so its inversions, from the netlist view. The clock mux flops on the
+The scan flops are SDFH cells, which have only an inverted output, and no
+inverter stands between them. A chain with an even number of flops therefore
+returns its data true, and one with an odd number inverted. Each chain keeps to one clock domain, so the top's
+FCLK chain is shorter than its line clock chains.
+
+.. list-table:: Scan chains of the routed netlists (``make scan-shift-top``)
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - data at ``scan_out``
+   * - 0, 4, 8, 12
+     - 846
+     - true
+   * - the other lane chains (1 to 15)
+     - 848
+     - true
+   * - 16, 17
+     - 1,161
+     - inverted
+   * - 18
+     - 1,160
+     - true
+   * - 19 (FCLK)
+     - 544
+     - true
+
+The figures come from the scan shift simulation of the R05 top and R04 lane
+netlists, and the chains are stitched again with every layout run, so take
+them from the scan shift log of the netlist that you receive. The clock mux flops on the
 raw clocks, the first stage of every synchronizer and every flop with an
 asynchronous reset (the FIFO pointers among them) are not on a chain.
