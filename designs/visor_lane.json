@@ -62,8 +62,8 @@
       "+test=peaks",
       "+test=swap",
       "+test=margins",
-      "+test=loss",
-      "+test=resets",
+      "+test=loss,false_candidate",
+      "+test=resets,check_clear",
       "+test=mode_switch",
       "+test=model"
     ]

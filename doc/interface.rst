@@ -501,8 +501,17 @@ the first edge after the rise as the first. When the rise meets the setup
 window of the muxes' reset synchronizers, it is the tenth. A sample or
 configuration word in that cycle is taken like any other, and words before it
 are ignored. After a line reset the block runs on LCLKA, and a high
-``mode_sel`` starts a mode switch. An FCLK reset alone does not touch the line
-side, so the sample bus takes words as always.
+``mode_sel`` starts a mode switch at once, so with ``mode_sel`` high at the
+release the words are dropped until that switch ends (Mode switch). An FCLK
+reset alone does not touch the line side, so the sample bus takes words as
+always.
+
+Inside the block, the lanes' ready outputs are registers on the line clock,
+which stops while ``lrst_n`` is low. A check or search command that the top
+presents when ``lrst_n`` falls can therefore be taken by a lane at the first
+line edge after the release. The lane's clear discards it in the same cycle,
+and the top's sequencer starts afresh, so no command of the old state has any
+effect.
 
 ``lrst_n`` must stay low for at least 8.0 ns (8 LCLKA or 6 LCLKB cycles), and
 ``frst_n`` for at least 4.0 ns (4 FCLK or 3 LCLKB cycles). When both are

@@ -557,4 +557,19 @@ module visor_fsi (
     u_channel3.u_sram_odd.u_macro.ce_in, u_channel3.u_sram_odd.u_macro.we_in,
     u_channel3.u_sram_odd.u_macro.addr_in, u_channel3.u_sram_odd.u_macro.wd_in));
 
+  // Check the lane links during each lane's clear, which is high in cycle t
+  // when s_rst was high in t-1 or s_flush in t-3. No lane port may offer or
+  // take a transfer then.
+  for (genvar k = 0; k < 4; k++) begin : g_lane_clear
+    lane_clear_quiet : assert property (@(posedge line_clk)
+      ($past(lane_reset, 1) || $past(flush, 3))
+      |-> !lane_valid[k] && !pk_valid[k] && !cmd_ready[k] && !chk_ready[k]);
+  end
+
+  // Check that every mux holds its flops in reset while lrst_n is low
+  mux_reset_a : assert property (@(posedge lclka)
+    !lrst_n |-> lane_clock_state == '0 && !top_a_on && !top_b_on);
+  mux_reset_b : assert property (@(posedge lclkb)
+    !lrst_n |-> lane_clock_state == '0 && !top_a_on && !top_b_on);
+
 endmodule

@@ -701,6 +701,17 @@ module visor_fsi_tb;
     set_phases(phases);
     wait_locked(4'hf, (4 * GROUPS + 4) * STEP_WORDS, "mode B after line reset");
     wait_frames(4'hf, 1, "mode B after line reset");
+
+    // Reset again in mid-traffic on LCLKB, now with mode_sel low. The block must take the
+    // word in the first cycle after the reset on LCLKA and lock there, then return to B.
+    for (int i = 0; i < 2; i++) begin
+      put_samples(rng.range(0, FRAME_WORDS));
+      line_reset_event(0, i == 0, 0.1 + 0.1 * rng.range(0, 8), 1);
+      switch_mode(1);
+      wait_unlocked(4'b0001, 256, "to B after the reset");
+      wait_locked(4'b0001, FULL_SEARCH_WORDS + 3 * FRAME_WORDS, "back in B");
+      wait_frames(4'b0001, 1, "back in B");
+    end
   endtask
 
   // configuration packets
@@ -1136,12 +1147,22 @@ module visor_fsi_tb;
 
   // resets in mid-traffic
 
-  task automatic line_reset_event(bit with_fclk, bit config_first, real fraction);
+  task automatic line_reset_event(bit with_fclk, bit config_first, real fraction, bit from_b = 0);
     real release_ns;
     int phases [4];
     ConfigPacket packet;
     release_ns = release_time(ON_LCLKA, fraction);
     forked_reset(release_ns, 1, with_fclk, config_first ? 0.37 : -0.37);
+
+    // A reset returns every mux to LCLKA, so the front end follows once lrst_n is low.
+    if (from_b) begin
+      while ($realtime < reset_assert_ns) begin
+        put_sample();
+      end
+      mode_sel = 1'b0;
+      set_line_clock(0);
+      progress("line reset asserted in mode B, front end back on LCLKA");
+    end
     progress($sformatf("%s reset, release %s", with_fclk ? "line and FCLK" : "line",
                        clock_phases(release_ns)));
     wait_release();
@@ -1320,6 +1341,141 @@ module visor_fsi_tb;
     wait_frames(4'hf, 1, "back in A");
   endtask
 
+  // exact search schedule from reset
+
+  // Lane symbol of the training word that confirms a lock on ID x at phase p, for a lane that
+  // searches every ID from ID 0 with both first commands taken before its first sample word and
+  // a sample word in every cycle after it. The search report leaves the lane 10 edges after the
+  // pin cycle of the step's last word, the top takes it at the next edge, and the check command
+  // is taken three edges later and applies from the word on the pins in that cycle.
+  function automatic longint confirm_symbol(int x, int p);
+    longint start;
+    longint last;
+    longint arm;
+    int base;
+    int active;
+    start = 0;
+    last = -1;
+    for (int id = 0; id <= x; id++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        base = (g * LAGS) % 64;
+        active = (64 - g * LAGS < LAGS) ? 64 - g * LAGS : LAGS;
+        if (last >= 0) begin
+          start = last + 1 + ((longint'(base) - (last + 1)) % 64 + 64) % 64;
+        end
+        last = start + active + 2046;
+        if (id == x && g == (p % 64) / LAGS) begin
+          arm = 4 * (last / 4 + 14);
+          return arm + ((longint'(p) - arm) % FRAME_SYMBOLS + FRAME_SYMBOLS) % FRAME_SYMBOLS;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Sample words after which the last one sent is on the pins in the cycle before the lane takes
+  // the check command of a candidate from step (ID 0, group 0).
+  function automatic longint first_arm_word();
+    return longint'((LAGS - 1 + 2046) / 4 + 14);
+  endfunction
+
+  // Wait for lane 0's lock and hold it to the training word that the schedule gives.
+  task automatic expect_exact_lock(int x, int p, string label);
+    longint expected;
+    expected = confirm_symbol(x, p);
+    wait_locked(4'b0001, FULL_SEARCH_WORDS, label);
+    check(board[0].locked_id == x, $sformatf("%s: lane 0 locked on ID %0d, expected %0d", label,
+                                             board[0].locked_id, x));
+    check(board[0].confirm_symbol == expected,
+          $sformatf("%s: lane 0 confirmed with the training word at lane symbol %0d, expected %0d",
+                    label, board[0].confirm_symbol, expected));
+    progress($sformatf("%s: lock on ID %0d confirmed at lane symbol %0d", label, x, expected));
+  endtask
+
+  // a false candidate
+
+  task automatic test_false_candidate();
+    int phases [4];
+    int p;
+
+    // Lane 0 carries one training word of ID 0, then ID 1 at the same phase, so step (0, 0)
+    // reports a hit that its check window cannot confirm. Search steps never pause, so the lock
+    // on ID 1 comes exactly where the undisturbed schedule puts it. The phase falls a few
+    // symbols after the check command of step (1, 0), where a step start one window late would
+    // move the lock by a frame.
+    pick_ids();
+    for (int k = 0; k < 4; k++) begin
+      gen[k].trained = (k == 0);
+      gen[k].swap = rng.chance(50);
+    end
+    gen[0].id = 0;
+    p = 128 + rng.range(0, LAGS - 1);
+    start_run(0);
+    phases = '{p, 0, 0, 0};
+    set_phases(phases);
+    while (gen[0].current == null || gen[0].current.orphan || gen[0].position < TRAIN_SYMBOLS) begin
+      put_sample();
+    end
+    gen[0].id = 1;
+    progress($sformatf("one training word of ID 0 at phase %0d, then ID 1", p));
+    expect_exact_lock(1, p, "after a false candidate");
+    check(board[0].locks == 1, $sformatf("lane 0 locked %0d times", board[0].locks));
+    wait_frames(4'b0001, 1, "after a false candidate");
+  endtask
+
+  // check commands that meet a line reset and a flush
+
+  task automatic test_check_clear();
+    int phases [4];
+    int p;
+    real release_ns;
+
+    // Lane 0 carries ID 0, which step (0, 0) finds. The top presents the arming check command
+    // in the cycle before the lane takes it, and a line reset is asserted inside that cycle.
+    pick_ids();
+    for (int k = 0; k < 4; k++) begin
+      gen[k].trained = (k == 0);
+    end
+    gen[0].id = 0;
+    p = 64 * rng.range(2, 31) + rng.range(0, LAGS - 1);
+    start_run(0);
+    phases = '{p, 0, 0, 0};
+    set_phases(phases);
+    while (lane_words < first_arm_word()) begin
+      put_sample();
+    end
+    release_ns = $realtime + 0.3 + LINE_RESET_NS;
+    forked_reset(release_ns, 1, 0, 0.0);
+    progress($sformatf("line reset asserted with the check command of phase %0d pending", p));
+    wait_release();
+    put_idles(24);
+    lane_words = 0;
+    p = 64 * rng.range(2, 31) + rng.range(0, LAGS - 1);
+    phases = '{p, 0, 0, 0};
+    set_phases(phases);
+    expect_exact_lock(0, p, "after the reset");
+    wait_frames(4'b0001, 1, "after the reset");
+
+    // Restart the search with a reset, then change mode_sel so that the top's flush rises with
+    // the check command's valid. The lane takes the command two cycles before its clear rises.
+    release_ns = release_time(ON_LCLKA, 0.5);
+    forked_reset(release_ns, 1, 0, 0.0);
+    wait_release();
+    put_idles(24);
+    lane_words = 0;
+    p = 64 * rng.range(2, 31) + rng.range(0, LAGS - 1);
+    phases = '{p, 0, 0, 0};
+    set_phases(phases);
+    while (lane_words < first_arm_word() - 3) begin
+      put_sample();
+    end
+    progress($sformatf("mode_sel changed three cycles before the check command of phase %0d", p));
+    switch_mode(1);
+    wait_unlocked(4'hf, 256, "to B");
+    wait_locked(4'b0001, FULL_SEARCH_WORDS, "mode B after the flush");
+    wait_frames(4'b0001, 1, "mode B after the flush");
+  endtask
+
   // replay of the reference model's vectors
 
   function automatic void replay_take(int k, logic [127:0] data, logic sof, logic [3:0] id);
@@ -1421,8 +1577,147 @@ module visor_fsi_tb;
 
   // run selection
 
+  // Run each test in a process of its own. One process holding every test took the simulator's
+  // C++ compiler far longer than the bench's time budget.
+  localparam string TESTS [14] = '{"workload", "mode_b", "config", "bursts", "phases", "peaks", "swap",
+                                   "margins", "loss", "resets", "mode_switch", "model", "false_candidate",
+                                   "check_clear"};
+  int selected = -1;
+
+  initial forever begin
+    wait (selected == 0);
+    test_workload();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 1);
+    test_mode_b();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 2);
+    test_config();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 3);
+    test_bursts();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 4);
+    test_phases();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 5);
+    test_peaks();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 6);
+    test_swap();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 7);
+    test_margins();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 8);
+    test_loss();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 9);
+    test_resets();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 10);
+    test_mode_switch();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 11);
+    test_model();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 12);
+    test_false_candidate();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 13);
+    test_check_clear();
+    selected = -1;
+  end
+
+
+  // Start each test of a run from a fresh bench state. The test itself resets the block.
+  task automatic new_test(string name);
+    monitor_on = 0;
+    test_name = name;
+    id_low = 4'h0;
+    replay = 0;
+    quiet = 0;
+    measuring = 0;
+    idle_percent = 0;
+    config_percent = 0;
+    gap_left = 0;
+    split_training = 0;
+    check_span = 1;
+    harmless.delete();
+    reset_model();
+    rng = new(longint'(seed) * 1000003 + 17);
+    for (int k = 0; k < 4; k++) begin
+      gen[k] = new(k, longint'(seed) * 7919 + k);
+      board[k] = new(k, gen[k]);
+    end
+    $display("[%0.1f ns] %s: seed %0d, LAGS %0d", $realtime, test_name, seed, visor_pkg::LAGS);
+  endtask
+
+  task automatic run_test(string name);
+    int index;
+    new_test(name);
+    index = -1;
+    foreach (TESTS[i]) begin
+      if (TESTS[i] == name) begin
+        index = i;
+      end
+    end
+    if (index < 0) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    selected = index;
+    wait (selected < 0);
+    for (int k = 0; k < 4; k++) begin
+      $display("[%0.1f ns] %s: subcarrier %0d: %0d locks, %0d losses, %0d words, %0d whole frames",
+               $realtime, test_name, k, board[k].locks, board[k].losses, board[k].words,
+               board[k].whole_frames);
+    end
+  endtask
+
   initial begin
     real watchdog_ns;
+    string tests;
+    int from;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -1449,18 +1744,13 @@ module visor_fsi_tb;
     checks = 0;
     reset_model();
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", tests)) begin
+      tests = "workload";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    rng = new(longint'(seed) * 1000003 + 17);
-    for (int k = 0; k < 4; k++) begin
-      gen[k] = new(k, longint'(seed) * 7919 + k);
-      board[k] = new(k, gen[k]);
-    end
-    $display("[%0.1f ns] %s: seed %0d, LAGS %0d", $realtime, test_name, seed, visor_pkg::LAGS);
+    test_name = tests;
 
     watchdog_ns = 200000.0;
     fork
@@ -1472,28 +1762,16 @@ module visor_fsi_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "mode_b": test_mode_b();
-      "config": test_config();
-      "bursts": test_bursts();
-      "phases": test_phases();
-      "peaks": test_peaks();
-      "swap": test_swap();
-      "margins": test_margins();
-      "loss": test_loss();
-      "resets": test_resets();
-      "mode_switch": test_mode_switch();
-      "model": test_model();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may list several tests, separated by commas, which run one after the other.
+    from = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        run_test(tests.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
 
     // verdict
-    for (int k = 0; k < 4; k++) begin
-      $display("[%0.1f ns] %s: subcarrier %0d: %0d locks, %0d losses, %0d words, %0d whole frames",
-               $realtime, test_name, k, board[k].locks, board[k].losses, board[k].words,
-               board[k].whole_frames);
-    end
     $display("FIGURE cycles %0d", line_cycles);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0 && checks > 0) begin

@@ -209,6 +209,7 @@ package visor_tb_pkg;
     real train_start;
     real train_end;
     real payload_start;
+    longint first_symbol;
     logic [31:0] payload[];
     int filled;
 
@@ -243,6 +244,7 @@ package visor_tb_pkg;
     int rotation;
     int position;
     int next_index;
+    longint symbol_count;
     Frame current;
     Frame frames[int];
     logic [255:0] word;
@@ -259,6 +261,7 @@ package visor_tb_pkg;
       rotation = 0;
       position = 0;
       next_index = 0;
+      symbol_count = 0;
       word_id = -1;
       current = null;
     endfunction
@@ -267,6 +270,7 @@ package visor_tb_pkg;
     // phase mod 2048, counting from symbol index next_symbol.
     function void set_phase(int phase, longint next_symbol);
       longint offset;
+      symbol_count = next_symbol;
       offset = (next_symbol - longint'(phase)) % longint'(FRAME_SYMBOLS);
       if (offset < 0) begin
         offset += longint'(FRAME_SYMBOLS);
@@ -291,6 +295,7 @@ package visor_tb_pkg;
       current.tilt = tilt;
       current.rotation = rotation;
       current.train_start = now;
+      current.first_symbol = symbol_count;
       frames[current.index] = current;
       if (frames.exists(current.index - 24)) begin
         frames.delete(current.index - 24);
@@ -327,6 +332,7 @@ package visor_tb_pkg;
       end
       line = current.swap ? swap_symbol(logical) : logical;
       position = (position + 1) % FRAME_SYMBOLS;
+      symbol_count++;
       return line;
     endfunction
 
@@ -374,6 +380,7 @@ package visor_tb_pkg;
     int locks;
     int losses;
     real lock_time;
+    longint confirm_symbol;
     real loss_time;
     real sof_time;
 
@@ -448,6 +455,7 @@ package visor_tb_pkg;
             $sformatf("%s: fec_lock rose %0.1f ns after the confirming training word", name(),
                       now - confirming.train_end));
       locked_id = confirming.id;
+      confirm_symbol = confirming.first_symbol;
       expecting = 1;
       expect_first = confirming.index;
       expect_last = confirming.index;
