@@ -171,14 +171,12 @@ The plan as fixed above was reviewed again for the same kind of fault.
      - The top's IR-drop analysis sees the lanes as macros with no current, so
        the lanes' own drop is missing from the top's rails.
      - medium
-     - The top's sign-off takes each hardened lane's current from that lane's
-       own run by default, and the top's run is started only after the lane's
-       whole run (``make signoff``).
-     - the top's sign-off power figures in runs/ R06: 133.95 mW in all, of
-       which 115.45 mW in macros, that is 48 mW of memories and 16.9 mW for
-       each lane from the lane's own run. No separate check was written,
-       because the figure is the sign-off command's own and the project does
-       not audit its checks.
+     - The top's sign-off configuration names the lane's whole sign-off run as
+       the lane's report, so each lane draws that run's power in the top's
+       drop analysis, and ``make signoff`` runs the lane before the top.
+     - runs/ R06: without the named report the lanes drew no current (1.36%),
+       with it each drew 13.89 mW, 189.5 mW in all, and the worst drop was
+       1.37% at ``u_lane3``, against the top's 2.0% share
    * - 4
      - Lane and top start their sample counts on different words after a
        flush, so the lookahead address and the deframer's frame pointer are off
@@ -200,5 +198,8 @@ The plan as fixed above was reviewed again for the same kind of fault.
        its bound.
      - medium
      - A dedicated check slot confirms, and the search never pauses.
-     - none yet. No testbench run presents a training word in one frame
-       only, so a false candidate is not exercised.
+     - ``+test=false_candidate`` (in the run ``+test=loss,false_candidate``):
+       a training word of one ID in one frame only, a candidate that the check
+       window does not confirm, and a lock on the true ID exactly where the
+       undisturbed schedule puts it, so a pause of the search or a late step
+       moves the lock and fails the run.

@@ -34,8 +34,12 @@ worst point                    FIFO high     FIFO high     FIFO high
 =============================  ============  ============  ============
 
 The limit is the top's 2.0% share. The ``grid only`` run is
-``build/signoff/fsi_ir1``, the last column ``fsi_ir2``. Both have the lanes at
-their own run's power, 16.9 mW each, within 133.95 mW in all.
+``build/signoff/fsi_ir1``, the last column ``fsi_ir2``. In both the lanes drew
+no current, because no lane run stood where the top's configuration looks for
+it (the review's case 3), and power was 133.95 mW. With the lane's whole run
+named as its report, each lane drew 13.89 mW, power rose to 189.5 mW, and the
+drop was 1.36% on VDD and 1.37% on VSS, the latter at ``u_lane3``
+(``fsi_ir3``).
 
 Slew
 ----

@@ -68,6 +68,8 @@ name = "visor_lane"
 lef = "build/visor_lane/views/visor_lane.lef"
 gds = "build/visor_lane/6_final.gds"
 lib = { slow = "build/visor_lane/views/visor_lane_SS.lib", typical = "build/visor_lane/views/visor_lane_TT.lib", fast = "build/visor_lane/views/visor_lane_FF.lib" }
+# the lane's own whole run, whose power each lane draws in the drop analysis
+report = "build/signoff/visor_lane/report.json"
 
 # scan
 [[inserted]]
