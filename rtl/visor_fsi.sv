@@ -559,17 +559,28 @@ module visor_fsi (
 
   // Check the lane links during each lane's clear, which is high in cycle t
   // when s_rst was high in t-1 or s_flush in t-3. No lane port may offer or
-  // take a transfer then.
+  // take a transfer then. The check leaves out the edges whose history holds
+  // power-up values: the first edge after a reset, at which the line reset
+  // synchronizer's first stage is still low, for s_rst, and the edges at
+  // which line_rst is high, for s_flush, whose clear a reset then covers.
   for (genvar k = 0; k < 4; k++) begin : g_lane_clear
     lane_clear_quiet : assert property (@(posedge line_clk)
-      ($past(lane_reset, 1) || $past(flush, 3))
+      ($past(lane_reset, 1) && u_line_reset_sync.stage[0]) || ($past(flush, 3) && !line_rst)
       |-> !lane_valid[k] && !pk_valid[k] && !cmd_ready[k] && !chk_ready[k]);
   end
 
-  // Check that every mux holds its flops in reset while lrst_n is low
+  // Check that every mux has its flops in reset by the clock edge after one at
+  // which lrst_n is low, each raw clock's flops on that clock. The check waits
+  // for that edge because a simulator applies an asynchronous reset on its
+  // falling edge only: from a start state in which a reset synchronizer's
+  // output is already low, the mux flops behind it take their reset at the
+  // next clock edge, where the hardware, whose reset acts on its level, has
+  // them in reset already.
   mux_reset_a : assert property (@(posedge lclka)
-    !lrst_n |-> lane_clock_state == '0 && !top_a_on && !top_b_on);
+    !lrst_n |=> !top_a_on && !lane_clock_state[0][0] && !lane_clock_state[1][0]
+                && !lane_clock_state[2][0] && !lane_clock_state[3][0]);
   mux_reset_b : assert property (@(posedge lclkb)
-    !lrst_n |-> lane_clock_state == '0 && !top_a_on && !top_b_on);
+    !lrst_n |=> !top_b_on && !lane_clock_state[0][1] && !lane_clock_state[1][1]
+                && !lane_clock_state[2][1] && !lane_clock_state[3][1]);
 
 endmodule
