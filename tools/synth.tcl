@@ -42,10 +42,13 @@ foreach vt $vt_list {
 }
 if {$level eq "visor_fsi"} {
   lappend libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_64x64.lib
+  # the routed lane's slow-corner timing view times the paths through the lane's pins
   set lane_lib build/visor_lane/views/visor_lane_SS.lib
-  if {[file exists $lane_lib]} {
-    lappend libs $lane_lib
+  if {![file exists $lane_lib]} {
+    puts stderr "synth.tcl: the top needs the lane's timing view $lane_lib; make builds it first"
+    exit 1
   }
+  lappend libs $lane_lib
 }
 foreach lib $libs {
   read_liberty $lib
