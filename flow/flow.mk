@@ -64,6 +64,8 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level))))
 .PHONY: lane-views
 lane-views: build/visor_lane/views/visor_lane.lef $(foreach corner,SS TT FF,build/visor_lane/views/visor_lane_$(corner).lib)
 
+# The top's synthesis times the paths through the lane's pins on the routed lane's slow-corner view
+build/visor_fsi/1_synth.v: build/visor_lane/views/visor_lane_SS.lib
 build/visor_fsi/2_1_floorplan.odb: build/visor_lane/views/visor_lane.lef
 build/visor_fsi/3_place.odb: build/visor_lane/views/visor_lane_SS.lib
 
