@@ -34,8 +34,8 @@ final_def = build/$(1)/6_final.def
 final_gds = build/$(1)/6_final.gds
 views_of = $(addprefix build/$(1)/views/$(1),.gds .lef .v .spef _func_a.sdc _func_b.sdc _shift.sdc _SS.lib _TT.lib _FF.lib)
 
-# Checks of the bench runs, with mutants now that every run passes
-BENCH_CHECKS := lock,design,bench,mutants
+# Checks of the bench runs: coverage and mutants run with them in CI
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 # steps of the continuous-integration run, in order
 TEST_STEPS := bench-lane bench-top synth-lane place-lane check-placed equiv-lane synth-top early-lane early-top check-floorplan
