@@ -87,7 +87,7 @@ early: early-lane early-top
 early-lane: $(LANE_PLACED_DEF)
 	signoff run $(config_visor_lane) --early $(LANE_PLACED_DEF) --out build/signoff/visor_lane.early -j $(SIGNOFF_CORES)
 
-early-top: build/visor_fsi/1_synth.v
+early-top: build/visor_fsi/1_synth.v $(foreach corner,SS TT FF,build/visor_lane/views/visor_lane_$(corner).lib)
 	signoff run $(config_visor_fsi) --early build/visor_fsi/1_synth.v --out build/signoff/visor_fsi.early -j $(SIGNOFF_CORES)
 
 # bench runs judged by the sign-off command
