@@ -16,6 +16,8 @@ R03   top     placement              +6.1 ps     0          -         -         
 R04   lane    GDS, whole sign-off    +30.0 ps    0          +11.5 ps  0          0          4,004
 R05   top     GDS, whole sign-off    +104.6 ps   0          +13.8 ps  0          0          3,581
 R06   top     GDS, partial sign-off  +95.5 ps    0          +12.2 ps  0          0          3,662
+R07   lane    GDS, SIGNOFF PASS      +30.0 ps    0          +11.5 ps  0          0          4,004
+R08   top     GDS, SIGNOFF PASS      +95.5 ps    0          +12.2 ps  0          0          3,662
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -31,3 +33,17 @@ Records:
 - ``r06_top_grid_outline.rst``: dense M8 and M9 straps and a FIFO mesh take the
   top's drop from 4.65% to 1.36%, a narrower spine gives 52.7% at placement,
   and the last stage becomes an ECO that sees the scan enable tree's slew.
+- ``r07_lane_signoff_pass.rst``: the lane's whole run passes once two
+  assertions skip the edges whose history holds power-up values.
+- ``r08_top_signoff_pass.rst``: the top's whole run passes on the signed-off
+  lane, with flat timing, mode switch and scan shift on the routed netlists.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bc6b1a6``, the last change under ``rtl/``, which
+R07 and R08 were built from. The outline at freeze is 279.882 x 186.570 um for
+the top (1.5:1, long edge north) and 160.650 x 42.930 um for each lane, which
+give 52.7% and 58.4% utilization at placement against the targets of 52% and
+58%. A later change under ``rtl/`` names its reason, a report, a review item or
+a failing test, in its commit message.

@@ -14,39 +14,74 @@ func_a, func_b and shift.
 
 ![The top placed: four lanes at the west, lookahead macros and FIFO column at the east](doc/images/visor_fsi_place.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The lane's whole
-sign-off run ends SIGNOFF OPEN with timing, DRC, LVS, IR drop and clocks passing
-(run R04). The top's whole run (R05) meets setup and hold in every mode with DRC
-and LVS clean, and misses its IR-drop share (4.65% against 2.0%) and the slew
-limit on 37 pins. Flat timing through both levels and the mode-switch netlist
-simulation are not written yet, and RTL freeze is not declared. Open items stand
-in `signoff/pending`.
+**Status: signed off.** Both levels are routed to GDS and their whole
+sign-off runs end SIGNOFF PASS in func_a, func_b and shift at SS, TT and FF:
+the lane in run R07, then the top on the lane's views in run R08. The block's
+own checks (flat timing through both levels, mode switch and scan shift on the
+routed netlists, SLVT share, routed floorplan, four-state reset) pass on the
+same layouts. Nothing stands in `signoff/pending`. Open points are listed under
+[Known limitations](#known-limitations).
+
+**RTL freeze.** The RTL is frozen at commit `bc6b1a6`. From there on, a change
+under `rtl/` needs a reason from a report, a review or a failing test, named in
+its commit message. The outline at freeze is 279.882 x 186.570 um for the top
+(1.5:1, long edge north, 52.7% utilization at placement) and 160.650 x
+42.930 um for each lane (58.4%).
 
 ## Targets
 
-Figures come from the runs named, recorded in `runs/`, on the commits their records
-give.
+Figures come from the runs named, recorded in `runs/`. Setup is at SS with the
+5% derates, hold at FF, both on the parasitics that sign-off extracted.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput | 1 word a cycle | 1.0 words per cycle | bench `+test=workload` |
+| throughput | 1 word a cycle | 1.0 words per cycle | R08, bench `+test=workload` |
 | pin to lookahead write | at most 7 cycles | 4 cycles for every sample word, asserted in every bench run | RTL assertion in `visor_fsi` |
 | accumulate loop | one cycle | one adder and one select in the loop | RTL, `visor_correlator` |
-| setup, lane | 0 at SS, all modes | +30.0 ps func_a, +230.7 ps func_b and shift | R04 |
-| hold, lane | 0 at FF | +11.5 ps | R04 |
-| setup, top (routed) | 0 at SS | +104.6 ps func_a, +137.3 ps func_b | R05 |
-| hold, top | 0 at FF | +13.8 ps | R05 |
-| front-end input delay | 400 ps (A), 530 ps (B) | in the constraints; met after routing | R05 |
-| FEC output delay | 500 ps | in the constraints; met after routing | R05 |
-| clock insertion through both levels | at most 600 ps | lane alone 303.5 ps (A), 313.6 ps (B); top registers 419 ps; estimated 317 to 390 ps through both from the lane views, flat run not written | R04, R05 |
-| clock skew through both levels | at most 100 ps | lane alone 58.6 ps (A), 67.1 ps (B); top 49 ps; estimated 73 ps through both, flat run not written | R04, R05 |
-| SLVT share | at most 35% | lane 4.1% (routed), top 0.7% (synthesis) | R04, R01 |
-| utilization, lane | 58% | 58.4% at placement, 60.5% routed | R03, R04 |
-| utilization, top | 52% | 50.1% at placement (R03), 50.5% routed | R03, R05 |
-| plain channels between lanes | at most 12 um | 2.19 um | R03 |
-| routing layers | lane M6, top M7 | lane M6, top M7 | R04, R05 |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.37%; top 4.65% (missed) | R04, R05 |
-| mode switch in a netlist simulation | no pulse under 450 ps, relock within one full search | RTL bench relocks within one full search; netlist run not written | bench `+test=mode_switch` |
+| setup, lane | 0 at SS, all modes | +30.0 ps func_a, +230.7 ps func_b and shift | R07 |
+| hold, lane | 0 at FF | +11.5 ps | R07 |
+| setup, top | 0 at SS, all modes | +95.5 ps func_a, +128.6 ps func_b | R08 |
+| hold, top | 0 at FF | +12.2 ps | R08 |
+| setup, flat through both levels | 0 at SS | +33.6 ps func_a, +128.6 ps func_b, +240.3 ps shift | R08, `make flat-timing` |
+| hold, flat through both levels | 0 at FF | +11.5 ps in every mode | R08, `make flat-timing` |
+| front-end input delay | 400 ps (A), 530 ps (B) | in the constraints, met | R08 |
+| FEC output delay | 500 ps | in the constraints, met | R08 |
+| clock insertion through both levels (DR-8) | at most 600 ps at SS | LCLKA 417.4 ps (func_a), LCLKB 418.8 ps (func_b), FCLK 288.2 ps | R08, `make flat-timing` |
+| clock skew through both levels (DR-8) | at most 100 ps at SS | LCLKA 79.3 ps, LCLKB 84.6 ps, FCLK 50.2 ps | R08, `make flat-timing` |
+| clock slew | 60 ps | lane 25.0 ps, top 24.6 ps; the SDC sets no limit of its own | R07, R08 |
+| SLVT share | at most 35% at each level and overall | lane 4.1%, top 3.0%, overall 3.9% | R08, `make check-cells` |
+| utilization, lane | 58% at placement | 58.4% (60.5% routed) | R07, `make check-floorplan-visor_lane` |
+| utilization, top | 52% at placement | 52.7% (55.1% routed) | R08, `make check-floorplan-visor_fsi` |
+| plain channels between lanes | at most 12 um | 2.19 um | R08, `make check-routed` |
+| routing layers | lane M6, top M7 | lane M6, top M7 | R07, R08 |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.37%, top 1.37% | R07, R08 |
+| scan | 20 chains, every chain returns its pattern | 20 chains, 17,586 flops, all returned | R08, `make scan-shift-top` |
+| mode switch in a netlist simulation | no pulse under 450 ps, relock within one full search | shortest 487 ps with SS delays, relock 5.04 us against 82.26 us | R08, `make mode-switch` |
+| control outputs after reset (DR-3) | never unknown | 0 unknown in 3,694 samples | R08, `make fourstate` |
+| coverage | 90% of lines and branches | lane 96.8%, 94.8%; top 98.4%, 97.7% | R07, R08 |
+| mutants | 85%, control 70% | lane 90%, 90%; top 86.7%, 75% | R07, R08 |
+
+Each own check named in the last column is seen to fail on a bad input by its
+`-case` target (`make flat-timing-case`, `check-cells-case`,
+`check-routed-case`, `mode-switch-case`, `scan-shift-top-case`,
+`check-floorplan-case`).
+
+## Known limitations
+
+- Mutants that survive: 5 in the lane's draw and 9 in the top's (R07, R08).
+  Some change nothing at the block's ports with LAGS = 7. Several change only
+  the lane's own ports, which no bench drives directly yet.
+- `visor_fsi` leaves each lane's report group (`m_pk_group`) unconnected, so
+  the top does not compare a report's group with the command outstanding.
+  `doc/interface.rst` describes such a check. The RTL is frozen with this
+  difference open.
+- The top's drc check ran the deck on 107 of the die's 532 windows, as the
+  sign-off command draws them.
+- The lookahead and FIFO macros have typical-only timing views, so paths
+  through them are estimates, and the kit has no antenna rules.
+- The top's FCLK chain holds 544 flops against about 1,160 in the other three.
+- The four lane instances in `visor_fsi.sv` are written out, and the lane's
+  and top's clock-tree and routing scripts repeat some steps.
 
 ## Building and testing
 
@@ -57,12 +92,18 @@ test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the bench, design and lock checks with mutants at both levels, the lane
-through global placement, the equivalence proof of that netlist against the RTL,
-the early sign-off of both levels and the floorplan check. `make signoff` builds
-every level to GDS and runs the sign-off command and the project's own scripts;
-it stops where a stage does not exist yet. `make sim` runs the bench in the
-simulator, `make fourstate` the four-state reset check.
+It runs the bench, design and lock checks with coverage and mutants at both
+levels, the lane through global placement, the equivalence proof of that
+netlist against the RTL, the lane through routing to its timing views (which
+the top's synthesis reads), the early sign-off of both levels and the
+floorplan check. It takes about 25 minutes on 15 cores.
+
+`make signoff` runs outside CI. It builds every level to GDS from a clean
+checkout, with the hand-off views, runs the sign-off command on the lane and
+then on the top, and then the project's own scripts. `make views` writes the
+hand-off views of both levels (GDS, LEF, netlist, SPEF, SDC per mode, Liberty
+per corner). `make sim` runs the bench in the simulator, `make fourstate` the
+four-state reset check.
 
 | folder | contents |
 |---|---|
@@ -72,7 +113,7 @@ simulator, `make fourstate` the four-state reset check.
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the layout scripts, one per stage, and their make rules |
 | `tools/` | the tool layer: make variables, synthesis script, equivalence jobs |
-| `scripts/` | own checks (floorplan, placed design, clocks, scan shift) |
+| `scripts/` | own checks (floorplan, cells, clocks, flat timing, scan shift, mode switch) |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and records |
