@@ -246,8 +246,8 @@ FCLK chain is shorter than its line clock chains.
      - 544
      - true
 
-The figures come from the scan shift simulation of the R05 top and R04 lane
-netlists, and the chains are stitched again with every layout run, so take
-them from the scan shift log of the netlist that you receive. The clock mux flops on the
+The figures come from the scan shift simulation of the routed netlists of
+run R08, and the chains are stitched again with every layout run, so take them
+from the scan shift log of the netlist that you receive. The clock mux flops on the
 raw clocks, the first stage of every synchronizer and every flop with an
 asynchronous reset (the FIFO pointers among them) are not on a chain.
