@@ -56,11 +56,11 @@
     "plusargs": [
       "+test=workload",
       "+test=mode_b",
-      "+test=config",
+      "+test=config,tie",
       "+test=bursts",
       "+test=phases",
       "+test=peaks",
-      "+test=swap",
+      "+test=swap,lane_order,group_end",
       "+test=margins",
       "+test=loss,false_candidate",
       "+test=resets,check_clear",

@@ -1476,6 +1476,167 @@ module visor_fsi_tb;
     wait_frames(4'b0001, 1, "mode B after the flush");
   endtask
 
+  // lock checks on any lane
+
+  // Wait for a lane's lock and hold it to the expected ID and confirming training word.
+  task automatic expect_lane_lock(int lane, int id, longint symbol, longint limit, string label);
+    wait_locked(4'h1 << lane, limit, label);
+    if (!board[lane].locked) begin
+      return;
+    end
+    check(board[lane].locked_id == id, $sformatf("%s: lane %0d locked on ID %0d, expected %0d", label,
+                                                 lane, board[lane].locked_id, id));
+    check(board[lane].confirm_symbol == symbol,
+          $sformatf("%s: lane %0d confirmed with the training word at lane symbol %0d, expected %0d",
+                    label, lane, board[lane].confirm_symbol, symbol));
+    progress($sformatf("%s: lane %0d locked on ID %0d, confirmed at lane symbol %0d", label, lane,
+                       id, symbol));
+  endtask
+
+  // equal peaks on two lanes
+
+  task automatic test_tie();
+    int phases [4];
+    int p;
+
+    // Lanes 0 and 1 carry ID 0 at one phase, found by slot 3 of step (0, 0), so that their
+    // reports reach the top in one cycle with equal metrics. Lane 0 is decided first and
+    // keeps the candidate. The carrier is turned by 180 degrees, and the amplitude rises by
+    // one from the first word that starts at training symbol 32 or later. Every half sum of
+    // the YY correlator is then negative and 29 to 32 above a multiple of 64 in magnitude.
+    pick_ids();
+    p = 64 * rng.range(1, 30) + 3;
+    for (int k = 0; k < 4; k++) begin
+      gen[k].trained = (k < 2);
+      gen[k].swap = 0;
+      gen[k].rotation = 2;
+      phases[k] = p;
+    end
+    gen[0].id = 0;
+    gen[1].id = 0;
+    start_run(0);
+    set_phases(phases);
+    progress($sformatf("lanes 0 and 1 carry ID 0 at phase %0d", p));
+
+    for (int i = 0; i < 3 * STEP_WORDS && !board[0].locked && !board[1].locked; i++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (gen[k].current != null && gen[k].current.trained && gen[k].position inside {[32:35]}) begin
+          gen[k].current.amplitude = AMPLITUDE + 1;
+        end
+      end
+      put_sample();
+    end
+    check(board[1].locks == 0, "lane 1 took the candidate that lane 0 reported with an equal metric");
+    expect_lane_lock(0, 0, confirm_symbol(0, p), 0, "equal peaks");
+  endtask
+
+  // reports of two lanes in consecutive cycles, and a lane restart after a mode switch
+
+  task automatic test_lane_order();
+    int phases [4];
+    int p;
+
+    // Lane 1 carries ID 0 at a phase of slot 1 in step (0, 1), inside the first half of
+    // that step's windows.
+    pick_ids();
+    p = 64 * rng.range(1, 14) + LAGS + 1;
+    for (int k = 0; k < 4; k++) begin
+      gen[k].trained = (k == 1);
+      gen[k].swap = rng.chance(50);
+      phases[k] = p;
+    end
+    gen[1].id = 0;
+    start_run(0);
+    set_phases(phases);
+    progress($sformatf("lane 1 carries ID 0 at phase %0d", p));
+    expect_lane_lock(1, 0, confirm_symbol(0, p), 4 * STEP_WORDS, "slot 1 of group 1");
+
+    // Keep lane 2 alone and switch to mode B. Lane 3 still has search steps queued, which
+    // the flush must clear.
+    configure({ADDRESS_LANE_EN}, {32'h4});
+    switch_mode(1);
+    put_idles(160);
+
+    // Lane 2 carries ID 0 weakly at a phase of step (0, 2), lane 3 strongly at a phase of step
+    // (0, 1). Lane 3 starts its search 512 words after lane 2, so its report comes one cycle
+    // before lane 2's and takes the candidate. Lane 2 must not take it over.
+    lane_words = 0;
+    for (int k = 0; k < 4; k++) begin
+      gen[k].trained = (k >= 2);
+      gen[k].id = (k >= 2) ? 0 : gen[k].id;
+    end
+    gen[2].amplitude = 40;
+    phases[2] = 64 * rng.range(0, 31) + 2 * LAGS + rng.range(0, LAGS - 1);
+    phases[3] = 64 * rng.range(0, 31) + LAGS + rng.range(0, LAGS - 1);
+    set_phases(phases);
+    progress($sformatf("mode B: lane 2 carries ID 0 at phase %0d, lane 3 at phase %0d", phases[2],
+                       phases[3]));
+    put_samples(FRAME_WORDS - 12);
+    configure({ADDRESS_LANE_EN}, {32'hc});
+    expect_lane_lock(3, 0, confirm_symbol(0, phases[3]) + FRAME_SYMBOLS, 4 * STEP_WORDS,
+                     "lane 3 after lane 2");
+    check(board[2].locks == 0, "lane 2 displaced lane 3 with a weaker report");
+  endtask
+
+  // search steps of the last lag group
+
+  // Lane symbol at which search step n after reset starts, in a lane that searches one ID
+  // after another from reset with a sample word in every cycle.
+  function automatic longint step_start(int n);
+    longint start;
+    longint last;
+    int base;
+    int active;
+    start = 0;
+    last = -1;
+    for (int i = 0; i <= n; i++) begin
+      base = ((i % GROUPS) * LAGS) % 64;
+      active = (64 - (i % GROUPS) * LAGS < LAGS) ? 64 - (i % GROUPS) * LAGS : LAGS;
+      if (last >= 0) begin
+        start = last + 1 + ((longint'(base) - (last + 1)) % 64 + 64) % 64;
+      end
+      last = start + active + 2046;
+    end
+    return start;
+  endfunction
+
+  task automatic test_group_end();
+    int phases [4];
+    longint origin;
+    longint early;
+    longint late;
+    int p;
+
+    // ID_MASK holds ID 0 alone, so step (0, 0) follows step (0, 9). Lane 0's first training
+    // word starts in the first window of step (0, 9)
+    // at a phase of the last slot of group 0. The stream then moves to another phase of group
+    // 0, whose next training word also falls in step (0, 9). Step (0, 9) tests neither, so
+    // the lock must come from the second step (0, 0).
+    pick_ids();
+    origin = step_start(GROUPS - 1);
+    early = origin + 1 + ((longint'(LAGS - 1) - origin - 1) % 64 + 64) % 64;
+    late = origin + rng.range(1, LAGS - 1) + 64 * rng.range(2, 28);
+    p = int'(late % FRAME_SYMBOLS);
+    for (int k = 0; k < 4; k++) begin
+      gen[k].trained = 0;
+      phases[k] = int'(early % FRAME_SYMBOLS);
+    end
+    gen[0].id = 0;
+    start_run(0);
+    configure({ADDRESS_ID_MASK}, {32'h1});
+    set_phases(phases);
+    while (4 * lane_words < early - TRAIN_SYMBOLS) begin
+      put_sample();
+    end
+    gen[0].trained = 1;
+    while (4 * lane_words < early + TRAIN_SYMBOLS) begin
+      put_sample();
+    end
+    gen[0].set_phase(p, 4 * lane_words);
+    progress($sformatf("lane 0 moved from phase %0d to phase %0d in step (0, 9)", phases[0], p));
+    expect_lane_lock(0, 0, confirm_symbol(1, p), 4 * STEP_WORDS, "after step (0, 9)");
+  endtask
+
   // replay of the reference model's vectors
 
   function automatic void replay_take(int k, logic [127:0] data, logic sof, logic [3:0] id);
@@ -1579,9 +1740,9 @@ module visor_fsi_tb;
 
   // Run each test in a process of its own. One process holding every test took the simulator's
   // C++ compiler far longer than the bench's time budget.
-  localparam string TESTS [14] = '{"workload", "mode_b", "config", "bursts", "phases", "peaks", "swap",
+  localparam string TESTS [17] = '{"workload", "mode_b", "config", "bursts", "phases", "peaks", "swap",
                                    "margins", "loss", "resets", "mode_switch", "model", "false_candidate",
-                                   "check_clear"};
+                                   "check_clear", "tie", "lane_order", "group_end"};
   int selected = -1;
 
   initial forever begin
@@ -1665,6 +1826,24 @@ module visor_fsi_tb;
   initial forever begin
     wait (selected == 13);
     test_check_clear();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 14);
+    test_tie();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 15);
+    test_lane_order();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 16);
+    test_group_end();
     selected = -1;
   end
 
