@@ -68,13 +68,46 @@ utilization (routed)     60.5%               58% at placement
 
 The figures the command writes are in ``runs/signoff.csv``.
 
+Lane testbench
+--------------
+
+Five mutants survived the run above, and none of them changes anything at the
+block's ports with LAGS = 7. Four change the lane's own ports: the report's
+group bit, the start of the one-slot group 12, the search report buffer
+overwritten while the report link is held, and the search report's swap bit.
+``tb/visor_lane_tb.sv`` now drives the lane directly and compares its report,
+command and forward links in every cycle with a model of the lane's port
+behaviour. It runs as an extra bench of the lane's configuration (four runs,
+2.7 to 9.3 us each). Each of the four mutants, applied by hand to a copy of the
+RTL, fails it, and the unchanged RTL passes with seeds 1 to 5.
+
+The lane's whole run was repeated on the same layout with the new bench and
+the top's new tests (tie, lane order and last-group steps) and ended SIGNOFF
+PASS again, with these changes:
+
+=======================  ==================  ==================
+figure                   first run           with the lane bench
+=======================  ==================  ==================
+lines, branches          96.8%, 94.8%        98.7%, 98.3%
+mutants                  90%, control 90%    96.7%, control 100%
+=======================  ==================  ==================
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+       pass all : 96.667 % (at least 85), 29 of 30 caught
+       pass control : 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+       note: all: 90.0% by the design's own bench alone, which is what binds at a release
+
 Not met or not checked
 ----------------------
 
-Five mutants survived: in the all draw, ``report_group[0]`` stuck at 1 in the
-schedule, one bit of ``entry_last`` inverted in a slot's ``start_last``, and
-the slot's ``last_slot`` load value stuck at 1; in the control draw,
-``store_search`` in the report stage and ``best_swap`` in the step-best stage
-stuck at 1. The bench needs tests for them. Lines 71 to 74 and 84 of
-``visor_lane_report`` are not reached by any run. The lane's abstract carries
-no antenna values, and the kit has no antenna rules, so nothing checks antennas.
+The sign-off command runs an extra bench in its coverage and mutant checks
+only, so the lane testbench has not run on the synthesized or the routed
+netlist, and at a release the block bench's 90% counts. The lane testbench does
+not cover check commands and check reports, flush, mode B or test mode. One
+mutant survives both benches: the load value of slot 6's ``last_slot`` stuck
+at 1. Slot 6 is started only as the last active slot at LAGS = 7, so the value
+it loads is 1 already. This was found by reasoning and is not proved. Lines 71,
+72, 87 and 88 of ``visor_lane_report`` (the buffered check report) are not
+reached by any run. The kit has no antenna rules, so nothing checks antennas.

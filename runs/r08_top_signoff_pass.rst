@@ -43,7 +43,7 @@ IR drop                  1.36% VDD, 1.37% VSS    2.0%
 power (workload)         189.5 mW                with 4 x 13.89 mW of lanes
 DRC, LVS                 0 markers, clean
 lines, branches          98.4%, 97.7%            90%
-mutants                  86.7%, control 75%      85%, 70%
+mutants                  93.3%, control 85%      85%, 70%
 =======================  ======================  ==========================
 
 .. code-block:: text
@@ -84,14 +84,43 @@ patterns through all 20 chains (17,586 flops), ``make check-cells`` counted
 both levels, and ``make fourstate`` saw no unknown control bit after reset in
 3,694 samples.
 
+New bench tests
+---------------
+
+The first whole run of this layout left nine mutants alive (26 of 30 and 15 of
+20 caught). Three short tests joined existing bench runs: ``tie`` (two lanes
+report one ID with equal metrics in one cycle, and the lower lane keeps the
+candidate), ``lane_order`` (a lock on slot 1 of group 1, then after a switch to
+mode B a stronger report one cycle ahead of a weaker one from another lane) and
+``group_end`` (a step of the last lag group tests only its own lags). They add
+about 1 us to the ``config`` run and 9.6 us to the ``swap`` run. The whole run
+was repeated on the same layout with them, after the lane's repeated run, and
+ended SIGNOFF PASS again with every figure above unchanged except the mutants:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+       pass all : 93.333 % (at least 85), 28 of 30 caught
+       pass control : 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+
 Not met or not checked
 ----------------------
 
-Nine mutants survived, four in the all draw and five in the control draw,
-among them four inside the lanes. The drc check ran the deck on 107 of the
-die's 532 windows, which the command draws; the rest of the die was not run
-through the deck here. The lookahead and FIFO macros are black boxes with
-typical-only timing views, so paths that touch them are estimates, and
-crossings inside the FIFO register files are not searched. The top's scan
-chains are uneven (1,161, 1,161, 1,160 and 544 flops), because the FCLK
-registers form a chain of their own.
+Five mutants survive. The lane's ``best_swap`` condition stuck at 1 and a
+``window`` bit inverted in a lag slot change nothing at the block's ports, by
+reasoning and bench runs, not by a proof, and the first is caught at the lane's
+own ports by the lane testbench. The FIFO register file's read enable stuck at
+1 changes ``fec_data`` only while ``fec_valid`` is low, where the interface
+leaves it undefined. Slot 6's ``busy`` condition inverted and a case match
+inverted in a correlator's stream select still need tests: for the first, the
+extra report that slot 6 sends stayed below THRESH in every start offset
+tried.
+
+The drc check ran the deck on 107 of the die's 532 windows, which the command
+draws; the rest of the die was not run through the deck here. The lookahead and
+FIFO macros are black boxes with typical-only timing views, so paths that touch
+them are estimates, and crossings inside the FIFO register files are not
+searched. The top's scan chains are uneven (1,161, 1,161, 1,160 and 544 flops),
+because the FCLK registers form a chain of their own. ``visor_fsi`` leaves each
+lane's report group unconnected, so the top compares no report's group with
+the command outstanding.

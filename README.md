@@ -58,8 +58,8 @@ Figures come from the runs named, recorded in `runs/`. Setup is at SS with the
 | scan | 20 chains, every chain returns its pattern | 20 chains, 17,586 flops, all returned | R08, `make scan-shift-top` |
 | mode switch in a netlist simulation | no pulse under 450 ps, relock within one full search | shortest 487 ps with SS delays, relock 5.04 us against 82.26 us | R08, `make mode-switch` |
 | control outputs after reset (DR-3) | never unknown | 0 unknown in 3,694 samples | R08, `make fourstate` |
-| coverage | 90% of lines and branches | lane 96.8%, 94.8%; top 98.4%, 97.7% | R07, R08 |
-| mutants | 85%, control 70% | lane 90%, 90%; top 86.7%, 75% | R07, R08 |
+| coverage | 90% of lines and branches | lane 98.7%, 98.3% (96.8%, 94.8% by the block bench alone); top 98.4%, 97.7% | R07, R08 |
+| mutants | 85%, control 70% | lane 96.7%, 100% (90%, 90% by the block bench alone); top 93.3%, 85% | R07, R08 |
 
 Each own check named in the last column is seen to fail on a bad input by its
 `-case` target (`make flat-timing-case`, `check-cells-case`,
@@ -68,9 +68,13 @@ Each own check named in the last column is seen to fail on a bad input by its
 
 ## Known limitations
 
-- Mutants that survive: 5 in the lane's draw and 9 in the top's (R07, R08).
-  Some change nothing at the block's ports with LAGS = 7. Several change only
-  the lane's own ports, which no bench drives directly yet.
+- Mutants that survive: one in the lane's draw and five in the top's (R07,
+  R08). Some change nothing at the block's ports with LAGS = 7, which was found
+  by reasoning and bench runs, not proved. Slot 6's `busy` condition and a
+  correlator's stream select still need tests.
+- The lane testbench (`tb/visor_lane_tb.sv`) runs in the coverage and mutant
+  checks only, not on the lane's netlists, and does not cover check commands,
+  flush, mode B or test mode.
 - `visor_fsi` leaves each lane's report group (`m_pk_group`) unconnected, so
   the top does not compare a report's group with the command outstanding.
   `doc/interface.rst` describes such a check. The RTL is frozen with this
@@ -108,7 +112,7 @@ four-state reset check.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the testbench, macro models, scan shift and four-state benches |
+| `tb/` | the block and lane testbenches, macro models, scan shift, mode switch and four-state benches |
 | `model/` | the reference model and the search coverage proof |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the layout scripts, one per stage, and their make rules |
