@@ -81,3 +81,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_words_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: 279.882 x 186.570 um, 1.5:1, long edge north
+[[goal]]
+figure = "die_area_um2"
+max = 52218

@@ -29,3 +29,8 @@ name = "SCLK"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.040]
+
+# outline fixed at RTL freeze: 160.650 x 42.930 um
+[[goal]]
+figure = "die_area_um2"
+max = 6897
