@@ -201,7 +201,6 @@ module visor_fsi (
     .m_pk_ready  (pk_ready[0]),
     .m_pk_kind   (pk_kind[0]),
     .m_pk_id     (pk_id[0]),
-    .m_pk_group  (),
     .m_pk_metric (pk_metric[0]),
     .m_pk_phase  (pk_phase[0]),
     .m_pk_swap   (pk_swap[0])
@@ -240,7 +239,6 @@ module visor_fsi (
     .m_pk_ready  (pk_ready[1]),
     .m_pk_kind   (pk_kind[1]),
     .m_pk_id     (pk_id[1]),
-    .m_pk_group  (),
     .m_pk_metric (pk_metric[1]),
     .m_pk_phase  (pk_phase[1]),
     .m_pk_swap   (pk_swap[1])
@@ -279,7 +277,6 @@ module visor_fsi (
     .m_pk_ready  (pk_ready[2]),
     .m_pk_kind   (pk_kind[2]),
     .m_pk_id     (pk_id[2]),
-    .m_pk_group  (),
     .m_pk_metric (pk_metric[2]),
     .m_pk_phase  (pk_phase[2]),
     .m_pk_swap   (pk_swap[2])
@@ -318,7 +315,6 @@ module visor_fsi (
     .m_pk_ready  (pk_ready[3]),
     .m_pk_kind   (pk_kind[3]),
     .m_pk_id     (pk_id[3]),
-    .m_pk_group  (),
     .m_pk_metric (pk_metric[3]),
     .m_pk_phase  (pk_phase[3]),
     .m_pk_swap   (pk_swap[3])
@@ -567,6 +563,20 @@ module visor_fsi (
     lane_clear_quiet : assert property (@(posedge line_clk)
       ($past(lane_reset, 1) && u_line_reset_sync.stage[0]) || ($past(flush, 3) && !line_rst)
       |-> !lane_valid[k] && !pk_valid[k] && !cmd_ready[k] && !chk_ready[k]);
+  end
+
+  // Check that no report made before a lane's clear reaches the top. The
+  // top takes reports again one cycle after a reset and right after a flush,
+  // while the lane's clear follows the flush by three cycles, so the link
+  // must stay idle for four cycles after the flush falls. The flush check
+  // leaves out edges whose history reaches back into a line reset.
+  for (genvar k = 0; k < 4; k++) begin : g_lane_restart
+    lane_reset_quiet : assert property (@(posedge line_clk)
+      $past(line_rst, 1) && !line_rst |-> !pk_valid[k]);
+    lane_flush_quiet : assert property (@(posedge line_clk)
+      !line_rst && !$past(line_rst, 4) && !flush
+      && ($past(flush, 1) || $past(flush, 2) || $past(flush, 3) || $past(flush, 4))
+      |-> !pk_valid[k]);
   end
 
   // Check that every mux has its flops in reset by the clock edge after one at

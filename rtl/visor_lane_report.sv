@@ -8,7 +8,6 @@ module visor_lane_report
   input  logic                   clear_next,
   input  logic                   search_valid,
   input  logic [ID_BITS-1:0]     search_id,
-  input  logic [GROUP_BITS-1:0]  search_group,
   input  logic [METRIC_BITS-1:0] search_metric,
   input  logic [PHASE_BITS-1:0]  search_phase,
   input  logic                   search_swap,
@@ -21,14 +20,13 @@ module visor_lane_report
   input  logic                   m_pk_ready,
   output logic                   m_pk_kind,
   output logic [ID_BITS-1:0]     m_pk_id,
-  output logic [GROUP_BITS-1:0]  m_pk_group,
   output logic [METRIC_BITS-1:0] m_pk_metric,
   output logic [PHASE_BITS-1:0]  m_pk_phase,
   output logic                   m_pk_swap
 );
 
-  // kind, id, group, metric, phase, swap
-  localparam int REPORT_BITS = 1 + ID_BITS + GROUP_BITS + METRIC_BITS + PHASE_BITS + 1;
+  // kind, id, metric, phase, swap
+  localparam int REPORT_BITS = 1 + ID_BITS + METRIC_BITS + PHASE_BITS + 1;
 
   logic                   free;
   logic [REPORT_BITS-1:0] search_new;
@@ -44,8 +42,8 @@ module visor_lane_report
   logic                   store_check;
   logic                   store_search;
 
-  assign search_new = {1'b0, search_id, search_group, search_metric, search_phase, search_swap};
-  assign check_new = {1'b1, check_id, {GROUP_BITS{1'b0}}, check_metric, check_phase, check_swap};
+  assign search_new = {1'b0, search_id, search_metric, search_phase, search_swap};
+  assign check_new = {1'b1, check_id, check_metric, check_phase, check_swap};
 
   // pick the next report
   // Check reports go first, and within a kind the held report is older than a new one.
@@ -85,13 +83,13 @@ module visor_lane_report
       m_pk_valid <= send_check_held | send_check_new | send_search_held | send_search_new;
     end
     if (send_check_held) begin
-      {m_pk_kind, m_pk_id, m_pk_group, m_pk_metric, m_pk_phase, m_pk_swap} <= check_held;
+      {m_pk_kind, m_pk_id, m_pk_metric, m_pk_phase, m_pk_swap} <= check_held;
     end else if (send_check_new) begin
-      {m_pk_kind, m_pk_id, m_pk_group, m_pk_metric, m_pk_phase, m_pk_swap} <= check_new;
+      {m_pk_kind, m_pk_id, m_pk_metric, m_pk_phase, m_pk_swap} <= check_new;
     end else if (send_search_held) begin
-      {m_pk_kind, m_pk_id, m_pk_group, m_pk_metric, m_pk_phase, m_pk_swap} <= search_held;
+      {m_pk_kind, m_pk_id, m_pk_metric, m_pk_phase, m_pk_swap} <= search_held;
     end else if (send_search_new) begin
-      {m_pk_kind, m_pk_id, m_pk_group, m_pk_metric, m_pk_phase, m_pk_swap} <= search_new;
+      {m_pk_kind, m_pk_id, m_pk_metric, m_pk_phase, m_pk_swap} <= search_new;
     end
     if (clear) begin
       m_pk_kind <= 1'b0;

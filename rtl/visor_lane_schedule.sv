@@ -28,7 +28,6 @@ module visor_lane_schedule
   output logic [1:0][3:0]         entry_word,
   output logic                    report_valid,
   output logic [ID_BITS-1:0]      report_id,
-  output logic [GROUP_BITS-1:0]   report_group,
   output logic [METRIC_BITS-1:0]  report_metric,
   output logic [PHASE_BITS-1:0]   report_phase,
   output logic                    report_swap
@@ -42,7 +41,6 @@ module visor_lane_schedule
   logic                       head_next;
   logic [1:0]                 entry_started;
   logic [1:0]                 entry_fresh;
-  logic [1:0][GROUP_BITS-1:0] entry_group;
   logic [1:0][5:0]            entry_base;
   logic [1:0][3:0]            entry_last;
   logic [1:0][PHASE_BITS-1:0] entry_origin;
@@ -134,7 +132,6 @@ module visor_lane_schedule
       if (accept) begin
         entry_fresh[target] <= 1'b1;
         entry_id[target] <= s_cmd_id;
-        entry_group[target] <= s_cmd_group;
         entry_base[target] <= span[5:0];
         entry_last[target] <= group_last;
       end
@@ -190,10 +187,16 @@ module visor_lane_schedule
   // report and retire the step
   assign report_valid = best_done & ~clear;
   assign report_id = entry_id[head];
-  assign report_group = entry_group[head];
   assign report_metric = best_metric;
   assign report_phase = entry_origin[head] + {best_window, 6'(best_slot)};
   assign report_swap = best_swap;
+
+  // Each report must answer the oldest command held: a command lands in a free entry, the
+  // pending entry is held only behind the current one, and a report retires a started step.
+  assert property (@(posedge clk) disable iff (clear !== 1'b0) !accept || !entry_valid[target]);
+  assert property (@(posedge clk) disable iff (clear !== 1'b0) !entry_valid[~head] || entry_valid[head]);
+  assert property (@(posedge clk) disable iff (clear !== 1'b0) (entry_started & ~entry_valid) == '0);
+  assert property (@(posedge clk) disable iff (clear !== 1'b0) !best_done || entry_started[head]);
 
   // pending never starts before current
   assert property (@(posedge clk) disable iff (clear !== 1'b0) !entry_started[~head] || entry_started[head]);
