@@ -45,7 +45,7 @@ set_load 4 [all_outputs]
 set sample_in [get_ports {s_smp_data* s_smp_valid s_smp_ctrl}]
 set forward_out [get_ports {m_smp_data* m_smp_valid m_smp_ctrl m_smp_cnt*}]
 set link_in [get_ports {s_cmd_valid s_cmd_id* s_cmd_group* s_chk_valid s_chk_id* s_chk_phase* s_chk_en m_pk_ready s_rst}]
-set link_out [get_ports {s_cmd_ready s_chk_ready m_pk_valid m_pk_kind m_pk_id* m_pk_group* m_pk_metric* m_pk_phase* m_pk_swap}]
+set link_out [get_ports {s_cmd_ready s_chk_ready m_pk_valid m_pk_kind m_pk_id* m_pk_metric* m_pk_phase* m_pk_swap}]
 set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
 

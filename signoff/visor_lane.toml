@@ -110,11 +110,12 @@ modes = ["func_a", "func_b", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# lane bench on the lane's own ports: report fields, every group, held report link
+# lane bench on the lane's own ports: report fields, every group, held report link,
+# check commands and reports, buffered check reports, flush, mode B
 [[extra_bench]]
 top = "visor_lane_tb"
 files = ["tb/visor_tb_pkg.sv", "tb/visor_lane_tb.sv"]
-plusargs = ["+test=groups", "+test=swap", "+test=held", "+test=groups +seed=2"]
+plusargs = ["+test=groups", "+test=swap", "+test=held", "+test=groups +seed=2", "+test=check", "+test=check +seed=3", "+test=check_held", "+test=flush", "+test=modeb"]
 
 # macros of the top, for the bench around the lane
 [[macro]]

@@ -82,7 +82,6 @@ module visor_scan_shift_tb;
     .m_pk_ready  (1'b0),
     .m_pk_kind   (),
     .m_pk_id     (),
-    .m_pk_group  (),
     .m_pk_metric (),
     .m_pk_phase  (),
     .m_pk_swap   ()
