@@ -38,7 +38,7 @@ views_of = $(addprefix build/$(1)/views/$(1),.gds .lef .v .spef _func_a.sdc _fun
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 # steps of the continuous-integration run, in order
-TEST_STEPS := bench-lane bench-top synth-lane place-lane check-placed equiv-lane synth-top early-lane early-top check-floorplan
+TEST_STEPS := proof-report proof-report-case bench-lane bench-top synth-lane place-lane check-placed equiv-lane synth-top early-lane early-top check-floorplan
 
 # Stop with a plain message where no rule builds a stage yet, then build it.
 define need
@@ -49,11 +49,11 @@ define need
 endef
 
 .PHONY: help synth synth-lane synth-top place-lane check-placed equiv-lane check-floorplan early early-lane early-top bench bench-lane bench-top \
-        sim fourstate test signoff views versions clean
+        sim fourstate proof-report proof-report-case test signoff views versions clean
 
 help:
 	@echo "targets: synth LEVEL=visor_lane|visor_fsi, synth-lane, synth-top, place-lane, check-placed, equiv-lane,"
-	@echo "         early, bench, sim, fourstate, test, signoff, views, versions, clean"
+	@echo "         early, bench, sim, fourstate, proof-report, test, signoff, views, versions, clean"
 
 # synthesis
 synth: build/$(LEVEL)/1_synth.v
@@ -111,6 +111,22 @@ fourstate:
 	  status=$$?; grep "^fourstate:\|FOURSTATE\|^ERROR" build/fourstate/run.log | head -n 20; \
 	  [ $$status -eq 0 ] && grep -qx "FOURSTATE PASS" build/fourstate/run.log && ! grep -q "FOURSTATE FAIL" build/fourstate/run.log
 
+# lane report link: in order and never dropped while the top takes every report
+proof-report: model/formal/lane_report_order.sby model/formal/lane_report_order.sv rtl/visor_lane_report.sv
+	@rm -rf build/formal/ready && mkdir -p build/formal
+	@sby -f -d build/formal/ready model/formal/lane_report_order.sby ready > build/formal/ready.log 2>&1; \
+	  status=$$?; grep "summary: engine\|DONE" build/formal/ready.log; \
+	  [ $$status -eq 0 ] && grep -q "DONE (PASS" build/formal/ready.log
+
+# the same proof with a link that stalls must find a held or dropped report
+proof-report-case: model/formal/lane_report_order.sby model/formal/lane_report_order.sv rtl/visor_lane_report.sv
+	@rm -rf build/formal/stalls && mkdir -p build/formal
+	@if sby -f -d build/formal/stalls model/formal/lane_report_order.sby stalls > build/formal/stalls.log 2>&1; then \
+	  echo "proof-report-case: the proof passed with a stalling link"; exit 1; \
+	elif ! grep -q "failed assertion" build/formal/stalls.log; then \
+	  echo "proof-report-case: the run failed without a counterexample"; exit 1; \
+	else grep -m 1 "failed assertion" build/formal/stalls.log; fi
+
 # placed lane: constraints, endpoints, macros and supplies in every mode
 check-placed: $(LANE_PLACED) scripts/check_placed.tcl
 	@for mode in func_a func_b shift; do \
@@ -161,6 +177,7 @@ signoff:
 	signoff run $(config_visor_fsi) -j $(SIGNOFF_CORES)
 	$(call need,views)
 	$(call need,fourstate)
+	$(call need,proof-report)
 	$(call need,check-floorplan-visor_lane)
 	$(call need,check-floorplan-visor_fsi)
 	$(call need,check-cells)
