@@ -62,12 +62,18 @@ Plan review
        old mode's report as the answer to its first command, every later report
        is credited to the wrong command, and confirmation never succeeds.
      - high
-     - The flush enters each lane and clears its report, commands, step state
-       and check arming. Reports carry the ID and group or phase they answer,
-       and the top drops a mismatch.
+     - The flush enters each lane and clears its report buffers, commands,
+       step state and check arming, and the lane offers no report until its
+       clear has ended. Each search report answers the oldest command the
+       lane holds, so reports carry no group. A check report carries its ID
+       and phase, and the top uses it only when both match the candidate.
      - ``+test=mode_switch`` (report pending and command in flight), the
        mode-switch netlist simulation of ``make signoff`` (``make
-       mode-switch``, relock after A to B and back on both routed netlists)
+       mode-switch``, relock after A to B and back on both routed netlists),
+       the lane bench's ``+test=flush``, the assertions ``lane_reset_quiet``
+       and ``lane_flush_quiet`` in ``visor_fsi`` and the command order
+       assertions in ``visor_lane_schedule`` (every bench run), ``make
+       proof-report`` (report link order)
    * - DR-5
      - With 166 x 40 um lanes at 58% and a 285 x 190 um die, the top's cells
        see 11,160 um2 of open area, 26%, because the deframer channels and

@@ -348,10 +348,10 @@ transfers and one named ``m_`` sends them.
      - out
      - 1
      - 0 search step report, 1 check report
-   * - ``m_pk_id``, ``m_pk_group``
+   * - ``m_pk_id``
      - out
-     - 4, 4
-     - the command the report answers (group 0 for a check)
+     - 4
+     - ID of the search command or of the check arming that the report answers
    * - ``m_pk_metric``
      - out
      - 16
@@ -408,10 +408,17 @@ The lane has one buffer for each kind of report behind its link register. A
 check report goes to the link before a search report, and a buffered report
 goes before a new one of its kind. A report on the link is held until it is
 taken and is never replaced by another. A report that finds the buffer of its
-kind still full is dropped, which cannot happen while the top takes reports. A
-search report carries the ID and group of its command, and a check report the
-ID and phase it was armed with, so the top drops a report that matches no
-command it has outstanding. Only ``m_pk_kind`` of the payload is reset.
+kind still full is dropped. Neither kind reports in two cycles in a row, so
+while the top takes every report no report waits more than two cycles and
+none is dropped. Only ``m_pk_kind`` of the payload is reset.
+
+Between two clears the lane answers every accepted search command with exactly
+one search report, in the order in which the commands were accepted, and with
+the command's ID. The report carries no group, because the top knows the
+group of every command it sent. The phase of a search report lies in its
+command's group: ``phase mod 64`` is the group's base offset plus 0 to
+``LAGS-1``, or the base offset alone for a group of ``GROUPS`` or more. A check
+report carries the ID and phase it was armed with.
 
 The lane's clear is one register of ``s_rst`` or the retimed flush. It is high
 in cycle ``t`` when ``s_rst`` was high in cycle ``t-1`` or ``s_flush`` in cycle
@@ -420,6 +427,15 @@ sample count, commands, steps, check arming and report buffers.
 ``m_smp_valid``, ``m_pk_valid``, ``s_cmd_ready`` and ``s_chk_ready`` are
 registered and are already low in the first cycle of the clear. The first pin
 word taken after a clear is the one in the first cycle with the clear low.
+
+No report made before a clear reaches the top after it. The top takes no
+report while its own reset or flush is high and empties its report queues
+then. After a reset the lane's clear ends in the same cycle as the top's
+reset, and ``m_pk_valid`` is low in the first cycle after it. After a flush
+the lane's clear ends three cycles after the top's flush, and ``m_pk_valid``
+stays low in the four cycles after the flush falls, which are the first
+cycles in which the top takes reports again. The top therefore does not
+compare a search report with the commands it sent.
 
 Sequencer behaviour
 -------------------
@@ -583,8 +599,9 @@ Collisions
      - the flush wins, the top takes no report while the flush is active, and
        the lane's clear drops the report
    * - a mode switch with a report pending and a command in flight
-     - the flush clears both in every lane, and the top drops any report that
-       matches no command sent after the flush
+     - the flush clears both in every lane, no lane offers a report until its
+       clear has ended, and the first search report after the switch answers
+       the first command sent after it
    * - a check command while a check window runs
      - a window whose last word is on the pins in the cycle of the accepting
        edge or later is dropped without a report, and the new arming starts

@@ -73,12 +73,14 @@ Each own check named in the last column is seen to fail on a bad input by its
   by reasoning and bench runs, not proved. Slot 6's `busy` condition and a
   correlator's stream select still need tests.
 - The lane testbench (`tb/visor_lane_tb.sv`) runs in the coverage and mutant
-  checks only, not on the lane's netlists, and does not cover check commands,
-  flush, mode B or test mode.
-- `visor_fsi` leaves each lane's report group (`m_pk_group`) unconnected, so
-  the top does not compare a report's group with the command outstanding.
-  `doc/interface.rst` describes such a check. The RTL is frozen with this
-  difference open.
+  checks only, not on the lane's netlists, so it does not count at a release.
+  It drives search and check commands, the buffered reports, flush and mode B,
+  but not test mode.
+- The lane's report group (`m_pk_group`) was taken off the lane after RTL
+  freeze, because no report of another command can reach the top (see the
+  report and clear rules in `doc/interface.rst`, and `make proof-report`).
+  R07 and R08 were run on the layouts with that port, so both levels still
+  have to be laid out and signed off again with this RTL.
 - The top's drc check ran the deck on 107 of the die's 532 windows, as the
   sign-off command draws them.
 - The lookahead and FIFO macros have typical-only timing views, so paths
