@@ -111,11 +111,11 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 # lane bench on the lane's own ports: report fields, every group, held report link,
-# check commands and reports, buffered check reports, flush, mode B
+# check commands and reports, buffered check reports, flush, mode B, test mode
 [[extra_bench]]
 top = "visor_lane_tb"
 files = ["tb/visor_tb_pkg.sv", "tb/visor_lane_tb.sv"]
-plusargs = ["+test=groups", "+test=swap", "+test=held", "+test=groups +seed=2", "+test=check", "+test=check +seed=3", "+test=check_held", "+test=flush", "+test=modeb"]
+plusargs = ["+test=groups", "+test=swap", "+test=held", "+test=groups +seed=2", "+test=check", "+test=check +seed=3", "+test=check_held", "+test=flush", "+test=modeb", "+test=testmode"]
 
 # macros of the top, for the bench around the lane
 [[macro]]

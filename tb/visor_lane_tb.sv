@@ -428,19 +428,25 @@ module visor_lane_tb;
     return $sformatf("command %0d", index);
   endfunction
 
+  // count a window of the arming whose last word is not on the pins yet
+  function automatic void cut_window(string cause);
+    longint next_symbol;
+    longint start;
+    if (!arming.on || !arming.enable) begin
+      return;
+    end
+    next_symbol = 4 * lane_word();
+    start = next_symbol - 1 - longint'(((next_symbol - 1 - longint'(arming.phase)) % FRAME_SYMBOLS + FRAME_SYMBOLS) % FRAME_SYMBOLS);
+    if (start >= 4 * (arming.from_word - lane_base()) && start + 63 >= next_symbol) begin
+      windows_cut++;
+      progress($sformatf("check window at lane symbol %0d cut by the %s", start, cause));
+    end
+  endfunction
+
   // apply a check command accepted at this edge
   // Any window of the old arming whose last word is not on the pins yet is dropped.
   function automatic void accept_check(int id, int phase, bit enable);
-    if (arming.on && arming.enable) begin
-      longint next_symbol;
-      longint start;
-      next_symbol = 4 * lane_word();
-      start = next_symbol - 1 - longint'(((next_symbol - 1 - longint'(arming.phase)) % FRAME_SYMBOLS + FRAME_SYMBOLS) % FRAME_SYMBOLS);
-      if (start >= 4 * (arming.from_word - lane_base()) && start + 63 >= next_symbol) begin
-        windows_cut++;
-        progress($sformatf("check window at lane symbol %0d cut by the command", start));
-      end
-    end
+    cut_window("command");
     arming.on = 1;
     arming.enable = enable;
     arming.id = id;
@@ -524,16 +530,7 @@ module visor_lane_tb;
         windows_cleared++;
       end
     end
-    if (arming.on && arming.enable) begin
-      longint next_symbol;
-      longint start;
-      next_symbol = 4 * lane_word();
-      start = next_symbol - 1 - longint'(((next_symbol - 1 - longint'(arming.phase)) % FRAME_SYMBOLS + FRAME_SYMBOLS) % FRAME_SYMBOLS);
-      if (start >= 4 * (arming.from_word - lane_base()) && start + 63 >= next_symbol) begin
-        windows_cut++;
-        progress($sformatf("check window at lane symbol %0d cut by the clear", start));
-      end
-    end
+    cut_window("clear");
     arming.on = 0;
     held_entries = 0;
     recount = 1;
@@ -776,7 +773,9 @@ module visor_lane_tb;
 
   // line clock edge of the mode
   task automatic line_edge();
-    if (mode_b) begin
+    if (test_mode) begin
+      @(posedge sclk);
+    end else if (mode_b) begin
       @(posedge lclkb);
     end else begin
       @(posedge lclka);
@@ -971,7 +970,7 @@ module visor_lane_tb;
   endtask
 
   task automatic control();
-    if (test_name == "check" || test_name == "modeb") begin
+    if (test_name == "check" || test_name == "modeb" || test_name == "testmode") begin
       control_check();
     end else if (test_name == "check_held") begin
       control_check_held();
@@ -1115,7 +1114,7 @@ module visor_lane_tb;
       plan_swap();
     end else if (name == "held") begin
       plan_held();
-    end else if (name == "check" || name == "modeb") begin
+    end else if (name == "check" || name == "modeb" || name == "testmode") begin
       plan_beside(6);
       stall_percent = 20;
     end else if (name == "check_held") begin
@@ -1164,10 +1163,10 @@ module visor_lane_tb;
     end
 
     // check that each test reached what it is for
-    if (name == "check" || name == "modeb" || name == "check_held" || name == "flush") begin
+    if (name == "check" || name == "modeb" || name == "testmode" || name == "check_held" || name == "flush") begin
       check(found_check > 0, "no check report found the training word");
     end
-    if (name == "check" || name == "modeb") begin
+    if (name == "check" || name == "modeb" || name == "testmode") begin
       check(windows_cut >= 2, $sformatf("%0d check windows cut by a command, expected 2", windows_cut));
       check(chk_sent == 4, $sformatf("%0d check commands sent, expected 4", chk_sent));
     end
@@ -1266,11 +1265,18 @@ module visor_lane_tb;
     gen = new(0, seed + 100);
     gen.id = rng.range(0, 15);
     mode_b = test_name == "modeb";
-    control_done = !(test_name == "check" || mode_b || test_name == "check_held" || test_name == "flush");
+    control_done = !(test_name == "check" || mode_b || test_name == "testmode" || test_name == "check_held"
+                     || test_name == "flush");
 
     watchdog_ns = 30000.0;
     if (!control_done) begin
       watchdog_ns = 80000.0;
+    end
+
+    // In test mode the lane runs on SCLK with scan_en low, as in a capture cycle.
+    if (test_name == "testmode") begin
+      test_mode = 1'b1;
+      watchdog_ns = 250000.0;
     end
     fork
       begin
