@@ -124,18 +124,21 @@ Plan review
        cells serve no function.
      - low
      - ``LAGS`` is one of 6, 7, 8, 10 and 11. The first synthesis counted
-       21,892, 24,288 and 26,512 lane cells at 6, 7 and 8, so ``LAGS`` is 7,
+       21,757, 24,234 and 26,309 lane cells at 6, 7 and 8, so ``LAGS`` is 7,
        the nearest to 24,000.
-     - the size tables of the specification, the first synthesis count in
-       runs/
+     - runs/ R01 (first synthesis at each ``LAGS``), and the cell counts of
+       the specification (Sizes), 24,234 synthesized lane cells in R07
    * - DR-10
      - Every macro input needs 50 ps of hold at FF while a scan flop switches
        34 to 45 ps after its clock, so about 1,730 macro inputs miss by up to
        26 ps.
      - low
-     - About 1,700 delay cells are counted in the top. Clocking the macros
-       early was not chosen because it spends the skew target.
-     - hold at FF in the top's sign-off, the cell count in runs/
+     - Hold cells before the macro inputs, about 1,700 by the estimate.
+       Clocking the macros early was not chosen because it spends the skew
+       target.
+     - hold at FF in the top's sign-off (+12.2 ps in R08), and the cell counts
+       of the specification (Sizes): 205 hold cells before macro pins and
+       3,000 in the whole routed top (R08)
 
 Second review
 -------------

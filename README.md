@@ -50,6 +50,7 @@ Figures come from the runs named, recorded in `runs/`. Setup is at SS with the
 | clock skew through both levels (DR-8) | at most 100 ps at SS | LCLKA 79.3 ps, LCLKB 84.6 ps, FCLK 50.2 ps | R08, `make flat-timing` |
 | clock slew | 60 ps | lane 25.0 ps, top 24.6 ps; the SDC sets no limit of its own | R07, R08 |
 | SLVT share | at most 35% at each level and overall | lane 4.1%, top 3.0%, overall 3.9% | R08, `make check-cells` |
+| size | about 114,000 placed cells and 16 SRAM macros (lanes about 24,000 cells each, top about 18,000) | 134,970 cells routed (7,324 of them hold cells), 128,243 after placement and 111,021 synthesized (lane 24,234, top 14,085), 16 macros | R07, R08, `scripts/size_table.py` |
 | utilization, lane | 58% at placement | 58.4% (60.5% routed) | R07, `make check-floorplan-visor_lane` |
 | utilization, top | 52% at placement | 52.7% (55.1% routed) | R08, `make check-floorplan-visor_fsi` |
 | plain channels between lanes | at most 12 um | 2.19 um | R08, `make check-routed` |
