@@ -212,3 +212,133 @@ The plan as fixed above was reviewed again for the same kind of fault.
        window does not confirm, and a lock on the true ID exactly where the
        undisturbed schedule puts it, so a pause of the search or a late step
        moves the lock and fails the run.
+
+Layout review
+-------------
+
+The signed-off layouts of runs R07 and R08 were reviewed with their
+constraints, floorplan and flow scripts, run records, layout pictures and
+documents. Each row gives a fault that the review could show. The fixes are
+being made at their causes, and none eases a target of the specification. The
+closure rebuild, run R09, is to cover every row. Until R09 is recorded, the
+last column names the test or run planned for each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LR-1
+     - Power and static IR drop are judged in the locked state only. The
+       workload run locks all four lanes within the first search steps, so
+       the search slots are clock-gated for almost the whole window. With four
+       IDs in ID_MASK and two of them on the line, two lanes search for as long
+       as that lasts, every search correlator toggling on every word. Neither
+       the lane's 13.89 mW and 0.37% nor the lanes' share of the top's 1.37%
+       contains that current.
+     - high
+     - A sustained bench run in which lanes search for several frames (IDs on
+       the line outside ID_MASK). Power of both states measured on the routed
+       netlists, and each level's power and drop analysis taken at the worse
+       one, with the lane under analysis searching throughout. The grid is
+       strengthened where a share (lane 1.0%, top 2.0%) is then missed.
+     - R09: power and drop of both states at both levels, given in the
+       specification (Power) and the integration notes
+   * - LR-2
+     - The outline is not fixed after RTL freeze. The floorplan still sizes the
+       lane from its synthesized cell area, growth and utilization, and the
+       top from the lane and macro sizes. One percent more lane cell area
+       widens every lane and the top by a site or more, and moves the lane
+       pins and the top's 1,103 pins that the chip plans against.
+     - high
+     - Both outlines, and the pin positions that follow from them, stand as
+       fixed figures in each level's settings, with the derivation kept in
+       the specification (Outline). The floorplan stops with a message when
+       the cells no longer fit at the planned utilization instead of growing
+       the die, and the CI floorplan check holds die size and aspect.
+     - the CI floorplan check (seen to fail on a changed outline), R09 at
+       279.882 x 186.570 um (top) and 160.650 x 42.930 um (lane)
+   * - LR-3
+     - ``visor_fsi`` leaves each lane's report group (``m_pk_group``)
+       unconnected, while the interface specification and the fix of DR-4
+       said that the top drops a report that matches no command outstanding.
+       A search report of an earlier command, if one reached the top, would be
+       taken as the answer to the current one.
+     - medium
+     - It is shown that no report of another command can reach the top. The
+       group port and its registers then leave the lane, and the interface
+       specification and DR-4 describe what the design does. Both levels go
+       through layout and sign-off again.
+     - the proof or bench runs that show it, R09 of both levels
+   * - LR-4
+     - The lane testbench drives no check commands or check reports, no flush,
+       no mode B and no test mode, and it runs only as an extra bench, which a
+       release does not count. Lines 71, 72, 87 and 88 of
+       ``visor_lane_report`` (the buffered check report) are reached by no
+       run.
+     - medium
+     - Lane bench runs for check commands and check reports (the buffered
+       check report included), a flush in mid-window and mode B. The four
+       lines are reached or shown unreachable.
+     - the lane's coverage and mutant checks with the new runs, R09
+   * - LR-5
+     - Four mutants survive on reasoning alone, each argued to change nothing
+       at the ports at ``LAGS = 7``: slot 6's ``busy`` condition, a case match
+       of a correlator's stream select, slot 6's ``last_slot`` load value and
+       the lane's ``best_swap`` stuck at 1. A real fault of the same kind
+       would pass every bench.
+     - medium
+     - A test that catches each mutant, or a sequential equivalence proof of
+       the mutated module against the RTL in its context at ``LAGS = 7``,
+       recorded with the proof's command and result. The design is not
+       changed to remove a mutant.
+     - the mutant checks of R09, and the proofs recorded in runs/
+   * - LR-6
+     - The top's scan chains hold 1,161, 1,161, 1,160 and 544 flops, and each
+       lane's about 847, so the longest chain sets the shift time. In shift
+       every flop runs on SCLK, so the FCLK flops need no chain of their own.
+     - low
+     - The top's 4,026 flops are stitched again into four even chains of about
+       1,007, with a lock-up latch where a chain crosses clock branches. No RTL
+       change.
+     - the scan shift simulation through all 20 chains on the routed netlists
+       (``make scan-shift-top``), R09
+   * - LR-7
+     - The shortest mode-switch pulse (487 ps) was taken with SS delays only.
+       Pulse distortion and the race between a mux's two enables change with
+       the corner, and a short pulse from such a race is likelier with fast
+       cells.
+     - low
+     - The mode-switch netlist simulation runs with SS, TT and FF delays, and
+       the shortest pulse of each is recorded.
+     - ``make mode-switch`` at the three corners, R09
+   * - LR-8
+     - The specification (Sizes) and DR-9 gave 21,892, 24,288 and 26,512 lane
+       cells at ``LAGS`` 6, 7 and 8, where R01 counted 21,757, 24,234 and
+       26,309. The top's unit estimates (18,200 cells with 1,700 hold cells)
+       were never set against its 14,085 synthesized cells or its routed hold
+       cells, and no figure gave the block's placed cells against the
+       statement of work's 114,000 and 16 macros.
+     - low
+     - One table of synthesized, placed and routed cells, hold cells, taps and
+       macros per level and for the block, each with its run, made by
+       ``scripts/size_table.py`` from the netlists and layouts. Estimates are
+       kept only as such, beside the measured figures. DR-9 is corrected, and
+       the README has a size row.
+     - the specification (Sizes), counted from R07 and R08 and to be counted
+       again from R09
+   * - LR-9
+     - It is not shown that the reset tests assert each reset alone and both
+       together, at the minimum lengths and from a random start state, in
+       each cycle of a FIFO transfer from the line clock into FCLK (write,
+       pointer synchronization, read), each followed by an access in the first
+       cycle after the release.
+     - low
+     - Reset tests for each phase of a FIFO transfer, with each reset alone
+       and both together, at the minimum lengths, from a random start state,
+       each followed by an access in the first cycle after the release.
+     - ``+test=resets`` with the added cases, R09
