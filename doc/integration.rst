@@ -6,9 +6,121 @@ Visor-FSI sits between the leaf modem's front end and its FEC. It takes one
 each subcarrier's hub ID, frame phase and polarization swap, and passes the
 payload of every locked subcarrier to the FEC on a second 512-bit bus in the
 FEC's clock. You place it as one hard block in ASAP7 (``visor_fsi``). It
-contains four instances of the hardened lane (``visor_lane``), which you do not
-handle separately. The ports, registers and timing at the ports are specified
-in the interface specification, and the design in the specification.
+contains the four hardened lanes (``visor_lane``) and the 16 memory macros, so
+you handle neither separately. The interface specification gives what the
+block does at its ports, and the specification gives the design. These notes
+give what you need to place, connect, time and test the block. Figures name the
+run that produced them (runs/).
+
+Outline and pins
+----------------
+
+The block is 279.882 x 186.570 um, a 1.5:1 rectangle with its long edge north,
+and its origin is the south-west corner. The abstract blocks every layer from
+M1 to M9 over the whole outline, so you route around the block and connect to
+its supply straps on M9. Both 512-bit buses enter on the north edge in the
+order of the neighbour that they face, and every other signal enters on the
+south edge.
+
+.. list-table:: Pin groups (R08)
+   :header-rows: 1
+
+   * - pins
+     - edge and layer
+     - x from the west edge (um)
+     - order from the west
+   * - ``fe_data``, ``fe_valid``, ``fe_ctrl``
+     - north, M7
+     - 27.664 to 126.160
+     - ``fe_data[0]`` to ``fe_data[511]`` in bit order, then ``fe_valid`` and
+       ``fe_ctrl``. This is the front end's order, interleaved by symbol
+       across the subcarriers (``fe_data[128s + 32k +: 32]`` is symbol ``s``
+       of subcarrier ``k``)
+   * - FEC group ``k`` (135 pins)
+     - north, M5
+     - from 171.072, 198.144, 225.024 and 251.904 for ``k`` = 0 to 3
+     - ``fec_data[128k]`` to ``fec_data[128k+127]``, then ``fec_valid[k]``,
+       ``fec_sof[k]``, ``fec_lock[k]`` and ``fec_id[4k]`` to ``fec_id[4k+3]``
+   * - lane scan chains
+     - south, M5
+     - 160.284 to 163.260
+     - ``scan_in[0]`` to ``scan_in[15]``, then ``scan_out[0]`` to
+       ``scan_out[15]``
+   * - clocks and controls
+     - south, M5
+     - 164.988 to 165.756
+     - ``mode_sel``, ``lrst_n``, ``lclka``, ``lclkb``, ``fclk``, ``sclk``,
+       ``test_mode``, ``scan_en``, ``frst_n``
+   * - top scan chains
+     - south, M5
+     - 169.500 to 170.172
+     - ``scan_in[16]`` to ``scan_in[19]``, then ``scan_out[16]`` to
+       ``scan_out[19]``
+   * - ``VDD``, ``VSS``
+     - M9, vertical straps 1.6 um wide, 1.07 to 185.50 um in y
+     - ``VSS`` from 4.28, ``VDD`` from 7.48, each every 10.8 um
+     - ``VSS`` and ``VDD`` alternate
+
+The signal pins stand at a pitch of 0.192 um, so each FEC group takes 25.9 um
+and the front-end group 98.7 um. The positions are those of the layout of run
+R08. The LEF view gives the shape and layer of every pin, and you should take
+pin positions from it.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels, and builds the layouts first
+where they are missing or out of date, from a clean checkout if need be. It
+stops and names the first view that no rule builds. ``make signoff`` builds the
+same views and then signs both levels off. The top's views are in
+``build/visor_fsi/views/`` and the lane's in ``build/visor_lane/views/``, under
+the same names with ``visor_lane``.
+
+.. list-table:: Views of the top
+   :header-rows: 1
+
+   * - view
+     - file
+     - mode and corner
+     - contents
+   * - layout
+     - ``visor_fsi.gds``
+     - all
+     - the top with the lanes' layouts merged in. The memory macros are empty
+       cells, because the kit has no layout of them, so their layouts must be
+       merged at chip assembly
+   * - abstract
+     - ``visor_fsi.lef``
+     - all
+     - outline, pins, M9 supply straps and the obstruction
+   * - netlist
+     - ``visor_fsi.v`` with ``visor_lane.v``
+     - all
+     - the routed netlist with the scan chains stitched, fill cells and taps
+       left out. It instantiates ``visor_lane`` four times and the macros
+       ``fakeram_256x128`` and ``fakeregfile_64x64`` eight times each
+   * - parasitics
+     - ``visor_fsi.spef`` with ``visor_lane.spef``
+     - one extraction for every corner
+     - the top's wires and the lane's wires, extracted with the one set of
+       extraction rules that the kit's flow platform has
+   * - constraints
+     - ``visor_fsi_func_a.sdc``, ``visor_fsi_func_b.sdc``,
+       ``visor_fsi_shift.sdc``
+     - one file for each mode
+     - the mode's constraints as the timer holds them. The port delays refer
+       to the clock pin of one port register, whose arrival stands for the
+       mean
+   * - timing
+     - ``visor_fsi_SS.lib``, ``visor_fsi_TT.lib``, ``visor_fsi_FF.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), every mode
+     - arcs to every clock pin, with no drivers, loads, port delays or derates
+       of their own. Select the mode by case analysis on ``test_mode`` and
+       ``scan_en`` (0 in ``func_a`` and ``func_b``, 1 in ``shift``), and time
+       each functional mode on its line clock
+
+You need the lane's views only to time or simulate the block flat. For the
+chip's own timing the top's Liberty views stand for the whole block.
 
 Clocks
 ------
@@ -38,193 +150,196 @@ Clocks
      - scan shift, selected by ``test_mode``
 
 The block makes its line clock from ``lclka`` or ``lclkb`` in five glitch-free
-muxes, one at the top and one in each lane, so you route the two raw clocks to
-the block and select the mode with ``mode_sel``. A mux turns its old clock off
-with two edges of that clock and its new clock on with two to three edges of
-the new one, so both line clocks must run while a mode switch takes place.
-LCLKA must run for the line side to leave reset, because the muxes always
-restart on LCLKA. FCLK must run for the FEC bus and for the FIFOs to leave
-reset.
+muxes, one at the top and one in each lane, so you route both raw clocks to the
+block and select the mode with ``mode_sel``. A mux turns its old clock off with
+two edges of that clock and its new clock on with two to three edges of the new
+one, so both line clocks must run while a mode switch takes place. LCLKA must
+run for the line side to leave reset, because the muxes always restart on
+LCLKA. FCLK must run for the FEC bus and for the FIFOs to leave reset.
 
-The clock ports enter on the south edge at the foot of the block's clock spine.
-The block's clock trees are built to the specification's targets of at most
-600 ps of insertion delay and 100 ps of skew in each functional mode.
+The block's constraints count every port budget from the mean arrival of the
+clock at the block's own port registers. Balance the front end's and the FEC's
+clocks to that arrival. The figures below are flat through both levels at SS
+with the 5% derates (``make flat-timing``). The mean is taken over every
+register and macro clock pin of the clock, each at the midpoint of its early
+and late arrival.
 
-Resets
-------
-
-``lrst_n`` resets the line side and ``frst_n`` the FCLK side. Both are active
-low and assert asynchronously, and the block releases each one on its own
-clocks, so you may drive them from any clock or none. Hold ``lrst_n`` low for at
-least 8.0 ns and ``frst_n`` for at least 4.0 ns, and 8.0 ns when you apply both
-together. The order of assertion and release is free.
-
-After ``lrst_n`` rises, the block takes its first word in the cycle that ends
-with the ninth rising LCLKA edge (the tenth when the rise meets the setup
-window of the reset synchronizers). Words before it are ignored, and a
-configuration packet may start in that cycle. A line reset returns the
-configuration registers to their reset values, so send your configuration
-packets again after it. An FCLK reset alone leaves the search and the locks
-running, and the FEC sees its next word at the next frame start.
-
-Mode switch
------------
-
-``mode_sel`` selects LCLKB when high. It is asynchronous and you may change it
-at any time. To switch the modem from one plan to the other:
-
-#. Keep both line clocks running.
-#. Change ``mode_sel`` when the front end changes its subcarrier plan. Words
-   on the sample bus from the cycle of the change until the switch ends are
-   dropped.
-#. The switch ends about 31 to 33 ns (A to B) or 35 to 37 ns (B to A) after
-   the change, and the block takes words again from then on.
-#. Leave ``mode_sel`` stable until the switch has ended. A change during a
-   switch is taken up after it, which starts a second switch.
-
-The FEC sees every lock drop: ``fec_lock`` falls for every subcarrier within a
-few cycles of the change. Words already in the FIFOs are still delivered, so
-the last frame before the switch can be shorter than 496 words and has no
-marker of its own. ``fec_valid`` stays low until a subcarrier locks again, and
-its next frame starts with ``fec_sof``. The search restarts from the last ID
-that each lane locked in the new mode. A subcarrier that returns to a mode with
-its ID unchanged is found within the ten search steps of that ID and confirmed
-in the next frame, about 12 frames, against a full search of 160.5 frames.
-After a reset the block runs mode A, and a high ``mode_sel`` then starts a
-switch to B at once.
-
-Pins
-----
-
-Both 512-bit buses sit on the north edge in the order of the neighbour that
-they face.
-
-.. list-table:: Pin sides and orders
+.. list-table:: Clock insertion delay and skew through both levels
    :header-rows: 1
 
-   * - pins
-     - edge
-     - order
-   * - ``fe_data``, ``fe_valid``, ``fe_ctrl``
-     - north, west half
-     - ``fe_data[0]`` westmost, then every bit in ``fe_data`` order to
-       ``fe_data[511]``, then ``fe_valid`` and ``fe_ctrl``. This is the front
-       end's order, interleaved by symbol across the subcarriers
-       (``fe_data[128s + 32k +: 32]`` is symbol ``s`` of subcarrier ``k``)
-   * - ``fec_data``, ``fec_valid``, ``fec_sof``, ``fec_lock``, ``fec_id``
-     - north, east half
-     - four groups, one per subcarrier, subcarrier 0 westmost. Group ``k``
-       holds ``fec_data[128k]`` to ``fec_data[128k+127]`` from the west, then
-       ``fec_valid[k]``, ``fec_sof[k]``, ``fec_lock[k]`` and ``fec_id[4k]`` to
-       ``fec_id[4k+3]``
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - south
-     - one group west of the clock pins
-   * - ``lclka``, ``lclkb``, ``fclk``, ``sclk``, ``mode_sel``, ``test_mode``,
-       ``scan_en``, ``lrst_n``, ``frst_n``
-     - south
-     - one group at the foot of the clock spine
-   * - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - south
-     - one group east of the clock pins
+   * - clock and mode
+     - insertion delay (limit 600 ps)
+     - skew (limit 100 ps)
+     - mean arrival
+     - run
+   * - LCLKA, ``func_a``
+     - 417.4 ps
+     - 79.3 ps
+     - 377.1 ps
+     - R08
+   * - LCLKB, ``func_b``
+     - 418.8 ps
+     - 84.6 ps
+     - 370.6 ps
+     - R08
+   * - FCLK, ``func_a`` and ``func_b``
+     - 288.2 ps
+     - 50.2 ps
+     - 262.3 ps
+     - R08
 
-The outline is 279.882 x 186.570 um, fixed at RTL freeze. The LEF view gives
-every pin's position and layer.
+At the top's port registers, the sign-off clock check of R08 reads a mean
+arrival of 262.3 ps for FCLK at SS (195.4 ps at TT and 157.6 ps at FF) over the
+541 FEC output registers, and 417.2 ps for SCLK in ``shift``. The skew among
+those registers is at most 6.6 ps in the functional modes and 9.6 ps in
+``shift``, against 50 ps and 250 ps allowed. The sample bus's port registers
+sit in the lanes, and their arrival is not reported apart from the others.
 
 Port timing
 -----------
-
-The block's constraints count every port budget from the mean arrival of the
-clock at the block's own port registers, not from its clock pins. Balance the
-front end's and the FEC's clocks to that arrival. The Liberty views carry the
-block's arcs against its clock pins.
 
 .. list-table:: Port budgets
    :header-rows: 1
 
    * - ports
+     - mode
      - clock
-     - budget outside the block
+     - delay outside the block, max and min
+     - left inside the block
    * - ``fe_data``, ``fe_valid``, ``fe_ctrl``
-     - LCLKA or LCLKB
-     - input delay 400 ps in mode A, 530 ps in mode B
+     - ``func_a``
+     - LCLKA
+     - 400 ps, 0
+     - 570 ps
+   * - ``fe_data``, ``fe_valid``, ``fe_ctrl``
+     - ``func_b``
+     - LCLKB
+     - 530 ps, 0
+     - 763 ps
    * - ``fec_data``, ``fec_valid``, ``fec_sof``, ``fec_lock``, ``fec_id``
+     - ``func_a``, ``func_b``
      - FCLK
-     - output delay 500 ps
+     - 500 ps, 0
+     - 470 ps
    * - ``scan_in``, ``scan_out``
+     - ``shift``
      - SCLK
-     - input and output delay 2.5 ns in shift
+     - 2.5 ns, 0
+     - 2.46 ns
    * - ``mode_sel``, ``lrst_n``, ``frst_n``
+     - all
      - none
-     - asynchronous, each reaches only a synchronizer
+     - asynchronous, each reaches only a synchronizer within 400 ps
+     - 
    * - ``test_mode``, ``scan_en``
+     - all
      - none
      - static within a mode
+     - 
 
-Inside the block an input then has 570 ps of the cycle in mode A and 763 ps in
-mode B, after the setup uncertainty, and an FEC output register has 470 ps to
-its port.
+The time left inside is the period less the outside delay and the setup
+uncertainty. A minimum delay of 0 means that hold is met inside the block with
+no delay outside it. The sample bus and the FEC bus carry nothing in
+``shift``, and the scan ports nothing in the functional modes. Their
+constraints there only keep them timed.
 
-Hand-off views
---------------
+Resets
+------
 
-``make views`` builds the hand-off views of both levels into
-``build/visor_fsi/views/`` and ``build/visor_lane/views/``. The views are built
-once the layout is routed. Until the routed layouts exist, ``make views`` stops
-and names the first view that nothing builds yet.
+``lrst_n`` resets the line side and ``frst_n`` the FCLK side. Both are active
+low and assert asynchronously, and the block releases each on its own clocks,
+so you may drive them from any clock or none. The order of assertion and
+release is free.
 
-.. list-table:: Views of the top
+.. list-table:: Reset lengths
    :header-rows: 1
 
-   * - view
-     - file
-   * - layout
-     - ``visor_fsi.gds``
-   * - abstract
-     - ``visor_fsi.lef``
-   * - timing
-     - ``visor_fsi_SS.lib``, ``visor_fsi_TT.lib``, ``visor_fsi_FF.lib``
-   * - netlist
-     - ``visor_fsi.v``
-   * - parasitics
-     - ``visor_fsi.spef``
-   * - constraints
-     - ``visor_fsi_func_a.sdc``, ``visor_fsi_func_b.sdc``,
-       ``visor_fsi_shift.sdc``, each written by the timer from the mode's
-       constraints
+   * - reset
+     - least time low
+   * - ``lrst_n`` alone
+     - 8.0 ns
+   * - ``frst_n`` alone
+     - 4.0 ns
+   * - both together
+     - 8.0 ns
 
-The lane's views have the same names with ``visor_lane``. You need them only to
-rerun the block's own timing. The lookahead and FIFO memories have only a
-typical Liberty view, so the memories' timing carries a 10% derate, and timing
-figures that rest on them are estimates.
+After ``lrst_n`` rises, the block takes its first word in the cycle that ends
+with the ninth rising LCLKA edge, or the tenth when the rise meets the setup
+window of the reset synchronizers. Words before it are ignored, and a
+configuration packet may start in that cycle. A line reset returns the
+configuration registers to their reset values, so send your configuration
+packets again after it. With ``mode_sel`` high at the release, the block starts
+in mode A and switches to B at once (Mode switch). An FCLK reset alone leaves
+the search and the locks running, and the FEC sees its next word at the next
+frame start, with ``fec_sof``. Either reset empties the FIFOs and clears
+``fec_lock`` at once. The FIFOs' read side leaves reset two FCLK edges after
+both resets have been released through their synchronizers, so nothing reaches
+the FEC bus until ``lrst_n`` and ``frst_n`` are both high.
 
-Supply and grid
----------------
+Mode switch
+-----------
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. The lanes run their
-grid up to M6. The top's grid joins them from M7 and rises to 1.6 um straps on
-M8 and M9 every 10.8 um, and the M9 straps are the block's feed points. Connect
-the chip's grid to the M9 straps.
-Signals inside the block use M1 to M7. The static IR-drop target of 3% per rail
-covers the block from its M9 straps (1.0% in the lanes and 2.0% at the top),
-and it assumes 4 mW for each lookahead macro and 2 mW for each FIFO macro. The
-chip's own drop to the straps comes on top of it.
+``mode_sel`` selects LCLKB when high. It is asynchronous, and you may change it
+at any time. To switch the modem from one subcarrier plan to the other:
+
+#. Keep both line clocks running.
+#. Change ``mode_sel`` when the front end changes its plan. Words on the sample
+   bus from the cycle of the change until the switch ends are dropped.
+#. The switch ends 30.7 to 33.0 ns (A to B) or 34.7 to 37.0 ns (B to A) after
+   the change, and the block takes words again from then on.
+#. Leave ``mode_sel`` stable until the switch has ended. A change during a
+   switch is taken up after it, which starts a second switch.
+
+Every lock drops, and ``fec_lock`` falls for every subcarrier within a few
+cycles of the change. Words already in the FIFOs are still delivered, so the
+last frame before the switch can be shorter than 496 words, and it has no
+marker of its own. ``fec_valid`` stays low until a subcarrier locks again, and
+its next frame starts with ``fec_sof``. Each lane restarts its search from the
+last ID that it locked in the new mode. A subcarrier that returns to a mode
+with its ID unchanged is found within the ten search steps of that ID and
+confirmed in the next frame, about 12 frames, against a full search of 160.5
+frames.
+
+The switch was simulated on the routed netlists of both levels with traffic on
+the bus (``make mode-switch``), from A to B and back. The statement of work
+allows no mux output pulse under 450 ps and asks for lock within one full
+search after the return.
+
+.. list-table:: Mode switch on the routed netlists
+   :header-rows: 1
+
+   * - delays
+     - shortest mux output pulse
+     - longest relock after the return
+     - run
+   * - SS
+     - 487 ps
+     - 5.04 us (bound 82.26 us)
+     - R08
+   * - TT
+     - not simulated
+     - 
+     - 
+   * - FF
+     - not simulated
+     - 
+     - 
 
 Scan
 ----
 
-The block has 20 scan chains. Chains ``4k`` to ``4k+3`` run through lane ``k``
-and chains 16 to 19 through the top. To shift, hold ``test_mode`` high, which
-selects SCLK in all five line clock muxes and in the FCLK mux, hold
+The block has 20 scan chains. Chain ``n`` enters at ``scan_in[n]`` and leaves
+at ``scan_out[n]``. Chains ``4k`` to ``4k+3`` run through lane ``k`` and chains
+16 to 19 through the top. To shift, hold ``test_mode`` high, which
+selects SCLK in the five line clock muxes and in the FCLK mux, hold
 ``scan_en`` high, which also opens every clock gate, and keep ``lrst_n`` and
 ``frst_n`` high. The shift is timed at 200 MHz.
 
 The scan flops are SDFH cells, which have only an inverted output, and no
 inverter stands between them. A chain with an even number of flops therefore
-returns its data true, and one with an odd number inverted. Each chain keeps to one clock domain, so the top's
-FCLK chain is shorter than its line clock chains.
+returns its data true, and one with an odd number inverted.
 
-.. list-table:: Scan chains of the routed netlists (``make scan-shift-top``)
+.. list-table:: Scan chains of the routed netlists (R08, ``make scan-shift-top``)
    :header-rows: 1
 
    * - chains
@@ -242,12 +357,96 @@ FCLK chain is shorter than its line clock chains.
    * - 18
      - 1,160
      - true
-   * - 19 (FCLK)
+   * - 19
      - 544
      - true
 
-The figures come from the scan shift simulation of the routed netlists of
-run R08, and the chains are stitched again with every layout run, so take them
-from the scan shift log of the netlist that you receive. The clock mux flops on the
-raw clocks, the first stage of every synchronizer and every flop with an
-asynchronous reset (the FIFO pointers among them) are not on a chain.
+The chains hold 17,586 flops in all. They are stitched again with every layout
+run, so take their lengths from the scan shift log of the netlist that you
+receive. The clock mux flops on the raw clocks, the first stage of every
+synchronizer and every flop with an asynchronous reset (the FIFO pointers
+among them) are on no chain.
+
+Power and supply
+----------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. The lanes run their
+grid up to M6, and the top's grid joins them from M7 and rises to the M9 straps,
+which are the block's feed points. Connect the chip's grid to every M9 strap.
+
+The statement of work allows 3% static IR drop per rail. The block takes it
+from its M9 straps inward, 1.0% in the lanes and 2.0% at the top, because their
+drops add. Your own drop to the straps comes on top of it. The analysis assumes
+4 mW for each lookahead macro and 2 mW for each FIFO macro.
+
+A searching lane toggles every search correlator on every word, while a
+locked lane's search slots are clock-gated, so a lane is expected to draw more
+while it searches. All lanes search after start-up and after every mode
+switch, and a lane goes on searching for as long as an ID of ID_MASK is not on
+the line. The figures below are at TT in ``func_a`` on the bench's workload run, with the
+drop as the worse of VDD and VSS.
+
+.. list-table:: Power and static IR drop by state
+   :header-rows: 1
+
+   * - state
+     - lane power
+     - block power
+     - lane drop (share 1.0%)
+     - top drop (share 2.0%)
+     - run
+   * - locked
+     - 13.89 mW
+     - 189.5 mW
+     - 0.37%
+     - 1.37%
+     - R07, R08
+   * - searching
+     - not measured
+     - not measured
+     - not analysed
+     - not analysed
+     - 
+
+Memory models
+-------------
+
+The lookahead macros (``fakeram_256x128``) and the FIFO macros
+(``fakeregfile_64x64``) come with a typical Liberty view only. The block's
+timing at SS and FF uses those typical delays with a derate of 10% on the
+macros' own delays, in place of the 5% on every other cell. These figures rest
+on the typical views and are estimates:
+
+- setup and hold of every path into and out of a macro at SS and FF, and with
+  them the 205 hold cells that the hold repair placed before macro pins (R08)
+- the macros' share of the block power, and the 4 mW and 2 mW that the drop
+  analysis assumes for them
+
+No port of the block is timed through a macro, because the FEC outputs leave
+registers that the FIFO read data feeds.
+
+The crossings inside the FIFO register files were not searched, because the
+macros are black boxes to the crossing check.
+
+Known limitations
+-----------------
+
+- Power and IR drop were analysed in the locked state only (R07, R08). The
+  search state, in which a lane is expected to draw more, is not yet
+  measured.
+- The layout flow still derives both outlines from the synthesized cell area
+  and the macro sizes. The outline and pins above are those of R08 and were
+  fixed at RTL freeze, yet a change of synthesis or a library could move them
+  until the flow holds them as fixed figures.
+- The mode switch was simulated with SS delays only.
+- The top's scan chains are uneven (Scan), so the longest one sets the shift
+  time.
+- One set of parasitics serves every corner (Hand-off views).
+- The memory macros are empty cells in the GDS and have typical timing views
+  only (Memory models).
+- ``visor_fsi`` does not compare a lane's report group with the search command
+  outstanding, against the interface specification.
+- The top's DRC check ran the deck on 107 of the die's 532 windows, as the
+  sign-off command draws them, and the kit has no antenna rules.
+- Surviving mutants, one in the lane and five in the top (R07, R08), are
+  explained by reasoning and bench runs, not by tests or proofs.
