@@ -32,7 +32,7 @@ LANE_PLACED_DEF := build/visor_lane/3_place.def
 LANE_PLACED_NETLIST := build/visor_lane/3_place.v
 final_def = build/$(1)/6_final.def
 final_gds = build/$(1)/6_final.gds
-views_of = $(addprefix build/$(1)/views/$(1),.gds .lef .v .spef _func_a.sdc _func_b.sdc _shift.sdc _SS.lib _TT.lib _FF.lib)
+views_of = $(addprefix build/$(1)/views/$(1),.gds .lef .v _SS.spef _TT.spef _FF.spef _func_a.sdc _func_b.sdc _shift.sdc _SS.lib _TT.lib _FF.lib)
 
 # Checks of the bench runs: coverage and mutants run with them in CI
 BENCH_CHECKS := lock,design,bench,coverage,mutants

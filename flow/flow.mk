@@ -49,7 +49,10 @@ build/$(1)/views/$(1)_%.sdc: build/$(1)/6_final.odb flow/views.tcl $$(call layou
 	@mkdir -p build/$(1)/views
 	LEVEL=$(1) MODE=$$* $$(PNR) flow/views.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -n 30 build/$(1)/views_$$*.log; exit 1; }
 
-build/$(1)/views/$(1).spef: build/$(1)/views/$(1)_func_a.sdc
+build/$(1)/views/$(1)_SS.spef build/$(1)/views/$(1)_TT.spef build/$(1)/views/$(1)_FF.spef &: build/$(1)/6_final.odb \
+    flow/parasitics.tcl $$(call layout_common,$(1))
+	@mkdir -p build/$(1)/views
+	$$(call run_stage,$(1),parasitics,parasitics.tcl)
 
 build/$(1)/views/$(1).gds: build/$(1)/6_final.gds
 	@mkdir -p $$(@D)

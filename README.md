@@ -110,8 +110,8 @@ this 15-core machine.
 `make signoff` runs outside CI. It builds every level to GDS from a clean
 checkout, with the hand-off views, runs the sign-off command on the lane and
 then on the top, and then the project's own scripts. `make views` writes the
-hand-off views of both levels (GDS, LEF, netlist, SPEF, SDC per mode, Liberty
-per corner). `make sim` runs the bench in the simulator, `make fourstate` the
+hand-off views of both levels (GDS, LEF, netlist, SDC per mode, SPEF and
+Liberty per corner). `make sim` runs the bench in the simulator, `make fourstate` the
 four-state reset check.
 
 | folder | contents |
