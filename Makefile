@@ -229,16 +229,33 @@ check-routed-case: $(routed_def_visor_lane) scripts/check_floorplan.tcl tests/ca
 	fi
 	grep "signal nets above M5" build/targets/check_routed_case.log
 
-# Mode switch on the routed netlists of both levels, with their slow-corner parasitics from sign-off
+# Mode switch on the routed netlists of both levels, with the parasitics from sign-off, at every corner
 MODE_SWITCH_TOP ?= build/visor_fsi/6_final.v
 MODE_SWITCH_LANE ?= build/visor_lane/6_final.v
-MODE_SWITCH_TOP_SPEF ?= build/signoff/visor_fsi/parasitics/SS.spef
-MODE_SWITCH_LANE_SPEF ?= build/signoff/visor_lane/parasitics/SS.spef
-mode_switch_inputs = $(MODE_SWITCH_TOP) $(MODE_SWITCH_LANE) $(MODE_SWITCH_TOP_SPEF) $(MODE_SWITCH_LANE_SPEF)
+MODE_SWITCH_PARASITICS ?= build/signoff
+MODE_SWITCH_CORNERS ?= SS TT FF
+mode_switch_spef = $(MODE_SWITCH_PARASITICS)/visor_fsi/parasitics/$(1).spef $(MODE_SWITCH_PARASITICS)/visor_lane/parasitics/$(1).spef
+mode_switch_inputs = $(MODE_SWITCH_TOP) $(MODE_SWITCH_LANE) $(call mode_switch_spef,SS)
 
 .PHONY: mode-switch mode-switch-case
 mode-switch:
-	SIM="$(SIM)" bash scripts/mode_switch.sh $(mode_switch_inputs) build/mode_switch
+	@mkdir -p build/mode_switch
+	@failed=0; \
+	for corner in $(MODE_SWITCH_CORNERS); do \
+	  echo "mode-switch: $$corner delays, output in build/mode_switch/$$corner"; \
+	  rm -f build/mode_switch/$$corner/timed/result.txt; \
+	  CORNER=$$corner SIM="$(SIM)" bash scripts/mode_switch.sh $(MODE_SWITCH_TOP) $(MODE_SWITCH_LANE) \
+	    $(call mode_switch_spef,$$corner) build/mode_switch/$$corner 2>&1 | tee build/mode_switch/$$corner.log \
+	    || failed=1; \
+	done; \
+	echo; \
+	for corner in $(MODE_SWITCH_CORNERS); do \
+	  pulse=$$(sed -n "s/^mode_switch: \(shortest pulse.*\)/\1/p" build/mode_switch/$$corner/timed/result.txt 2>/dev/null); \
+	  verdict=$$(grep -hx "MODE SWITCH PASS\|MODE SWITCH FAIL" build/mode_switch/$$corner.log | tail -n 1); \
+	  echo "mode-switch: $$corner: $${pulse:-no shortest pulse recorded}, $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "MODE SWITCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
 
 # Edit one netlist so that its mux makes short pulses, and see the simulation fail on them
 define mode_switch_case

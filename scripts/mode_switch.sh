@@ -113,7 +113,8 @@ sed 's/^endmodule/  specify\n    (CLK => GCLK) = 0;\n  endspecify\n\nendmodule/'
 printf '%s\n' "$out/timed/cells.v" "$out/timed/ICGx2_ASAP7_75t_R.sv" tb/models/fakeram_256x128.sv \
   tb/models/fakeregfile_64x64.sv "$lane_netlist" "$top_netlist" rtl/visor_pkg.sv tb/visor_tb_pkg.sv \
   tb/visor_mode_switch_tb.sv > "$out/timed/files.f"
+rm -f "$out/timed/result.txt"
 simulate "$out/timed/files.f" "$out/timed/run.log" +sdf="$sdf"
-python3 scripts/mode_switch.py result "$out/timed/run.log" timed || fail "delay run rejected"
+python3 scripts/mode_switch.py result "$out/timed/run.log" timed | tee "$out/timed/result.txt" || fail "delay run rejected"
 [ "$status" -eq 0 ] || fail "simulator exit code $status"
 echo "MODE SWITCH PASS"
