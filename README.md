@@ -87,6 +87,12 @@ Each own check named in the last column is seen to fail on a bad input by its
 - The lookahead and FIFO macros have typical-only timing views, so paths
   through them are estimates, and the kit has no antenna rules.
 - The top's FCLK chain holds 544 flops against about 1,160 in the other three.
+- `make check-views` fails on the R08 views. No arc is missing, but the
+  bounded inputs (`mode_sel`, `lrst_n`, `frst_n`) show 150 to 360 ps more
+  slack through the Liberty views than flat, and at SS in mode A four input
+  arcs exceed the derate and uncertainty margin by up to 0.3 ps, because a
+  derate does not reach the views' setup and hold arcs (views check on the
+  R08 layouts).
 - The four lane instances in `visor_fsi.sv` are written out, and the lane's
   and top's clock-tree and routing scripts repeat some steps.
 
@@ -111,7 +117,10 @@ this 15-core machine.
 checkout, with the hand-off views, runs the sign-off command on the lane and
 then on the top, and then the project's own scripts. `make views` writes the
 hand-off views of both levels (GDS, LEF, netlist, SDC per mode, SPEF and
-Liberty per corner). `make sim` runs the bench in the simulator, `make fourstate` the
+Liberty per corner). `make check-views` times the Liberty views of both
+levels under their port constraints against the flat timing of the routed
+netlists, and `make check-views-case` sees it fail on bad views. `make sim`
+runs the bench in the simulator, `make fourstate` the
 four-state reset check.
 
 | folder | contents |
