@@ -4,11 +4,23 @@ design = "design.json"
 # the layout that is judged; -D layout=PATH picks another
 [vars]
 layout = "build/visor_fsi/6_final"
+# The power window is the search state, the worse one. Give -D power_from=locked_start_ns
+# -D power_to=locked_end_ns for the locked state.
+power_from = "search_start_ns"
+power_to = "search_end_ns"
+# the lane's own run, whose power each lane draws
+lane_run = "build/signoff/visor_lane"
 
 [files]
 synth = "build/visor_fsi/1_synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# power on the bench workload, in the window that the run prints
+[power]
+workload = "test=workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # modes, the first is the main one
 [[mode]]
@@ -68,8 +80,7 @@ name = "visor_lane"
 lef = "build/visor_lane/views/visor_lane.lef"
 gds = "build/visor_lane/6_final.gds"
 lib = { slow = "build/visor_lane/views/visor_lane_SS.lib", typical = "build/visor_lane/views/visor_lane_TT.lib", fast = "build/visor_lane/views/visor_lane_FF.lib" }
-# the lane's own whole run, whose power each lane draws in the drop analysis
-report = "build/signoff/visor_lane/report.json"
+report = "$lane_run/report.json"
 
 # scan
 [[inserted]]

@@ -4,11 +4,21 @@ design = "designs/visor_lane.json"
 # the layout that is judged; -D layout=PATH picks another
 [vars]
 layout = "build/visor_lane/6_final"
+# The power window is the search state, the worse one. Give -D power_from=locked_start_ns
+# -D power_to=locked_end_ns for the locked state.
+power_from = "search_start_ns"
+power_to = "search_end_ns"
 
 [files]
 synth = "build/visor_lane/1_synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# power on the bench workload, in the window that the run prints
+[power]
+workload = "test=workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # modes, the first is the main one
 [[mode]]

@@ -617,6 +617,205 @@ module visor_fsi_tb;
 
   // workload
 
+  // search state: the lanes' symbols as sent, four parts each (X_I, X_Q, Y_I, Y_Q), and a
+  // scratch stream in the fifth entry
+  localparam int SEARCH_WORDS = 5 * FRAME_WORDS + 64;
+  int search_parts [5][16 * SEARCH_WORDS];
+  int search_length [5];
+  int train_signs [16][256];
+  int search_ids [$];
+  real search_start_ns;
+
+  // Loop bounds for the metric model, held in a variable so that the simulator's compiler does
+  // not unroll the loops into every caller.
+  int window_length = TRAIN_SYMBOLS;
+  real search_end_ns;
+
+  task automatic put_search_samples(int count);
+    logic [31:0] symbol;
+    repeat (count) begin
+      put_sample();
+      for (int k = 0; k < 4; k++) begin
+        for (int s = 0; s < 4; s++) begin
+          symbol = fe_data[128*s + 32*k +: 32];
+          for (int c = 0; c < 4; c++) begin
+            search_parts[k][search_length[k]++] = int'(signed'(symbol[8*c +: 8]));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Metric of the 64-symbol window of stream k that starts at lane symbol start, against ID x,
+  // formed from re and im as the specification defines it.
+  function automatic int window_metric(int k, int start, int x);
+    int re [4];
+    int im [4];
+    int m [4];
+    int base;
+    int sign_i;
+    int sign_q;
+    int value_i;
+    int value_q;
+    re = '{0, 0, 0, 0};
+    im = '{0, 0, 0, 0};
+    for (int j = 0; j < window_length; j++) begin
+      base = 4 * (start + j);
+      for (int u = 0; u < 2; u++) begin
+        value_i = search_parts[k][base + 2*u];
+        value_q = search_parts[k][base + 2*u + 1];
+        for (int t = 0; t < 2; t++) begin
+          sign_i = train_signs[x][4*j + 2*t];
+          sign_q = train_signs[x][4*j + 2*t + 1];
+          re[2*u + t] += sign_i * value_i + sign_q * value_q;
+          im[2*u + t] += sign_i * value_q - sign_q * value_i;
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      m[c] = (re[c] < 0 ? -re[c] : re[c]) + (im[c] < 0 ? -im[c] : im[c]);
+    end
+    return (m[1] + m[2] > m[0] + m[3]) ? m[1] + m[2] : m[0] + m[3];
+  endfunction
+
+  // Highest metric of ID x against training word y alone, at every partial overlap. Training
+  // words of different IDs are parts of one PRBS and can reach THRESH there (IDs 3 and 4 do).
+  function automatic int cross_peak(int y, int x);
+    int highest;
+    int metric;
+    search_length[4] = 4 * 3 * TRAIN_SYMBOLS;
+    for (int n = 0; n < search_length[4]; n++) begin
+      search_parts[4][n] = (n >= 4 * TRAIN_SYMBOLS && n < 8 * TRAIN_SYMBOLS)
+                           ? AMPLITUDE * train_signs[y][n - 4 * TRAIN_SYMBOLS] : 0;
+    end
+    highest = 0;
+    for (int start = 1; start < 2 * window_length; start++) begin
+      metric = window_metric(4, start, x);
+      if (metric > highest && !(x == y && start == window_length)) begin
+        highest = metric;
+      end
+    end
+    return highest;
+  endfunction
+
+  // Pick the four IDs that no subcarrier carries and whose training words lie farthest from
+  // those that are sent.
+  function automatic void pick_search_ids();
+    logic [255:0] word;
+    int peak [16];
+    int sent [$];
+    int order [$];
+    int metric;
+    for (int x = 0; x < 16; x++) begin
+      word = training_word(x);
+      for (int i = 0; i < 256; i++) begin
+        train_signs[x][i] = word[i] ? -1 : 1;
+      end
+    end
+    sent = {gen[0].id, gen[1].id, gen[2].id, gen[3].id};
+    for (int x = 0; x < 16; x++) begin
+      peak[x] = 0;
+      if (!(x inside {sent})) begin
+        foreach (sent[i]) begin
+          metric = cross_peak(sent[i], x);
+          peak[x] = (metric > peak[x]) ? metric : peak[x];
+        end
+        order.push_back(x);
+      end
+    end
+    order.sort() with (peak[item] * 16 + item);
+    search_ids = order[0:3];
+    progress($sformatf("search IDs %0d %0d %0d %0d, highest cross peak with a sent training word %0d",
+                       search_ids[0], search_ids[1], search_ids[2], search_ids[3], peak[search_ids[3]]));
+  endfunction
+
+  // A candidate is not seen at the ports, so hold the words sent to THRESH instead: no window
+  // that a search step tests may reach it against an ID of the mask. The steps follow the start
+  // rule back to back from lane symbol 0, on ID 0 groups 0 and 1 (sent before the mask write,
+  // their reports discarded) and then through the mask. The model must first find each
+  // subcarrier's own training words at their full metric.
+  task automatic check_search_state();
+    int symbols;
+    int metric;
+    int highest;
+    int found;
+    int windows;
+    int id;
+    int group;
+    int base;
+    int active;
+    longint start;
+    longint last;
+
+    // own training words
+    found = 0;
+    symbols = search_length[0] / 4;
+    for (int k = 0; k < 4; k++) begin
+      foreach (gen[k].frames[i]) begin
+        if (!gen[k].frames[i].orphan && gen[k].frames[i].trained
+            && gen[k].frames[i].first_symbol + TRAIN_SYMBOLS <= symbols) begin
+          metric = window_metric(k, int'(gen[k].frames[i].first_symbol), gen[k].id);
+          check(metric == PERFECT_METRIC_PER_AMPLITUDE * peak_amplitude(gen[k].frames[i]),
+                $sformatf("subcarrier %0d: own training word at lane symbol %0d has metric %0d", k,
+                          gen[k].frames[i].first_symbol, metric));
+          found++;
+        end
+      end
+    end
+    check(found >= 16, $sformatf("only %0d training words sent in the search state", found));
+
+    // windows of the search steps
+    highest = 0;
+    windows = 0;
+    id = 0;
+    group = 0;
+    start = 0;
+    last = -1;
+    for (int step = 0; ; step++) begin
+      base = (group * LAGS) % 64;
+      active = (64 - group * LAGS < LAGS) ? 64 - group * LAGS : LAGS;
+      if (last >= 0) begin
+        start = last + 1 + ((longint'(base) - (last + 1)) % 64 + 64) % 64;
+      end
+      last = start + active + 2046;
+      if (last >= symbols) begin
+        break;
+      end
+      if (id inside {search_ids}) begin
+        for (int k = 0; k < 4; k++) begin
+          for (int s = 0; s < active; s++) begin
+            for (int m = 0; m < FRAME_SYMBOLS / window_length; m++) begin
+              metric = window_metric(k, int'(start) + s + window_length * m, id);
+              highest = (metric > highest) ? metric : highest;
+              windows++;
+            end
+          end
+        end
+      end
+      group++;
+      if (group == GROUPS) begin
+        group = 0;
+        id = (id + 1) % 16;
+      end
+      while (step > 0 && !(id inside {search_ids})) begin
+        group = 0;
+        id = (id + 1) % 16;
+      end
+    end
+    check(windows > 0, "no search window to check");
+    check(highest < int'(model_thresh), $sformatf("a search window reaches metric %0d against THRESH %0d",
+                                                  highest, model_thresh));
+    progress($sformatf("%0d own training words found, highest metric of %0d search windows %0d",
+                       found, windows, highest));
+
+    // locks
+    for (int k = 0; k < 4; k++) begin
+      check(board[k].locks == 0 && !board[k].locked,
+            $sformatf("subcarrier %0d locked in the search state", k));
+      search_length[k] = 0;
+    end
+  endtask
+
   task automatic test_workload();
     int phases [4];
     int measure_frames;
@@ -631,9 +830,25 @@ module visor_fsi_tb;
       gen[k].swap = rng.chance(50);
       phases[k] = early_phase();
     end
+    pick_search_ids();
+    search_length = '{0, 0, 0, 0, 0};
     start_run(0);
-    configure({ADDRESS_ID_MASK}, {id_mask({gen[0].id, gen[1].id, gen[2].id, gen[3].id})});
+    configure({ADDRESS_ID_MASK}, {id_mask(search_ids)});
     set_phases(phases);
+
+    // search state, from one frame after reset
+    put_search_samples(FRAME_WORDS);
+    search_start_ns = $realtime;
+    progress("search state: every lane searches IDs that are not on the line");
+    put_search_samples(4 * FRAME_WORDS);
+    search_end_ns = $realtime;
+    put_search_samples(64);
+    check_search_state();
+    $display("FIGURE search_start_ns %0.1f", search_start_ns);
+    $display("FIGURE search_end_ns %0.1f", search_end_ns);
+
+    // locked state
+    configure({ADDRESS_ID_MASK}, {id_mask({gen[0].id, gen[1].id, gen[2].id, gen[3].id})});
     wait_locked(4'hf, (4 * GROUPS + 4) * STEP_WORDS, "full rate");
 
     // Count the input words whose frames reached the FEC whole, training words included.
@@ -667,6 +882,8 @@ module visor_fsi_tb;
     $display("FIGURE words_per_cycle %0.4f", ratio);
     $display("FIGURE window_start_ns %0.1f", window_start_ns);
     $display("FIGURE window_end_ns %0.1f", window_end_ns);
+    $display("FIGURE locked_start_ns %0.1f", window_start_ns);
+    $display("FIGURE locked_end_ns %0.1f", window_end_ns);
   endtask
 
   // mode B from reset
