@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mode_b",
-      "+test=config,tie",
+      "+test=config,tie,slot_align",
       "+test=bursts",
       "+test=phases",
       "+test=peaks",
@@ -65,7 +65,7 @@
       "+test=loss,false_candidate",
       "+test=resets,check_clear",
       "+test=mode_switch",
-      "+test=model"
+      "+test=model,idle_slots"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1854,6 +1854,76 @@ module visor_fsi_tb;
     expect_lane_lock(0, 0, confirm_symbol(1, p), 4 * STEP_WORDS, "after step (0, 9)");
   endtask
 
+  // slot 1 at word alignments 0 and 3
+
+  task automatic test_slot_align();
+    int phases [4];
+    int p;
+
+    // THRESH is the clean metric, so a window that takes one symbol of each word from the
+    // wrong place stays below it. Lane 1 carries ID 0 at lag 8 (slot 1 of group 1, alignment
+    // 0), and after its lock drops at lag 15 (slot 1 of group 2, alignment 3).
+    pick_ids();
+    p = 64 * rng.range(0, 31) + LAGS + 1;
+    for (int k = 0; k < 4; k++) begin
+      gen[k].trained = (k == 1);
+      gen[k].swap = rng.chance(50);
+      phases[k] = p;
+    end
+    gen[1].id = 0;
+    start_run(0);
+    configure({ADDRESS_THRESH, ADDRESS_MISS_LIMIT, ADDRESS_ID_MASK},
+              {PERFECT_METRIC_PER_AMPLITUDE * AMPLITUDE, 32'd1, 32'h1});
+    set_phases(phases);
+    progress($sformatf("lane 1 carries ID 0 at phase %0d", p));
+    expect_lane_lock(1, 0, confirm_symbol(0, p), 4 * STEP_WORDS, "alignment 0");
+
+    // Stop the training words, and move to the new phase as soon as the lock drops.
+    gen[1].trained = 0;
+    wait_unlocked(4'b0010, 2 * FRAME_WORDS, "training words stopped");
+    p = 64 * rng.range(0, 31) + 2 * LAGS + 1;
+    gen[1].trained = 1;
+    gen[1].set_phase(p, 4 * lane_words);
+    progress($sformatf("lane 1 moved to phase %0d", p));
+    wait_locked(4'b0010, 5 * STEP_WORDS, "alignment 3");
+    check(board[1].locked_id == 0,
+          $sformatf("alignment 3: lane 1 locked on ID %0d", board[1].locked_id));
+    wait_frames(4'b0010, 1, "alignment 3");
+  endtask
+
+  // slots left idle by the last group
+
+  task automatic test_idle_slots();
+    int phases [4];
+    longint origin;
+    int y;
+
+    // ID_MASK holds IDs 0 and y. Step (0, 9) runs slot 0 alone, and by its start the command
+    // of step (y, 0) holds the entry that slot 6 used in step (0, 8). Lane 0 carries ID y at
+    // the phase of slot 6 in step (y, 0) that lies 71 symbols after the start of step (0, 9),
+    // so a slot 6 that ran on into step (0, 9) would report ID y there as the best window of
+    // that step. Lane 1 carries ID 0 at a weaker amplitude at a phase of step (0, 9), and both
+    // lanes report that step in one cycle. Lane 0 is decided first, so such a report would take
+    // ID 0 and block lane 1's. Lane 1 must lock from step (0, 9) and lane 0 from step (y, 0).
+    pick_ids();
+    y = rng.range(1, 15);
+    origin = step_start(GROUPS - 1);
+    phases = '{int'((origin + 71) % FRAME_SYMBOLS), 64 * rng.range(0, 31) + 63, 0, 0};
+    for (int k = 0; k < 4; k++) begin
+      gen[k].trained = (k < 2);
+    end
+    gen[0].id = y;
+    gen[1].id = 0;
+    gen[1].amplitude = 36;
+    start_run(0);
+    configure({ADDRESS_ID_MASK}, {id_mask({0, y})});
+    set_phases(phases);
+    progress($sformatf("lane 0 carries ID %0d at phase %0d, lane 1 ID 0 at phase %0d", y, phases[0],
+                       phases[1]));
+    expect_lane_lock(1, 0, confirm_symbol(0, phases[1]), (GROUPS + 4) * STEP_WORDS, "step (0, 9)");
+    expect_lane_lock(0, y, confirm_symbol(1, phases[0]), 4 * STEP_WORDS, "step (y, 0)");
+  endtask
+
   // replay of the reference model's vectors
 
   function automatic void replay_take(int k, logic [127:0] data, logic sof, logic [3:0] id);
@@ -1957,9 +2027,10 @@ module visor_fsi_tb;
 
   // Run each test in a process of its own. One process holding every test took the simulator's
   // C++ compiler far longer than the bench's time budget.
-  localparam string TESTS [17] = '{"workload", "mode_b", "config", "bursts", "phases", "peaks", "swap",
+  localparam string TESTS [19] = '{"workload", "mode_b", "config", "bursts", "phases", "peaks", "swap",
                                    "margins", "loss", "resets", "mode_switch", "model", "false_candidate",
-                                   "check_clear", "tie", "lane_order", "group_end"};
+                                   "check_clear", "tie", "lane_order", "group_end", "slot_align",
+                                   "idle_slots"};
   int selected = -1;
 
   initial forever begin
@@ -2061,6 +2132,18 @@ module visor_fsi_tb;
   initial forever begin
     wait (selected == 16);
     test_group_end();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 17);
+    test_slot_align();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 18);
+    test_idle_slots();
     selected = -1;
   end
 
