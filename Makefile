@@ -49,11 +49,11 @@ define need
 endef
 
 .PHONY: help synth synth-lane synth-top place-lane check-placed equiv-lane check-floorplan early early-lane early-top bench bench-lane bench-top \
-        sim fourstate proof-report proof-report-case test signoff views versions clean
+        sim fourstate proof-report proof-report-case formal formal-case test signoff views versions clean
 
 help:
 	@echo "targets: synth LEVEL=visor_lane|visor_fsi, synth-lane, synth-top, place-lane, check-placed, equiv-lane,"
-	@echo "         early, bench, sim, fourstate, proof-report, test, signoff, views, versions, clean"
+	@echo "         early, bench, sim, fourstate, proof-report, formal, formal-case, test, signoff, views, versions, clean"
 
 # synthesis
 synth: build/$(LEVEL)/1_synth.v
@@ -102,6 +102,13 @@ bench-top:
 # the bench in the simulator, every run
 sim:
 	SIM="$(SIM)" bash scripts/run_bench.sh $(design_visor_fsi) build/sim
+
+# equivalence proofs of mutants that change nothing at the ports, and their bad cases
+formal:
+	bash formal/prove.sh
+
+formal-case:
+	bash formal/prove.sh case
 
 # four-state run: no control output unknown after reset
 fourstate:
