@@ -37,6 +37,8 @@ Records:
   assertions skip the edges whose history holds power-up values.
 - ``r08_top_signoff_pass.rst``: the top's whole run passes on the signed-off
   lane, with flat timing, mode switch and scan shift on the routed netlists.
+- ``mutant_proofs.rst``: two bench tests that catch surviving mutants of R08,
+  and proofs that two others change nothing at the top's ports.
 
 RTL freeze
 ----------

@@ -70,9 +70,13 @@ Each own check named in the last column is seen to fail on a bad input by its
 ## Known limitations
 
 - Mutants that survive: one in the lane's draw and five in the top's (R07,
-  R08). Some change nothing at the block's ports with LAGS = 7, which was found
-  by reasoning and bench runs, not proved. Slot 6's `busy` condition and a
-  correlator's stream select still need tests.
+  R08). Since then the bench tests `slot_align` and `idle_slots` catch slot 6's
+  `busy` condition and a correlator's stream select, and `make formal` proves
+  that the lane's `last_slot` load value and `best_swap` condition change
+  nothing at the top's ports (`runs/mutant_proofs.rst`). The sign-off mutant
+  checks have not been run again, and a proved mutant still counts as
+  surviving there. The FIFO register file's read enable stuck at 1 and a lag
+  slot's `window[4]` inverted were explained by reasoning only.
 - The lane testbench (`tb/visor_lane_tb.sv`) runs in the coverage and mutant
   checks only, not on the lane's netlists, so it does not count at a release.
   It drives search and check commands, the buffered reports, flush and mode B,
@@ -120,14 +124,17 @@ hand-off views of both levels (GDS, LEF, netlist, SDC per mode, SPEF and
 Liberty per corner). `make check-views` times the Liberty views of both
 levels under their port constraints against the flat timing of the routed
 netlists, and `make check-views-case` sees it fail on bad views. `make sim`
-runs the bench in the simulator, `make fourstate` the
-four-state reset check.
+runs the bench in the simulator, `make fourstate` the four-state reset check.
+`make formal` runs the equivalence proofs of the mutants that no test can
+catch, and `make formal-case` shows each proof failing when one parameter
+makes it false.
 
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the block and lane testbenches, macro models, scan shift, mode switch and four-state benches |
 | `model/` | the reference model and the search coverage proof |
+| `formal/` | equivalence proofs of surviving mutants |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the layout scripts, one per stage, and their make rules |
 | `tools/` | the tool layer: make variables, synthesis script, equivalence jobs |
