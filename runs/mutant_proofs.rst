@@ -66,6 +66,11 @@ lane 0's reports, each of a group 9 step and one of them at 10,424 in the
 ``slot_align`` joins the ``config,tie`` run and ``idle_slots`` the ``model``
 run. The runs grow from 16,343 to 20,866 and from 3,964 to 9,687 line cycles.
 
+On the unchanged RTL, the sign-off command's design and bench checks passed with
+both tests in their runs (``--only lock,design,bench``, 18 of 18 bench items,
+SIGNOFF PARTIAL as expected for a partial run). The lock check had no locked
+copy to compare with in this checkout and reported N/A.
+
 Proofs
 ------
 
@@ -123,7 +128,7 @@ lane's gated clocks, ended undecided twice (PDR stopped by the 15-minute limit,
 once with the accumulators compared and once without), so the lane's survivor
 rests on ``last_slot_load`` and the argument above. ``swap_lane`` with the
 lane's clock gate in front of the step tracker was undecided when stopped after
-20 minutes. The two swap proofs start both copies from zero, not from any
+20 minutes and again after 35 minutes (PDR at frame 221). The two swap proofs start both copies from zero, not from any
 equal state. The mutant checks of the sign-off command were not run again, so
 R07's and R08's mutant figures stand. The lane's ``best_swap`` survivor of R08 is proved, not caught, so it
 will still be counted as surviving by the top's mutant check. The other two
