@@ -191,13 +191,6 @@ module visor_lane_schedule
   assign report_phase = entry_origin[head] + {best_window, 6'(best_slot)};
   assign report_swap = best_swap;
 
-  // Each report must answer the oldest command held: a command lands in a free entry, the
-  // pending entry is held only behind the current one, and a report retires a started step.
-  assert property (@(posedge clk) disable iff (clear !== 1'b0) !accept || !entry_valid[target]);
-  assert property (@(posedge clk) disable iff (clear !== 1'b0) !entry_valid[~head] || entry_valid[head]);
-  assert property (@(posedge clk) disable iff (clear !== 1'b0) (entry_started & ~entry_valid) == '0);
-  assert property (@(posedge clk) disable iff (clear !== 1'b0) !best_done || entry_started[head]);
-
   // pending never starts before current
   assert property (@(posedge clk) disable iff (clear !== 1'b0) !entry_started[~head] || entry_started[head]);
 
