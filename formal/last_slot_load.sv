@@ -56,7 +56,6 @@ module last_slot_load
     .entry_word   (),
     .report_valid (),
     .report_id    (),
-    .report_group (),
     .report_metric(),
     .report_phase (),
     .report_swap  ()

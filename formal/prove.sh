@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence proofs of surviving mutants
+# Formal proofs: surviving mutants that change nothing at the ports, and the order of the lane's command entries
 
 set -uo pipefail
 
@@ -13,6 +13,7 @@ jobs=(
   "swap_lane best_swap COMPARE_SEARCH_SWAP=1"
   "swap_sequencer - FREE_CHECK_SWAP=1"
   "last_slot_load - SLOT=5"
+  "schedule_entries - BAD=1"
 )
 
 failed=0

@@ -36,7 +36,6 @@ module swap_lane_view
   input  logic                                m_pk_ready,
   output logic                                m_pk_kind,
   output logic [ID_BITS-1:0]                  m_pk_id,
-  output logic [GROUP_BITS-1:0]               m_pk_group,
   output logic [METRIC_BITS-1:0]              m_pk_metric,
   output logic [PHASE_BITS-1:0]               m_pk_phase,
   output logic                                m_pk_check_swap
@@ -51,7 +50,6 @@ module swap_lane_view
   logic [4:0]             best_window;
   logic                   search_valid;
   logic [ID_BITS-1:0]     search_id;
-  logic [GROUP_BITS-1:0]  search_group;
   logic [METRIC_BITS-1:0] search_metric;
   logic [PHASE_BITS-1:0]  search_phase;
   logic                   search_swap;
@@ -125,7 +123,6 @@ module swap_lane_view
     .entry_word   (entry_word),
     .report_valid (search_valid),
     .report_id    (search_id),
-    .report_group (search_group),
     .report_metric(search_metric),
     .report_phase (search_phase),
     .report_swap  (search_swap)
@@ -137,7 +134,6 @@ module swap_lane_view
     .clear_next   (clear_next),
     .search_valid (search_valid),
     .search_id    (search_id),
-    .search_group (search_group),
     .search_metric(search_metric),
     .search_phase (search_phase),
     .search_swap  (search_swap),
@@ -150,7 +146,6 @@ module swap_lane_view
     .m_pk_ready   (m_pk_ready),
     .m_pk_kind    (m_pk_kind),
     .m_pk_id      (m_pk_id),
-    .m_pk_group   (m_pk_group),
     .m_pk_metric  (m_pk_metric),
     .m_pk_phase   (m_pk_phase),
     .m_pk_swap    (m_pk_swap)
@@ -196,7 +191,6 @@ module swap_lane_gold
   input  logic                                m_pk_ready,
   output logic                                m_pk_kind,
   output logic [ID_BITS-1:0]                  m_pk_id,
-  output logic [GROUP_BITS-1:0]               m_pk_group,
   output logic [METRIC_BITS-1:0]              m_pk_metric,
   output logic [PHASE_BITS-1:0]               m_pk_phase,
   output logic                                m_pk_check_swap
@@ -241,7 +235,6 @@ module swap_lane_mutant
   input  logic                                m_pk_ready,
   output logic                                m_pk_kind,
   output logic [ID_BITS-1:0]                  m_pk_id,
-  output logic [GROUP_BITS-1:0]               m_pk_group,
   output logic [METRIC_BITS-1:0]              m_pk_metric,
   output logic [PHASE_BITS-1:0]               m_pk_phase,
   output logic                                m_pk_check_swap
