@@ -10,7 +10,7 @@ define run_stage
 endef
 
 define layout_rules
-build/$(1)/2_1_floorplan.odb: build/$(1)/1_synth.v flow/floorplan.tcl $(call layout_common,$(1))
+build/$(1)/2_1_floorplan.odb: build/$(1)/1_synth.v flow/floorplan.tcl flow/$(1).pins.tcl $(call layout_common,$(1))
 	$$(call run_stage,$(1),2_1_floorplan,floorplan.tcl)
 
 build/$(1)/2_2_scan.odb: build/$(1)/2_1_floorplan.odb flow/scan_swap.tcl
@@ -86,19 +86,39 @@ placed-timing: $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,func_a func_b shi
 check-floorplan-%: build/%/3_place.def scripts/check_floorplan.tcl
 	LEVEL=$* DEF=build/$*/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# The check must fail on lane settings with a wrong layer and utilization, and on a lane abstract that
-# leaves a layer open at the top
+# The check must fail on lane settings with a wrong layer and utilization, on a lane outline one site
+# wider than the layout's, and on a lane abstract that leaves a layer open at the top. The floorplan must
+# stop on a lane whose cells no longer fit its outline.
 .PHONY: check-floorplan-case
 check-floorplan-case: build/visor_lane/3_place.def build/visor_fsi/3_place.def scripts/check_floorplan.tcl
 	@if LEVEL=visor_lane DEF=build/visor_lane/3_place.def CONFIG=tests/cases/floorplan_wrong_layer.cfg.tcl \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > build/visor_lane/check_floorplan_case.log 2>&1; then \
 	  echo "check-floorplan-case: the check passed a bad lane settings file"; exit 1; \
 	else grep "FAIL" build/visor_lane/check_floorplan_case.log; fi
+	@if LEVEL=visor_lane DEF=build/visor_lane/3_place.def CONFIG=tests/cases/floorplan_wide_outline.cfg.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > build/visor_lane/check_floorplan_wide.log 2>&1; then \
+	  echo "check-floorplan-case: the check passed a lane outline one site wider"; exit 1; \
+	elif ! grep -q "FAIL the layout's outline differs" build/visor_lane/check_floorplan_wide.log; then \
+	  echo "check-floorplan-case: the wider outline failed without naming the outline"; exit 1; \
+	else grep "FAIL" build/visor_lane/check_floorplan_wide.log; fi
+	@echo "floorplan of visor_lane with 2% more cells"
+	@if LEVEL=visor_lane CONFIG=tests/cases/floorplan_lane_overfull.cfg.tcl \
+	    $(PNR) flow/floorplan.tcl > build/visor_lane/floorplan_overfull.log 2>&1; then \
+	  rm -f build/visor_lane/2_1_floorplan.odb; \
+	  echo "check-floorplan-case: the floorplan took a lane whose cells no longer fit"; exit 1; \
+	elif ! grep "no longer fit" build/visor_lane/floorplan_overfull.log; then \
+	  echo "check-floorplan-case: the floorplan stopped without naming the fit"; tail -n 3 build/visor_lane/floorplan_overfull.log; exit 1; \
+	fi
 	sed '/^ *OBS/,/^ *END *$$/{/LAYER M3 ;/{N;d}}' build/visor_lane/views/visor_lane.lef > build/visor_lane/views/visor_lane_open_m3.lef
 	@if LEVEL=visor_fsi DEF=build/visor_fsi/3_place.def CONFIG=tests/cases/floorplan_open_abstract.cfg.tcl \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > build/visor_fsi/check_floorplan_case.log 2>&1; then \
 	  echo "check-floorplan-case: the check passed a lane abstract with M3 open"; exit 1; \
 	else grep "FAIL" build/visor_fsi/check_floorplan_case.log; fi
+
+# Write a level's pin table from one of its layouts. Run it by hand only, since the table fixes the pins
+# that the floorplan places: make pin-table-visor_lane PIN_DEF=build/visor_lane/6_final.def
+pin-table-%: scripts/pin_table.tcl
+	LEVEL=$* DEF=$(or $(PIN_DEF),build/$*/6_final.def) openroad -no_splash -exit scripts/pin_table.tcl
 
 # Placed pictures for the documents, reduced to 32 colours to stay small
 .PHONY: doc-images

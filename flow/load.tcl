@@ -3,7 +3,8 @@
 set level $::env(LEVEL)
 set build build/$level
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
-source flow/$level.cfg.tcl
+# CONFIG names other settings, for the floorplan's failing case
+source [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/$level.cfg.tcl"}]
 
 # Read the technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -7,34 +7,50 @@ set block_timing {build/visor_lane/views/visor_lane_CORNER.lib}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # Floorplan
-# The outline is 1.5:1. Each width below is the least that its logic, keep-outs and wires need, and the
-# spine takes what the outline leaves. Lanes and macros stand on a 0.192 um grid, where the M4 to M7
-# tracks of both levels meet.
-set aspect 1.5
-set core_margin 1.08
-set grid 0.192
-set lane_x 1.152
+# The outline is fixed at RTL freeze: 1.5:1 with the long edge north and the core inset by 1.08 um.
+# flow/visor_fsi.pins.tcl holds the pin places.
+set die_area {0 0 279.882 186.570}
+set core_area {1.080 1.080 278.802 185.490}
 set keep_out 1.08
-set lane_channel 2.16
-set south_strip 0.0
-set north_strip 6.0
-# The least spine sets the outline, since the parts across the die need more than 1.5 times the lane stack.
-# At 8.7 um the top is placed at 52.7%, at 8.9 um at 51.3%, one row taller.
-set spine_least 8.7
-set deframer_channel 9.6
-set back_gap 1.08
-set fifo_channel 2.16
 
-# Pins: the front-end and FEC buses at the lanes' sample pin pitch
-set pin_pitch 0.192
-array set south_groups {
-  lane_scan {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
-             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-             scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}
-  clocks    {mode_sel lrst_n lclka lclkb fclk sclk test_mode scan_en frst_n}
-  top_scan  {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
+# Lanes stack at the west, lane 0 north, every 45.12 um on the 0.192 um grid where the M4 to M7 tracks of
+# both levels meet. The top is planned around the lane outline.
+set lane_size {160.650 42.930}
+set lane_places {
+  u_lane0 {1.152 136.512 R0}
+  u_lane1 {1.152 91.392 R0}
+  u_lane2 {1.152 46.272 R0}
+  u_lane3 {1.152 1.152 R0}
 }
+
+# Each lookahead pair faces its deframer channel, subcarriers 0 and 1 north, and each FIFO pair faces its
+# own channel at the east edge, subcarrier 0 north. The even and low macros are mirrored so that their
+# pins, on the master's west edge, turn east.
+set macro_places {
+  u_channel0.u_sram_even.u_macro {171.072 93.312 MY}
+  u_channel0.u_sram_odd.u_macro {197.568 93.312 R0}
+  u_channel1.u_sram_even.u_macro {215.424 93.312 MY}
+  u_channel1.u_sram_odd.u_macro {241.920 93.312 R0}
+  u_channel2.u_sram_even.u_macro {171.072 3.072 MY}
+  u_channel2.u_sram_odd.u_macro {197.568 3.072 R0}
+  u_channel3.u_sram_even.u_macro {215.424 3.072 MY}
+  u_channel3.u_sram_odd.u_macro {241.920 3.072 R0}
+  u_channel0.u_fifo.u_regfile_low.u_macro {259.776 156.288 MY}
+  u_channel0.u_fifo.u_regfile_high.u_macro {270.336 156.288 R0}
+  u_channel1.u_fifo.u_regfile_low.u_macro {259.776 127.296 MY}
+  u_channel1.u_fifo.u_regfile_high.u_macro {270.336 127.296 R0}
+  u_channel2.u_fifo.u_regfile_low.u_macro {259.776 98.112 MY}
+  u_channel2.u_fifo.u_regfile_high.u_macro {270.336 98.112 R0}
+  u_channel3.u_fifo.u_regfile_low.u_macro {259.776 69.120 MY}
+  u_channel3.u_fifo.u_regfile_high.u_macro {270.336 69.120 R0}
+}
+
+# The cells must fill at most the planned utilization of the rows and one point more at placement. They
+# grow 1.63 times on the way, as measured in run R08 (2,215 um2 synthesized, 3,605 um2 placed with taps),
+# mostly by the scan swap of 4,026 flops and the buffers at 1,103 ports, 514 of them for the lanes.
+set utilization 0.52
+set utilization_tolerance 0.01
+set placed_growth 1.63
 
 # Power grid
 set grid_layers {M5 M6 M7 M8 M9}

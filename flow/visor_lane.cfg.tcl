@@ -7,29 +7,17 @@ set block_timing {}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # Floorplan
-# The height is chosen so that the stack of four lanes and the top's widths meet in the 1.5:1 outline,
-# and the width follows from the cells. Growth covers the scan swap (7%), taps (1%) and placement
-# buffers (3%). Margins: bottom, top, west, east.
-set core_rows 155
-set utilization 0.58
-set placed_growth 1.11
-set core_margin {0.54 0.54 0.54 1.08}
+# The outline is fixed at RTL freeze: 155 rows, with the core inset by 0.54 um and by 1.08 um on the east
+# edge. flow/visor_lane.pins.tcl holds the pin places.
+set die_area {0 0 160.650 42.930}
+set core_area {0.540 0.540 159.570 42.390}
 set keep_out 0.54
 
-# Sample pins stand under their front-end pins, one pitch of the front-end bus apart
-set pin_pitch 0.192
-
-# East edge, north to south: forward bus, clocks and mux state at the middle, then links and scan
-array set east_groups {
-  forward {m_smp_data* m_smp_valid m_smp_ctrl m_smp_cnt*}
-  clocks  {lclka lclkb sclk lrst_n test_mode s_clk_sel m_clk_state* s_rst s_flush}
-  links   {s_cmd_* s_chk_* m_pk_* scan_en scan_in* scan_out*}
-}
-set east_regions {
-  forward {23.1 41.3}
-  clocks  {19.0 22.6}
-  links   {1.1 18.5}
-}
+# The cells grow by the scan swap (7%), taps (1%) and placement buffers (3%) on their way to placement,
+# and must then fill at most the planned utilization of the rows and one point more.
+set utilization 0.58
+set utilization_tolerance 0.01
+set placed_growth 1.11
 
 # Power grid
 set grid_layers {M5 M6}

@@ -80,6 +80,88 @@ proc plain_name {object} {
   string map {\\ {}} [$object getName]
 }
 
+# Check the outline against the fixed figures of the settings, their area against the limits' goal, and
+# the top's against the 1.5:1 shape with its long edge north
+lassign $die_area x_low y_low x_high y_high
+set planned_width [expr {$x_high - $x_low}]
+set planned_height [expr {$y_high - $y_low}]
+set planned_area [expr {$planned_width * $planned_height}]
+if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> area_limit]} {
+  fail "signoff/$level.limits.toml gives no die_area_um2 goal"
+} elseif {$planned_area > $area_limit} {
+  fail [format "the settings' outline of %.1f um2 is over the limit of %s um2" $planned_area $area_limit]
+} else {
+  pass [format "the settings' outline of %.3f x %.3f um (%.1f um2) is within %s um2" $planned_width $planned_height \
+          $planned_area $area_limit]
+}
+if {$level eq "visor_fsi"} {
+  set ratio [expr {$planned_width / $planned_height}]
+  if {abs($ratio - 1.5) > 0.0075} {
+    fail [format "the settings' outline is %.3f:1, not 1.5:1 with its long edge north" $ratio]
+  } else {
+    pass [format "the settings' outline is %.3f:1, long edge north" $ratio]
+  }
+}
+set layout_die [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {microns $value}]
+set core [$block getCoreArea]
+set layout_core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {microns $value}]
+set moved 0
+foreach {name layout planned} [list die $layout_die $die_area core $layout_core $core_area] {
+  foreach value $layout figure $planned {
+    if {abs($value - $figure) > 0.0005} {
+      incr moved
+      puts "check_floorplan:      the $name is [join $layout { }] um, the settings give [join $planned { }] um"
+      break
+    }
+  }
+}
+if {$moved} {
+  fail "the layout's outline differs from the fixed figures"
+} else {
+  pass [format "die %.3f x %.3f um and core as the settings fix them" [microns [$die dx]] [microns [$die dy]]]
+}
+
+# Check every signal pin against the pin table
+source flow/$level.pins.tcl
+set table [dict create]
+foreach row $pin_table {
+  dict set table [lindex $row 0] [lrange $row 1 5]
+}
+set off_table 0
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr pins
+  set name [plain_name $bterm]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        format %.3f [microns $value]}]]
+    }
+  }
+  if {![dict exists $table $name]} {
+    incr off_table
+    puts "check_floorplan:      $name has no row in the pin table"
+  } elseif {$shapes ne [list [dict get $table $name]]} {
+    incr off_table
+    if {$off_table <= 5} {
+      puts "check_floorplan:      $name is at [join $shapes {, }], the table gives [dict get $table $name]"
+    }
+  }
+}
+set unused [expr {[dict size $table] - $pins + $off_table}]
+if {$off_table} {
+  fail "$off_table of $pins pins differ from the pin table"
+} else {
+  pass "$pins pins where the pin table puts them"
+}
+if {$unused > 0} {
+  puts "check_floorplan: info $unused rows of the pin table name no port of the layout"
+}
+
 # Measure the utilization: cells and taps over the rows, which cover the core less blocks, macros, their
 # keep-outs and the lane channels
 set row_area 0.0
@@ -293,18 +375,10 @@ if {$level eq "visor_fsi"} {
   }
 }
 
-# Check the outline and the arrangement: a 1.5:1 die with its long edge north, the lanes stacked at the
-# west with lane 0 north and channels of at most 12 um, the lookahead pairs of subcarriers 0 and 1 north
-# of those of 2 and 3 with the even macro west of the odd one, and the FIFO macros east of them in the
-# north-east
+# Check the arrangement: the lanes stacked at the west with lane 0 north and channels of at most 12 um,
+# the lookahead pairs of subcarriers 0 and 1 north of those of 2 and 3 with the even macro west of the odd
+# one, and the FIFO macros east of them in the north-east
 if {$level eq "visor_fsi"} {
-  set ratio [expr {double([$die dx]) / [$die dy]}]
-  if {abs($ratio - 1.5) > 0.0075} {
-    fail [format "the die is %.3f:1, not 1.5:1 with its long edge north" $ratio]
-  } else {
-    pass [format "die %.3f x %.3f um, %.3f:1, long edge north" [microns [$die dx]] [microns [$die dy]] $ratio]
-  }
-
   set box_of [dict create]
   foreach inst $blocks {
     dict set box_of [plain_name $inst] [$inst getBBox]
