@@ -69,14 +69,12 @@ set fec [get_ports {fec_data* fec_valid* fec_sof* fec_lock* fec_id*}]
 set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
 
-# The top's last chain holds the FCLK flops, so in operation its ports go with FCLK
-set line_scan_in {}
+# The top's last chain starts on line flops and ends on the FCLK flops, so in operation scan_out[19]
+# goes with FCLK and every other scan port with the line clock
 set line_scan_out {}
 for {set bit 0} {$bit < 19} {incr bit} {
-  lappend line_scan_in [get_ports "scan_in\[$bit\]"]
   lappend line_scan_out [get_ports "scan_out\[$bit\]"]
 }
-set fec_scan_in [get_ports {scan_in[19]}]
 set fec_scan_out [get_ports {scan_out[19]}]
 
 # Ports, from the mean clock arrival at the top's registers
@@ -106,12 +104,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$fec_side -min 0 $fec
 
   # scan chains, idle in operation
-  set_input_delay {*}$line -max 500 $line_scan_in
-  set_input_delay {*}$line -min 0 $line_scan_in
+  set_input_delay {*}$line -max 500 $scan_in
+  set_input_delay {*}$line -min 0 $scan_in
   set_output_delay {*}$line -max 500 $line_scan_out
   set_output_delay {*}$line -min 0 $line_scan_out
-  set_input_delay {*}$fec_side -max 500 $fec_scan_in
-  set_input_delay {*}$fec_side -min 0 $fec_scan_in
   set_output_delay {*}$fec_side -max 500 $fec_scan_out
   set_output_delay {*}$fec_side -min 0 $fec_scan_out
 }
@@ -192,6 +188,19 @@ if {$mode ne "shift"} {
     # Release is synchronized on this side, so there is no removal requirement.
     set_false_path -hold -from [other_clocks $clock] -to $fifo_reset
   }
+}
+
+# Scan lock-up latch
+# Layout puts a lock-up latch on the line clock where the last chain passes into the FCLK flops, so the
+# netlists before layout match nothing here. In operation scan_en holds the FCLK flop on its functional
+# input, yet the timer still checks the scan input against FCLK.
+set lockup_out [get_pins -quiet {scan_lockup_*/Q}]
+if {$mode ne "shift" && [llength $lockup_out]} {
+  # No operation data passes the latch, so the path from the line clock into FCLK is bounded like the other
+  # crossings rather than timed.
+  set_max_delay 800 -ignore_clock_latency -through $lockup_out
+  # The FCLK flop does not take the scan input in operation, so there is no hold requirement.
+  set_false_path -hold -through $lockup_out
 }
 
 # On-chip variation

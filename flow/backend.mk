@@ -73,6 +73,7 @@ scan-shift-top-case:
 	$(call scan_shift_case,break,BREAK_CHAIN=1,'[0-9]|1[0-5]' '1[6-9]')
 	$(call scan_shift_case,lane_gate,LANE_EDIT=tests/cases/scan_shift_lane_gate.sed,'[0-9]|1[0-5]')
 	$(call scan_shift_case,top_gate,TOP_EDIT=tests/cases/scan_shift_top_gate.sed,'1[6-9]')
+	$(call scan_shift_case,top_lockup,TOP_EDIT=tests/cases/scan_shift_top_lockup.sed,'19')
 
 # Clock tree, routing and final layout of the top, on the routed lane's views
 top_backend_common := flow/corners.tcl flow/visor_fsi.cfg.tcl $(wildcard constraints/visor_fsi_*.sdc) \

@@ -46,8 +46,7 @@ proc centre {object} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Sort the scan flops by clock domain, the clocks that reach them in operation. Each chain keeps to one domain,
-# so that no functional crossing runs through a scan input and the shift needs no lockup latches.
+# Sort the scan flops by clock domain, the clocks that reach them in operation
 set domain_of [dict create]
 foreach clock [all_clocks] {
   foreach cell [all_registers -clock $clock -cells] {
@@ -66,63 +65,82 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Share the chains among the domains by size, one at least each, and cut each domain into bands. The
-# largest domain takes the first ports and the smallest the last, which the constraints rely on.
+# Cut the flops into even chains. The domains follow each other, largest first and each sorted across
+# the bands, so a chain holds one domain, or the end of one and the start of the next. The smallest
+# domain thus ends on the last port, which the constraints rely on.
 set domain_list [lsort -integer -decreasing -index 0 [lmap {clocks flops} $domains {list [llength $flops] $clocks $flops}]]
-set chains {}
-set left $scan_chains
-set later [llength $domain_list]
+set queue {}
 foreach entry $domain_list {
   lassign $entry size clocks flops
-  incr later -1
-  set share [expr {round($scan_chains * $size / double($flop_count))}]
-  set count [expr {$later == 0 ? $left : max(1, min($left - $later, $share))}]
-  set left [expr {$left - $count}]
-  set flops [lsort -real -index $band_index $flops]
-  set per_chain [expr {int(ceil($size / double($count)))}]
-  set domain_chains {}
-  for {set index 0} {$index < $count} {incr index} {
-    set band [lrange $flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
-    set centre [tcl::mathop::+ {*}[lmap flop $band {lindex $flop $band_index}]]
-    lappend domain_chains [list [expr {$centre / [llength $band]}] $clocks $band]
+  foreach flop [lsort -real -index $band_index $flops] {
+    lappend queue [list {*}$flop $clocks]
   }
-  lappend chains {*}[lsort -real -index 0 $domain_chains]
+}
+set per_chain [expr {int(ceil($flop_count / double($scan_chains)))}]
+set chains {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+  lappend chains [lrange $queue [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
 }
 
-# Order the chain ports by bit for the domains, and by place along the bands within a domain
+# Give the chains their ports in order of place along the bands
 set ports {}
-set bit $scan_first_port
-foreach entry $domain_list {
-  set domain_ports {}
-  foreach chain $chains {
-    if {[lindex $chain 1] eq [lindex $entry 1]} {
-      set scan_in [$block findBTerm scan_in\[$bit\]]
-      set scan_out [$block findBTerm scan_out\[$bit\]]
-      lappend domain_ports [list [lindex [centre $scan_in] $band_index] $scan_in $scan_out]
-      incr bit
+for {set bit $scan_first_port} {$bit < $scan_first_port + $scan_chains} {incr bit} {
+  set scan_in [$block findBTerm scan_in\[$bit\]]
+  lappend ports [list [lindex [centre $scan_in] $band_index] $scan_in [$block findBTerm scan_out\[$bit\]]]
+}
+set ports [lmap port [lsort -real -index 0 $ports] {lrange $port 1 2}]
+set last_port [lindex $ports end 1]
+if {[llength $domain_list] > 1 && [plain_name $last_port] ne "scan_out\[[expr {$scan_first_port + $scan_chains - 1}]\]"} {
+  puts "scan: the smallest domain ends on [plain_name $last_port], not on the last port"
+  exit 1
+}
+
+# Stitch each chain a domain at a time: out from the chain ports along one half of the domain's band and
+# back along the other, so that both ends lie near the ports. SDFH has only QN, so each flop inverts the
+# chain. Where the chain passes to another domain, whose clock branch leaves another mux, a lock-up latch
+# on the upstream branch holds the data until that clock falls, so that shift hold does not rest on the
+# skew between the branches.
+set lockups 0
+foreach chain $chains port $ports {
+  lassign $port scan_in scan_out
+  set runs {}
+  foreach flop $chain {
+    set clocks [lindex $flop 3]
+    if {[llength $runs] && [lindex $runs end 0] eq $clocks} {
+      lset runs end 1 [concat [lindex $runs end 1] [list $flop]]
+    } else {
+      lappend runs [list $clocks [list $flop]]
     }
   }
-  foreach port [lsort -real -index 0 $domain_ports] {
-    lappend ports [lrange $port 1 2]
-  }
-}
 
-# Stitch each band: out from the chain ports along one half of the band and back along the other, so
-# that both ends lie near the ports. SDFH has only QN, so each flop inverts the chain.
-foreach chain $chains port $ports {
-  lassign $chain centre clocks band
-  lassign $port scan_in scan_out
-  set half [expr {[llength $band] / 2}]
-  set outward [lrange $band 0 [expr {$half - 1}]]
-  set inward [lrange $band $half end]
-  set ordered [concat [lsort -real -index $along_index -$scan_outward $outward] \
-                      [lsort -real -index $along_index -$scan_inward $inward]]
-
+  set bit [string range [plain_name $scan_in] 8 end-1]
   set net [$scan_in getNet]
-  foreach entry $ordered {
-    set inst [lindex $entry 2]
-    [$inst findITerm SI] connect $net
-    set net [[$inst findITerm QN] getNet]
+  set upstream ""
+  foreach run $runs {
+    lassign $run clocks band
+    if {$upstream ne ""} {
+      set name scan_lockup_${bit}_$lockups
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_cell] $name]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$upstream findITerm CLK] getNet]
+      set net [odb::dbNet_create $block ${name}_q]
+      [$latch findITerm Q] connect $net
+      $latch setLocation {*}[$upstream getLocation]
+      $latch setPlacementStatus PLACED
+      puts "scan: chain [plain_name $scan_in] passes to [join $clocks {, }] through $name after [plain_name $upstream]"
+      incr lockups
+    }
+    set half [expr {[llength $band] / 2}]
+    set outward [lrange $band 0 [expr {$half - 1}]]
+    set inward [lrange $band $half end]
+    set ordered [concat [lsort -real -index $along_index -$scan_outward $outward] \
+                        [lsort -real -index $along_index -$scan_inward $inward]]
+    foreach entry $ordered {
+      set inst [lindex $entry 2]
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+      set upstream $inst
+    }
   }
 
   # Let the last flop drive the port's output buffer in place of the tie-off
@@ -132,7 +150,11 @@ foreach chain $chains port $ports {
   } else {
     $scan_out connect $net
   }
-  puts "scan: chain [plain_name $scan_in] has [llength $ordered] flops on [join $clocks {, }]"
+  set counts [lmap run $runs {format "%d on %s" [llength [lindex $run 1]] [join [lindex $run 0] {, }]}]
+  puts "scan: chain [plain_name $scan_in] has [llength $chain] flops, [join $counts {, then }]"
+}
+if {$lockups} {
+  global_connect
 }
 
 # Remove tie cells left without loads

@@ -31,6 +31,8 @@ set scan_skip {u_clock_mux.* {*.stage\[0\]*}}
 set scan_band_axis y
 set scan_outward decreasing
 set scan_inward increasing
+# Lock-up latch where a chain passes from one clock branch to another, open while the clock is low
+set scan_lockup_cell DLLx1_ASAP7_75t_R
 
 # Placement
 set top_layer M6

@@ -497,9 +497,9 @@ foreach view $block_views {
   }
 }
 
-# Trace the scan chains from each scan_in port through buffers, inverters and scan inputs to its scan_out
-# port. Timing repair after the clock tree puts inverter pairs into the chains. Only a scan_out port ends a
-# chain, because a flop's QN also drives functional outputs through inverters.
+# Trace the scan chains from each scan_in port through buffers, inverters, lock-up latches and scan inputs
+# to its scan_out port. Timing repair after the clock tree puts inverter pairs into the chains. Only a
+# scan_out port ends a chain, because a flop's QN also drives functional outputs through inverters.
 proc next_stops {net} {
   set stops {}
   set todo [list $net]
@@ -519,7 +519,7 @@ proc next_stops {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $master] && $pin eq "SI"} {
         lappend stops [list flop $inst]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master] || ([string match DLL* $master] && $pin eq "D")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend todo [$output getNet]

@@ -89,6 +89,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the RTL ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the last chain passes from line flops to the FCLK flops through a lock-up latch on the line branch, which holds the shift data until SCLK falls; it lies on the scan path alone"
+
 # crossings
 [[crossing]]
 scheme = "reset"
