@@ -64,6 +64,18 @@ build/$(1)/views/$(1).v: build/$(1)/6_final.v
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level))))
 
+# The view step must stop when a library of another corner is loaded: the top's fast view with the lane's
+# slow view
+.PHONY: timing-view-case
+timing-view-case: build/visor_fsi/6_final.odb build/visor_lane/views/visor_lane_SS.lib flow/timing_model.tcl
+	@if LEVEL=visor_fsi MODE=views CORNER=FF CONFIG=tests/cases/timing_view_mixed_corner.cfg.tcl \
+	    $(PNR) flow/timing_model.tcl > build/visor_fsi/timing_view_case.log 2>&1; then \
+	  rm -f build/visor_fsi/views/visor_fsi_FF.lib; \
+	  echo "timing-view-case: the view was written with the lane's slow view loaded"; exit 1; \
+	elif ! grep "is not of the corner" build/visor_fsi/timing_view_case.log; then \
+	  echo "timing-view-case: the view step failed without naming the library"; tail -n 3 build/visor_fsi/timing_view_case.log; exit 1; \
+	fi
+
 .PHONY: lane-views
 lane-views: build/visor_lane/views/visor_lane.lef $(foreach corner,SS TT FF,build/visor_lane/views/visor_lane_$(corner).lib)
 
