@@ -19,9 +19,9 @@ foreach inst [$block getInsts] {
 }
 
 # Draw the fixed outline
-lassign $die_area die_x die_y die_width die_height
-puts [format "floorplan: %s die %.3f x %.3f um, core %s um, %.1f um2 of cells" $level $die_width $die_height \
-        [join $core_area { }] $cell_area]
+lassign $die_area x_low y_low x_high y_high
+puts [format "floorplan: %s die %.3f x %.3f um, core %s um, %.1f um2 of cells" $level [expr {$x_high - $x_low}] \
+        [expr {$y_high - $y_low}] [join $core_area { }] $cell_area]
 initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
 source $platform/openRoad/make_tracks.tcl
 

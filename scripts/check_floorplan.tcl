@@ -152,7 +152,12 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set unused [expr {[dict size $table] - $pins + $off_table}]
+set unused 0
+foreach name [dict keys $table] {
+  if {[$block findBTerm $name] eq "NULL"} {
+    incr unused
+  }
+}
 if {$off_table} {
   fail "$off_table of $pins pins differ from the pin table"
 } else {
