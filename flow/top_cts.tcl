@@ -54,6 +54,36 @@ clock_tree_synthesis \
   {*}$tree_options
 report_cts
 
+# Hang each scan lock-up latch on the leaf of the flop before it
+# The builder gives such a latch a leaf buffer of its own, and its early arrival set the skew of both
+# line clocks. On the upstream flop's leaf the latch keeps that flop's branch, as a lock-up latch must.
+set latches [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] scan_lockup_*]
+foreach name $latches {
+  set latch [$block findInst $name]
+  set driver [[[$latch findITerm D] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL"} {
+    puts "cts: no flop drives [$latch getName]"
+    exit 1
+  }
+  set upstream [$driver getInst]
+  set leaf [[$upstream findITerm CLK] getNet]
+  set own_leaf [[$latch findITerm CLK] getNet]
+  if {$own_leaf eq $leaf} {
+    continue
+  }
+  [$latch findITerm CLK] disconnect
+  [$latch findITerm CLK] connect $leaf
+  set buffer [[$own_leaf getFirstOutput] getInst]
+  if {[llength [$own_leaf getITerms]] == 1 && [regexp {^BUF} [[$buffer getMaster] getName]]} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $own_leaf
+  }
+  puts "cts: [$latch getName] moved to [$leaf getName], the leaf of [$upstream getName]"
+}
+
 # Time the ports again from the built tree
 set ::clock_tree_built 1
 read_sdc constraints/${level}_$mode.sdc
