@@ -18,6 +18,7 @@ R05   top     GDS, whole sign-off    +104.6 ps   0          +13.8 ps  0         
 R06   top     GDS, partial sign-off  +95.5 ps    0          +12.2 ps  0          0          3,662
 R07   lane    GDS, SIGNOFF PASS      +30.0 ps    0          +11.5 ps  0          0          4,004
 R08   top     GDS, SIGNOFF PASS      +95.5 ps    0          +12.2 ps  0          0          3,662
+R09   top     GDS, partial sign-off  +108.0 ps   0          +11.7 ps  0          -          3,640
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -39,6 +40,9 @@ Records:
   lane, with flat timing, mode switch and scan shift on the routed netlists.
 - ``mutant_proofs.rst``: two bench tests that catch surviving mutants of R08,
   and proofs that two others change nothing at the top's ports.
+- ``r09_fixed_outline_even_chains.rst``: both outlines and all pins fixed in
+  the settings (same DEF outline and pins as R07 and R08), and the top's chains
+  even at 1,007 flops with one lock-up latch; partial sign-off of the top.
 
 RTL freeze
 ----------

@@ -19,14 +19,19 @@ sign-off runs end SIGNOFF PASS in func_a, func_b and shift at SS, TT and FF:
 the lane in run R07, then the top on the lane's views in run R08. The block's
 own checks (flat timing through both levels, mode switch and scan shift on the
 routed netlists, SLVT share, routed floorplan, four-state reset) pass on the
-same layouts. Nothing stands in `signoff/pending`. Open points are listed under
-[Known limitations](#known-limitations).
+same layouts. Nothing stands in `signoff/pending`. Since then the top's scan
+flops have been stitched into even chains (run R09), which changed the top's
+cells but not its outline or pins. On that layout only part of the sign-off
+checks and the scan shift have been run. Open points are listed
+under [Known limitations](#known-limitations).
 
 **RTL freeze.** The RTL is frozen at commit `bc6b1a6`. From there on, a change
 under `rtl/` needs a reason from a report, a review or a failing test, named in
 its commit message. The outline at freeze is 279.882 x 186.570 um for the top
 (1.5:1, long edge north, 52.7% utilization at placement) and 160.650 x
-42.930 um for each lane (58.4%).
+42.930 um for each lane (58.4%). The level settings in `flow/` hold both
+outlines, the lane and macro places and every pin as fixed figures, and the
+floorplan stops, rather than grow the die, when the cells no longer fit.
 
 ## Targets
 
@@ -56,7 +61,7 @@ Figures come from the runs named, recorded in `runs/`. Setup is at SS with the
 | plain channels between lanes | at most 12 um | 2.19 um | R08, `make check-routed` |
 | routing layers | lane M6, top M7 | lane M6, top M7 | R07, R08 |
 | static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.37%, top 1.37% | R07, R08 |
-| scan | 20 chains, every chain returns its pattern | 20 chains, 17,586 flops, all returned | R08, `make scan-shift-top` |
+| scan | 20 chains, every chain returns its pattern | 20 chains, 17,586 flops, all returned; longest chain 1,007 flops | R09, `make scan-shift-top` |
 | mode switch in a netlist simulation | no pulse under 450 ps, relock within one full search | shortest 487 ps with SS delays, relock 5.04 us against 82.26 us | R08, `make mode-switch` |
 | control outputs after reset (DR-3) | never unknown | 0 unknown in 3,694 samples | R08, `make fourstate` |
 | coverage | 90% of lines and branches | lane 98.7%, 98.3% (96.8%, 94.8% by the block bench alone); top 98.4%, 97.7% | R07, R08 |
@@ -65,7 +70,7 @@ Figures come from the runs named, recorded in `runs/`. Setup is at SS with the
 Each own check named in the last column is seen to fail on a bad input by its
 `-case` target (`make flat-timing-case`, `check-cells-case`,
 `check-routed-case`, `mode-switch-case`, `scan-shift-top-case`,
-`check-floorplan-case`).
+`check-floorplan-case`, `timing-view-case`).
 
 ## Known limitations
 
@@ -90,13 +95,18 @@ Each own check named in the last column is seen to fail on a bad input by its
   sign-off command draws them.
 - The lookahead and FIFO macros have typical-only timing views, so paths
   through them are estimates, and the kit has no antenna rules.
-- The top's FCLK chain holds 544 flops against about 1,160 in the other three.
 - `make check-views` fails on the R08 views. No arc is missing, but the
   bounded inputs (`mode_sel`, `lrst_n`, `frst_n`) show 150 to 360 ps more
   slack through the Liberty views than flat, and at SS in mode A four input
   arcs exceed the derate and uncertainty margin by up to 0.3 ps, because a
   derate does not reach the views' setup and hold arcs (views check on the
   R08 layouts).
+- The top's whole sign-off run has not been repeated on the layout of R09,
+  where only the checks that R09 names, flat timing and the scan shift were
+  run. The top's other figures in the table come from the layout of R08. On
+  the layout of R09 the flat skew of LCLKB in func_b is 94.6 ps against the
+  limit of 100 ps (84.6 ps in R08), set by an early leaf in the south-east
+  corner.
 - The four lane instances in `visor_fsi.sv` are written out, and the lane's
   and top's clock-tree and routing scripts repeat some steps.
 
