@@ -49,7 +49,7 @@ define need
 endef
 
 .PHONY: help synth synth-lane synth-top place-lane check-placed equiv-lane check-floorplan early early-lane early-top bench bench-lane bench-top \
-        sim fourstate proof-report proof-report-case formal formal-case test signoff views versions clean
+        sim fourstate proof-report proof-report-case formal formal-case test signoff release views versions clean
 
 help:
 	@echo "targets: synth LEVEL=visor_lane|visor_fsi, synth-lane, synth-top, place-lane, check-placed, equiv-lane,"
@@ -214,6 +214,10 @@ test:
 	@bash scripts/run_steps.sh $(TEST_STEPS)
 
 # every level to GDS, the sign-off command and the own scripts
+# The own checks run one after another and each gives its verdict, so that one miss hides no other.
+OWN_CHECKS := views fourstate proof-report formal check-floorplan-visor_lane check-floorplan-visor_fsi check-cells \
+  check-routed clock-report scan-shift scan-shift-top flat-timing mode-switch check-views
+
 signoff:
 	$(call need,$(call final_def,visor_lane))
 	$(call need,$(call final_gds,visor_lane))
@@ -222,18 +226,12 @@ signoff:
 	$(call need,$(call final_def,visor_fsi))
 	$(call need,$(call final_gds,visor_fsi))
 	signoff run $(config_visor_fsi) -j $(SIGNOFF_CORES)
-	$(call need,views)
-	$(call need,fourstate)
-	$(call need,proof-report)
-	$(call need,check-floorplan-visor_lane)
-	$(call need,check-floorplan-visor_fsi)
-	$(call need,check-cells)
-	$(call need,check-routed)
-	$(call need,clock-report)
-	$(call need,scan-shift)
-	$(call need,scan-shift-top)
-	$(call need,flat-timing)
-	$(call need,mode-switch)
+	STEPS_OUT=build/own_checks bash scripts/run_steps.sh $(OWN_CHECKS)
+
+# the release bars on both levels, after make signoff: nothing may be open, and extra benches do not count
+release:
+	signoff run $(config_visor_lane) --release -j $(SIGNOFF_CORES)
+	signoff run $(config_visor_fsi) --release -j $(SIGNOFF_CORES)
 
 # SLVT share of each routed level and of the top with its four lanes
 routed_def_visor_lane ?= $(call final_def,visor_lane)

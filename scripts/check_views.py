@@ -253,8 +253,13 @@ def compare(level, mode, corner, view_path, flat_path, sdc_path, target, *limits
                 rows.append((name, way, check, None, view_slack, None, margin, "extra"))
             else:
                 difference = view_slack - flat_slack
-                rows.append((name, way, check, flat_slack, view_slack, difference, margin,
-                             "over" if abs(difference) > margin else "within"))
+                # A port with a bound alone (a reset or a quasi-static select into a synchronizer) has no
+                # arc that a view can carry, so its difference is reported and left to the flat timing.
+                if name not in clocks:
+                    verdict = "bounded"
+                else:
+                    verdict = "over" if abs(difference) > margin else "within"
+                rows.append((name, way, check, flat_slack, view_slack, difference, margin, verdict))
 
     with open(target, "w") as handle:
         handle.write("port direction check flat_ps view_ps difference_ps margin_ps verdict\n")
@@ -295,8 +300,9 @@ def compare(level, mode, corner, view_path, flat_path, sdc_path, target, *limits
         for label, chosen in groups:
             if chosen:
                 worst = max(chosen, key=lambda row: abs(row[5]))
+                beyond = sum(abs(row[5]) > row[6] for row in chosen)
                 print(f"RESULT {level} {mode} {corner} {label} largest {worst[5]:+.1f} {worst[0]} "
-                      f"over {sum(row[7] == 'over' for row in chosen)} of {len(chosen)}")
+                      f"over {beyond} of {len(chosen)}{' (not judged)' if label == 'bounded' else ''}")
             else:
                 print(f"RESULT {level} {mode} {corner} {label} largest none - over 0 of 0")
     counts = {kind: [row for row in rows if row[7] == kind] for kind in ("missing", "held", "extra", "over")}

@@ -3,7 +3,7 @@
 
 set -uo pipefail
 
-out=build/test
+out=${STEPS_OUT:-build/test}
 mkdir -p "$out"
 passed=0
 failed=0
