@@ -214,6 +214,7 @@ test:
 	@bash scripts/run_steps.sh $(TEST_STEPS)
 
 # every level to GDS, the sign-off command and the own scripts
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 # The own checks run one after another and each gives its verdict, so that one miss hides no other.
 OWN_CHECKS := views fourstate proof-report formal check-floorplan-visor_lane check-floorplan-visor_fsi check-cells \
   check-routed clock-report scan-shift scan-shift-top flat-timing mode-switch check-views
@@ -222,10 +223,10 @@ signoff:
 	$(call need,$(call final_def,visor_lane))
 	$(call need,$(call final_gds,visor_lane))
 	$(call need,$(call views_of,visor_lane))
-	signoff run $(config_visor_lane) -j $(SIGNOFF_CORES)
+	signoff run $(config_visor_lane) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(call need,$(call final_def,visor_fsi))
 	$(call need,$(call final_gds,visor_fsi))
-	signoff run $(config_visor_fsi) -j $(SIGNOFF_CORES)
+	signoff run $(config_visor_fsi) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	STEPS_OUT=build/own_checks bash scripts/run_steps.sh $(OWN_CHECKS)
 
 # the release bars on both levels, after make signoff: nothing may be open, and extra benches do not count

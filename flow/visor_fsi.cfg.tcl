@@ -71,6 +71,6 @@ set scan_lockup_cell DLLx1_ASAP7_75t_R
 set top_layer M7
 set lane_fed_inputs {fe_data* fe_valid fe_ctrl}
 set lane_input_buffer BUFx6f_ASAP7_75t_SL
-# Timing repair removes the buffer of frst_n, whose only loads are the reset pins of its synchronizer
-set held_port_buffers {frst_n}
+# Timing repair removes the buffers of frst_n and mode_sel, whose only loads are their synchronizers
+set held_port_buffers {frst_n mode_sel}
 set place_density 0.55
