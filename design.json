@@ -63,7 +63,7 @@
       "+test=swap,lane_order,group_end",
       "+test=margins",
       "+test=loss,false_candidate",
-      "+test=resets,check_clear",
+      "+test=resets,check_clear,fifo_resets",
       "+test=mode_switch",
       "+test=model,idle_slots"
     ]

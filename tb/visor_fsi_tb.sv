@@ -1506,6 +1506,167 @@ module visor_fsi_tb;
     end
   endtask
 
+  // resets at each step of one FIFO transfer into FCLK
+
+  // The FIFO writes the word of a sample on the 7th line edge after its pin cycle. The lane
+  // input registers it on edges 1 and 2, the capture stage on edge 3, the macros on edge 4,
+  // the deframer's read register on edge 5 and its output on edge 6. The first FCLK edge
+  // after the write takes the write pointer into the first synchronizer stage, the second into
+  // the second stage, the third reads the word and the fourth raises fec_valid.
+  localparam int FIFO_WRITE_EDGE = 7;
+  localparam string FIFO_STEPS [4] = '{"write", "first synchronizer stage",
+                                       "second synchronizer stage", "read"};
+
+  bit fifo_watch;
+  int fifo_words;
+  real fifo_valid_ns;
+
+  always @(negedge fclk) begin
+    if (fifo_watch && fec_valid[0] === 1'b1) begin
+      if (fifo_words == 0) begin
+        fifo_valid_ns = $realtime;
+      end
+      fifo_words++;
+    end
+  end
+
+  function automatic real fclk_after(real at);
+    return next_edge(at + 0.001, FCLK_START + FCLK_HALF, FCLK_HALF);
+  endfunction
+
+  // FIFO write edge of the sample word put on the pins last
+  function automatic real fifo_write_ns();
+    return $realtime - DRIVE_DELAY + FIFO_WRITE_EDGE * line_period_ns;
+  endfunction
+
+  // Edge that ends the cycle of a transfer step. The reset asserts 0.2 ns before it, so this
+  // edge is the first one that sees it and every earlier step has been taken.
+  function automatic real fifo_step_ns(real write_ns, int step);
+    if (step == 0) begin
+      return write_ns;
+    end
+    return fclk_after(write_ns) + (step - 1) * 2.0 * FCLK_HALF;
+  endfunction
+
+  task automatic fifo_reset_event(bit line, bit fclk_domain, int step);
+    real write_ns;
+    real lead;
+    real expected_ns;
+    real step_ns;
+    int first_frame;
+    int phases [4];
+    ConfigPacket packet;
+    string kind;
+    kind = line ? (fclk_domain ? "line and FCLK" : "line") : "FCLK";
+
+    // Start with the pins in payload word 10 of lane 0's frame. The deframer reads 63 words
+    // behind, so the FIFO then takes words from the end of the frame before.
+    while (!(gen[0].position inside {[TRAIN_SYMBOLS + 40 : TRAIN_SYMBOLS + 43]})) begin
+      put_sample();
+    end
+
+    // Idle until the first FCLK edge after the write is 0.3 to 0.7 ns away, so that no edge
+    // of either clock lies near another and each step has a cycle of its own.
+    put_idles(12);
+    do begin
+      put_idle();
+      write_ns = fifo_write_ns() + line_period_ns;
+      lead = fclk_after(write_ns) - write_ns;
+    end while (lead < 0.3 || lead > 0.7);
+
+    // A lone word must leave the FIFO exactly when the steps above say.
+    fifo_words = 0;
+    fifo_watch = 1;
+    put_sample();
+    expected_ns = fclk_after(fifo_write_ns()) + 7.0 * FCLK_HALF;
+    put_idles(14);
+    fifo_watch = 0;
+    check(fifo_words == 1, $sformatf("%0d words out for one lone word, expected 1", fifo_words));
+    check(fifo_valid_ns > expected_ns - 0.01 && fifo_valid_ns < expected_ns + 0.01,
+          $sformatf("lone word seen at %0.3f ns, expected %0.3f ns", fifo_valid_ns, expected_ns));
+
+    // Send a second lone word and assert the reset inside the cycle of the chosen step.
+    put_sample();
+    write_ns = fifo_write_ns();
+    step_ns = fifo_step_ns(write_ns, step);
+    forked_reset(step_ns - 0.2 + (line ? LINE_RESET_NS : FCLK_RESET_NS), line, fclk_domain, 0.0);
+    progress($sformatf("%s reset in the %s cycle of a lone word, FIFO write at %0.3f ns, asserted at %0.3f ns",
+                       kind, FIFO_STEPS[step], write_ns, reset_assert_ns));
+    while ($realtime < reset_assert_ns) begin
+      put_idle();
+    end
+    wait_release();
+
+    // The line side runs on through an FCLK reset. The word just sent, in the first cycle
+    // after the release, lies early in the payload of the next frame. That frame must be the
+    // first one delivered, whole and starting with fec_sof, and the lone word and the rest of
+    // its own frame are dropped.
+    if (!line) begin
+      first_frame = gen[0].current.index;
+      check(gen[0].position > TRAIN_SYMBOLS && gen[0].position < TRAIN_SYMBOLS + 4 * 40,
+            $sformatf("first word after the FCLK reset at frame symbol %0d, not early in the payload",
+                      gen[0].position));
+      board[0].expect_range(first_frame, first_frame);
+      put_samples(48);
+      check(board[0].locked, "fec_lock[0] did not return after an FCLK reset");
+      board[0].ignore_lock = 0;
+      wait_frames(4'b0001, 1, $sformatf("after the FCLK reset in the %s cycle", FIFO_STEPS[step]));
+      check(board[0].frame.index == first_frame,
+            $sformatf("frame %0d delivered after the FCLK reset, expected frame %0d", board[0].frame.index,
+                      first_frame));
+      return;
+    end
+
+    // After a line reset the first taken cycle holds the header of the packet that limits
+    // ID_MASK to lane 0's ID. Lane 0 carries ID 1, so only a packet taken there lets it lock
+    // before the search has passed every group of ID 0. The cycle before holds the header of a
+    // packet that would disable lane 0, which must not be taken.
+    check(all_unlocked(4'hf), "fec_lock high at the end of a line reset");
+    for (int i = 2; i < RESET_FIRST_EDGE - 2; i++) begin
+      put_sample();
+    end
+    packet = make_packet({ADDRESS_LANE_EN}, {32'h0}, rng);
+    put_config(packet.words[0]);
+    configure({ADDRESS_LANE_EN, ADDRESS_ID_MASK}, {32'h1, id_mask({gen[0].id})});
+    lane_words = 0;
+    phases = '{0, 0, 0, 0};
+    phases[0] = early_phase();
+    set_phases(phases);
+    wait_locked(4'b0001, 6 * STEP_WORDS, $sformatf("after the %s reset in the %s cycle", kind,
+                                                   FIFO_STEPS[step]));
+    wait_frames(4'b0001, 1, $sformatf("after the %s reset in the %s cycle", kind, FIFO_STEPS[step]));
+  endtask
+
+  task automatic test_fifo_resets();
+    int phases [4];
+
+    pick_ids();
+    for (int k = 1; k < 4; k++) begin
+      if (gen[k].id == 1) begin
+        gen[k].id = gen[0].id;
+      end
+    end
+    gen[0].id = 1;
+    start_run(0);
+    configure({ADDRESS_LANE_EN, ADDRESS_ID_MASK}, {32'h1, id_mask({gen[0].id})});
+    phases = '{0, 0, 0, 0};
+    phases[0] = early_phase();
+    set_phases(phases);
+    wait_locked(4'b0001, 6 * STEP_WORDS, "start");
+    wait_frames(4'b0001, 1, "start");
+
+    // Every step gets an FCLK reset. A line reset costs a relock of about 2 us, so line resets
+    // alone take the write and the second stage, and both resets together the first stage and
+    // the read.
+    for (int step = 0; step < 4; step++) begin
+      fifo_reset_event(0, 1, step);
+    end
+    fifo_reset_event(1, 0, 0);
+    fifo_reset_event(1, 0, 2);
+    fifo_reset_event(1, 1, 1);
+    fifo_reset_event(1, 1, 3);
+  endtask
+
   // mode switch under traffic
 
   task automatic switch_mode(bit to_b);
@@ -2027,10 +2188,10 @@ module visor_fsi_tb;
 
   // Run each test in a process of its own. One process holding every test took the simulator's
   // C++ compiler far longer than the bench's time budget.
-  localparam string TESTS [19] = '{"workload", "mode_b", "config", "bursts", "phases", "peaks", "swap",
+  localparam string TESTS [20] = '{"workload", "mode_b", "config", "bursts", "phases", "peaks", "swap",
                                    "margins", "loss", "resets", "mode_switch", "model", "false_candidate",
                                    "check_clear", "tie", "lane_order", "group_end", "slot_align",
-                                   "idle_slots"};
+                                   "idle_slots", "fifo_resets"};
   int selected = -1;
 
   initial forever begin
@@ -2144,6 +2305,12 @@ module visor_fsi_tb;
   initial forever begin
     wait (selected == 18);
     test_idle_slots();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 19);
+    test_fifo_resets();
     selected = -1;
   end
 
