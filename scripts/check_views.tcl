@@ -143,11 +143,27 @@ if {$cv::side eq "view"} {
     }
   }
   read_parasitics
-  with_output_to_variable text {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] || $unannotated} {
-    stop "parasitics leave drivers out: [string trim $text]"
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    stop "cannot read the parasitic annotation report"
   }
-  say "linked $cv::level with [llength $cv::lanes] lanes, every driver annotated"
+  # Leave out a driver whose net has no load, such as an adder's unused carry output: it has no
+  # wire to extract and no path through it.
+  set listed [regexp -all -inline {(?n)^ (\S+)$} $text]
+  if {[llength $listed] / 2 != $unannotated + $partial} {
+    stop "cannot read every pin of the parasitic annotation report"
+  }
+  set loose 0
+  foreach {line pin} $listed {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [llength [get_ports -quiet -of_objects $net]])} {
+      stop "parasitics leave drivers out, as $pin"
+    }
+    incr loose
+  }
+  say "linked $cv::level with [llength $cv::lanes] lanes, every driver annotated but $loose that drive no load"
 
   # Read the mode's constraints, flat across the lanes at the top
   set ::clock_tree_built 1

@@ -136,15 +136,34 @@ proc read_parasitics {} {
 }
 read_parasitics
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fault "cannot read the parasitic annotation report"
-} elseif {$unannotated || $partial} {
-  fault "$unannotated drivers without parasitics and $partial partly annotated"
 } else {
-  say "parasitics read, every driver annotated"
+  # Leave out a driver whose net has no load, such as an adder's unused carry output: it has no
+  # wire to extract and no path through it.
+  set listed [regexp -all -inline {(?n)^ (\S+)$} $annotation]
+  if {[llength $listed] / 2 != $unannotated + $partial} {
+    fault "cannot read every pin of the parasitic annotation report"
+  }
+  set loose {}
+  set bare {}
+  foreach {line pin} $listed {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {$net eq "" || ([llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0)} {
+      lappend loose $pin
+    } else {
+      lappend bare $pin
+    }
+  }
+  if {[llength $bare]} {
+    fault "[llength $bare] drivers without parasitics or partly annotated, as [lrange $bare 0 4]"
+  } else {
+    say "parasitics read, every driver annotated but [llength $loose] that drive no load"
+  }
 }
 
 # Read the constraints, keeping what the timer warns of
