@@ -10,19 +10,23 @@ contains the four hardened lanes (``visor_lane``) and the 16 memory macros, so
 you handle neither separately. The interface specification gives what the
 block does at its ports, and the specification gives the design. These notes
 give what you need to place, connect, time and test the block. Figures name the
-run that produced them (runs/).
+run that produced them (runs/). R10 is the rebuild of both levels from an empty
+build folder, with the outline, pins and scan chains described here.
 
 Outline and pins
 ----------------
 
 The block is 279.882 x 186.570 um, a 1.5:1 rectangle with its long edge north,
-and its origin is the south-west corner. The abstract blocks every layer from
+and its origin is the south-west corner. The outline and the place of every
+signal pin are fixed figures in the layout settings of each level, so a change
+of synthesis, a library or a constraint cannot move them. The floorplan stops
+with an error instead of growing the die when the cells no longer fit. The abstract blocks every layer from
 M1 to M9 over the whole outline, so you route around the block and connect to
 its supply straps on M9. Both 512-bit buses enter on the north edge in the
 order of the neighbour that they face, and every other signal enters on the
 south edge.
 
-.. list-table:: Pin groups (R08)
+.. list-table:: Pin groups
    :header-rows: 1
 
    * - pins
@@ -62,9 +66,10 @@ south edge.
      - ``VSS`` and ``VDD`` alternate
 
 The signal pins stand at a pitch of 0.192 um, so each FEC group takes 25.9 um
-and the front-end group 98.7 um. The positions are those of the layout of run
-R08. The LEF view gives the shape and layer of every pin, and you should take
-pin positions from it.
+and the front-end group 98.7 um. The top has 1,103 signal pins and each lane
+351. Both pin tables were written from the routed layouts of R07 and R08, and
+R10 has every pin in the same place. The LEF view gives the shape and layer of
+every pin, and you should take pin positions from it.
 
 Hand-off views
 --------------
@@ -100,10 +105,12 @@ the same names with ``visor_lane``.
        left out. It instantiates ``visor_lane`` four times and the macros
        ``fakeram_256x128`` and ``fakeregfile_64x64`` eight times each
    * - parasitics
-     - ``visor_fsi.spef`` with ``visor_lane.spef``
-     - one extraction for every corner
-     - the top's wires and the lane's wires, extracted with the one set of
-       extraction rules that the kit's flow platform has
+     - ``visor_fsi_SS.spef``, ``visor_fsi_TT.spef``, ``visor_fsi_FF.spef``,
+       each with the lane's file of the same corner
+     - one file for each corner
+     - the top's wires and the lane's wires, extracted as the sign-off
+       timing extracts them. The kit has one set of extraction rules, so the
+       three files of a level hold the same values
    * - constraints
      - ``visor_fsi_func_a.sdc``, ``visor_fsi_func_b.sdc``,
        ``visor_fsi_shift.sdc``
@@ -115,12 +122,32 @@ the same names with ``visor_lane``.
      - ``visor_fsi_SS.lib``, ``visor_fsi_TT.lib``, ``visor_fsi_FF.lib``
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), every mode
      - arcs to every clock pin, with no drivers, loads, port delays or derates
-       of their own. Select the mode by case analysis on ``test_mode`` and
+       of their own. Each view is written with the libraries of its own corner
+       alone, and the view step stops if a library of another corner is
+       loaded. Select the mode by case analysis on ``test_mode`` and
        ``scan_en`` (0 in ``func_a`` and ``func_b``, 1 in ``shift``), and time
        each functional mode on its line clock
 
 You need the lane's views only to time or simulate the block flat. For the
 chip's own timing the top's Liberty views stand for the whole block.
+
+``make check-views`` times each level's Liberty views at SS, TT and FF in
+``func_a`` and ``func_b`` with the level's port constraints, and compares
+every port path with the flat timing of the routed netlists. Two limits of the
+views follow from it, and you must allow for both:
+
+- Ports that carry only a bound (``lrst_n``, ``frst_n`` and ``mode_sel`` at the
+  top) are not carried by the views. Such a bound ends at the view's setup
+  arc, which counts from the clock pin with the synchronizer's clock insertion
+  inside it, so a view shows 150 to 360 ps more slack on these ports than the
+  flat timing (R08). The check reports them apart and does not judge them.
+  Their 400 ps bounds (Port timing) are met in the flat timing of the block,
+  not in the views.
+- The 5% derate reaches the views' delay arcs but not their setup and hold
+  arcs, so input slack read through the views is optimistic. On the R08
+  layouts the check read input slacks up to 95 ps larger than flat at SS at
+  the top and up to 56 ps larger at the lane. Keep that margin on the front
+  end's paths into the block when you time them from the views.
 
 Clocks
 ------
@@ -173,26 +200,28 @@ and late arrival.
      - mean arrival
      - run
    * - LCLKA, ``func_a``
-     - 417.4 ps
-     - 79.3 ps
-     - 377.1 ps
-     - R08
+     - [[TOP:lclka_insertion]] ps
+     - [[TOP:lclka_skew]] ps
+     - [[TOP:lclka_mean]] ps
+     - R10
    * - LCLKB, ``func_b``
-     - 418.8 ps
-     - 84.6 ps
-     - 370.6 ps
-     - R08
+     - [[TOP:lclkb_insertion]] ps
+     - [[TOP:lclkb_skew]] ps
+     - [[TOP:lclkb_mean]] ps
+     - R10
    * - FCLK, ``func_a`` and ``func_b``
-     - 288.2 ps
-     - 50.2 ps
-     - 262.3 ps
-     - R08
+     - [[TOP:fclk_insertion]] ps
+     - [[TOP:fclk_skew]] ps
+     - [[TOP:fclk_mean]] ps
+     - R10
 
-At the top's port registers, the sign-off clock check of R08 reads a mean
-arrival of 262.3 ps for FCLK at SS (195.4 ps at TT and 157.6 ps at FF) over the
-541 FEC output registers, and 417.2 ps for SCLK in ``shift``. The skew among
-those registers is at most 6.6 ps in the functional modes and 9.6 ps in
-``shift``, against 50 ps and 250 ps allowed. The sample bus's port registers
+At the top's port registers, the sign-off clock check of R10 reads a mean
+arrival of [[TOP:fclk_port_mean_SS]] ps for FCLK at SS
+([[TOP:fclk_port_mean_TT]] ps at TT and [[TOP:fclk_port_mean_FF]] ps at FF)
+over the 541 FEC output registers, and [[TOP:sclk_port_mean_SS]] ps for SCLK in
+``shift``. The skew among those registers is at most
+[[TOP:port_skew_func]] ps in the functional modes and
+[[TOP:port_skew_shift]] ps in ``shift``, against 50 ps and 250 ps allowed. The sample bus's port registers
 sit in the lanes, and their arrival is not reported apart from the others.
 
 Port timing
@@ -301,29 +330,30 @@ confirmed in the next frame, about 12 frames, against a full search of 160.5
 frames.
 
 The switch was simulated on the routed netlists of both levels with traffic on
-the bus (``make mode-switch``), from A to B and back. The statement of work
-allows no mux output pulse under 450 ps and asks for lock within one full
-search after the return.
+the bus (``make mode-switch``), from A to B and back, with the cell delays and
+parasitics of each corner. The statement of work allows no mux output pulse
+under 450 ps and asks for lock within one full search after the return.
 
-.. list-table:: Mode switch on the routed netlists
+.. list-table:: Shortest mux output pulse on the routed netlists
    :header-rows: 1
 
    * - delays
-     - shortest mux output pulse
-     - longest relock after the return
+     - shortest pulse (limit 450 ps)
      - run
    * - SS
-     - 487 ps
-     - 5.04 us (bound 82.26 us)
-     - R08
+     - [[TOP:mode_pulse_SS]] ps
+     - R10
    * - TT
-     - not simulated
-     - 
-     - 
+     - [[TOP:mode_pulse_TT]] ps
+     - R10
    * - FF
-     - not simulated
-     - 
-     - 
+     - [[TOP:mode_pulse_FF]] ps
+     - R10
+
+The relock is judged in the run with zero-delay cells that precedes each
+delayed run, on the same netlists. The longest relock after the
+return was [[TOP:mode_relock]] us against the 82.26 us of one full search in
+mode A (R10). Each switch ran with one seed, once in each direction.
 
 Scan
 ----
@@ -339,33 +369,43 @@ The scan flops are SDFH cells, which have only an inverted output, and no
 inverter stands between them. A chain with an even number of flops therefore
 returns its data true, and one with an odd number inverted.
 
-.. list-table:: Scan chains of the routed netlists (R08, ``make scan-shift-top``)
+.. list-table:: Scan chains of the routed netlists (R10)
    :header-rows: 1
 
    * - chains
      - flops each
      - data at ``scan_out``
    * - 0, 4, 8, 12
-     - 846
-     - true
-   * - the other lane chains (1 to 15)
-     - 848
-     - true
-   * - 16, 17
-     - 1,161
+     - 841
      - inverted
-   * - 18
-     - 1,160
-     - true
+   * - the other lane chains (1 to 15)
+     - 843
+     - inverted
+   * - 16, 17, 18
+     - 1,007
+     - inverted
    * - 19
-     - 544
-     - true
+     - 1,005 (461 line flops, the lock-up latch, 544 FCLK flops)
+     - inverted
 
-The chains hold 17,586 flops in all. They are stitched again with every layout
-run, so take their lengths from the scan shift log of the netlist that you
-receive. The clock mux flops on the raw clocks, the first stage of every
-synchronizer and every flop with an asynchronous reset (the FIFO pointers
-among them) are on no chain.
+The chains hold 17,506 flops in all, 3,370 in each lane and 4,026 at the top.
+The longest chain has 1,007 flops, so one load takes 1,007 SCLK cycles
+(5.04 us at 200 MHz). The chains are stitched again with every layout run, so
+take their lengths from the scan shift log of the netlist that you receive.
+The clock mux flops on the raw clocks, the first stage of every synchronizer
+and every flop with an asynchronous reset (the FIFO pointers among them) are on
+no chain.
+
+The top's chains do not keep to one clock domain, because every flop runs on
+SCLK in shift. The top's flops are stitched as one order, line flops first and
+FCLK flops last, and cut into four chains of nearly equal length. Chain 19
+therefore passes from a flop on the line clock branch to one on the FCLK
+branch, through a lock-up latch (``scan_lockup_19_0``) that is open while SCLK
+is low. The latch holds the shift data until SCLK falls, so shift hold at that
+step does not depend on the skew between the two branches. The latch does not
+invert, and its clock pin hangs on the leaf of the flop before it. In the
+functional modes ``scan_in[19]`` feeds line flops and is timed on the line
+clock, and ``scan_out[19]`` on FCLK.
 
 Power and supply
 ----------------
@@ -377,16 +417,19 @@ which are the block's feed points. Connect the chip's grid to every M9 strap.
 The statement of work allows 3% static IR drop per rail. The block takes it
 from its M9 straps inward, 1.0% in the lanes and 2.0% at the top, because their
 drops add. Your own drop to the straps comes on top of it. The analysis assumes
-4 mW for each lookahead macro and 2 mW for each FIFO macro.
+4 mW for each lookahead macro and 2 mW for each FIFO macro, and the top draws
+each lane's current from the lane's own run.
 
-A searching lane toggles every search correlator on every word, while a
-locked lane's search slots are clock-gated, so a lane is expected to draw more
-while it searches. All lanes search after start-up and after every mode
-switch, and a lane goes on searching for as long as an ID of ID_MASK is not on
-the line. The figures below are at TT in ``func_a`` on the bench's workload run, with the
-drop as the worse of VDD and VSS.
+A searching lane toggles every search correlator on every word, while a locked
+lane's search slots are clock-gated. All lanes search after start-up and after
+every mode switch, and a lane goes on searching for as long as an ID of
+ID_MASK is not on the line, which is normal operation. Sign-off therefore
+judges power and drop in the search state. The bench's workload run first
+names four IDs in ID_MASK that no subcarrier carries, so every lane searches
+from 545.5 to 2,593.6 ns, and then delivers frames with every lane locked from
+20,019.5 to 23,091.5 ns. Both windows are timed at TT in ``func_a``.
 
-.. list-table:: Power and static IR drop by state
+.. list-table:: Power and static IR drop by state (drop as VDD / VSS)
    :header-rows: 1
 
    * - state
@@ -394,19 +437,22 @@ drop as the worse of VDD and VSS.
      - block power
      - lane drop (share 1.0%)
      - top drop (share 2.0%)
-     - run
-   * - locked
-     - 13.89 mW
-     - 189.5 mW
-     - 0.37%
-     - 1.37%
-     - R07, R08
+     - layout
    * - searching
-     - not measured
-     - not measured
-     - not analysed
-     - not analysed
-     - 
+     - 16.28 mW
+     - [[TOP:power_search]] mW
+     - 0.335% / 0.317%
+     - [[TOP:ir_vdd]]% / [[TOP:ir_vss]]%
+     - R10
+   * - locked
+     - 4.947 mW
+     - 158.7 mW
+     - 0.324% / 0.302%
+     - 1.364% / 1.200%
+     - R07 (lane), R08 (top)
+
+The lane of R07 and R08 still held the 12 report group flops that have since
+left it. The search state is the worse one at both levels.
 
 Memory models
 -------------
@@ -418,9 +464,10 @@ macros' own delays, in place of the 5% on every other cell. These figures rest
 on the typical views and are estimates:
 
 - setup and hold of every path into and out of a macro at SS and FF, and with
-  them the 205 hold cells that the hold repair placed before macro pins (R08)
-- the macros' share of the block power, and the 4 mW and 2 mW that the drop
-  analysis assumes for them
+  them the [[TOP:hold_cells_macros]] hold cells that the hold repair placed
+  before macro pins (R10)
+- the macros' share of the block power in both states, and the 4 mW and
+  2 mW that the drop analysis assumes for them
 
 No port of the block is timed through a macro, because the FEC outputs leave
 registers that the FIFO read data feeds.
@@ -431,22 +478,24 @@ macros are black boxes to the crossing check.
 Known limitations
 -----------------
 
-- Power and IR drop were analysed in the locked state only (R07, R08). The
-  search state, in which a lane is expected to draw more, is not yet
-  measured.
-- The layout flow still derives both outlines from the synthesized cell area
-  and the macro sizes. The outline and pins above are those of R08 and were
-  fixed at RTL freeze, yet a change of synthesis or a library could move them
-  until the flow holds them as fixed figures.
-- The mode switch was simulated with SS delays only.
-- The top's scan chains are uneven (Scan), so the longest one sets the shift
-  time.
-- One set of parasitics serves every corner (Hand-off views).
+- The locked-state power and drop were measured on the layouts of R07 and
+  R08, not on those of R10 (Power and supply).
+- The Liberty views do not carry the bounds of ``lrst_n``, ``frst_n`` and
+  ``mode_sel``, and their input slacks are optimistic by up to the derate
+  (Hand-off views).
+- The three SPEF files of a level come from one extraction with the kit's one
+  set of rules, so they do not differ between corners.
 - The memory macros are empty cells in the GDS and have typical timing views
   only (Memory models).
-- ``visor_fsi`` does not compare a lane's report group with the search command
-  outstanding, against the interface specification.
-- The top's DRC check ran the deck on 107 of the die's 532 windows, as the
-  sign-off command draws them, and the kit has no antenna rules.
-- Surviving mutants, one in the lane and five in the top (R07, R08), are
-  explained by reasoning and bench runs, not by tests or proofs.
+- The DRC check ran the deck on 107 of the top's 532 windows and 36 of the
+  lane's 85, as the sign-off command draws them, and the kit has no antenna
+  rules.
+- The mode switch ran with one seed and one switch each way per corner.
+- Two of the lane's 30 mutants survive its check in R10. One holds the
+  buffered check report's send condition at 0 (``visor_lane_report``). The
+  other changes slot 6's ``last_slot`` load value and is proved to change
+  nothing at the lane's ports (``make formal``). At the top
+  [[TOP:mutant_survivors]] of 30 mutants survive (R10).
+- The lane's own testbench reaches every line of the lane (R10), but it runs
+  as an extra bench, which a release does not count. The top's testbench
+  alone reaches 96.7% of the lane's lines.
