@@ -71,9 +71,9 @@ Plan review
        mode-switch netlist simulation of ``make signoff`` (``make
        mode-switch``, relock after A to B and back on both routed netlists),
        the lane bench's ``+test=flush``, the assertions ``lane_reset_quiet``
-       and ``lane_flush_quiet`` in ``visor_fsi`` and the command order
-       assertions in ``visor_lane_schedule`` (every bench run), ``make
-       proof-report`` (report link order)
+       and ``lane_flush_quiet`` in ``visor_fsi`` (every bench run), ``make
+       proof-report`` (report link order), the proof ``schedule_entries`` of
+       the lane schedule's entry order (``make formal``)
    * - DR-5
      - With 166 x 40 um lanes at 58% and a 285 x 190 um die, the top's cells
        see 11,160 um2 of open area, 26%, because the deframer channels and
@@ -127,7 +127,7 @@ Plan review
        21,757, 24,234 and 26,309 lane cells at 6, 7 and 8, so ``LAGS`` is 7,
        the nearest to 24,000.
      - runs/ R01 (first synthesis at each ``LAGS``), and the cell counts of
-       the specification (Sizes), 24,234 synthesized lane cells in R07
+       the specification (Sizes), 24,213 synthesized lane cells in R10
    * - DR-10
      - Every macro input needs 50 ps of hold at FF while a scan flop switches
        34 to 45 ps after its clock, so about 1,730 macro inputs miss by up to
@@ -136,9 +136,10 @@ Plan review
      - Hold cells before the macro inputs, about 1,700 by the estimate.
        Clocking the macros early was not chosen because it spends the skew
        target.
-     - hold at FF in the top's sign-off (+12.2 ps in R08), and the cell counts
-       of the specification (Sizes): 205 hold cells before macro pins and
-       3,000 in the whole routed top (R08)
+     - hold at FF in the top's sign-off (+[[TOP:hold]] ps in R10), and the
+       cell counts of the specification (Sizes): [[TOP:hold_cells_macros]]
+       hold cells before macro pins and [[TOP:hold_cells]] in the whole
+       routed top (R10)
 
 Second review
 -------------
@@ -218,10 +219,10 @@ Layout review
 
 The signed-off layouts of runs R07 and R08 were reviewed with their
 constraints, floorplan and flow scripts, run records, layout pictures and
-documents. Each row gives a fault that the review could show. The fixes are
-being made at their causes, and none eases a target of the specification. The
-closure rebuild, run R09, is to cover every row. Until R09 is recorded, the
-last column names the test or run planned for each fix.
+documents. Each row gives a fault that the review could show, the fix made at
+its cause and the test or run that covers it. No fix eases a target of the
+specification. Both levels were then rebuilt from an empty build folder in
+run R10, which covers every row.
 
 .. list-table::
    :header-rows: 1
@@ -241,13 +242,16 @@ last column names the test or run planned for each fix.
        the lane's 13.89 mW and 0.37% nor the lanes' share of the top's 1.37%
        contains that current.
      - high
-     - A sustained bench run in which lanes search for several frames (IDs on
-       the line outside ID_MASK). Power of both states measured on the routed
-       netlists, and each level's power and drop analysis taken at the worse
-       one, with the lane under analysis searching throughout. The grid is
-       strengthened where a share (lane 1.0%, top 2.0%) is then missed.
-     - R09: power and drop of both states at both levels, given in the
-       specification (Power) and the integration notes
+     - The workload run first sets ID_MASK to four IDs that no subcarrier
+       carries, so every lane searches for four frames, and then lets the
+       lanes lock and delivers frames. Power and drop are measured in both
+       windows on the routed netlists, and sign-off takes the search window,
+       the worse one, at both levels. Both shares are met in it, so the grid
+       was not changed.
+     - R10: searching, 16.28 mW and 0.335% a lane, [[TOP:power_search]] mW
+       and [[TOP:ir_worst]]% at the top. Locked, on the R07 and R08 layouts,
+       4.947 mW and 0.324% a lane, 158.7 mW and 1.364% at the top. Given in
+       the specification (Power) and the integration notes
    * - LR-2
      - The outline is not fixed after RTL freeze. The floorplan still sizes the
        lane from its synthesized cell area, growth and utilization, and the
@@ -255,13 +259,18 @@ last column names the test or run planned for each fix.
        widens every lane and the top by a site or more, and moves the lane
        pins and the top's 1,103 pins that the chip plans against.
      - high
-     - Both outlines, and the pin positions that follow from them, stand as
-       fixed figures in each level's settings, with the derivation kept in
-       the specification (Outline). The floorplan stops with a message when
-       the cells no longer fit at the planned utilization instead of growing
-       the die, and the CI floorplan check holds die size and aspect.
-     - the CI floorplan check (seen to fail on a changed outline), R09 at
-       279.882 x 186.570 um (top) and 160.650 x 42.930 um (lane)
+     - Both outlines, the places of the lanes and macros and every signal pin
+       stand as figures in each level's settings, with pin tables written
+       from the routed layouts of R07 and R08. The derivation stays in the
+       specification (Outline). The floorplan stops with a message when the
+       synthesized cells, grown as planned, would fill more than the planned
+       utilization and one point (59% lane, 53% top), and the CI floorplan
+       check holds the die, the core, the aspect, the outline area limit and
+       every pin to its row.
+     - ``make check-floorplan-case`` (the check fails on a lane one site
+       wider and the floorplan stops on 2% more lane cell area), R09 and R10
+       with the die and pins of R08, 279.882 x 186.570 um (top) and
+       160.650 x 42.930 um (lane)
    * - LR-3
      - ``visor_fsi`` leaves each lane's report group (``m_pk_group``)
        unconnected, while the interface specification and the fix of DR-4
@@ -269,11 +278,16 @@ last column names the test or run planned for each fix.
        A search report of an earlier command, if one reached the top, would be
        taken as the answer to the current one.
      - medium
-     - It is shown that no report of another command can reach the top. The
-       group port and its registers then leave the lane, and the interface
-       specification and DR-4 describe what the design does. Both levels go
-       through layout and sign-off again.
-     - the proof or bench runs that show it, R09 of both levels
+     - No report of another command can reach the top. Within a run the lane
+       answers its search commands in order, each report from the entry of
+       the oldest command it holds, and after a reset or flush the link stays
+       idle until the lane's clear has ended. The group port, its 4 report
+       register flops and 8 schedule entry flops left the lane, and the
+       interface specification and DR-4 describe the link without a group.
+     - the assertions ``lane_reset_quiet`` and ``lane_flush_quiet`` in
+       ``visor_fsi`` (every bench run), ``make proof-report`` (each report
+       kind in order, none dropped), the proof ``schedule_entries`` of the
+       entry order (``make formal``), R10 of both levels
    * - LR-4
      - The lane testbench drives no check commands or check reports, no flush,
        no mode B and no test mode, and it runs only as an extra bench, which a
@@ -281,10 +295,16 @@ last column names the test or run planned for each fix.
        ``visor_lane_report`` (the buffered check report) are reached by no
        run.
      - medium
-     - Lane bench runs for check commands and check reports (the buffered
-       check report included), a flush in mid-window and mode B. The four
-       lines are reached or shown unreachable.
-     - the lane's coverage and mutant checks with the new runs, R09
+     - The lane bench models the check slot and the link from the interface
+       rules and gains the runs ``check`` (also in test mode on SCLK),
+       ``check_held`` (a check report sent from its buffer, and one dropped),
+       ``flush`` (in a check window and a search step) and ``modeb``. It still
+       runs as an extra bench, which a release does not count.
+     - the lane's coverage and mutant checks of R10: 307 of 307 lines and 115
+       of 115 branches with the lane bench, 96.7% of the lines with the top's
+       bench alone. A mutant that holds the buffered check report's send
+       condition at 0 survives, so that report is reached but its loss is not
+       yet detected
    * - LR-5
      - Four mutants survive on reasoning alone, each argued to change nothing
        at the ports at ``LAGS = 7``: slot 6's ``busy`` condition, a case match
@@ -292,30 +312,40 @@ last column names the test or run planned for each fix.
        the lane's ``best_swap`` stuck at 1. A real fault of the same kind
        would pass every bench.
      - medium
-     - A test that catches each mutant, or a sequential equivalence proof of
-       the mutated module against the RTL in its context at ``LAGS = 7``,
-       recorded with the proof's command and result. The design is not
-       changed to remove a mutant.
-     - the mutant checks of R09, and the proofs recorded in runs/
+     - Two are caught by new top bench tests: the stream select by
+       ``slot_align`` (slot 1 at word alignments 0 and 3) and slot 6's
+       ``busy`` by ``idle_slots`` (slots idle in a last-group step). Two are
+       proved to change nothing at the ports by SBY: ``best_swap`` by
+       ``swap_lane`` and ``swap_sequencer``, and the ``last_slot`` load by
+       ``last_slot_load``, each with a case that must fail. The design was
+       not changed. The proved two still count as survivors in the sign-off
+       mutant check.
+     - the runs ``config,tie,slot_align`` and ``model,idle_slots``, ``make
+       formal`` and ``make formal-case`` with commands and results in the
+       runs/ record of the mutant tests and proofs, ``make formal`` in R10
+       (four proofs PASS)
    * - LR-6
      - The top's scan chains hold 1,161, 1,161, 1,160 and 544 flops, and each
        lane's about 847, so the longest chain sets the shift time. In shift
        every flop runs on SCLK, so the FCLK flops need no chain of their own.
      - low
-     - The top's 4,026 flops are stitched again into four even chains of about
-       1,007, with a lock-up latch where a chain crosses clock branches. No RTL
-       change.
-     - the scan shift simulation through all 20 chains on the routed netlists
-       (``make scan-shift-top``), R09
+     - The top's 4,026 flops are sorted line flops first and FCLK flops last
+       and cut into chains of 1,007, 1,007, 1,007 and 1,005. Chain 19 passes
+       from 461 line flops into the 544 FCLK flops through a lock-up latch,
+       whose clock pin joins the leaf of the flop before it. No RTL change.
+     - the scan shift simulation through all 20 chains on the routed
+       netlists (``make scan-shift-top``), with a case that holds the latch
+       closed and must fail, R09 and R10
    * - LR-7
      - The shortest mode-switch pulse (487 ps) was taken with SS delays only.
        Pulse distortion and the race between a mux's two enables change with
        the corner, and a short pulse from such a race is likelier with fast
        cells.
      - low
-     - The mode-switch netlist simulation runs with SS, TT and FF delays, and
-       the shortest pulse of each is recorded.
-     - ``make mode-switch`` at the three corners, R09
+     - The mode-switch netlist simulation runs with SS, TT and FF delays and
+       parasitics, and records the shortest pulse of each.
+     - ``make mode-switch`` at the three corners: 487, 488 and 491 ps on the
+       R08 layouts, and again in R10 (integration notes, Mode switch)
    * - LR-8
      - The specification (Sizes) and DR-9 gave 21,892, 24,288 and 26,512 lane
        cells at ``LAGS`` 6, 7 and 8, where R01 counted 21,757, 24,234 and
@@ -324,13 +354,12 @@ last column names the test or run planned for each fix.
        cells, and no figure gave the block's placed cells against the
        statement of work's 114,000 and 16 macros.
      - low
-     - One table of synthesized, placed and routed cells, hold cells, taps and
-       macros per level and for the block, each with its run, made by
-       ``scripts/size_table.py`` from the netlists and layouts. Estimates are
-       kept only as such, beside the measured figures. DR-9 is corrected, and
-       the README has a size row.
-     - the specification (Sizes), counted from R07 and R08 and to be counted
-       again from R09
+     - ``scripts/size_table.py`` counts synthesized, placed and routed cells,
+       hold cells, taps and macros per level and for the block from the
+       netlists and layouts, into one table with the run of each figure. The
+       top's estimates are kept as such, DR-9 is corrected, and the README
+       has a size row.
+     - the specification (Sizes), counted from R10
    * - LR-9
      - It is not shown that the reset tests assert each reset alone and both
        together, at the minimum lengths and from a random start state, in
@@ -338,7 +367,15 @@ last column names the test or run planned for each fix.
        pointer synchronization, read), each followed by an access in the first
        cycle after the release.
      - low
-     - Reset tests for each phase of a FIFO transfer, with each reset alone
-       and both together, at the minimum lengths, from a random start state,
-       each followed by an access in the first cycle after the release.
-     - ``+test=resets`` with the added cases, R09
+     - The test ``fifo_resets`` sends lone sample words through lane 0's FIFO
+       and asserts a reset at its minimum length just before the edge of one
+       step of a transfer, then checks the access in the first cycle after the
+       release and that the word is dropped. It covers FCLK reset alone at all
+       four steps (write, first and second synchronizer stage, read), the line
+       reset alone at the write and the second synchronizer stage, and both
+       together at the first synchronizer stage and the read. The other four
+       cases (line reset alone at the first stage and the read, both together
+       at the write and the second stage) are open.
+     - the run ``resets,check_clear,fifo_resets``, which sign-off also runs on
+       the synthesized and routed netlists from three random start states and
+       from all ones, R10 of the top
