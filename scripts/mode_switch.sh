@@ -99,8 +99,9 @@ sdf=$out/timed/visor_fsi_$corner.sdf
 CORNER=$corner TOP_NETLIST=$top_netlist LANE_NETLIST=$lane_netlist TOP_SPEF=$top_spef LANE_SPEF=$lane_spef \
   SDF=$out/timed/written.sdf sta -no_splash -exit scripts/mode_switch_sdf.tcl > "$out/timed/sdf.log" 2>&1 \
   || { tail -n 20 "$out/timed/sdf.log"; fail "no delays written"; }
-grep "unannotated drivers" "$out/timed/sdf.log" | sed 's/^/mode_switch: /'
-grep -q "^Found 0 unannotated drivers" "$out/timed/sdf.log" || fail "the parasitics leave drivers of the netlists out"
+grep "unannotated drivers\|^mode_switch_sdf: .* lack parasitics" "$out/timed/sdf.log" | sed 's/^/mode_switch: /'
+grep -q "^mode_switch_sdf: 0 drivers with a load lack parasitics" "$out/timed/sdf.log" \
+  || fail "the parasitics leave drivers of the netlists out"
 python3 scripts/mode_switch.py sdf "$out/timed/written.sdf" "$sdf" || fail "delays not converted"
 rm -f "$out/timed/written.sdf"
 

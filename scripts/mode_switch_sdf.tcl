@@ -22,7 +22,30 @@ read_spef $::env(TOP_SPEF)
 foreach lane {0 1 2 3} {
   read_spef -path u_lane$lane $::env(LANE_SPEF)
 }
-report_parasitic_annotation
+# Count the drivers without parasitics, leaving out those that have no net or no load, such as an
+# adder's unused carry output, which have no wire to extract and no path through them
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+puts $annotation
+set bare 0
+set loose 0
+foreach {line pin} [regexp -all -inline {(?n)^ (\S+)$} $annotation] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      || [llength [get_ports -quiet -of_objects $net]])} {
+    incr bare
+  } else {
+    incr loose
+  }
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] ||
+    $bare + $loose != $unannotated + $partial} {
+  puts "mode_switch_sdf: cannot read the parasitic annotation report"
+  exit 1
+}
+puts "mode_switch_sdf: $bare drivers with a load lack parasitics, $loose without a load left out"
 
 # Drive the inputs as the constraints do, without their case analysis, so that
 # the paths of both line clocks get their delays.
