@@ -136,9 +136,9 @@ Plan review
      - Hold cells before the macro inputs, about 1,700 by the estimate.
        Clocking the macros early was not chosen because it spends the skew
        target.
-     - hold at FF in the top's sign-off (+[[TOP:hold]] ps in R10), and the
-       cell counts of the specification (Sizes): [[TOP:hold_cells_macros]]
-       hold cells before macro pins and [[TOP:hold_cells]] in the whole
+     - hold at FF in the top's sign-off (+3.4 ps in R10), and the
+       cell counts of the specification (Sizes): 240
+       hold cells before macro pins and 3,453 in the whole
        routed top (R10)
 
 Second review
@@ -248,8 +248,8 @@ run R10, which covers every row.
        windows on the routed netlists, and sign-off takes the search window,
        the worse one, at both levels. Both shares are met in it, so the grid
        was not changed.
-     - R10: searching, 16.28 mW and 0.335% a lane, [[TOP:power_search]] mW
-       and [[TOP:ir_worst]]% at the top. Locked, on the R07 and R08 layouts,
+     - R10: searching, 16.28 mW and 0.335% a lane, 192.2 mW
+       and 1.611% at the top. Locked, on the R07 and R08 layouts,
        4.947 mW and 0.324% a lane, 158.7 mW and 1.364% at the top. Given in
        the specification (Power) and the integration notes
    * - LR-2

@@ -139,15 +139,17 @@ views follow from it, and you must allow for both:
 - Ports that carry only a bound (``lrst_n``, ``frst_n`` and ``mode_sel`` at the
   top) are not carried by the views. Such a bound ends at the view's setup
   arc, which counts from the clock pin with the synchronizer's clock insertion
-  inside it, so a view shows 150 to 360 ps more slack on these ports than the
-  flat timing (R08). The check reports them apart and does not judge them.
+  inside it, so a view shows 200 to 340 ps more slack on these ports than the
+  flat timing (R10). The check reports them apart and does not judge them.
   Their 400 ps bounds (Port timing) are met in the flat timing of the block,
   not in the views.
 - The 5% derate reaches the views' delay arcs but not their setup and hold
-  arcs, so input slack read through the views is optimistic. On the R08
-  layouts the check read input slacks up to 95 ps larger than flat at SS at
-  the top and up to 56 ps larger at the lane. Keep that margin on the front
-  end's paths into the block when you time them from the views.
+  arcs, so input slack read through the views is optimistic. On the R10
+  layouts the check read input slacks up to 115 ps larger than flat at SS at
+  the top in mode A, over the check's 80 ps margin on 212 inputs, and up to
+  57 ps larger at the lane. Keep 115 ps of margin on the front end's paths
+  into the block at SS (90 ps at TT, 70 ps at FF) when you time them from the
+  views.
 
 Clocks
 ------
@@ -200,28 +202,28 @@ and late arrival.
      - mean arrival
      - run
    * - LCLKA, ``func_a``
-     - [[TOP:lclka_insertion]] ps
-     - [[TOP:lclka_skew]] ps
-     - [[TOP:lclka_mean]] ps
+     - 423.8 ps
+     - 90.1 ps
+     - 377.6 ps
      - R10
    * - LCLKB, ``func_b``
-     - [[TOP:lclkb_insertion]] ps
-     - [[TOP:lclkb_skew]] ps
-     - [[TOP:lclkb_mean]] ps
+     - 416.5 ps
+     - 94.9 ps
+     - 366.2 ps
      - R10
    * - FCLK, ``func_a`` and ``func_b``
-     - [[TOP:fclk_insertion]] ps
-     - [[TOP:fclk_skew]] ps
-     - [[TOP:fclk_mean]] ps
+     - 297.3 ps
+     - 55.9 ps
+     - 268.5 ps
      - R10
 
 At the top's port registers, the sign-off clock check of R10 reads a mean
-arrival of [[TOP:fclk_port_mean_SS]] ps for FCLK at SS
-([[TOP:fclk_port_mean_TT]] ps at TT and [[TOP:fclk_port_mean_FF]] ps at FF)
-over the 541 FEC output registers, and [[TOP:sclk_port_mean_SS]] ps for SCLK in
+arrival of 268.5 ps for FCLK at SS
+(200.5 ps at TT and 161.6 ps at FF)
+over the 541 FEC output registers, and 416.1 ps for SCLK in
 ``shift``. The skew among those registers is at most
-[[TOP:port_skew_func]] ps in the functional modes and
-[[TOP:port_skew_shift]] ps in ``shift``, against 50 ps and 250 ps allowed. The sample bus's port registers
+10.5 ps in the functional modes and
+15.7 ps in ``shift``, against 50 ps and 250 ps allowed. The sample bus's port registers
 sit in the lanes, and their arrival is not reported apart from the others.
 
 Port timing
@@ -341,18 +343,18 @@ under 450 ps and asks for lock within one full search after the return.
      - shortest pulse (limit 450 ps)
      - run
    * - SS
-     - [[TOP:mode_pulse_SS]] ps
+     - 487 ps
      - R10
    * - TT
-     - [[TOP:mode_pulse_TT]] ps
+     - 489 ps
      - R10
    * - FF
-     - [[TOP:mode_pulse_FF]] ps
+     - 492 ps
      - R10
 
 The relock is judged in the run with zero-delay cells that precedes each
 delayed run, on the same netlists. The longest relock after the
-return was [[TOP:mode_relock]] us against the 82.26 us of one full search in
+return was 5.04 us against the 82.26 us of one full search in
 mode A (R10). Each switch ran with one seed, once in each direction.
 
 Scan
@@ -440,9 +442,9 @@ from 545.5 to 2,593.6 ns, and then delivers frames with every lane locked from
      - layout
    * - searching
      - 16.28 mW
-     - [[TOP:power_search]] mW
+     - 192.2 mW
      - 0.335% / 0.317%
-     - [[TOP:ir_vdd]]% / [[TOP:ir_vss]]%
+     - 1.505% / 1.611%
      - R10
    * - locked
      - 4.947 mW
@@ -464,7 +466,7 @@ macros' own delays, in place of the 5% on every other cell. These figures rest
 on the typical views and are estimates:
 
 - setup and hold of every path into and out of a macro at SS and FF, and with
-  them the [[TOP:hold_cells_macros]] hold cells that the hold repair placed
+  them the 240 hold cells that the hold repair placed
   before macro pins (R10)
 - the macros' share of the block power in both states, and the 4 mW and
   2 mW that the drop analysis assumes for them
@@ -494,8 +496,10 @@ Known limitations
 - Two of the lane's 30 mutants survive its check in R10. One holds the
   buffered check report's send condition at 0 (``visor_lane_report``). The
   other changes slot 6's ``last_slot`` load value and is proved to change
-  nothing at the lane's ports (``make formal``). At the top
-  [[TOP:mutant_survivors]] of 30 mutants survive (R10).
+  nothing at the lane's ports (``make formal``). At the top one of 30
+  mutants survives (the FIFO register file's read enable held at 1), and two
+  of 20 control mutants (the lane's ``best_swap`` condition, proved to change
+  nothing at the ports, and a lag slot's ``window[4]`` inverted), in R10.
 - The lane's own testbench reaches every line of the lane (R10), but it runs
   as an extra bench, which a release does not count. The top's testbench
   alone reaches 96.7% of the lane's lines.
