@@ -19,6 +19,10 @@ R06   top     GDS, partial sign-off  +95.5 ps    0          +12.2 ps  0         
 R07   lane    GDS, SIGNOFF PASS      +30.0 ps    0          +11.5 ps  0          0          4,004
 R08   top     GDS, SIGNOFF PASS      +95.5 ps    0          +12.2 ps  0          0          3,662
 R09   top     GDS, partial sign-off  +108.0 ps   0          +11.7 ps  0          -          3,640
+R10   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0          0          3,991
+R10   top     GDS, SIGNOFF PASS      +71.6 ps    0          +3.4 ps   0          0          3,733
+R11   lane    release, SIGNOFF PASS  +37.0 ps    0          +11.8 ps  0          0          3,991
+R11   top     release, SIGNOFF PASS  +71.6 ps    0          +3.4 ps   0          0          3,733
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -43,12 +47,20 @@ Records:
 - ``r09_fixed_outline_even_chains.rst``: both outlines and all pins fixed in
   the settings (same DEF outline and pins as R07 and R08), and the top's chains
   even at 1,007 flops with one lock-up latch; partial sign-off of the top.
+- ``views_check_r08.rst``: the Liberty views of R07 and R08 against flat
+  timing, and the mode switch at SS, TT and FF.
+- ``r10_closure_rebuild.rst``: both levels rebuilt from a clean clone after the
+  layout review, whole runs SIGNOFF PASS, 12 of 14 own checks passing.
+- ``r11_release_1_0.rst``: the release bars on both levels, on the layouts of
+  R10.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``bc6b1a6``, the last change under ``rtl/``, which
-R07 and R08 were built from. The outline at freeze is 279.882 x 186.570 um for
+The RTL is frozen at commit ``bc6b1a6``, which R07 and R08 were built from.
+Two later changes, with their reasons in their commit messages, took the
+report group off the lane (``d043375``) and moved the schedule's entry-order
+assertions into a formal proof (``742f22b``); R10 and R11 were built on them. The outline at freeze is 279.882 x 186.570 um for
 the top (1.5:1, long edge north) and 160.650 x 42.930 um for each lane, which
 give 52.7% and 58.4% utilization at placement against the targets of 52% and
 58%. A later change under ``rtl/`` names its reason, a report, a review item or

@@ -1,35 +1,43 @@
 name,figure,value
-visor_fsi,bench_cycles,20682
-visor_fsi,bench_window_end_ns,20017.5
-visor_fsi,bench_window_start_ns,16945.5
+visor_fsi,bench_cycles,23756
+visor_fsi,bench_locked_end_ns,23091.5
+visor_fsi,bench_locked_start_ns,20019.5
+visor_fsi,bench_search_end_ns,2593.6
+visor_fsi,bench_search_start_ns,545.5
+visor_fsi,bench_window_end_ns,23091.5
+visor_fsi,bench_window_start_ns,20019.5
 visor_fsi,bench_words_per_cycle,1
-visor_fsi,cell_area_um2,3662.31
+visor_fsi,cell_area_um2,3733.46
 visor_fsi,core_area_um2,51214.7
 visor_fsi,die_area_um2,52217.6
-visor_fsi,excepted_endpoints,474
-visor_fsi,exceptions,23
-visor_fsi,hold_slack_ns,0.012192
+visor_fsi,excepted_endpoints,478
+visor_fsi,exceptions,25
+visor_fsi,hold_slack_ns,0.003416
 visor_fsi,max_delays_ns,1.2
 visor_fsi,period_ns,1
-visor_fsi,power_mw,189.52
-visor_fsi,setup_slack_ns,0.095516
-visor_fsi,synth_cells,14085
-visor_fsi,timed_endpoints,34684
-visor_fsi,wire_length_um,457363
-visor_lane,bench_cycles,20682
-visor_lane,bench_window_end_ns,20017.5
-visor_lane,bench_window_start_ns,16945.5
+visor_fsi,power_mw,192.216
+visor_fsi,setup_slack_ns,0.071594
+visor_fsi,synth_cells,14057
+visor_fsi,timed_endpoints,34687
+visor_fsi,wire_length_um,464437
+visor_lane,bench_cycles,23756
+visor_lane,bench_locked_end_ns,23091.5
+visor_lane,bench_locked_start_ns,20019.5
+visor_lane,bench_search_end_ns,2593.6
+visor_lane,bench_search_start_ns,545.5
+visor_lane,bench_window_end_ns,23091.5
+visor_lane,bench_window_start_ns,20019.5
 visor_lane,bench_words_per_cycle,1
-visor_lane,cell_area_um2,4003.95
+visor_lane,cell_area_um2,3991.23
 visor_lane,core_area_um2,6655.41
 visor_lane,die_area_um2,6896.7
 visor_lane,excepted_endpoints,66
 visor_lane,exceptions,10
-visor_lane,hold_slack_ns,0.01151
+visor_lane,hold_slack_ns,0.011832
 visor_lane,max_delays_ns,0.4
 visor_lane,period_ns,1
-visor_lane,power_mw,13.8921
-visor_lane,setup_slack_ns,0.030039
-visor_lane,synth_cells,24234
-visor_lane,timed_endpoints,20905
-visor_lane,wire_length_um,162844
+visor_lane,power_mw,16.2786
+visor_lane,setup_slack_ns,0.036974
+visor_lane,synth_cells,24213
+visor_lane,timed_endpoints,20773
+visor_lane,wire_length_um,159733

@@ -1,5 +1,5 @@
-VIEWS: the Liberty views against flat timing, and the mode switch at three corners
-=================================================================================
+Views check and mode switch at three corners, on the layouts of R07 and R08
+===========================================================================
 
 The layouts are those of R07 and R08, with their views and sign-off runs.
 ``make check-views`` timed each level's Liberty view at SS, TT and FF in
