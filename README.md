@@ -12,101 +12,116 @@ two-clock FIFO macros. The line side runs on LCLKA (1.0 GHz, mode A) or LCLKB
 (750 MHz, mode B), the FEC side on FCLK (1.0 GHz), scan shift on SCLK, in the modes
 func_a, func_b and shift.
 
-![The top placed: four lanes at the west, lookahead macros and FIFO column at the east](doc/images/visor_fsi_place.png)
+![The routed top: four lanes at the west, lookahead macros and the FIFO column at the east](doc/images/visor_fsi_final_small.png)
 
-**Status: signed off.** Both levels are routed to GDS and their whole
-sign-off runs end SIGNOFF PASS in func_a, func_b and shift at SS, TT and FF:
-the lane in run R07, then the top on the lane's views in run R08. The block's
-own checks (flat timing through both levels, mode switch and scan shift on the
-routed netlists, SLVT share, routed floorplan, four-state reset) pass on the
-same layouts. Nothing stands in `signoff/pending`. Since then the top's scan
-flops have been stitched into even chains (run R09), which changed the top's
-cells but not its outline or pins. On that layout only part of the sign-off
-checks and the scan shift have been run. Open points are listed
-under [Known limitations](#known-limitations).
+**Release 1.0, signed off.** The figures below come from commit `2cbba81`,
+built from a clean clone with an empty build folder: `make signoff` (run R10)
+and then the sign-off command with the release bars on both levels (run R11). Both levels end SIGNOFF PASS in func_a,
+func_b and shift at SS, TT and FF, in the whole runs and with the release
+bars, where nothing may be open. Nothing stands in `signoff/pending`. Of the
+block's own checks, every one passes but two: the top's utilization at
+placement is 53.3% against 52% and the check's one point, and the Liberty
+views of the top read input setup up to 115 ps more optimistic than the
+routed netlists at SS in mode A, over the 80 ps margin on 212 inputs. Both are
+listed under [Known limitations](#known-limitations) with the other open
+points. The integrator's guide is `doc/integration.rst`.
 
-**RTL freeze.** The RTL is frozen at commit `bc6b1a6`. From there on, a change
-under `rtl/` needs a reason from a report, a review or a failing test, named in
-its commit message. The outline at freeze is 279.882 x 186.570 um for the top
-(1.5:1, long edge north, 52.7% utilization at placement) and 160.650 x
-42.930 um for each lane (58.4%). The level settings in `flow/` hold both
-outlines, the lane and macro places and every pin as fixed figures, and the
-floorplan stops, rather than grow the die, when the cells no longer fit.
+**RTL freeze.** The RTL is frozen at commit `bc6b1a6`. Two changes came later,
+each with its reason in its commit message: the lane's report group left the
+lane (`d043375`), and the schedule's entry-order assertions moved into a
+formal proof (`742f22b`). The outlines, the lane and macro places and every
+pin are fixed figures in the level settings in `flow/`: 279.882 x 186.570 um
+for the top (1.5:1, long edge north) and 160.650 x 42.930 um for each lane.
+The floorplan stops, rather than grow the die, when the cells no longer fit.
 
 ## Targets
 
 Figures come from the runs named, recorded in `runs/`. Setup is at SS with the
-5% derates, hold at FF, both on the parasitics that sign-off extracted.
+5% derates, hold at FF, both on the parasitics that sign-off extracted. R10 is
+the closure rebuild, R11 the release run on the same layouts.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput | 1 word a cycle | 1.0 words per cycle | R08, bench `+test=workload` |
+| throughput | 1 word a cycle | 1.0 words per cycle | R10, bench `+test=workload` |
 | pin to lookahead write | at most 7 cycles | 4 cycles for every sample word, asserted in every bench run | RTL assertion in `visor_fsi` |
 | accumulate loop | one cycle | one adder and one select in the loop | RTL, `visor_correlator` |
-| setup, lane | 0 at SS, all modes | +30.0 ps func_a, +230.7 ps func_b and shift | R07 |
-| hold, lane | 0 at FF | +11.5 ps | R07 |
-| setup, top | 0 at SS, all modes | +95.5 ps func_a, +128.6 ps func_b | R08 |
-| hold, top | 0 at FF | +12.2 ps | R08 |
-| setup, flat through both levels | 0 at SS | +33.6 ps func_a, +128.6 ps func_b, +240.3 ps shift | R08, `make flat-timing` |
-| hold, flat through both levels | 0 at FF | +11.5 ps in every mode | R08, `make flat-timing` |
-| front-end input delay | 400 ps (A), 530 ps (B) | in the constraints, met | R08 |
-| FEC output delay | 500 ps | in the constraints, met | R08 |
-| clock insertion through both levels (DR-8) | at most 600 ps at SS | LCLKA 417.4 ps (func_a), LCLKB 418.8 ps (func_b), FCLK 288.2 ps | R08, `make flat-timing` |
-| clock skew through both levels (DR-8) | at most 100 ps at SS | LCLKA 79.3 ps, LCLKB 84.6 ps, FCLK 50.2 ps | R08, `make flat-timing` |
-| clock slew | 60 ps | lane 25.0 ps, top 24.6 ps; the SDC sets no limit of its own | R07, R08 |
-| SLVT share | at most 35% at each level and overall | lane 4.1%, top 3.0%, overall 3.9% | R08, `make check-cells` |
-| size | about 114,000 placed cells and 16 SRAM macros (lanes about 24,000 cells each, top about 18,000) | 134,970 cells routed (7,324 of them hold cells), 128,243 after placement and 111,021 synthesized (lane 24,234, top 14,085), 16 macros | R07, R08, `scripts/size_table.py` |
-| utilization, lane | 58% at placement | 58.4% (60.5% routed) | R07, `make check-floorplan-visor_lane` |
-| utilization, top | 52% at placement | 52.7% (55.1% routed) | R08, `make check-floorplan-visor_fsi` |
-| plain channels between lanes | at most 12 um | 2.19 um | R08, `make check-routed` |
-| routing layers | lane M6, top M7 | lane M6, top M7 | R07, R08 |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.37%, top 1.37% | R07, R08 |
-| scan | 20 chains, every chain returns its pattern | 20 chains, 17,586 flops, all returned; longest chain 1,007 flops | R09, `make scan-shift-top` |
-| mode switch in a netlist simulation | no pulse under 450 ps, relock within one full search | shortest 487 ps with SS delays, relock 5.04 us against 82.26 us | R08, `make mode-switch` |
-| control outputs after reset (DR-3) | never unknown | 0 unknown in 3,694 samples | R08, `make fourstate` |
-| coverage | 90% of lines and branches | lane 98.7%, 98.3% (96.8%, 94.8% by the block bench alone); top 98.4%, 97.7% | R07, R08 |
-| mutants | 85%, control 70% | lane 96.7%, 100% (90%, 90% by the block bench alone); top 93.3%, 85% | R07, R08 |
+| setup, lane | 0 at SS, all modes | +37.0 ps func_a, +231.4 ps func_b and shift | R10 |
+| hold, lane | 0 at FF | +11.8 ps | R10 |
+| setup, top | 0 at SS, all modes | +71.6 ps func_a, +128.8 ps func_b, +263.8 ps shift | R10 |
+| hold, top | 0 at FF | +3.4 ps (shift), +4.6 ps func_a | R10 |
+| setup, flat through both levels | 0 at SS | +37.0 ps func_a, +128.8 ps func_b, +242.1 ps shift | R10, `make flat-timing` |
+| hold, flat through both levels | 0 at FF | +5.7 ps func_a, +9.0 ps func_b, +5.5 ps shift | R10, `make flat-timing` |
+| front-end input delay | 400 ps (A), 530 ps (B) | in the constraints, met | R10 |
+| FEC output delay | 500 ps | in the constraints, met | R10 |
+| clock insertion through both levels (DR-8) | at most 600 ps at SS | LCLKA 423.8 ps (func_a), LCLKB 416.5 ps (func_b), FCLK 297.3 ps | R10, `make flat-timing` |
+| clock skew through both levels (DR-8) | at most 100 ps at SS | LCLKA 90.1 ps, LCLKB 94.9 ps, FCLK 55.9 ps | R10, `make flat-timing` |
+| clock slew | 60 ps | lane 26.0 ps, top 36.7 ps | R10 |
+| SLVT share | at most 35% at each level and overall | lane 5.7%, top 2.6%, overall 5.1% | R10, `make check-cells` |
+| size | about 114,000 placed cells and 16 SRAM macros | 128,753 cells placed and 135,214 routed (6,853 of them hold cells), 110,909 synthesized (lane 24,213, top 14,057), 16 macros | R10, `scripts/size_table.py` |
+| outline | lane at most 6,897 um2, top at most 52,218 um2 | 6,896.7 um2 and 52,217.6 um2, as frozen | R10 |
+| utilization, lane | 58% at placement | 58.7% (60.3% routed) | R10, `make check-floorplan-visor_lane` |
+| utilization, top | 52% at placement | **53.3%** (56.5% routed), over the check's one point | R10, `make check-floorplan-visor_fsi` |
+| plain channels between lanes | at most 12 um | 2.19 um | R10, `make check-routed` |
+| routing layers | lane M6, top M7 | lane M6, top M7 | R10 |
+| power, search state (judged) | none | lane 16.28 mW, block 192.2 mW at TT | R10 |
+| static IR drop, search state | 3% per rail (lane 1.0%, top 2.0%) | lane 0.33% VDD, 0.32% VSS; top 1.51% VDD, 1.61% VSS with the lanes searching | R10 |
+| scan | 20 chains, every chain returns its pattern | 20 chains, 17,506 flops, all returned; longest chain 1,007 flops | R10, `make scan-shift-top` |
+| mode switch in a netlist simulation | no pulse under 450 ps, relock within one full search | shortest pulse 487 ps with SS delays, 489 ps with TT, 492 ps with FF; relock 5.04 us against 82.26 us | R10, `make mode-switch` |
+| control outputs after reset (DR-3) | never unknown | 0 unknown in 3,694 samples | R10, `make fourstate` |
+| coverage | 90% of lines and branches | lane 100%, 100% (96.7%, 94.8% by the design's bench alone, which binds at a release); top 98.4%, 97.7% | R10, R11 |
+| mutants | 85%, control 70% | lane 93.3%, 100% (90%, 85% by the design's bench alone); top 96.7%, 90% | R10, R11 |
+| Liberty views against flat timing | within the derate and uncertainty margin | no arc missing; lane within the margin (at most +57.0 ps); top within it at FF, over it at SS in mode A (+114.8 ps, 212 inputs) and on one input each in mode B at SS and mode A at TT | R10, `make check-views` |
 
 Each own check named in the last column is seen to fail on a bad input by its
 `-case` target (`make flat-timing-case`, `check-cells-case`,
 `check-routed-case`, `mode-switch-case`, `scan-shift-top-case`,
-`check-floorplan-case`, `timing-view-case`).
+`check-floorplan-case`, `timing-view-case`, `check-views-case`,
+`formal-case`, `proof-report-case`).
 
 ## Known limitations
 
-- Mutants that survive: one in the lane's draw and five in the top's (R07,
-  R08). Since then the bench tests `slot_align` and `idle_slots` catch slot 6's
-  `busy` condition and a correlator's stream select, and `make formal` proves
-  that the lane's `last_slot` load value and `best_swap` condition change
-  nothing at the top's ports (`runs/mutant_proofs.rst`). The sign-off mutant
-  checks have not been run again, and a proved mutant still counts as
-  surviving there. The FIFO register file's read enable stuck at 1 and a lag
-  slot's `window[4]` inverted were explained by reasoning only.
-- The lane testbench (`tb/visor_lane_tb.sv`) runs in the coverage and mutant
-  checks only, not on the lane's netlists, so it does not count at a release.
-  It drives search and check commands, the buffered reports, flush and mode B,
-  but not test mode.
-- The lane's report group (`m_pk_group`) was taken off the lane after RTL
-  freeze, because no report of another command can reach the top (see the
-  report and clear rules in `doc/interface.rst`, and `make proof-report`).
-  R07 and R08 were run on the layouts with that port, so both levels still
-  have to be laid out and signed off again with this RTL.
+- The top is placed at 53.3% of its free rows against the specification's
+  52% (R10). The even scan chains took 282 more repair buffers on their
+  longer hops than the chains of R08 (52.7%). `make check-floorplan-visor_fsi`
+  fails on it.
+- The top's Liberty views read input setup slack up to 115 ps more optimistic
+  than the routed netlists at SS in mode A (212 front-end inputs over the
+  80 ps margin), because the 5% derate reaches the views' delay arcs but not
+  their setup and hold arcs. One input is over in mode B at SS (111.0 ps
+  against 106.7 ps) and one in mode A at TT (87.0 ps against 80 ps). FF and
+  the lane's views (at most 57 ps) stay within the margin, and no arc is
+  missing. `make check-views` fails on it. `doc/integration.rst` says
+  how to time the block from its views meanwhile. Ports with a bound alone
+  (`lrst_n`, `frst_n`, `mode_sel` at the top) are not carried by the views.
+- Hold at the top is thin: +3.4 ps in shift and +4.6 ps in func_a at FF in
+  sign-off, +5.5 ps flat (R10).
+- The LCLKB skew through both levels is 94.9 ps against the 100 ps of DR-8.
+- Surviving mutants (R10): in the lane, the buffered check report's send
+  condition held at 0 (`visor_lane_report`, line 86), which needs a better
+  test, and slot 6's `last_slot` load value, proved to change nothing at the
+  ports (`make formal`). In the top, the FIFO register file's read enable held
+  at 1 and a lag slot's `window[4]` inverted, both explained by reasoning
+  only, and the lane's `best_swap` condition, proved (`make formal`).
+- The lane testbench (`tb/visor_lane_tb.sv`) reaches every line of the lane,
+  but it runs as an extra bench, so it does not count at a release and does
+  not run on the lane's netlists.
+- `fifo_resets` resets the block at chosen steps of one FIFO transfer: FCLK
+  alone at all four steps, the line reset alone at the write and the second
+  synchronizer stage, both together at the first stage and the read. The
+  other four cases are not run.
+- Training words of different IDs can reach THRESH against each other where
+  they overlap in part (IDs 3 and 4 reach 6,528 against 6,144 in a model of
+  the specification's metric, not in a run of the design). A lane that
+  searches for an ID that is not on the line could then form a false
+  candidate. The search-state workload picks IDs that stay below THRESH.
+- The lock-state power figures (lane 4.95 mW, block 158.7 mW) were measured
+  on the layouts of R07 and R08, not on R10.
+- The three SPEF files of each level come from one extraction, since the kit
+  has one set of extraction rules.
 - The top's drc check ran the deck on 107 of the die's 532 windows, as the
   sign-off command draws them.
 - The lookahead and FIFO macros have typical-only timing views, so paths
   through them are estimates, and the kit has no antenna rules.
-- `make check-views` fails on the R08 views. No arc is missing, but the
-  bounded inputs (`mode_sel`, `lrst_n`, `frst_n`) show 150 to 360 ps more
-  slack through the Liberty views than flat, and at SS in mode A four input
-  arcs exceed the derate and uncertainty margin by up to 0.3 ps, because a
-  derate does not reach the views' setup and hold arcs (views check on the
-  R08 layouts).
-- The top's whole sign-off run has not been repeated on the layout of R09,
-  where only the checks that R09 names, flat timing and the scan shift were
-  run. The top's other figures in the table come from the layout of R08. On
-  the layout of R09 the flat skew of LCLKB in func_b is 94.6 ps against the
-  limit of 100 ps (84.6 ps in R08), set by an early leaf in the south-east
-  corner.
 - The four lane instances in `visor_fsi.sv` are written out, and the lane's
   and top's clock-tree and routing scripts repeat some steps.
 
@@ -129,7 +144,10 @@ this 15-core machine.
 
 `make signoff` runs outside CI. It builds every level to GDS from a clean
 checkout, with the hand-off views, runs the sign-off command on the lane and
-then on the top, and then the project's own scripts. `make views` writes the
+then on the top, and then the project's own checks, each of which reports its
+own verdict. `make signoff SIGNOFF_FLAGS=--record` also writes the runs'
+figures to `runs/signoff.csv`. `make release` then runs the sign-off command
+with the release bars on both levels. `make views` writes the
 hand-off views of both levels (GDS, LEF, netlist, SDC per mode, SPEF and
 Liberty per corner). `make check-views` times the Liberty views of both
 levels under their port constraints against the flat timing of the routed
@@ -144,7 +162,7 @@ makes it false.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the block and lane testbenches, macro models, scan shift, mode switch and four-state benches |
 | `model/` | the reference model and the search coverage proof |
-| `formal/` | equivalence proofs of surviving mutants |
+| `formal/` | formal proofs: surviving mutants and the lane schedule's entry order |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the layout scripts, one per stage, and their make rules |
 | `tools/` | the tool layer: make variables, synthesis script, equivalence jobs |
