@@ -139,7 +139,7 @@ proof-report-case`, which must find a counterexample), the bench, design and
 lock checks with coverage and mutants at both levels, the lane through global
 placement, the equivalence proof of that netlist against the RTL, the lane
 through routing to its timing views (which the top's synthesis reads), the
-early sign-off of both levels and the floorplan check. It took 19 minutes on
+early sign-off of both levels and the floorplan check. It took 23 minutes on
 this 15-core machine.
 
 `make signoff` runs outside CI. It builds every level to GDS from a clean
