@@ -132,6 +132,11 @@ check-floorplan-case: build/visor_lane/3_place.def build/visor_fsi/3_place.def s
 pin-table-%: scripts/pin_table.tcl
 	LEVEL=$* DEF=$(or $(PIN_DEF),build/$*/6_final.def) openroad -no_splash -exit scripts/pin_table.tcl
 
+# Cell areas of a level's layout by kind: make cell-areas-visor_fsi CELL_STAGE=3_place
+CELL_STAGE ?= 3_place
+cell-areas-%: scripts/cell_areas.tcl
+	LAYOUT_DB=build/$*/$(CELL_STAGE).odb $(PNR) scripts/cell_areas.tcl | grep -v "^\[INFO\|^read \|^generated-by"
+
 # Placed pictures for the documents, reduced to 32 colours to stay small
 .PHONY: doc-images
 doc-images: build/visor_lane/3_place.png build/visor_fsi/3_place.png

@@ -23,15 +23,20 @@ foreach port [get_ports -quiet $lane_fed_inputs] {
   lappend lane_input_buffers [$block findBTerm $name] [sta::sta_to_db_inst $buffer]
 }
 
-# Place for timing
-global_placement -timing_driven -density $place_density
-
-# Move each lane input buffer under its port, since the placer pulls it toward the far lanes, where no
-# row lies. The port's own net then stays short and needs no repair.
+# Hold each lane input buffer under its port while the cells are placed. Left free, the placer pulled
+# it toward the far lanes, its repair then buffered the port's net to that place, and those buffers
+# stayed as a detour once the buffer went back under the port.
 set top_row [expr {[[$block getCoreArea] yMax] - round(0.27 * $dbu)}]
 foreach {bterm inst} $lane_input_buffers {
   set box [$bterm getBBox]
   $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $top_row
+  $inst setPlacementStatus FIRM
+}
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+foreach {bterm inst} $lane_input_buffers {
+  $inst setPlacementStatus PLACED
 }
 
 # Give an object's name as the timer writes it
