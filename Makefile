@@ -37,8 +37,9 @@ views_of = $(addprefix build/$(1)/views/$(1),.gds .lef .v _SS.spef _TT.spef _FF.
 # Checks of the bench runs: coverage and mutants run with them in CI
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-# steps of the continuous-integration run, in order
-TEST_STEPS := proof-report proof-report-case bench-lane bench-top synth-lane place-lane check-placed equiv-lane synth-top early-lane early-top check-floorplan
+# steps of the continuous-integration run, in order, and the top's bench beside them
+TEST_STEPS := proof-report proof-report-case bench-lane synth-lane place-lane check-placed equiv-lane synth-top early-lane early-top check-floorplan
+TEST_SIDE_STEPS := bench-top
 
 # Stop with a plain message where no rule builds a stage yet, then build it.
 define need
@@ -211,7 +212,7 @@ check-floorplan: check-floorplan-visor_lane
 
 # what continuous integration runs
 test:
-	@bash scripts/run_steps.sh $(TEST_STEPS)
+	@SIDE_STEPS="$(TEST_SIDE_STEPS)" bash scripts/run_steps.sh $(TEST_STEPS)
 
 # every level to GDS, the sign-off command and the own scripts
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
