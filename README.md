@@ -14,17 +14,19 @@ func_a, func_b and shift.
 
 ![The routed top: four lanes at the west, lookahead macros and the FIFO column at the east](doc/images/visor_fsi_final_small.png)
 
-**Release 1.0, signed off.** The figures below come from commit `2cbba81`,
-built from a clean clone with an empty build folder: `make signoff` (run R10)
-and then the sign-off command with the release bars on both levels (run R11). Both levels end SIGNOFF PASS in func_a,
-func_b and shift at SS, TT and FF, in the whole runs and with the release
-bars, where nothing may be open. Nothing stands in `signoff/pending`. Of the
-block's own checks, every one passes but two: the top's utilization at
-placement is 53.3% against 52% and the check's one point, and the Liberty
-views of the top read input setup up to 115 ps more optimistic than the
-routed netlists at SS in mode A, over the 80 ps margin on 212 inputs. Both are
-listed under [Known limitations](#known-limitations) with the other open
-points. The integrator's guide is `doc/integration.rst`.
+**Release 1.0 passed the sign-off command at both levels, and is not signed
+off.** The figures below come from commit `2cbba81`, built from a clean clone
+with an empty build folder: `make signoff` (run R10) and then the sign-off
+command with the release bars on both levels (run R11). Both levels end SIGNOFF
+PASS in func_a, func_b and shift at SS, TT and FF, in the whole runs and with
+the release bars. The block is signed off only when the sign-off command passes
+at every level and every own check passes, and two own checks failed in R10:
+the top's utilization at placement is 53.3% against 52% and the check's one
+point, and the Liberty views of the top read input setup up to 115 ps more
+optimistic than the routed netlists at SS in mode A, over the 80 ps margin on
+212 inputs. Both stand in `signoff/pending` with their figures and causes, and
+under [Known limitations](#known-limitations) with the other open points.
+The integrator's guide is `doc/integration.rst`.
 
 **RTL freeze.** The RTL is frozen at commit `bc6b1a6`. Two changes came later,
 each with its reason in its commit message: the lane's report group left the
