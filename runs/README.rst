@@ -53,6 +53,9 @@ Records:
   layout review, whole runs SIGNOFF PASS, 12 of 14 own checks passing.
 - ``r11_release_1_0.rst``: the release bars on both levels, on the layouts of
   R10.
+- ``r12_training_cross_scan.rst``: the training words correlated against each
+  other at every overlapping offset in the reference model, and the search
+  threshold chosen from it. No layout was built.
 
 RTL freeze
 ----------
