@@ -65,7 +65,7 @@
       "+test=loss,false_candidate",
       "+test=resets,check_clear,fifo_resets",
       "+test=mode_switch",
-      "+test=model,idle_slots"
+      "+test=model,idle_slots,fec_hold"
     ]
   },
   "spec": "doc/plan.rst",

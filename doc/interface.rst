@@ -133,9 +133,11 @@ FEC bus
 Each subcarrier has its own ``fec_valid`` bit and delivers its words in order.
 A locked subcarrier delivers 496 words per frame, the first with ``fec_sof``
 high, and its words are spread over the frame's 512 line cycles at most. The
-FEC must take every word in the cycle it is valid. ``fec_data`` is loaded in
-every FCLK cycle and is undefined while the subcarrier's ``fec_valid`` bit is
-low, and ``fec_sof`` is low then.
+FEC must take every word in the cycle it is valid. While the subcarrier's
+``fec_valid`` bit is low, ``fec_sof`` is low and the subcarrier's 128 bits of
+``fec_data`` hold the last word delivered, so they do not toggle between words.
+They are undefined until the first word after power-up, and a reset can leave
+there a word that was being read out of the FIFO as the reset began.
 
 A delivered word holds four payload symbols. Output word ``j`` of a frame whose
 training word starts at lane symbol ``P`` holds lane symbols ``P + 64 + 4j`` to

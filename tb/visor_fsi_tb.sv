@@ -2085,6 +2085,63 @@ module visor_fsi_tb;
     expect_lane_lock(0, y, confirm_symbol(1, phases[0]), 4 * STEP_WORDS, "step (y, 0)");
   endtask
 
+  // FEC data between words
+
+  bit hold_on;
+  bit [3:0] hold_seen;
+  bit [3:0] hold_failed;
+  logic [127:0] hold_word [4];
+  int hold_checked [4];
+
+  // compare the idle data with the last word
+  always @(negedge fclk) begin
+    if (hold_on) begin
+      for (int k = 0; k < 4; k++) begin
+        if (fec_valid[k] === 1'b1) begin
+          hold_word[k] = fec_data[128*k +: 128];
+          hold_seen[k] = 1'b1;
+        end else if (hold_seen[k]) begin
+          hold_checked[k]++;
+          if (fec_data[128*k +: 128] !== hold_word[k] && !hold_failed[k]) begin
+            hold_failed[k] = 1'b1;
+            fail($sformatf("subcarrier %0d: fec_data changed to %h without fec_valid, last word %h", k,
+                           fec_data[128*k +: 128], hold_word[k]));
+          end
+        end
+      end
+    end
+  end
+
+  task automatic test_fec_hold();
+    int phases [4];
+    int p;
+
+    // Lane 3 carries ID 0 at a phase of step (0, 0). Its locked frames leave FCLK cycles without
+    // a word at each training word and wherever FCLK runs ahead of the line clock, and in each
+    // of them both halves of the subcarrier's fec_data must hold the last word delivered.
+    pick_ids();
+    p = 64 * rng.range(2, 31) + rng.range(0, LAGS - 1);
+    for (int k = 0; k < 4; k++) begin
+      gen[k].trained = (k == 3);
+      gen[k].swap = rng.chance(50);
+      phases[k] = p;
+    end
+    gen[3].id = 0;
+    start_run(0);
+    set_phases(phases);
+    hold_seen = '0;
+    hold_failed = '0;
+    hold_checked = '{0, 0, 0, 0};
+    hold_on = 1;
+    progress($sformatf("lane 3 carries ID 0 at phase %0d", p));
+    expect_lane_lock(3, 0, confirm_symbol(0, p), 4 * STEP_WORDS, "lane 3");
+    wait_frames(4'b1000, 2, "lane 3");
+    hold_on = 0;
+    check(hold_checked[3] >= 16, $sformatf("subcarrier 3: only %0d cycles without a word were compared",
+                                           hold_checked[3]));
+    progress($sformatf("subcarrier 3: fec_data held in %0d cycles without a word", hold_checked[3]));
+  endtask
+
   // replay of the reference model's vectors
 
   function automatic void replay_take(int k, logic [127:0] data, logic sof, logic [3:0] id);
@@ -2188,10 +2245,10 @@ module visor_fsi_tb;
 
   // Run each test in a process of its own. One process holding every test took the simulator's
   // C++ compiler far longer than the bench's time budget.
-  localparam string TESTS [20] = '{"workload", "mode_b", "config", "bursts", "phases", "peaks", "swap",
+  localparam string TESTS [21] = '{"workload", "mode_b", "config", "bursts", "phases", "peaks", "swap",
                                    "margins", "loss", "resets", "mode_switch", "model", "false_candidate",
                                    "check_clear", "tie", "lane_order", "group_end", "slot_align",
-                                   "idle_slots", "fifo_resets"};
+                                   "idle_slots", "fifo_resets", "fec_hold"};
   int selected = -1;
 
   initial forever begin
@@ -2311,6 +2368,12 @@ module visor_fsi_tb;
   initial forever begin
     wait (selected == 19);
     test_fifo_resets();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 20);
+    test_fec_hold();
     selected = -1;
   end
 
