@@ -14,6 +14,8 @@ jobs=(
   "swap_sequencer - FREE_CHECK_SWAP=1"
   "last_slot_load - SLOT=5"
   "schedule_entries - BAD=1"
+  "report_link check_metric STALLS=1"
+  "slot_window window_bit EVERY_CYCLE=1"
 )
 
 failed=0

@@ -43,7 +43,9 @@ Records:
 - ``r08_top_signoff_pass.rst``: the top's whole run passes on the signed-off
   lane, with flat timing, mode switch and scan shift on the routed netlists.
 - ``mutant_proofs.rst``: two bench tests that catch surviving mutants of R08,
-  and proofs that two others change nothing at the top's ports.
+  and proofs that two others change nothing at the top's ports. For R10's
+  three survivors, the test ``fec_hold`` and the proofs ``report_link`` and
+  ``slot_window``.
 - ``r09_fixed_outline_even_chains.rst``: both outlines and all pins fixed in
   the settings (same DEF outline and pins as R07 and R08), and the top's chains
   even at 1,007 flops with one lock-up latch; partial sign-off of the top.

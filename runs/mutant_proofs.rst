@@ -134,3 +134,180 @@ R07's and R08's mutant figures stand. The lane's ``best_swap`` survivor of R08 i
 will still be counted as surviving by the top's mutant check. The other two
 survivors of R08, the FIFO register file's read enable stuck at 1 and a lag
 slot's ``window[4]`` inverted, were not examined here.
+
+Survivors of R10
+----------------
+
+R10's mutant checks left three survivors that had no test or proof: one in
+the lane's check (run by the top bench) and two in the top's. One changes what
+the block shows at its ports and is now caught by a bench test. The other two
+change a port of a submodule but nothing at the block's ports, and each is
+proved so. Nothing under ``rtl/`` was changed.
+
+======================================  ======  ==============================  ==================
+mutant                                  check   what it changes                 now
+======================================  ======  ==============================  ==================
+``visor_regfile_64x64.sv:15``, channel  top     ``fec_data[447:384]`` or        test ``fec_hold``
+3's FIFO register file ``ren`` stuck            ``[511:448]`` changes in FCLK
+at 1                                            cycles without a word
+``visor_lane_report.sv:86``, the        lane    the lane's ``m_pk_metric``      proof
+buffered check report's send                    while ``m_pk_valid`` is low     ``report_link``
+condition stuck at 0 for the metric
+``visor_lag_slot.sv:50``, lane 1 slot   top     slot 0's ``close_window`` and   proof
+0's ``window[4]`` inverted at the               ``close_last`` in cycles        ``slot_window``
+register output                                 without ``close``
+======================================  ======  ==============================  ==================
+
+FIFO read enable: test ``fec_hold``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO reads its two register-file macros only when a word leaves it, and
+``fec_data`` is loaded from their outputs in every FCLK cycle, so it holds the
+last word between words. With ``ren`` held at 1 the macro reads the entry at
+the read pointer in every cycle without a word, which is the next word or one
+64 entries old, and that half of the subcarrier's ``fec_data`` changes two
+edges later while ``fec_valid`` is low. Words with ``fec_valid`` high are the
+same as before. The sign-off command names the net ``u_regfile_high.ren`` at
+the pin of ``u_regfile_low``, because both macros share it, so the test was run
+with the mutant in each of them. The interface described ``fec_data`` as
+undefined while ``fec_valid`` is low. It now gives the hold (Visor-FSI
+interface, FEC bus), and the specification states why it holds.
+
+``fec_hold`` lets lane 3 lock on ID 0 from step (0, 0) and waits for two
+whole frames. At every falling FCLK edge it compares each subcarrier's
+``fec_data`` with the last word delivered while its ``fec_valid`` bit is low,
+and it fails unless at least 16 such cycles of subcarrier 3 were compared.
+Two frames left 18 such cycles with each of seeds 1 to 3. The mutant was written by
+hand into one macro instance of a copy of ``rtl/`` and the bench built with
+Verilator as the sign-off command builds it (with ``tb/cells``):
+
+.. code-block:: text
+
+   unchanged, seeds 1 to 3: BENCH PASS, fec_data held in 18 cycles without a word
+   ren of u_regfile_low at 1, seed 1:
+   [1108.0 ns] BENCH FAIL: subcarrier 3: fec_data changed to d4d6dc3926dcc5c7d9ce22d2c025dcdd
+   without fec_valid, last word d4d6dc3926dcc5c7d6d7dad7dc223dc7
+   ren of u_regfile_high at 1, seed 1:
+   [1108.0 ns] BENCH FAIL: subcarrier 3: fec_data changed to cdcc31c224c533d2d6d7dad7dc223dc7
+   without fec_valid, last word d4d6dc3926dcc5c7d6d7dad7dc223dc7
+
+Both mutants failed with seeds 1, 2 and 3, at 1,108 ns, 1,607 ns and 1,607 ns.
+``fec_hold`` joins the ``model,idle_slots`` run, which grows from 9,687 to
+11,354 line cycles (seed 1). The test alone runs 1,668 to 2,133 line cycles
+over seeds 1 to 3.
+
+Check report metric: proof ``report_link``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command puts this mutant into the logic of ``m_pk_metric``
+alone. When the link sends its buffered check report, the kind, ID, phase and
+swap come from the buffer but the metric register keeps the previous report's
+value. A check report is buffered only when it finds the link register full
+and not taken. In the block the top holds ``m_pk_ready`` low only in a line
+reset or a flush, and the lane's clear follows both: ``clear_next`` rises with
+``s_rst`` at once and with the flush two edges later, and it drops
+``m_pk_valid`` before the link is free again. The buffered report then moves
+into the link register with ``m_pk_valid`` low, and ``clear`` empties the
+buffer. The next report sent loads every field. So the metric differs only
+while ``m_pk_valid`` is low, and the top's report queues read the link only
+when they take a report (``pk_valid & pk_ready``).
+
+``report_link`` takes the link twice, unchanged and with the mutant
+(``formal/mutate.py check_metric``), in the reset and flush logic that drives
+it in the block: the line reset synchronizer, the ``lane_reset`` and
+``line_rst`` registers, the mode controller, the sequencer's ready
+(``~(line_rst | flush)``), and the lane's flush synchronizer and clear
+register. The line reset pin, ``mode_sel``, the mux clock states and both
+kinds of report are free inputs. The proof compares ``m_pk_valid``, whether
+the top takes a report, and the report taken. Both copies start with every
+register at zero. Its case lets the top stall the link in any cycle, as the
+lane's own bench does, and fails.
+
+A probe that compared ``m_pk_metric`` in every cycle failed at step 3, so the
+mutant does change the lane's port in the block, in cycles where the top
+takes nothing. The probe is not part of ``make formal``. The mutant, written
+into all four lanes of a copy of ``rtl/``, passed all twelve bench runs
+(seed 1), as the proof predicts.
+
+Slot window bit: proof ``slot_window``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant inverts bit 4 of ``window`` at the register's output, so every
+reader sees it inverted, the register's own count and hold paths included.
+While the slot runs, each word edge therefore inverts bit 4 once more, and the
+count at the last word of a window adds one to the true value. At the last
+word of window ``k`` the register shows ``k`` exactly, and at the window's
+even words ``k`` with bit 4 inverted. The slot's ``busy`` flag reads
+``window`` only at a last word, so the slot runs the same windows and its
+correlator sees the same inputs. ``close_window`` and ``close_last`` differ
+only in cycles without ``close``, and the step tracker reads both only with
+``close`` (its class tag is masked by ``close``). Nothing changes at the
+lane's ports.
+
+``slot_window`` takes slot 0 twice, unchanged and with the mutant
+(``formal/mutate.py window_bit``), with both of its clocks free (SBY
+``multiclock on``) and every input free. The correlator is replaced by
+``formal/correlator_inputs.sv``, which shows its inputs on ``acc``, because
+the accumulators follow from these inputs and from the feed, which both
+copies share. The proof compares ``close``, the correlator's inputs, and
+``close_window`` and ``close_last`` in the cycles with ``close``. Its case
+compares the last two in every cycle and fails. That the step tracker reads
+them only with ``close`` rests on the RTL (``visor_lane_step_best``), not on the
+proof.
+
+A probe copy whose count read the register itself, so that the window is off
+by 16 at the last word of even windows, failed the proof at step 34. The
+probe is not part of ``make formal``. The mutant, written into lane 1's slot 0
+of a copy of ``rtl/``, passed all twelve bench runs (seed 1) with the same
+cycle counts as the unchanged RTL.
+
+Bench runs
+~~~~~~~~~~
+
+On the unchanged RTL, the sign-off command's design and bench checks passed
+with ``fec_hold`` in its run (``signoff run signoff/visor_fsi.toml --only
+lock,design,bench``, 14 of 14 design items and 18 of 18 bench items, SIGNOFF
+PARTIAL as expected for a partial run). The same checks of the lane, which
+runs the same bench, passed 14 of 14 and 17 of 17 items. The lock check had
+no locked copy to compare with in this checkout and reported N/A at both
+levels.
+
+Commands and results
+~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   $ make formal
+   proof swap_lane: PASS in 243 s, see build/formal/swap_lane.log
+   proof swap_sequencer: PASS in 31 s, see build/formal/swap_sequencer.log
+   proof last_slot_load: PASS in 1 s, see build/formal/last_slot_load.log
+   proof schedule_entries: PASS in 0 s, see build/formal/schedule_entries.log
+   proof report_link: PASS in 2 s, see build/formal/report_link.log
+   proof slot_window: PASS in 51 s, see build/formal/slot_window.log
+   proofs: all 6 ended as expected (prove)
+   $ make formal-case
+   proof swap_lane_case: FAIL in 7 s, see build/formal/swap_lane_case.log
+   proof swap_sequencer_case: FAIL in 11 s, see build/formal/swap_sequencer_case.log
+   proof last_slot_load_case: FAIL in 2 s, see build/formal/last_slot_load_case.log
+   proof schedule_entries_case: FAIL in 1 s, see build/formal/schedule_entries_case.log
+   proof report_link_case: FAIL in 1 s, see build/formal/report_link_case.log
+   proof slot_window_case: FAIL in 1 s, see build/formal/slot_window_case.log
+   proofs: all 6 ended as expected (case)
+
+   report_link_case: failed assertion miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_614 at step 7
+   slot_window_case: failed assertion miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_219 at step 3
+
+Not checked
+~~~~~~~~~~~
+
+The sign-off command's mutant checks were not run again, so R10's mutant
+figures stand, and the two proved survivors will still be counted as
+surviving there. ``fec_hold`` was run on the RTL only, not on the netlists.
+``report_link`` models the top and the lane on one line clock. In the block
+each lane has its own clock mux, which may switch a few edges apart from the
+top's in a mode switch, while the flush lasts at least 20 line edges against
+the lane's clear delay of three. It also holds the line reset pin for at least
+one edge, where the block stops its line clock during a reset.
+``slot_window`` leaves both slot clocks free, which covers the lane's clock
+gates. The mutant copies of ``rtl/`` used with the bench were written by hand
+for the instances named and are not kept.

@@ -98,12 +98,13 @@ Each own check named in the last column is seen to fail on a bad input by its
 - Hold at the top is thin: +3.4 ps in shift and +4.6 ps in func_a at FF in
   sign-off, +5.5 ps flat (R10).
 - The LCLKB skew through both levels is 94.9 ps against the 100 ps of DR-8.
-- Surviving mutants (R10): in the lane, the buffered check report's send
-  condition held at 0 (`visor_lane_report`, line 86), which needs a better
-  test, and slot 6's `last_slot` load value, proved to change nothing at the
-  ports (`make formal`). In the top, the FIFO register file's read enable held
-  at 1 and a lag slot's `window[4]` inverted, both explained by reasoning
-  only, and the lane's `best_swap` condition, proved (`make formal`).
+- Surviving mutants (R10): the FIFO register file's read enable held at 1
+  now fails the bench test `fec_hold`. The buffered check report's metric
+  (`visor_lane_report`, line 86), a lag slot's `window[4]` inverted, slot 6's
+  `last_slot` load value and the lane's `best_swap` condition are proved to
+  change nothing at the block's ports (`make formal`), so the mutant checks
+  still count these four as survivors. The mutant checks have not been run
+  since R10 and R11, so the figures above are theirs (`runs/mutant_proofs.rst`).
 - The lane testbench (`tb/visor_lane_tb.sv`) reaches every line of the lane,
   but it runs as an extra bench, so it does not count at a release and does
   not run on the lane's netlists.
