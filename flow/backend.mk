@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 # PNR_OPTIONS (tools/tools.mk) names the router options that stock OpenROAD lacks
-lane_backend_common := flow/corners.tcl flow/visor_lane.cfg.tcl $(wildcard constraints/visor_lane_*.sdc)
+lane_backend_common := flow/corners.tcl flow/visor_lane.cfg.tcl $(filter-out %_views.sdc,$(wildcard constraints/visor_lane_*.sdc))
 
 build/visor_lane/4_cts.odb: build/visor_lane/3_place.odb flow/cts.tcl $(PNR_OPTIONS) $(lane_backend_common)
 	$(call run_stage,visor_lane,4_cts,cts.tcl)
@@ -76,7 +76,7 @@ scan-shift-top-case:
 	$(call scan_shift_case,top_lockup,TOP_EDIT=tests/cases/scan_shift_top_lockup.sed,'19')
 
 # Clock tree, routing and final layout of the top, on the routed lane's views
-top_backend_common := flow/corners.tcl flow/visor_fsi.cfg.tcl $(wildcard constraints/visor_fsi_*.sdc) \
+top_backend_common := flow/corners.tcl flow/visor_fsi.cfg.tcl $(filter-out %_views.sdc,$(wildcard constraints/visor_fsi_*.sdc)) \
   build/visor_lane/views/visor_lane.lef $(foreach corner,SS FF,build/visor_lane/views/visor_lane_$(corner).lib)
 
 build/visor_fsi/4_1_cts.odb: build/visor_fsi/3_place.odb flow/top_cts.tcl $(PNR_OPTIONS) $(top_backend_common)

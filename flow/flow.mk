@@ -1,7 +1,8 @@
 # Layout stages of each level
 
 LAYOUT_LEVELS := visor_lane visor_fsi
-layout_common = flow/load.tcl flow/$(1).cfg.tcl $(wildcard constraints/$(1)_*.sdc)
+# The views' constraints are read only by the timing view step, so a change to them redoes the views alone.
+layout_common = flow/load.tcl flow/$(1).cfg.tcl $(filter-out %_views.sdc,$(wildcard constraints/$(1)_*.sdc))
 
 # Run one stage script of a level in the router, with its log beside the database
 define run_stage
@@ -39,7 +40,8 @@ build/$(1)/views/$(1).lef: build/$(1)/6_final.odb flow/abstract.tcl
 	@mkdir -p build/$(1)/views
 	$$(call run_stage,$(1),abstract,abstract.tcl)
 
-build/$(1)/views/$(1)_%.lib: build/$(1)/6_final.odb flow/timing_model.tcl constraints/$(1)_views.sdc
+build/$(1)/views/$(1)_%.lib: build/$(1)/6_final.odb build/$(1)/views/$(1)_%.spef flow/timing_model.tcl \
+    constraints/$(1)_views.sdc
 	@mkdir -p build/$(1)/views
 	@echo "timing view of $(1) at $$*"
 	LEVEL=$(1) MODE=views CORNER=$$* $$(PNR) flow/timing_model.tcl > build/$(1)/timing_model_$$*.log 2>&1 \
@@ -49,10 +51,13 @@ build/$(1)/views/$(1)_%.sdc: build/$(1)/6_final.odb flow/views.tcl $$(call layou
 	@mkdir -p build/$(1)/views
 	LEVEL=$(1) MODE=$$* $$(PNR) flow/views.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -n 30 build/$(1)/views_$$*.log; exit 1; }
 
-build/$(1)/views/$(1)_SS.spef build/$(1)/views/$(1)_TT.spef build/$(1)/views/$(1)_FF.spef &: build/$(1)/6_final.odb \
-    flow/parasitics.tcl $$(call layout_common,$(1))
+# Parasitics are extracted in OpenROAD from the DEF, as sign-off extracts them
+build/$(1)/views/$(1)_SS.spef build/$(1)/views/$(1)_TT.spef build/$(1)/views/$(1)_FF.spef &: build/$(1)/6_final.def \
+    flow/parasitics.tcl flow/$(1).cfg.tcl
 	@mkdir -p build/$(1)/views
-	$$(call run_stage,$(1),parasitics,parasitics.tcl)
+	@echo "parasitics of $(1)"
+	LEVEL=$(1) openroad -no_splash -exit flow/parasitics.tcl > build/$(1)/parasitics.log 2>&1 \
+	  || { tail -n 30 build/$(1)/parasitics.log; exit 1; }
 
 build/$(1)/views/$(1).gds: build/$(1)/6_final.gds
 	@mkdir -p $$(@D)
@@ -64,16 +69,26 @@ build/$(1)/views/$(1).v: build/$(1)/6_final.v
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level))))
 
-# The view step must stop when a library of another corner is loaded: the top's fast view with the lane's
-# slow view
+# The view step must stop when a library of another corner is loaded (the top's fast view with the lane's
+# slow view), and on parasitics that leave a loaded driver out (the lane's without its first net, lclka)
 .PHONY: timing-view-case
-timing-view-case: build/visor_fsi/6_final.odb build/visor_lane/views/visor_lane_SS.lib flow/timing_model.tcl
+timing-view-case: build/visor_fsi/6_final.odb build/visor_lane/views/visor_lane_SS.lib build/visor_lane/views/visor_lane_SS.spef \
+    flow/timing_model.tcl
 	@if LEVEL=visor_fsi MODE=views CORNER=FF CONFIG=tests/cases/timing_view_mixed_corner.cfg.tcl \
 	    $(PNR) flow/timing_model.tcl > build/visor_fsi/timing_view_case.log 2>&1; then \
 	  rm -f build/visor_fsi/views/visor_fsi_FF.lib; \
 	  echo "timing-view-case: the view was written with the lane's slow view loaded"; exit 1; \
 	elif ! grep "is not of the corner" build/visor_fsi/timing_view_case.log; then \
 	  echo "timing-view-case: the view step failed without naming the library"; tail -n 3 build/visor_fsi/timing_view_case.log; exit 1; \
+	fi
+	awk '/^\*D_NET/ && !cut { skip = 1 } skip { if (/^\*END/) { skip = 0; cut = 1 }; next } { print }' \
+	  build/visor_lane/views/visor_lane_SS.spef > build/visor_lane/timing_view_case.spef
+	@if LEVEL=visor_lane MODE=views CORNER=SS SPEF=build/visor_lane/timing_view_case.spef \
+	    $(PNR) flow/timing_model.tcl > build/visor_lane/timing_view_case.log 2>&1; then \
+	  rm -f build/visor_lane/views/visor_lane_SS.lib; \
+	  echo "timing-view-case: the view was written on parasitics without the net of lclka"; exit 1; \
+	elif ! grep -m 1 "parasitics leave out" build/visor_lane/timing_view_case.log; then \
+	  echo "timing-view-case: the view step failed without naming a driver"; tail -n 3 build/visor_lane/timing_view_case.log; exit 1; \
 	fi
 
 .PHONY: lane-views
