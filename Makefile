@@ -207,6 +207,25 @@ check-views-case: $(check_views_files)
 	  $(case_views)/moved/visor_lane_SS.lib s_cmd_valid 300,FAIL setup of s_cmd_valid over the margin)
 	$(call check_views_case,absent,@true,FAIL missing input .*visor_lane_SS.lib)
 
+# The timing model must fold a derate into its setup and hold arcs and leave its clock-to-output and clock
+# tree arcs as they are, because the views' derates and the integration notes rest on it. The comparison
+# must fail on a model written without the derate.
+model_derate = build/timing_model_derate
+.PHONY: timing-model-derate timing-model-derate-case
+timing-model-derate: scripts/timing_model_derate.tcl tests/cases/timing_model_derate.v scripts/check_views.py
+	@mkdir -p $(model_derate)
+	OUT=$(model_derate) $(PNR) scripts/timing_model_derate.tcl > $(model_derate)/model.log 2>&1 \
+	  || { tail -n 20 $(model_derate)/model.log; exit 1; }
+	python3 scripts/check_views.py derate-arcs $(model_derate)/plain.lib $(model_derate)/derated.lib
+
+timing-model-derate-case: timing-model-derate
+	@if python3 scripts/check_views.py derate-arcs $(model_derate)/plain.lib $(model_derate)/plain.lib \
+	    > $(model_derate)/case.log 2>&1; then \
+	  echo "timing-model-derate-case: the comparison passed a model without the derate"; exit 1; \
+	elif ! grep -m 1 "FAIL .* did not grow" $(model_derate)/case.log; then \
+	  echo "timing-model-derate-case: the comparison failed without naming an arc"; tail -n 3 $(model_derate)/case.log; exit 1; \
+	fi
+
 # placed lane against the floorplan and scan targets
 check-floorplan: check-floorplan-visor_lane
 
@@ -218,7 +237,7 @@ test:
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 # The own checks run one after another and each gives its verdict, so that one miss hides no other.
 OWN_CHECKS := views fourstate proof-report formal check-floorplan-visor_lane check-floorplan-visor_fsi check-cells \
-  check-routed clock-report scan-shift scan-shift-top flat-timing mode-switch check-views
+  check-routed clock-report scan-shift scan-shift-top flat-timing mode-switch check-views timing-model-derate
 
 signoff:
 	$(call need,$(call final_def,visor_lane))

@@ -164,6 +164,57 @@ def edit_library(source, target, pin, change):
     print(f"check_views: {target}: {len(checks)} setup and hold arcs of {pin} {'removed' if change == 'remove' else f'moved {change} ps'}")
 
 
+def model_arcs(path):
+    """Values of every timing group of a model, by pin, position and type."""
+    text = read(path)
+    arcs = {}
+    for pin in re.finditer(r'pin\("([^"]+)"\)', text):
+        group = liberty_group(text, pin.start())
+        for position, timing in enumerate(re.finditer(r"timing\(\)", group)):
+            arc = liberty_group(group, timing.start())
+            kind = re.search(r"timing_type : (\w+);", arc)
+            tables = " ".join(re.findall(r"values\(([^;]*)\);", arc))
+            arcs[(pin.group(1), position, kind.group(1) if kind else "combinational")] = \
+                [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", tables)]
+    if not arcs:
+        fail(f"no timing groups read in {path}")
+    return arcs
+
+
+def derate_arcs(plain_path, derated_path):
+    """A model written with derates against one without: every setup and hold arc must grow, and every
+    clock-to-output and clock tree arc must stay, because the chip derates those itself."""
+    plain = model_arcs(plain_path)
+    derated = model_arcs(derated_path)
+    if set(plain) != set(derated):
+        fail(f"{plain_path} and {derated_path} hold different arcs")
+    faults = []
+    counts = {"check": 0, "delay": 0}
+    for key in sorted(plain):
+        pin, _, kind = key
+        if len(plain[key]) != len(derated[key]) or not plain[key]:
+            faults.append(f"{kind} arc of {pin} has tables of other sizes")
+            continue
+        shifts = [after - before for before, after in zip(plain[key], derated[key])]
+        if kind.startswith(("setup_", "hold_")):
+            counts["check"] += 1
+            print(f"check_views: {kind} of {pin} grew by {min(shifts):.2f} to {max(shifts):.2f} ps")
+            if min(shifts) <= 0:
+                faults.append(f"{kind} arc of {pin} did not grow with the derate ({min(shifts):+.2f} ps)")
+        elif kind in ("rising_edge", "falling_edge", "combinational", "min_clock_tree_path", "max_clock_tree_path"):
+            counts["delay"] += 1
+            print(f"check_views: {kind} of {pin} moved by {min(shifts):.2f} to {max(shifts):.2f} ps")
+            if max(abs(shift) for shift in shifts) > 0.01:
+                faults.append(f"{kind} arc of {pin} moved with the derate, which the chip would count again")
+    if not counts["check"] or not counts["delay"]:
+        faults.append(f"{counts['check']} check arcs and {counts['delay']} delay arcs read, one of each at least needed")
+    for fault in faults:
+        print(f"check_views: FAIL {fault}")
+    print(f"check_views: derate in {counts['check']} check arcs and out of {counts['delay']} delay arcs: "
+          f"{'FAIL' if faults else 'PASS'}")
+    return 1 if faults else 0
+
+
 def load_results(path):
     results = {}
     for line in read(path).splitlines():
@@ -326,7 +377,7 @@ def text(value):
 
 def main():
     commands = {"wrapper": (wrapper, 3), "latency": (latency, 3), "edit-lib": (edit_library, 4),
-                "compare": (compare, None), "gate-libs": (gate_libraries, None)}
+                "compare": (compare, None), "gate-libs": (gate_libraries, None), "derate-arcs": (derate_arcs, 2)}
     if len(sys.argv) < 2 or sys.argv[1] not in commands:
         sys.exit(f"usage: check_views.py {' | '.join(commands)} ARGS")
     function, count = commands[sys.argv[1]]
