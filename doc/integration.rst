@@ -108,9 +108,10 @@ the same names with ``visor_lane``.
      - ``visor_fsi_SS.spef``, ``visor_fsi_TT.spef``, ``visor_fsi_FF.spef``,
        each with the lane's file of the same corner
      - one file for each corner
-     - the top's wires and the lane's wires, extracted as the sign-off
-       timing extracts them. The kit has one set of extraction rules, so the
-       three files of a level hold the same values
+     - the top's wires and the lane's wires, extracted in OpenROAD from the
+       routed DEF as the sign-off timing extracts them, and the wires that
+       the timing views are written on. The kit has one set of extraction
+       rules, so the three files of a level hold the same values
    * - constraints
      - ``visor_fsi_func_a.sdc``, ``visor_fsi_func_b.sdc``,
        ``visor_fsi_shift.sdc``
@@ -121,8 +122,9 @@ the same names with ``visor_lane``.
    * - timing
      - ``visor_fsi_SS.lib``, ``visor_fsi_TT.lib``, ``visor_fsi_FF.lib``
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), every mode
-     - arcs to every clock pin, with no drivers, loads, port delays or derates
-       of their own. Each view is written with the libraries of its own corner
+     - arcs to every clock pin, with no drivers, loads or port delays of
+       their own. The setup and hold arcs carry the block's derates (Derates
+       in the views). Each view is written with the libraries of its own corner
        alone, and the view step stops if a library of another corner is
        loaded. Select the mode by case analysis on ``test_mode`` and
        ``scan_en`` (0 in ``func_a`` and ``func_b``, 1 in ``shift``), and time
@@ -133,23 +135,61 @@ chip's own timing the top's Liberty views stand for the whole block.
 
 ``make check-views`` times each level's Liberty views at SS, TT and FF in
 ``func_a`` and ``func_b`` with the level's port constraints, and compares
-every port path with the flat timing of the routed netlists. Two limits of the
-views follow from it, and you must allow for both:
+every port path with the flat timing of the routed netlists. On the layouts of
+R10, with the views written as Derates in the views describes, every port with
+a port delay is within the check's margin at both levels. The largest difference is
++52.8 ps at the top and +26.3 ps at the lane, both in setup at SS in mode A,
+against 80 ps (views check of R10).
 
-- Ports that carry only a bound (``lrst_n``, ``frst_n`` and ``mode_sel`` at the
-  top) are not carried by the views. Such a bound ends at the view's setup
-  arc, which counts from the clock pin with the synchronizer's clock insertion
-  inside it, so a view shows 200 to 340 ps more slack on these ports than the
-  flat timing (R10). The check reports them apart and does not judge them.
-  Their 400 ps bounds (Port timing) are met in the flat timing of the block,
-  not in the views.
-- The 5% derate reaches the views' delay arcs but not their setup and hold
-  arcs, so input slack read through the views is optimistic. On the R10
-  layouts the check read input slacks up to 115 ps larger than flat at SS at
-  the top in mode A, over the check's 80 ps margin on 212 inputs, and up to
-  57 ps larger at the lane. Keep 115 ps of margin on the front end's paths
-  into the block at SS (90 ps at TT, 70 ps at FF) when you time them from the
-  views.
+Ports that carry only a bound (``lrst_n``, ``frst_n`` and ``mode_sel`` at the
+top) are not carried by the views. Such a bound ends at the view's setup arc,
+which counts from the clock pin with the synchronizer's clock insertion inside
+it, so a view shows 150 to 325 ps more slack on these ports than the flat
+timing. The check reports them apart and does not judge them. Their 400 ps
+bounds (Port timing) are met in the flat timing of the block, not in the
+views.
+
+Derates in the views
+--------------------
+
+Each Liberty view is written with the block's own sign-off derates set: 5%
+early and late on every cell and net, and 10% on the memory macros' own
+delays. The timing model folds them into the setup and hold arcs, which hold
+each input's path to its first register and the capture clock's insertion
+inside the block, and into the minimum pulse width and period arcs. It writes
+the clock-to-output and clock tree arcs without them. ``make
+timing-model-derate`` shows both on one register behind buffered input and
+clock paths: with the derates set, its setup and hold arcs grow by 5.3 to
+12.0 ps across their tables, and its clock-to-output and clock tree arcs stay
+as they were. Under a 5% derate of the chip, that view gave the case's flat
+setup and hold slacks exactly and its output slack to 0.2 ps.
+
+To count each derate once when you time the block from its views:
+
+- Derate the view's delays with your own cell derate, as for any other cell.
+  The clock-to-output arcs carry none of the block's derate, and the chip's
+  derate stands for it.
+- Leave the view's check arcs underated. ``set_timing_derate`` without a type
+  derates delays only; a ``-cell_check`` derate on the view would count the
+  block's derate twice.
+- Do not set the view's delay derate to 1.0. Its clock-to-output arcs would
+  then carry no derate at all, and in that case the output slack rose by
+  6.9 ps.
+
+Where your derate differs from 5%, the check arcs keep the block's 5% and the
+clock-to-output arcs take yours. The timing model leaves every derate out of
+the clock-to-output arcs, the memory macros' wider one too, but no port is
+timed through a macro (Memory models), so no arc of the views loses it.
+
+Time the front end's launch and the FEC's capture on your own clock tree with
+your own derate, balanced to the mean arrival in Clocks. Do not balance to the
+midpoint of a view's clock tree arcs, which lies earlier: 355.7 ps against the
+mean of 377.6 ps for LCLKA at SS in the top's view. The check's wrapper counts
+the port delays from that midpoint with no derate, where the flat timing
+counts them from the derated arrival at a reference register. The check's
+remaining difference is therefore the same on every front-end input of a mode (52.6 to
+52.8 ps at SS in mode A, 3.7 to 3.9 ps in hold), and the arcs themselves
+agree with the flat timing.
 
 Clocks
 ------
@@ -483,8 +523,9 @@ Known limitations
 - The locked-state power and drop were measured on the layouts of R07 and
   R08, not on those of R10 (Power and supply).
 - The Liberty views do not carry the bounds of ``lrst_n``, ``frst_n`` and
-  ``mode_sel``, and their input slacks are optimistic by up to the derate
-  (Hand-off views).
+  ``mode_sel`` (Hand-off views). Their clock-to-output arcs would not carry
+  the memory macros' 10% derate, should a port path ever pass a macro
+  (Derates in the views).
 - The three SPEF files of a level come from one extraction with the kit's one
   set of rules, so they do not differ between corners.
 - The memory macros are empty cells in the GDS and have typical timing views

@@ -58,6 +58,9 @@ Records:
 - ``r12_training_cross_scan.rst``: the training words correlated against each
   other at every overlapping offset in the reference model, and the search
   threshold chosen from it. No layout was built.
+- ``views_check_r10.rst``: the parasitics and timing views of R10's layouts
+  written again, with the block's derates and on sign-off's wires, against
+  flat timing; the views check passes at both levels.
 
 RTL freeze
 ----------
