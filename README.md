@@ -72,13 +72,13 @@ the closure rebuild, R11 the release run on the same layouts.
 | control outputs after reset (DR-3) | never unknown | 0 unknown in 3,694 samples | R10, `make fourstate` |
 | coverage | 90% of lines and branches | lane 100%, 100% (96.7%, 94.8% by the design's bench alone, which binds at a release); top 98.4%, 97.7% | R10, R11 |
 | mutants | 85%, control 70% | lane 93.3%, 100% (90%, 85% by the design's bench alone); top 96.7%, 90% | R10, R11 |
-| Liberty views against flat timing | within the derate and uncertainty margin | no arc missing; lane within the margin (at most +57.0 ps); top within it at FF, over it at SS in mode A (+114.8 ps, 212 inputs) and on one input each in mode B at SS and mode A at TT | R10, `make check-views` |
+| Liberty views against flat timing | within the derate and uncertainty margin | no arc missing, every port with a port delay within the margin: at most +52.8 ps at the top and +26.3 ps at the lane (setup at SS, mode A), with the views written with the block's derates on sign-off's wires (R10 gave +114.8 ps, 212 inputs over) | views check of R10, `make check-views`, `make timing-model-derate` |
 
 Each own check named in the last column is seen to fail on a bad input by its
 `-case` target (`make flat-timing-case`, `check-cells-case`,
 `check-routed-case`, `mode-switch-case`, `scan-shift-top-case`,
 `check-floorplan-case`, `timing-view-case`, `check-views-case`,
-`formal-case`, `proof-report-case`).
+`timing-model-derate-case`, `formal-case`, `proof-report-case`).
 
 ## Known limitations
 
@@ -86,15 +86,14 @@ Each own check named in the last column is seen to fail on a bad input by its
   52% (R10). The even scan chains took 282 more repair buffers on their
   longer hops than the chains of R08 (52.7%). `make check-floorplan-visor_fsi`
   fails on it.
-- The top's Liberty views read input setup slack up to 115 ps more optimistic
-  than the routed netlists at SS in mode A (212 front-end inputs over the
-  80 ps margin), because the 5% derate reaches the views' delay arcs but not
-  their setup and hold arcs. One input is over in mode B at SS (111.0 ps
-  against 106.7 ps) and one in mode A at TT (87.0 ps against 80 ps). FF and
-  the lane's views (at most 57 ps) stay within the margin, and no arc is
-  missing. `make check-views` fails on it. `doc/integration.rst` says
-  how to time the block from its views meanwhile. Ports with a bound alone
-  (`lrst_n`, `frst_n`, `mode_sel` at the top) are not carried by the views.
+- The Liberty views of R10 read input setup slack up to 115 ps more
+  optimistic than the routed netlists at SS in mode A (212 front-end inputs
+  over the 80 ps margin), because they were written without the 5% derate,
+  which the chip cannot add to setup and hold arcs. The flow now writes them
+  with the block's derates and on sign-off's wires, and on the R10 layouts
+  `make check-views` then passes at both levels (views check of R10). Ports
+  with a bound alone (`lrst_n`, `frst_n`, `mode_sel` at the top) are not
+  carried by the views.
 - Hold at the top is thin: +3.4 ps in shift and +4.6 ps in func_a at FF in
   sign-off, +5.5 ps flat (R10).
 - The LCLKB skew through both levels is 94.9 ps against the 100 ps of DR-8.
