@@ -370,12 +370,12 @@ run R10, which covers every row.
      - The test ``fifo_resets`` sends lone sample words through lane 0's FIFO
        and asserts a reset at its minimum length just before the edge of one
        step of a transfer, then checks the access in the first cycle after the
-       release and that the word is dropped. It covers FCLK reset alone at all
-       four steps (write, first and second synchronizer stage, read), the line
-       reset alone at the write and the second synchronizer stage, and both
-       together at the first synchronizer stage and the read. The other four
-       cases (line reset alone at the first stage and the read, both together
-       at the write and the second stage) are open.
+       release and that the word is dropped. Each reset alone and both
+       together are asserted at all four steps (write, first and second
+       synchronizer stage, read), in a random order. Every reset follows
+       random traffic and register writes that leave the other lanes on or
+       off and searching, and a packet cut short by the reset. The test
+       starts with both resets overlapping in a random order.
      - the run ``resets,check_clear,fifo_resets``, which sign-off also runs on
        the synthesized and routed netlists from three random start states and
        from all ones, R10 of the top

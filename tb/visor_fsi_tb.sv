@@ -1548,21 +1548,103 @@ module visor_fsi_tb;
     return fclk_after(write_ns) + (step - 1) * 2.0 * FCLK_HALF;
   endfunction
 
+  // Lanes 1 to 3 never carry an ID of the mask, so only lane 0 may lock. THRESH is drawn at 75%
+  // to 83% of the matched metric (12,288), to keep the other lanes from false candidates on
+  // windows that cover part of another ID's training word.
+  function automatic int unsigned fifo_thresh();
+    return rng.range(9216, 10240);
+  endfunction
+
+  function automatic int unsigned fifo_lanes();
+    return 1 | (rng.range(0, 7) << 1);
+  endfunction
+
+  function automatic int unsigned fifo_mask();
+    int unsigned mask;
+    mask = rng.range(0, 65535) | 2;
+    mask[0] = 1'b0;
+    for (int k = 1; k < 4; k++) begin
+      mask[gen[k].id] = 1'b0;
+    end
+    return mask;
+  endfunction
+
+  // After a line reset, two search commands of ID 0 run before the ID_MASK write acts, and ID 1
+  // group 0 then starts at lane symbol 4,160. A phase 256 to 390 symbols into the frame is
+  // checked at the first window after the candidate, which saves up to one frame per relock.
+  function automatic int fifo_phase();
+    return 64 * rng.range(4, 5) + rng.range(0, visor_pkg::LAGS - 1);
+  endfunction
+
+  // Take a configuration packet in the first cycle after lrst_n rises and relock lane 0. Lane 0
+  // carries ID 1, so only a packet taken there lets it lock before the search has passed every
+  // group of ID 0. The cycle before holds the header of a packet that would disable lane 0,
+  // which must not be taken.
+  task automatic fifo_first_cycle_relock(string label);
+    int phases [4];
+    ConfigPacket packet;
+    check(all_unlocked(4'hf), $sformatf("%s: fec_lock high at the end of a line reset", label));
+    for (int i = 2; i < RESET_FIRST_EDGE - 2; i++) begin
+      put_sample();
+    end
+    packet = make_packet({ADDRESS_LANE_EN}, {32'h0}, rng);
+    put_config(packet.words[0]);
+    configure({ADDRESS_LANE_EN, ADDRESS_ID_MASK, ADDRESS_THRESH},
+              {fifo_lanes(), fifo_mask(), fifo_thresh()});
+    lane_words = 0;
+    phases = '{0, 0, 0, 0};
+    phases[0] = fifo_phase();
+    set_phases(phases);
+    wait_locked(4'b0001, 6 * STEP_WORDS, label);
+    wait_frames(4'b0001, 1, label);
+  endtask
+
+  // Bring the block to a random reachable state ahead of a reset: random sample, idle and
+  // configuration traffic, then new values in every register, which turn lanes 1 to 3 on or off
+  // and leave them searching at random points of their ID walk.
+  task automatic fifo_random_state();
+    idle_percent = rng.range(0, 40);
+    config_percent = rng.range(0, 20);
+    repeat (rng.range(1, 96)) begin
+      put_traffic();
+    end
+    idle_percent = 0;
+    config_percent = 0;
+    gap_left = 0;
+    end_traffic();
+    configure({ADDRESS_THRESH, ADDRESS_MISS_LIMIT, ADDRESS_LANE_EN, ADDRESS_ID_MASK},
+              {fifo_thresh(), rng.range(1, 15), fifo_lanes(), fifo_mask()});
+  endtask
+
+  // word of lane 0's frame that the deframer reads for the next sample word
+  function automatic int fifo_read_word();
+    return (gen[0].position / 4 + FRAME_WORDS - 63) % FRAME_WORDS;
+  endfunction
+
   task automatic fifo_reset_event(bit line, bit fclk_domain, int step);
     real write_ns;
     real lead;
     real expected_ns;
     real step_ns;
     int first_frame;
-    int phases [4];
+    int sent;
+    int kept;
     ConfigPacket packet;
     string kind;
     kind = line ? (fclk_domain ? "line and FCLK" : "line") : "FCLK";
+    fifo_random_state();
 
-    // Start with the pins in payload word 10 of lane 0's frame. The deframer reads 63 words
-    // behind, so the FIFO then takes words from the end of the frame before.
-    while (!(gen[0].position inside {[TRAIN_SYMBOLS + 40 : TRAIN_SYMBOLS + 43]})) begin
-      put_sample();
+    // Start with the pins in payload word 10 of lane 0's frame for an FCLK reset. The deframer
+    // reads 63 words behind, so the FIFO then takes words from the end of the frame before. A
+    // line reset only needs the deframer inside a payload.
+    if (line) begin
+      while (!(fifo_read_word() inside {[TRAIN_SYMBOLS / 4 + 4 : FRAME_WORDS - 12]})) begin
+        put_sample();
+      end
+    end else begin
+      while (!(gen[0].position inside {[TRAIN_SYMBOLS + 40 : TRAIN_SYMBOLS + 43]})) begin
+        put_sample();
+      end
     end
 
     // Idle until the first FCLK edge after the write is 0.3 to 0.7 ns away, so that no edge
@@ -1592,8 +1674,19 @@ module visor_fsi_tb;
     forked_reset(step_ns - 0.2 + (line ? LINE_RESET_NS : FCLK_RESET_NS), line, fclk_domain, 0.0);
     progress($sformatf("%s reset in the %s cycle of a lone word, FIFO write at %0.3f ns, asserted at %0.3f ns",
                        kind, FIFO_STEPS[step], write_ns, reset_assert_ns));
+
+    // Leave a packet that would disable every lane unfinished at the reset. A line reset must
+    // discard it, and after an FCLK reset the next sample word ends it.
+    packet = make_packet({ADDRESS_LANE_EN, ADDRESS_ID_MASK}, {32'h0, 32'h1}, rng);
+    sent = 0;
+    kept = rng.range(1, 2);
     while ($realtime < reset_assert_ns) begin
-      put_idle();
+      if (sent < kept) begin
+        put_config(packet.words[sent]);
+        sent++;
+      end else begin
+        put_idle();
+      end
     end
     wait_release();
 
@@ -1609,36 +1702,76 @@ module visor_fsi_tb;
       board[0].expect_range(first_frame, first_frame);
       put_samples(48);
       check(board[0].locked, "fec_lock[0] did not return after an FCLK reset");
-      board[0].ignore_lock = 0;
+      for (int k = 0; k < 4; k++) begin
+        board[k].ignore_lock = 0;
+      end
       wait_frames(4'b0001, 1, $sformatf("after the FCLK reset in the %s cycle", FIFO_STEPS[step]));
       check(board[0].frame.index == first_frame,
             $sformatf("frame %0d delivered after the FCLK reset, expected frame %0d", board[0].frame.index,
                       first_frame));
       return;
     end
-
-    // After a line reset the first taken cycle holds the header of the packet that limits
-    // ID_MASK to lane 0's ID. Lane 0 carries ID 1, so only a packet taken there lets it lock
-    // before the search has passed every group of ID 0. The cycle before holds the header of a
-    // packet that would disable lane 0, which must not be taken.
-    check(all_unlocked(4'hf), "fec_lock high at the end of a line reset");
-    for (int i = 2; i < RESET_FIRST_EDGE - 2; i++) begin
-      put_sample();
-    end
-    packet = make_packet({ADDRESS_LANE_EN}, {32'h0}, rng);
-    put_config(packet.words[0]);
-    configure({ADDRESS_LANE_EN, ADDRESS_ID_MASK}, {32'h1, id_mask({gen[0].id})});
-    lane_words = 0;
-    phases = '{0, 0, 0, 0};
-    phases[0] = early_phase();
-    set_phases(phases);
-    wait_locked(4'b0001, 6 * STEP_WORDS, $sformatf("after the %s reset in the %s cycle", kind,
-                                                   FIFO_STEPS[step]));
-    wait_frames(4'b0001, 1, $sformatf("after the %s reset in the %s cycle", kind, FIFO_STEPS[step]));
+    fifo_first_cycle_relock($sformatf("after the %s reset in the %s cycle", kind, FIFO_STEPS[step]));
   endtask
 
+  // Start the test with both resets overlapping in a random order, lrst_n low for 8 ns and frst_n
+  // for 4 ns, so that either one is released last.
+  task automatic fifo_start_reset();
+    real start_ns;
+    real line_fall;
+    real fclk_fall;
+    real last_rise;
+    mode_sel = 1'b0;
+    set_line_clock(0);
+    fe_valid = 1'b0;
+    fe_ctrl = 1'b0;
+    fe_data = '0;
+    lrst_n = 1'b1;
+    frst_n = 1'b1;
+    start_ns = $realtime;
+    if (rng.chance(50)) begin
+      line_fall = start_ns + 0.1;
+      fclk_fall = start_ns + 6.1;
+      progress("start: lrst_n asserted first, frst_n released last");
+    end else begin
+      fclk_fall = start_ns + 0.1;
+      line_fall = start_ns + 2.1;
+      progress("start: frst_n asserted first, lrst_n released last");
+    end
+    reset_release_ns = line_fall + LINE_RESET_NS;
+    last_rise = (fclk_fall + FCLK_RESET_NS > reset_release_ns) ? fclk_fall + FCLK_RESET_NS : reset_release_ns;
+    fork
+      begin
+        #(line_fall - $realtime);
+        lrst_n = 1'b0;
+        #(LINE_RESET_NS);
+        lrst_n = 1'b1;
+      end
+      begin
+        #(fclk_fall - $realtime);
+        frst_n = 1'b0;
+        #(FCLK_RESET_NS);
+        frst_n = 1'b1;
+      end
+      begin
+        #(last_rise - $realtime);
+        id_low = 4'hf;
+        monitor_on = 1;
+      end
+    join_none
+    wait_release();
+  endtask
+
+  // A random start state here means that every reset follows random traffic and register
+  // writes (fifo_random_state), with lanes 1 to 3 on or off and searching. The bench never sets
+  // the block's flops. The start reset meets the state that the run's earlier tests left, or the
+  // simulator's initial values when this test runs first: zeros on RTL in the sign-off runs,
+  // random values and all ones on the netlists. Not covered here: lane 0 is locked at every
+  // reset and its FIFO holds no more than the lone word, the other FIFOs are empty, and no mode
+  // switch is running. test_resets resets the block with all four FIFOs carrying traffic.
   task automatic test_fifo_resets();
-    int phases [4];
+    int kinds [$];
+    int pick;
 
     pick_ids();
     for (int k = 1; k < 4; k++) begin
@@ -1647,24 +1780,24 @@ module visor_fsi_tb;
       end
     end
     gen[0].id = 1;
-    start_run(0);
-    configure({ADDRESS_LANE_EN, ADDRESS_ID_MASK}, {32'h1, id_mask({gen[0].id})});
-    phases = '{0, 0, 0, 0};
-    phases[0] = early_phase();
-    set_phases(phases);
-    wait_locked(4'b0001, 6 * STEP_WORDS, "start");
-    wait_frames(4'b0001, 1, "start");
+    fifo_start_reset();
+    fifo_first_cycle_relock("after the start reset");
 
-    // Every step gets an FCLK reset. A line reset costs a relock of about 2 us, so line resets
-    // alone take the write and the second stage, and both resets together the first stage and
-    // the read.
-    for (int step = 0; step < 4; step++) begin
-      fifo_reset_event(0, 1, step);
+    // Every step of the transfer gets each reset alone and both together, in a random order.
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < 4; step++) begin
+        kinds.push_back(4 * kind + step);
+      end
     end
-    fifo_reset_event(1, 0, 0);
-    fifo_reset_event(1, 0, 2);
-    fifo_reset_event(1, 1, 1);
-    fifo_reset_event(1, 1, 3);
+    while (kinds.size() > 0) begin
+      pick = rng.range(0, kinds.size() - 1);
+      case (kinds[pick] / 4)
+        0: fifo_reset_event(0, 1, kinds[pick] % 4);
+        1: fifo_reset_event(1, 0, kinds[pick] % 4);
+        default: fifo_reset_event(1, 1, kinds[pick] % 4);
+      endcase
+      kinds.delete(pick);
+    end
   endtask
 
   // mode switch under traffic

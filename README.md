@@ -107,10 +107,16 @@ Each own check named in the last column is seen to fail on a bad input by its
 - The lane testbench (`tb/visor_lane_tb.sv`) reaches every line of the lane,
   but it runs as an extra bench, so it does not count at a release and does
   not run on the lane's netlists.
-- `fifo_resets` resets the block at chosen steps of one FIFO transfer: FCLK
-  alone at all four steps, the line reset alone at the write and the second
-  synchronizer stage, both together at the first stage and the read. The
-  other four cases are not run.
+- `fifo_resets` asserts each reset alone and both together at every step of
+  one FIFO transfer, after random traffic and register writes, but lane 0 is
+  always locked with no more than one word in its FIFO and the other FIFOs are
+  empty. The bench never sets the block's flops, so only the first reset of a
+  run can meet an arbitrary state, and in the sign-off runs that state is
+  random only on the netlists (the RTL runs start from zeros). On RTL with
+  the simulator's random initial values, the design's own assertions in
+  `visor_lane_schedule` and `visor_fec_fifo` fire in the first cycles, before
+  the reset has cleared the lanes and the FIFO reset synchronizers, in 5 of 8
+  seeds of `+test=fifo_resets`, so such runs are not part of the bench.
 - Training words of different IDs can reach THRESH against each other where
   they overlap in part (IDs 3 and 4 reach 6,528 against 6,144 in a model of
   the specification's metric, not in a run of the design). A lane that
