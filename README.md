@@ -112,11 +112,15 @@ Each own check named in the last column is seen to fail on a bad input by its
   always locked with no more than one word in its FIFO and the other FIFOs are
   empty. The bench never sets the block's flops, so only the first reset of a
   run can meet an arbitrary state, and in the sign-off runs that state is
-  random only on the netlists (the RTL runs start from zeros). On RTL with
-  the simulator's random initial values, the design's own assertions in
-  `visor_lane_schedule` and `visor_fec_fifo` fire in the first cycles, before
-  the reset has cleared the lanes and the FIFO reset synchronizers, in 5 of 8
-  seeds of `+test=fifo_resets`, so such runs are not part of the bench.
+  random only on the netlists (the RTL runs start from zeros).
+- With the simulator's random initial values, the design's own assertions can
+  fire in the first cycles of a run, before the reset sequence has cleared the
+  registers they read. On RTL, `visor_lane_schedule` (line 195) or the FIFO's
+  `never_full` stopped 5 of 8 seeds of `+test=fifo_resets`. In the top's
+  netlist runs the lanes are simulated from their RTL, and the same lane
+  assertion stopped `+test=workload` and `+test=fifo_resets` on the routed
+  netlist of release 1.0 at simulator seed 4. The seeds that sign-off uses
+  (1 to 3 and all ones) pass.
 - Training words of different IDs can reach THRESH against each other where
   they overlap in part (IDs 3 and 4 reach 6,528 against 6,144 in a model of
   the specification's metric, not in a run of the design). A lane that
