@@ -33,6 +33,23 @@ foreach {bterm inst} $lane_input_buffers {
   $inst setPlacementStatus FIRM
 }
 
+# Keep the top's logic out of the strip over the lanes while it is placed. Its wires to the east can
+# leave the strip only through the gap between lane 0 and the top edge, which the router could not
+# close at the strip's east end. The lane input buffers stand there on their own.
+set lane_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $lane_masters} {
+    set box [$inst getBBox]
+    set lane_top [expr {max($lane_top, [$box yMax])}]
+    set lane_east [$box xMax]
+  }
+}
+if {$lane_top > 0} {
+  set core [$block getCoreArea]
+  set strip [odb::dbBlockage_create $block [$core xMin] $lane_top $lane_east [$core yMax]]
+  $strip setSoft
+}
+
 # Place for timing
 global_placement -timing_driven -density $place_density
 foreach {bterm inst} $lane_input_buffers {

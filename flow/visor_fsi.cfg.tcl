@@ -69,6 +69,8 @@ set scan_lockup_cell DLLx1_ASAP7_75t_R
 
 # Placement
 set top_layer M7
+# Hardened blocks, which the top's logic keeps clear of at placement
+set lane_masters {visor_lane}
 set lane_fed_inputs {fe_data* fe_valid fe_ctrl}
 set lane_input_buffer BUFx6f_ASAP7_75t_SL
 # Timing repair removes the buffers of frst_n and mode_sel, whose only loads are their synchronizers

@@ -36,6 +36,8 @@ set scan_lockup_cell DLLx1_ASAP7_75t_R
 
 # Placement
 set top_layer M6
+# Hardened blocks, which the top's logic keeps clear of at placement
+set lane_masters {}
 set lane_fed_inputs {}
 set lane_input_buffer {}
 set held_port_buffers {}
