@@ -23,6 +23,8 @@ R10   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0         
 R10   top     GDS, SIGNOFF PASS      +71.6 ps    0          +3.4 ps   0          0          3,733
 R11   lane    release, SIGNOFF PASS  +37.0 ps    0          +11.8 ps  0          0          3,991
 R11   top     release, SIGNOFF PASS  +71.6 ps    0          +3.4 ps   0          0          3,733
+R13   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0          0          3,991
+R13   top     GDS, SIGNOFF PASS      +65.6 ps    0          +10.9 ps  0          0          3,669
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -61,6 +63,10 @@ Records:
 - ``views_check_r10.rst``: the parasitics and timing views of R10's layouts
   written again, with the block's derates and on sign-off's wires, against
   flat timing; the views check passes at both levels.
+- ``r13_release_1_1_rebuild.rst``: both levels rebuilt from a clean clone
+  for release 1.1, whole runs SIGNOFF PASS and all 15 own checks passing; the
+  top placed at 52.2% with its cell areas by kind against R10, and the
+  locked-state power on the new layouts.
 
 RTL freeze
 ----------

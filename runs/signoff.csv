@@ -7,19 +7,19 @@ visor_fsi,bench_search_start_ns,545.5
 visor_fsi,bench_window_end_ns,23091.5
 visor_fsi,bench_window_start_ns,20019.5
 visor_fsi,bench_words_per_cycle,1
-visor_fsi,cell_area_um2,3733.46
+visor_fsi,cell_area_um2,3668.59
 visor_fsi,core_area_um2,51214.7
 visor_fsi,die_area_um2,52217.6
 visor_fsi,excepted_endpoints,478
 visor_fsi,exceptions,25
-visor_fsi,hold_slack_ns,0.003416
+visor_fsi,hold_slack_ns,0.010941
 visor_fsi,max_delays_ns,1.2
 visor_fsi,period_ns,1
-visor_fsi,power_mw,192.216
-visor_fsi,setup_slack_ns,0.071594
-visor_fsi,synth_cells,14057
+visor_fsi,power_mw,191.616
+visor_fsi,setup_slack_ns,0.06556
+visor_fsi,synth_cells,14069
 visor_fsi,timed_endpoints,34687
-visor_fsi,wire_length_um,464437
+visor_fsi,wire_length_um,441292
 visor_lane,bench_cycles,23756
 visor_lane,bench_locked_end_ns,23091.5
 visor_lane,bench_locked_start_ns,20019.5
