@@ -10,8 +10,9 @@ contains the four hardened lanes (``visor_lane``) and the 16 memory macros, so
 you handle neither separately. The interface specification gives what the
 block does at its ports, and the specification gives the design. These notes
 give what you need to place, connect, time and test the block. Figures name the
-run that produced them (runs/). R10 is the rebuild of both levels from an empty
-build folder, with the outline, pins and scan chains described here.
+run that produced them (runs/). R13 is release 1.1, the rebuild of both
+levels from an empty build folder, with the outline, pins and scan chains
+described here.
 
 Outline and pins
 ----------------
@@ -68,7 +69,7 @@ south edge.
 The signal pins stand at a pitch of 0.192 um, so each FEC group takes 25.9 um
 and the front-end group 98.7 um. The top has 1,103 signal pins and each lane
 351. Both pin tables were written from the routed layouts of R07 and R08, and
-R10 has every pin in the same place. The LEF view gives the shape and layer of
+R13 has every pin in the same place. The LEF view gives the shape and layer of
 every pin, and you should take pin positions from it.
 
 Hand-off views
@@ -136,10 +137,10 @@ chip's own timing the top's Liberty views stand for the whole block.
 ``make check-views`` times each level's Liberty views at SS, TT and FF in
 ``func_a`` and ``func_b`` with the level's port constraints, and compares
 every port path with the flat timing of the routed netlists. On the layouts of
-R10, with the views written as Derates in the views describes, every port with
+R13, with the views written as Derates in the views describes, every port with
 a port delay is within the check's margin at both levels. The largest difference is
-+52.8 ps at the top and +26.3 ps at the lane, both in setup at SS in mode A,
-against 80 ps (views check of R10).
++33.5 ps at the top and +26.3 ps at the lane, both in setup at SS in mode A,
+against 80 ps (R13).
 
 Ports that carry only a bound (``lrst_n``, ``frst_n`` and ``mode_sel`` at the
 top) are not carried by the views. Such a bound ends at the view's setup arc,
@@ -242,28 +243,26 @@ and late arrival.
      - mean arrival
      - run
    * - LCLKA, ``func_a``
-     - 423.8 ps
-     - 90.1 ps
-     - 377.6 ps
-     - R10
+     - 418.8 ps
+     - 79.5 ps
+     - 375.5 ps
+     - R13
    * - LCLKB, ``func_b``
-     - 416.5 ps
-     - 94.9 ps
-     - 366.2 ps
-     - R10
+     - 422.5 ps
+     - 87.9 ps
+     - 374.2 ps
+     - R13
    * - FCLK, ``func_a`` and ``func_b``
-     - 297.3 ps
-     - 55.9 ps
-     - 268.5 ps
-     - R10
+     - 269.3 ps
+     - 49.0 ps
+     - 243.8 ps
+     - R13
 
-At the top's port registers, the sign-off clock check of R10 reads a mean
-arrival of 268.5 ps for FCLK at SS
-(200.5 ps at TT and 161.6 ps at FF)
-over the 541 FEC output registers, and 416.1 ps for SCLK in
-``shift``. The skew among those registers is at most
-10.5 ps in the functional modes and
-15.7 ps in ``shift``, against 50 ps and 250 ps allowed. The sample bus's port registers
+At the top's port registers, the sign-off clock check of R13 reads a mean
+arrival of 243.7 ps for FCLK at SS (182.2 ps at TT and 147.7 ps at FF) over
+the 541 FEC output registers, and 423.5 ps for SCLK in ``shift``. The skew
+among those registers is at most 5.6 ps in the functional modes and 16.9 ps in
+``shift``, against 50 ps and 250 ps allowed. The sample bus's port registers
 sit in the lanes, and their arrival is not reported apart from the others.
 
 Port timing
@@ -383,19 +382,19 @@ under 450 ps and asks for lock within one full search after the return.
      - shortest pulse (limit 450 ps)
      - run
    * - SS
-     - 487 ps
-     - R10
+     - 486 ps
+     - R13
    * - TT
-     - 489 ps
-     - R10
+     - 487 ps
+     - R13
    * - FF
-     - 492 ps
-     - R10
+     - 490 ps
+     - R13
 
 The relock is judged in the run with zero-delay cells that precedes each
 delayed run, on the same netlists. The longest relock after the
 return was 5.04 us against the 82.26 us of one full search in
-mode A (R10). Each switch ran with one seed, once in each direction.
+mode A (R13). Each switch ran with one seed, once in each direction.
 
 Scan
 ----
@@ -411,7 +410,7 @@ The scan flops are SDFH cells, which have only an inverted output, and no
 inverter stands between them. A chain with an even number of flops therefore
 returns its data true, and one with an odd number inverted.
 
-.. list-table:: Scan chains of the routed netlists (R10)
+.. list-table:: Scan chains of the routed netlists (R13)
    :header-rows: 1
 
    * - chains
@@ -482,19 +481,20 @@ from 545.5 to 2,593.6 ns, and then delivers frames with every lane locked from
      - layout
    * - searching
      - 16.28 mW
-     - 192.2 mW
+     - 191.6 mW
      - 0.335% / 0.317%
      - 1.505% / 1.611%
-     - R10
+     - R13
    * - locked
-     - 4.947 mW
-     - 158.7 mW
-     - 0.324% / 0.302%
-     - 1.364% / 1.200%
-     - R07 (lane), R08 (top)
+     - 4.849 mW
+     - 157.7 mW
+     - 0.321% / 0.316%
+     - 1.365% / 1.160%
+     - R13
 
-The lane of R07 and R08 still held the 12 report group flops that have since
-left it. The search state is the worse one at both levels.
+Both states were measured on the routed netlists of release 1.1 (R13), the
+locked one with the workload's locked window named on the sign-off command
+line. The search state is the worse one at both levels.
 
 Memory models
 -------------
@@ -506,8 +506,8 @@ macros' own delays, in place of the 5% on every other cell. These figures rest
 on the typical views and are estimates:
 
 - setup and hold of every path into and out of a macro at SS and FF, and with
-  them the 240 hold cells that the hold repair placed
-  before macro pins (R10)
+  them the 440 hold cells that the hold repair placed
+  before macro pins (R13)
 - the macros' share of the block power in both states, and the 4 mW and
   2 mW that the drop analysis assumes for them
 
@@ -520,8 +520,6 @@ macros are black boxes to the crossing check.
 Known limitations
 -----------------
 
-- The locked-state power and drop were measured on the layouts of R07 and
-  R08, not on those of R10 (Power and supply).
 - The Liberty views do not carry the bounds of ``lrst_n``, ``frst_n`` and
   ``mode_sel`` (Hand-off views). Their clock-to-output arcs would not carry
   the memory macros' 10% derate, should a port path ever pass a macro
@@ -534,13 +532,13 @@ Known limitations
   lane's 85, as the sign-off command draws them, and the kit has no antenna
   rules.
 - The mode switch ran with one seed and one switch each way per corner.
-- Two of the lane's 30 mutants survive its check in R10. One holds the
-  buffered check report's send condition at 0 (``visor_lane_report``). The
-  other changes slot 6's ``last_slot`` load value and is proved to change
-  nothing at the lane's ports (``make formal``). At the top one of 30
-  mutants survives (the FIFO register file's read enable held at 1), and two
-  of 20 control mutants (the lane's ``best_swap`` condition, proved to change
-  nothing at the ports, and a lag slot's ``window[4]`` inverted), in R10.
-- The lane's own testbench reaches every line of the lane (R10), but it runs
+- Two of the lane's 30 mutants survive its check in R13: the buffered check
+  report's send condition held at 0 (``visor_lane_report``) and slot 6's
+  ``last_slot`` load value. At the top every one of 30 mutants is caught, and
+  two of 20 control mutants survive (the lane's ``best_swap`` condition and a
+  lag slot's ``window[4]`` inverted). Each of the four is proved to change
+  nothing at the ports (``make formal``), and the mutant checks still count
+  them as survivors.
+- The lane's own testbench reaches every line of the lane (R13), but it runs
   as an extra bench, which a release does not count. The top's testbench
   alone reaches 96.7% of the lane's lines.
