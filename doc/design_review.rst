@@ -379,3 +379,123 @@ run R10, which covers every row.
      - the run ``resets,check_clear,fifo_resets``, which sign-off also runs on
        the synthesized and routed netlists from three random start states and
        from all ones, R10 of the top
+
+Release 1.0 review
+------------------
+
+Release 1.0 (the layouts of R10 and the release run R11) was reviewed with
+its README, run records, views check, constraints, placement script, the logs
+of a rebuild of its commit and the routed layout pictures. Each row gives a
+fault that the review could show, the fix made at its cause and the test or
+run that covers it. No fix eases a requirement, and the outlines, pins and RTL
+stayed as frozen. Both levels were then rebuilt from an empty build folder in
+run R13 and released in run R14, which cover every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - The README called release 1.0 signed off while two of the block's own
+       checks failed in R10 (the top's utilization at placement, 53.3%, and
+       the views check, input setup up to 114.8 ps optimistic), and
+       ``signoff/pending`` was empty. The block is signed off only when the
+       sign-off command passes at every level and every own check passes.
+     - high
+     - Each own check that fails now stands in ``signoff/pending`` under a
+       key without a colon, with its figure and cause, and the README says
+       that release 1.0 passed the sign-off command at both levels and is not
+       signed off. A row leaves the list when its check passes in a whole
+       ``make signoff`` run.
+     - ``signoff/pending`` and the README at each release, the own checks'
+       summary of R13
+   * - RR-2
+     - The top was placed at 53.3% of its rows against 52% and the check's
+       one point. Timing-driven global placement pulled the lane input
+       buffers from under their ports toward the lanes, and its first repair
+       pass buffered the ports' nets out to them. Moved back under the port
+       by legalization, each buffer kept those repair buffers as a detour
+       (``fe_data[498]``: eleven buffers and -201 ps at placement, a path
+       with margin once the tree is built). The placer also spread about
+       1,500 cells into the strip over lane 0, whose wires all pass one gap.
+     - high
+     - The lane input buffers are placed under their ports and held FIRM
+       through global placement, and a soft blockage over the strip above the
+       lanes leaves it to them. Rebuffer cells at placement fall from 8,731
+       (801.9 um2) to 8,273 (764.5 um2), length-limit buffers from 291 to 4,
+       and the top places at 52.2%. A study of the other causes named in the
+       review found no further area to take without a cost: without timing
+       repair in global placement the top placed at 44.9% but left 52 slew and
+       capacitance misses after routing, and the estimate's wire layers
+       changed the area by under 1%.
+     - ``make check-floorplan-visor_fsi`` and the cell areas by kind
+       (``make cell-areas-visor_fsi``) in R13, with setup and hold after
+       routing in the sign-off run of R13
+   * - RR-3
+     - The top's Liberty views read input setup up to 114.8 ps more
+       optimistic than flat timing at SS in mode A (212 front-end inputs over
+       the 80 ps margin), because the timing model was written without the
+       OCV derate, which it folds into its setup and hold arcs. The chip
+       would pass input paths that fail in the routed block.
+     - high
+     - The views' constraints carry the level's own derates (5%, and 10% on
+       the top's memory macros), which the model folds into its check arcs
+       and keeps out of its clock-to-output and clock tree arcs, as a small
+       case shows. The hand-off parasitics are extracted from the routed DEF
+       as sign-off extracts them, and each corner's view is written in a
+       session of its own. The integration notes say how the chip derates
+       the views without counting a derate twice.
+     - ``make check-views`` at SS, TT and FF in func_a and func_b at both
+       levels, ``make timing-model-derate`` (the small case) and its
+       ``-case``, views check of R10, R13
+   * - RR-4
+     - ``fifo_resets`` left four cases unrun (the line reset alone at the
+       first synchronizer stage and at the read, both resets together at the
+       write and at the second stage), and only the first reset of a run met
+       a random state.
+     - medium
+     - ``fifo_resets`` asserts each reset alone and both together in each of
+       the four cycles of a word's transfer into FCLK, twelve events in a
+       random order, each after random traffic, register values and an
+       unfinished packet, each followed by an access in the first cycle after
+       the release. The test starts with both resets overlapping in a random
+       order.
+     - the run ``resets,check_clear,fifo_resets`` on RTL in CI and on the
+       synthesized and routed netlists in R13; with the configuration
+       parser's framing left out of the line reset it fails
+   * - RR-5
+     - Three mutants survived on reasoning alone: the buffered check
+       report's send condition held at 0 (``visor_lane_report``, line 86),
+       the FIFO register file's read enable held at 1 and a lag slot's
+       ``window[4]`` inverted.
+     - medium
+     - The bench test ``fec_hold`` compares each subcarrier's ``fec_data``
+       with its last word in every FCLK cycle without ``fec_valid`` and
+       catches the read enable. The proofs ``report_link`` and
+       ``slot_window`` show that the other two change nothing at the
+       block's ports, each with a case that must fail. The design was not
+       changed, and the proved mutants still count as survivors in the
+       sign-off mutant check.
+     - the run ``model,idle_slots,fec_hold``, ``make formal`` and ``make
+       formal-case`` (six proofs), with commands and results in the record of
+       the mutant tests and proofs, R13
+   * - RR-6
+     - The locked-state power (lane 4.95 mW, block 158.7 mW) came from the
+       layouts of R07 and R08, not from the release it describes.
+     - low
+     - Both states are measured on the routed netlists of the release, with
+       the workload's locked window named on the sign-off command line.
+     - R13, in the integration notes and the specification (Power)
+   * - RR-7
+     - The test command took 23 minutes against an aim of about 20, with the
+       top's bench runs (about 600 s) waiting for the other steps.
+     - low
+     - The top's bench runs start first, beside the lane bench, synthesis,
+       equivalence and the early sign-offs, at four threads each. No test,
+       mutant or coverage bar was dropped.
+     - the test command's run time on the release commit, in the README
