@@ -25,6 +25,8 @@ R11   lane    release, SIGNOFF PASS  +37.0 ps    0          +11.8 ps  0         
 R11   top     release, SIGNOFF PASS  +71.6 ps    0          +3.4 ps   0          0          3,733
 R13   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0          0          3,991
 R13   top     GDS, SIGNOFF PASS      +65.6 ps    0          +10.9 ps  0          0          3,669
+R14   lane    release, SIGNOFF PASS  +37.0 ps    0          +11.8 ps  0          0          3,991
+R14   top     release, SIGNOFF PASS  +65.6 ps    0          +10.9 ps  0          0          3,669
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -67,6 +69,8 @@ Records:
   for release 1.1, whole runs SIGNOFF PASS and all 15 own checks passing; the
   top placed at 52.2% with its cell areas by kind against R10, and the
   locked-state power on the new layouts.
+- ``r14_release_1_1.rst``: the release bars on both levels, on the layouts of
+  R13.
 
 RTL freeze
 ----------

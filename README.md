@@ -14,19 +14,25 @@ func_a, func_b and shift.
 
 ![The routed top: four lanes at the west, lookahead macros and the FIFO column at the east](doc/images/visor_fsi_final_small.png)
 
-**Release 1.0 passed the sign-off command at both levels, and is not signed
-off.** The figures below come from commit `2cbba81`, built from a clean clone
-with an empty build folder: `make signoff` (run R10) and then the sign-off
-command with the release bars on both levels (run R11). Both levels end SIGNOFF
-PASS in func_a, func_b and shift at SS, TT and FF, in the whole runs and with
-the release bars. The block is signed off only when the sign-off command passes
-at every level and every own check passes, and two own checks failed in R10:
-the top's utilization at placement is 53.3% against 52% and the check's one
-point, and the Liberty views of the top read input setup up to 115 ps more
-optimistic than the routed netlists at SS in mode A, over the 80 ps margin on
-212 inputs. Both stand in `signoff/pending` with their figures and causes, and
-under [Known limitations](#known-limitations) with the other open points.
-The integrator's guide is `doc/integration.rst`.
+**Release 1.1, signed off.** The figures below come from commit `0cc4fbc`,
+built from a clean clone with an empty build folder: `make signoff` (run R13),
+which ended SIGNOFF PASS at both levels in func_a, func_b and shift at SS, TT
+and FF with all 15 own checks passing, and then `make release` (run R14),
+which ended SIGNOFF PASS at both levels with the release bars.
+`signoff/pending` is empty. The integrator's guide is `doc/integration.rst`.
+
+Release 1.1 takes the same RTL, outlines and pins as release 1.0 and mends
+what a review of 1.0 found. Release 1.0 (runs R10 and R11) passed the sign-off
+command at both levels but was not signed off, because two own checks failed:
+the top's utilization at placement (53.3%) and the views check (input setup up
+to 114.8 ps optimistic in the top's Liberty views). In 1.1 the lane input
+buffers are held under their ports through global placement, which places the
+top at 52.2%, and the views are written with the block's derates, which the
+timing model folds into its check arcs. The reset test between clocks now
+covers every reset at every step of a FIFO transfer from a random state, a new
+bench test and two proofs settle the surviving mutants, and the locked-state
+power was measured on the new layouts. The design review's release 1.0 table
+gives each fix.
 
 **RTL freeze.** The RTL is frozen at commit `bc6b1a6`. Two changes came later,
 each with its reason in its commit message: the lane's report group left the
@@ -39,40 +45,42 @@ The floorplan stops, rather than grow the die, when the cells no longer fit.
 ## Targets
 
 Figures come from the runs named, recorded in `runs/`. Setup is at SS with the
-5% derates, hold at FF, both on the parasitics that sign-off extracted. R10 is
-the closure rebuild, R11 the release run on the same layouts.
+5% derates, hold at FF, both on the parasitics that sign-off extracted. R13 is
+the rebuild of release 1.1 from commit `0cc4fbc`, R14 the release run on the
+same layouts.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput | 1 word a cycle | 1.0 words per cycle | R10, bench `+test=workload` |
+| throughput | 1 word a cycle | 1.0 words per cycle | R13, bench `+test=workload` |
 | pin to lookahead write | at most 7 cycles | 4 cycles for every sample word, asserted in every bench run | RTL assertion in `visor_fsi` |
 | accumulate loop | one cycle | one adder and one select in the loop | RTL, `visor_correlator` |
-| setup, lane | 0 at SS, all modes | +37.0 ps func_a, +231.4 ps func_b and shift | R10 |
-| hold, lane | 0 at FF | +11.8 ps | R10 |
-| setup, top | 0 at SS, all modes | +71.6 ps func_a, +128.8 ps func_b, +263.8 ps shift | R10 |
-| hold, top | 0 at FF | +3.4 ps (shift), +4.6 ps func_a | R10 |
-| setup, flat through both levels | 0 at SS | +37.0 ps func_a, +128.8 ps func_b, +242.1 ps shift | R10, `make flat-timing` |
-| hold, flat through both levels | 0 at FF | +5.7 ps func_a, +9.0 ps func_b, +5.5 ps shift | R10, `make flat-timing` |
-| front-end input delay | 400 ps (A), 530 ps (B) | in the constraints, met | R10 |
-| FEC output delay | 500 ps | in the constraints, met | R10 |
-| clock insertion through both levels (DR-8) | at most 600 ps at SS | LCLKA 423.8 ps (func_a), LCLKB 416.5 ps (func_b), FCLK 297.3 ps | R10, `make flat-timing` |
-| clock skew through both levels (DR-8) | at most 100 ps at SS | LCLKA 90.1 ps, LCLKB 94.9 ps, FCLK 55.9 ps | R10, `make flat-timing` |
-| clock slew | 60 ps | lane 26.0 ps, top 36.7 ps | R10 |
-| SLVT share | at most 35% at each level and overall | lane 5.7%, top 2.6%, overall 5.1% | R10, `make check-cells` |
-| size | about 114,000 placed cells and 16 SRAM macros | 128,753 cells placed and 135,214 routed (6,853 of them hold cells), 110,909 synthesized (lane 24,213, top 14,057), 16 macros | R10, `scripts/size_table.py` |
-| outline | lane at most 6,897 um2, top at most 52,218 um2 | 6,896.7 um2 and 52,217.6 um2, as frozen | R10 |
-| utilization, lane | 58% at placement | 58.7% (60.3% routed) | R10, `make check-floorplan-visor_lane` |
-| utilization, top | 52% at placement | **53.3%** (56.5% routed), over the check's one point | R10, `make check-floorplan-visor_fsi` |
-| plain channels between lanes | at most 12 um | 2.19 um | R10, `make check-routed` |
-| routing layers | lane M6, top M7 | lane M6, top M7 | R10 |
-| power, search state (judged) | none | lane 16.28 mW, block 192.2 mW at TT | R10 |
-| static IR drop, search state | 3% per rail (lane 1.0%, top 2.0%) | lane 0.33% VDD, 0.32% VSS; top 1.51% VDD, 1.61% VSS with the lanes searching | R10 |
-| scan | 20 chains, every chain returns its pattern | 20 chains, 17,506 flops, all returned; longest chain 1,007 flops | R10, `make scan-shift-top` |
-| mode switch in a netlist simulation | no pulse under 450 ps, relock within one full search | shortest pulse 487 ps with SS delays, 489 ps with TT, 492 ps with FF; relock 5.04 us against 82.26 us | R10, `make mode-switch` |
-| control outputs after reset (DR-3) | never unknown | 0 unknown in 3,694 samples | R10, `make fourstate` |
-| coverage | 90% of lines and branches | lane 100%, 100% (96.7%, 94.8% by the design's bench alone, which binds at a release); top 98.4%, 97.7% | R10, R11 |
-| mutants | 85%, control 70% | lane 93.3%, 100% (90%, 85% by the design's bench alone); top 96.7%, 90% | R10, R11 |
-| Liberty views against flat timing | within the derate and uncertainty margin | no arc missing, every port with a port delay within the margin: at most +52.8 ps at the top and +26.3 ps at the lane (setup at SS, mode A), with the views written with the block's derates on sign-off's wires (R10 gave +114.8 ps, 212 inputs over) | views check of R10, `make check-views`, `make timing-model-derate` |
+| setup, lane | 0 at SS, all modes | +37.0 ps func_a, +242.1 ps func_b and shift | R13 |
+| hold, lane | 0 at FF | +11.8 ps | R13 |
+| setup, top | 0 at SS, all modes | +65.6 ps func_a, +200.1 ps func_b, +280.4 ps shift | R13 |
+| hold, top | 0 at FF | +10.9 ps func_b, +12.4 ps func_a and shift | R13 |
+| setup, flat through both levels | 0 at SS | +37.0 ps func_a, +111.2 ps func_b, +242.1 ps shift | R13, `make flat-timing` |
+| hold, flat through both levels | 0 at FF | +12.4 ps func_a, +10.9 ps func_b, +12.4 ps shift | R13, `make flat-timing` |
+| front-end input delay | 400 ps (A), 530 ps (B) | in the constraints, met | R13 |
+| FEC output delay | 500 ps | in the constraints, met | R13 |
+| clock insertion through both levels (DR-8) | at most 600 ps at SS | LCLKA 418.8 ps (func_a), LCLKB 422.5 ps (func_b), FCLK 269.3 ps | R13, `make flat-timing` |
+| clock skew through both levels (DR-8) | at most 100 ps at SS | LCLKA 79.5 ps, LCLKB 87.9 ps, FCLK 49.0 ps | R13, `make flat-timing` |
+| clock slew | 60 ps | lane 26.0 ps, top 24.0 ps | R13 |
+| SLVT share | at most 35% at each level and overall | lane 5.7%, top 2.9%, overall 5.1% | R13, `make check-cells` |
+| size | about 114,000 placed cells and 16 SRAM macros | 127,910 cells placed and 134,221 routed (6,813 of them hold cells), 110,921 synthesized (lane 24,213, top 14,069), 16 macros | R13, `scripts/size_table.py` |
+| outline | lane at most 6,897 um2, top at most 52,218 um2 | 6,896.7 um2 and 52,217.6 um2, as frozen | R13 |
+| utilization, lane | 58% at placement | 58.7% (60.3% routed) | R13, `make check-floorplan-visor_lane` |
+| utilization, top | 52% at placement | 52.2% (55.5% routed); R10 gave 53.3% | R13, `make check-floorplan-visor_fsi` |
+| plain channels between lanes | at most 12 um | 2.19 um | R13, `make check-routed` |
+| routing layers | lane M6, top M7 | lane M6, top M7 | R13 |
+| power, search state (judged) | none | lane 16.28 mW, block 191.6 mW at TT | R13 |
+| power, locked state | none | lane 4.85 mW, block 157.7 mW at TT; top drop 1.37% VDD, 1.16% VSS | R13, workload's locked window |
+| static IR drop, search state | 3% per rail (lane 1.0%, top 2.0%) | lane 0.33% VDD, 0.32% VSS; top 1.51% VDD, 1.61% VSS with the lanes searching | R13 |
+| scan | 20 chains, every chain returns its pattern | 20 chains, 17,506 flops, all returned; longest chain 1,007 flops | R13, `make scan-shift-top` |
+| mode switch in a netlist simulation | no pulse under 450 ps, relock within one full search | shortest pulse 486 ps with SS delays, 487 ps with TT, 490 ps with FF; relock 5.04 us against 82.26 us | R13, `make mode-switch` |
+| control outputs after reset (DR-3) | never unknown | 0 unknown in 3,694 samples | R13, `make fourstate` |
+| coverage | 90% of lines and branches | lane 100%, 100% (96.7%, 94.8% by the design's bench alone, which binds at a release); top 98.4%, 97.7% | R13, R14 |
+| mutants | 85%, control 70% | lane 93.3%, 100% (90%, 85% by the design's bench alone); top 100%, 90% | R13, R14 |
+| Liberty views against flat timing | within the derate and uncertainty margin | no arc missing, every port with a port delay within the margin: at most +33.5 ps at the top and +26.3 ps at the lane (setup at SS, mode A); R10 gave +114.8 ps, 212 inputs over | R13, `make check-views`, `make timing-model-derate` |
 
 Each own check named in the last column is seen to fail on a bad input by its
 `-case` target (`make flat-timing-case`, `check-cells-case`,
@@ -82,37 +90,26 @@ Each own check named in the last column is seen to fail on a bad input by its
 
 ## Known limitations
 
-- The top is placed at 53.3% of its free rows against the specification's
-  52% (R10). The even scan chains took 282 more repair buffers on their
-  longer hops than the chains of R08 (52.7%). `make check-floorplan-visor_fsi`
-  fails on it.
-- The Liberty views of R10 read input setup slack up to 115 ps more
-  optimistic than the routed netlists at SS in mode A (212 front-end inputs
-  over the 80 ps margin), because they were written without the 5% derate,
-  which the chip cannot add to setup and hold arcs. The flow now writes them
-  with the block's derates and on sign-off's wires, and on the R10 layouts
-  `make check-views` then passes at both levels (views check of R10). Ports
-  with a bound alone (`lrst_n`, `frst_n`, `mode_sel` at the top) are not
-  carried by the views.
-- Hold at the top is thin: +3.4 ps in shift and +4.6 ps in func_a at FF in
-  sign-off, +5.5 ps flat (R10).
-- The LCLKB skew through both levels is 94.9 ps against the 100 ps of DR-8.
-- Surviving mutants (R10): the FIFO register file's read enable held at 1
-  now fails the bench test `fec_hold`. The buffered check report's metric
-  (`visor_lane_report`, line 86), a lag slot's `window[4]` inverted, slot 6's
-  `last_slot` load value and the lane's `best_swap` condition are proved to
-  change nothing at the block's ports (`make formal`), so the mutant checks
-  still count these four as survivors. The mutant checks have not been run
-  since R10 and R11, so the figures above are theirs (`runs/mutant_proofs.rst`).
+- The Liberty views do not carry the bounds of the ports that have a bound
+  alone (`lrst_n`, `frst_n`, `mode_sel` at the top), and the views check
+  reports those ports apart without judging them.
+- Hold at the top is thin: +10.9 ps in func_b at FF, in sign-off and in
+  flat timing (R13).
+- Four mutants survive the mutant checks in R13: in the lane the buffered
+  check report's send condition held at 0 (`visor_lane_report`, line 86) and
+  slot 6's `last_slot` load value, at the top the control mutants of the
+  lane's `best_swap` condition and a lag slot's `window[4]` inverted. `make
+  formal` proves each of the four to change nothing at the block's ports, so
+  no test can catch them there, and the mutant checks still count them as
+  survivors (`runs/mutant_proofs.rst`).
 - The lane testbench (`tb/visor_lane_tb.sv`) reaches every line of the lane,
   but it runs as an extra bench, so it does not count at a release and does
   not run on the lane's netlists.
-- `fifo_resets` asserts each reset alone and both together at every step of
-  one FIFO transfer, after random traffic and register writes, but lane 0 is
-  always locked with no more than one word in its FIFO and the other FIFOs are
-  empty. The bench never sets the block's flops, so only the first reset of a
-  run can meet an arbitrary state, and in the sign-off runs that state is
-  random only on the netlists (the RTL runs start from zeros).
+- `fifo_resets` meets each reset in a random state that traffic and register
+  writes reach, not an arbitrary one, because the bench never sets the
+  block's flops. The word in flight at each reset is a lone word in lane 0's
+  FIFO. In the sign-off runs the flops start from random values only on the
+  netlists (the RTL runs start from zeros).
 - With the simulator's random initial values, the design's own assertions can
   fire in the first cycles of a run, before the reset sequence has cleared the
   registers they read. On RTL, `visor_lane_schedule` (line 195) or the FIFO's
@@ -122,18 +119,21 @@ Each own check named in the last column is seen to fail on a bad input by its
   netlist of release 1.0 at simulator seed 4. The seeds that sign-off uses
   (1 to 3 and all ones) pass.
 - Training words of different IDs can reach THRESH against each other where
-  they overlap in part (IDs 3 and 4 reach 6,528 against 6,144 in a model of
-  the specification's metric, not in a run of the design). A lane that
-  searches for an ID that is not on the line could then form a false
-  candidate. The search-state workload picks IDs that stay below THRESH.
-- The lock-state power figures (lane 4.95 mW, block 158.7 mW) were measured
-  on the layouts of R07 and R08, not on R10.
+  they overlap in part. The scan of R12, in the reference model with the
+  design's metric, gives 6,528 against the reset value of 6,144 for IDs 3 and
+  4 from the training symbols alone, and up to 8,640 with random payload. A
+  lane that searches for an ID that is not on the line, or for a neighbour of
+  the ID it carries, can then lock to the wrong ID. The search-state workload
+  picks IDs that stay below THRESH. Until THRESH is raised, set it above the
+  cross metric as the specification (Search threshold) gives.
 - The three SPEF files of each level come from one extraction, since the kit
   has one set of extraction rules.
 - The top's drc check ran the deck on 107 of the die's 532 windows, as the
   sign-off command draws them.
 - The lookahead and FIFO macros have typical-only timing views, so paths
   through them are estimates, and the kit has no antenna rules.
+- The mode switch ran one seed and one switch in each direction at each
+  corner.
 - The four lane instances in `visor_fsi.sv` are written out, and the lane's
   and top's clock-tree and routing scripts repeat some steps.
 
@@ -159,7 +159,8 @@ checkout, with the hand-off views, runs the sign-off command on the lane and
 then on the top, and then the project's own checks, each of which reports its
 own verdict. `make signoff SIGNOFF_FLAGS=--record` also writes the runs'
 figures to `runs/signoff.csv`. `make release` then runs the sign-off command
-with the release bars on both levels. `make views` writes the
+with the release bars on both levels. On this machine `make signoff` took 84
+minutes and `make release` 45 (R13 and R14). `make views` writes the
 hand-off views of both levels (GDS, LEF, netlist, SDC per mode, SPEF and
 Liberty per corner). `make check-views` times the Liberty views of both
 levels under their port constraints against the flat timing of the routed
