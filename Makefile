@@ -352,3 +352,35 @@ versions:
 # Remove only what this Makefile writes, since build/ may be shared.
 clean:
 	rm -rf $(addprefix build/,$(LEVELS) signoff sim fourstate test)
+
+# Functional ECO sources: a copy of the frozen sources with the patches of eco/ applied
+ECO_SOURCE := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests design.json designs
+
+# the bench tests that the patches add, each run alone; each must fail on the frozen RTL
+ECO_NEW_RUNS := "+test=cross_ids" "+test=cross_pairs" "+test=cross_ids +seed=2" "+test=cross_pairs +seed=2"
+
+.PHONY: eco-source eco-bench eco-bench-fails
+eco-source:
+	@[ -n "$(ECO_PATCHES)" ] || { echo "eco-source: FAIL no patch in eco/"; exit 1; }
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  if ! patch -d $(ECO_SOURCE) -p1 --batch --forward --fuzz=0 --dry-run < $$patch > build/eco/patch.log 2>&1; then \
+	    echo "eco-source: FAIL $$patch does not apply to the frozen sources"; cat build/eco/patch.log; \
+	    rm -rf $(ECO_SOURCE); exit 1; \
+	  fi; \
+	  patch -d $(ECO_SOURCE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	  echo "eco-source: applied $$patch"; \
+	done
+
+# every run of the patched bench on the patched RTL
+eco-bench: eco-source scripts/eco_bench.sh
+	bash scripts/eco_bench.sh $(ECO_SOURCE) build/eco/bench pass
+
+# the new tests of the patched bench on the frozen RTL
+eco-bench-fails: eco-source scripts/eco_bench.sh
+	@rm -rf build/eco/frozen_rtl && cp -r $(ECO_SOURCE) build/eco/frozen_rtl
+	@rm -rf build/eco/frozen_rtl/rtl && cp -r rtl build/eco/frozen_rtl/
+	bash scripts/eco_bench.sh build/eco/frozen_rtl build/eco/bench_frozen_rtl fail $(ECO_NEW_RUNS)
