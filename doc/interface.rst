@@ -231,7 +231,7 @@ Registers
    * - ``0x01``
      - THRESH
      - 16
-     - 6144
+     - 10368
      - a report counts as a hit when its metric is at or above THRESH
    * - ``0x02``
      - MISS_LIMIT
@@ -253,6 +253,25 @@ Registers
 LANE_EN and ID_MASK control the search only. Every lane forwards its samples and
 configuration words whatever its LANE_EN bit. The registers have no read path.
 When each new value takes effect is given under Collisions.
+
+THRESH resets to 10,368 from release 1.2, which is ``216*A`` for a training
+amplitude ``A`` of 48 at the lane input. Release 1.1 reset it to 6,144, half
+the matched metric, and a lane could then lock to another ID where the two
+training words overlap in part (Visor-FSI specification, Search threshold). A window
+that matches its training word gives ``256*A``, so THRESH must follow the
+amplitude that the front end delivers:
+
+- Write THRESH to ``216*A`` when the training amplitude is not 48.
+- A lane finds its own ID while its amplitude is at least 27/32 of the ``A``
+  for which THRESH was written, and the worst partial overlap keeps the
+  chance of a false lock under ``1e-8`` per pass while the amplitude is at
+  most 1.2 times ``A``. Write THRESH again when the amplitude leaves that
+  range.
+- A matched window at amplitude 40 or less stays below 10,368, so a setup
+  that relied on the reset value at such amplitudes must now write THRESH.
+
+Nothing else changes at the ports. The search schedule and its time, the
+relock after a mode switch and every other register are as in release 1.1.
 
 Lane ports
 ----------
