@@ -257,9 +257,9 @@ When each new value takes effect is given under Collisions.
 THRESH resets to 10,368 from release 1.2, which is ``216*A`` for a training
 amplitude ``A`` of 48 at the lane input. Release 1.1 reset it to 6,144, half
 the matched metric, and a lane could then lock to another ID where the two
-training words overlap in part (Visor-FSI specification, Search threshold). A window
-that matches its training word gives ``256*A``, so THRESH must follow the
-amplitude that the front end delivers:
+training words overlap in part (Visor-FSI specification, Search threshold).
+A window that matches its training word gives ``256*A``, so THRESH must
+follow the amplitude that the front end delivers:
 
 - Write THRESH to ``216*A`` when the training amplitude is not 48.
 - A lane finds its own ID while its amplitude is at least 27/32 of the ``A``
