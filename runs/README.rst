@@ -71,6 +71,10 @@ Records:
   locked-state power on the new layouts.
 - ``r14_release_1_1.rst``: the release bars on both levels, on the layouts of
   R13.
+- ``eco_thresh_bench.rst``: the bench of the THRESH ECO patch on its copy of
+  the sources (12 runs pass) and its two new tests on the release 1.1 RTL,
+  where each fails on a lane locked to an ID that it does not carry. No
+  layout was built.
 
 RTL freeze
 ----------
