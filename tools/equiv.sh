@@ -10,21 +10,27 @@ wall=${EQUIV_WALL_S:-1800}
 root=$(pwd)
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 lib_dir=$platform/lib/NLDM
-synth=build/$level/1_synth.v
+# EQUIV_DESIGN, EQUIV_SYNTH, EQUIV_INCLUDE and EQUIV_WORK take another copy of the RTL and its
+# synthesis, such as an ECO's; the synthesis stages lie beside the netlist.
+synth=${EQUIV_SYNTH:-build/$level/1_synth.v}
+stages=$(dirname "$synth")/synth_stages
+include=${EQUIV_INCLUDE:-rtl}
 
 case $level in
   visor_lane) design=designs/visor_lane.json; clocks="'lclka', 'lclkb', 'sclk'" ;;
   visor_fsi) design=design.json; clocks="'lclka', 'lclkb', 'fclk', 'sclk'" ;;
   *) echo "equiv: unknown level $level"; exit 1 ;;
 esac
+design=${EQUIV_DESIGN:-$design}
 for file in "$netlist" "$synth"; do
   [ -f "$file" ] || { echo "equiv: no netlist $file"; exit 1; }
 done
-[ -d "build/$level/synth_stages" ] || { echo "equiv: no synthesis stages in build/$level/synth_stages"; exit 1; }
+[ -f "$design" ] || { echo "equiv: no design file $design"; exit 1; }
+[ -d "$stages" ] || { echo "equiv: no synthesis stages in $stages"; exit 1; }
 
 # The checker refuses paths through links and inputs in its own folder, so each job runs in the real
 # build folder with its inputs one level below.
-work=$(readlink -f build)/$level/${EQUIV_FOLDER:-equiv}
+work=$(readlink -m "${EQUIV_WORK:-build/$level/${EQUIV_FOLDER:-equiv}}")
 rm -rf "$work"
 mkdir -p "$work/rtl/in" "$work/layout/in"
 
@@ -64,6 +70,30 @@ open(target, "w").write(text[:match.start()] + header + body)
 PYTHON
 }
 
+# Make the scan lock-up latches of a layout's netlist copy transparent. They lie on the scan path alone,
+# which scan_en at 0 cuts, and have no partner in the synthesized netlist.
+open_lockup_latches() {
+  python3 - "$1" <<'PYTHON'
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+
+
+def transparent(match):
+    pins = dict(re.findall(r"\.(\w+)\s*\(\s*(\S+?)\s*\)", match[0]))
+    if "D" not in pins or "Q" not in pins:
+        sys.exit(f"equiv: lock-up latch without D or Q in {path}: {match[0].strip()}")
+    return f" assign {pins['Q']} = {pins['D']};\n"
+
+
+text, count = re.subn(r"^\s*\w+\s+\\?scan_lockup_\S*\s*\(.*?\);[ \t]*\n", transparent, text, flags=re.S | re.M)
+open(path, "w").write(text)
+print(f"equiv: {count} scan lock-up latches made transparent in {path}")
+PYTHON
+}
+
 # fill a job template and run it; only exit 0 passes
 prove() {
   local name=$1 template=$2
@@ -83,7 +113,7 @@ echo "equiv: reference of $level"
 read -r -a rtl_files <<< "$(python3 scripts/design_info.py "$design" files)"
 box_flags=()
 [ "$level" = visor_fsi ] && box_flags=(--blackbox visor_lane)
-gatesyn ref --top "$level" "${lib_flags[@]}" "${box_flags[@]}" -I rtl --ignore-assertions \
+gatesyn ref --top "$level" "${lib_flags[@]}" "${box_flags[@]}" -I "$include" --ignore-assertions \
   --remove-port scan_out --findings "$work/rtl/in/ref.findings" -o "$work/rtl/in/ref.v" "${rtl_files[@]}" \
   > "$work/ref.log" 2>&1 || { echo "equiv: the reference failed, see $work/ref.log"; exit 1; }
 
@@ -98,7 +128,7 @@ fi
 # netlist is proved against the synthesized one register by register, which closes the chain.
 echo "equiv: $synth against the RTL of $level ($threads threads, at most $wall s a step)"
 strip_scan_out "$synth" "$work/rtl/in/net.v" || exit 1
-cp -r "build/$level/synth_stages" "$work/rtl/in/stages"
+cp -r "$stages" "$work/rtl/in/stages"
 prove rtl equiv_rtl.yaml -e "s|@GOLDEN_X@|$golden_x|"
 status=$?
 
@@ -106,6 +136,7 @@ if [ $status -eq 0 ] && [ "$(readlink -f "$netlist")" != "$(readlink -f "$synth"
   echo "equiv: $netlist against $synth"
   strip_scan_out "$synth" "$work/layout/in/synth.v" || exit 1
   strip_scan_out "$netlist" "$work/layout/in/net.v" || exit 1
+  open_lockup_latches "$work/layout/in/net.v" || exit 1
   cp "$work/rtl/in/ref.v.boxes" "$work/layout/in/boxes.v"
   ignored=$(grep -oE '\b(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*_ASAP7_75t_(R|L|SL)\b' "$work/layout/in/net.v" | sort -u \
             | sed "s/.*/'&'/" | paste -sd, - | sed 's/,/, /g')

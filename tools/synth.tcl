@@ -8,7 +8,8 @@ if {$level ni {visor_lane visor_fsi}} {
   exit 1
 }
 
-set out build/$level
+# SYNTH_OUT, SYNTH_DESIGN and SYNTH_INCLUDE take another copy of the RTL, such as an ECO's
+set out [expr {[info exists env(SYNTH_OUT)] ? $env(SYNTH_OUT) : "build/$level"}]
 file mkdir $out
 set platform [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -29,6 +30,9 @@ proc design_files {path} {
 }
 
 set design_json [expr {$level eq "visor_lane" ? "designs/visor_lane.json" : "design.json"}]
+if {[info exists env(SYNTH_DESIGN)]} {
+  set design_json $env(SYNTH_DESIGN)
+}
 set rtl_files [design_files $design_json]
 puts "synth: $level, [llength $rtl_files] RTL files, Vt $vt_list, $threads threads"
 
@@ -77,7 +81,8 @@ set_design_rules -same_polarity
 set_thread_count $threads
 
 # read the RTL, lane as a black box at the top
-set rtl_options [list -top $level -include rtl -ignore_assertions]
+set include [expr {[info exists env(SYNTH_INCLUDE)] ? $env(SYNTH_INCLUDE) : "rtl"}]
+set rtl_options [list -top $level -include $include -ignore_assertions]
 if {$level eq "visor_fsi"} {
   lappend rtl_options -blackbox visor_lane
 }
