@@ -1,7 +1,8 @@
 # Slow and fast corners of one level
 
 set level $::env(LEVEL)
-set build build/$level
+# BUILD_DIR names another layout folder of the level, such as an ECO's
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func_a"}]
 source flow/$level.cfg.tcl

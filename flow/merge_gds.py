@@ -5,8 +5,9 @@ import sys
 
 import klayout.db as db
 
+# A second argument names another build folder of the level, such as an ECO's
 level = sys.argv[1]
-build = os.path.join("build", level)
+build = sys.argv[2] if len(sys.argv) > 2 else os.path.join("build", level)
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 lef_folder = os.path.join(platform, "lef")
 cell_lefs = [os.path.join(lef_folder, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
