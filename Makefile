@@ -12,9 +12,16 @@ SIM_THREADS := 4
 EQUIV_THREADS := 4
 SIGNOFF_CORES := 4
 
+# Final layout of the top and its sign-off run, which the views and own checks read. An ECO's layout is
+# checked with LAYOUT_TOP=build/visor_fsi_eco/6_final SIGNOFF_TOP=build/signoff/visor_fsi-eco.
+LAYOUT_TOP ?= build/visor_fsi/6_final
+SIGNOFF_TOP ?= build/signoff/visor_fsi
+top_folder = $(patsubst %/,%,$(dir $(LAYOUT_TOP)))
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/eco.mk
 
 LEVEL ?= visor_lane
 LEVELS := visor_lane visor_fsi
@@ -32,7 +39,9 @@ LANE_PLACED_DEF := build/visor_lane/3_place.def
 LANE_PLACED_NETLIST := build/visor_lane/3_place.v
 final_def = build/$(1)/6_final.def
 final_gds = build/$(1)/6_final.gds
-views_of = $(addprefix build/$(1)/views/$(1),.gds .lef .v _SS.spef _TT.spef _FF.spef _func_a.sdc _func_b.sdc _shift.sdc _SS.lib _TT.lib _FF.lib)
+layout_folder_visor_lane = build/visor_lane
+layout_folder_visor_fsi = $(top_folder)
+views_of = $(addprefix $(layout_folder_$(1))/views/$(1),.gds .lef .v _SS.spef _TT.spef _FF.spef _func_a.sdc _func_b.sdc _shift.sdc _SS.lib _TT.lib _FF.lib)
 
 # Checks of the bench runs: coverage and mutants run with them in CI
 BENCH_CHECKS := lock,design,bench,coverage,mutants
@@ -111,10 +120,11 @@ formal:
 formal-case:
 	bash formal/prove.sh case
 
-# four-state run: no control output unknown after reset
+# four-state run: no control output unknown after reset, on the RTL of FOURSTATE_DESIGN
+FOURSTATE_DESIGN ?= $(design_visor_fsi)
 fourstate:
 	@mkdir -p build/fourstate
-	@printf '%s\n' $(call rtl_files,visor_fsi) tb/models/*.sv tb/cells/*.sv tb/visor_fourstate_tb.sv > build/fourstate/files.f
+	@printf '%s\n' $(shell python3 scripts/design_info.py $(FOURSTATE_DESIGN) files) tb/models/*.sv tb/cells/*.sv tb/visor_fourstate_tb.sv > build/fourstate/files.f
 	$(SIM) -f build/fourstate/files.f --top visor_fourstate_tb $(FOURSTATE_ARGS) > build/fourstate/run.log 2>&1; \
 	  status=$$?; grep "^fourstate:\|FOURSTATE\|^ERROR" build/fourstate/run.log | head -n 20; \
 	  [ $$status -eq 0 ] && grep -qx "FOURSTATE PASS" build/fourstate/run.log && ! grep -q "FOURSTATE FAIL" build/fourstate/run.log
@@ -145,7 +155,7 @@ check-placed: $(LANE_PLACED) scripts/check_placed.tcl
 
 # Flat timing of both routed levels from their sign-off runs
 FLAT_LANE ?= build/signoff/visor_lane
-FLAT_TOP ?= build/signoff/visor_fsi
+FLAT_TOP ?= $(SIGNOFF_TOP)
 
 .PHONY: flat-timing flat-timing-case
 flat-timing: scripts/flat_timing.sh scripts/flat_timing.tcl $(wildcard constraints/visor_flat_*.sdc)
@@ -169,7 +179,7 @@ flat-timing-case: scripts/flat_timing.sh scripts/flat_timing.tcl tests/cases/fla
 
 # Liberty views of both levels against the flat timing of the routed netlists
 VIEWS_LANE ?= build/visor_lane/views
-VIEWS_TOP ?= build/visor_fsi/views
+VIEWS_TOP ?= $(top_folder)/views
 check_views_files = scripts/check_views.sh scripts/check_views.tcl scripts/check_views.py constraints/visor_views_check.sdc
 
 .PHONY: check-views check-views-case
@@ -256,7 +266,7 @@ release:
 
 # SLVT share of each routed level and of the top with its four lanes
 routed_def_visor_lane ?= $(call final_def,visor_lane)
-routed_def_visor_fsi ?= $(call final_def,visor_fsi)
+routed_def_visor_fsi ?= $(LAYOUT_TOP).def
 
 .PHONY: check-cells check-cells-case check-routed check-routed-case
 check-cells: $(routed_def_visor_lane) $(routed_def_visor_fsi) scripts/check_cells.py
@@ -296,11 +306,11 @@ check-routed-case: $(routed_def_visor_lane) scripts/check_floorplan.tcl tests/ca
 	grep "signal nets above M5" build/targets/check_routed_case.log
 
 # Mode switch on the routed netlists of both levels, with the parasitics from sign-off, at every corner
-MODE_SWITCH_TOP ?= build/visor_fsi/6_final.v
+MODE_SWITCH_TOP ?= $(LAYOUT_TOP).v
 MODE_SWITCH_LANE ?= build/visor_lane/6_final.v
 MODE_SWITCH_PARASITICS ?= build/signoff
 MODE_SWITCH_CORNERS ?= SS TT FF
-mode_switch_spef = $(MODE_SWITCH_PARASITICS)/visor_fsi/parasitics/$(1).spef $(MODE_SWITCH_PARASITICS)/visor_lane/parasitics/$(1).spef
+mode_switch_spef = $(SIGNOFF_TOP)/parasitics/$(1).spef $(MODE_SWITCH_PARASITICS)/visor_lane/parasitics/$(1).spef
 mode_switch_inputs = $(MODE_SWITCH_TOP) $(MODE_SWITCH_LANE) $(call mode_switch_spef,SS)
 
 .PHONY: mode-switch mode-switch-case
@@ -353,34 +363,3 @@ versions:
 clean:
 	rm -rf $(addprefix build/,$(LEVELS) signoff sim fourstate test)
 
-# Functional ECO sources: a copy of the frozen sources with the patches of eco/ applied
-ECO_SOURCE := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model tests design.json designs
-
-# the bench tests that the patches add, each run alone; each must fail on the frozen RTL
-ECO_NEW_RUNS := "+test=cross_ids" "+test=cross_pairs" "+test=cross_ids +seed=2" "+test=cross_pairs +seed=2"
-
-.PHONY: eco-source eco-bench eco-bench-fails
-eco-source:
-	@[ -n "$(ECO_PATCHES)" ] || { echo "eco-source: FAIL no patch in eco/"; exit 1; }
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	@cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	  if ! patch -d $(ECO_SOURCE) -p1 --batch --forward --fuzz=0 --dry-run < $$patch > build/eco/patch.log 2>&1; then \
-	    echo "eco-source: FAIL $$patch does not apply to the frozen sources"; cat build/eco/patch.log; \
-	    rm -rf $(ECO_SOURCE); exit 1; \
-	  fi; \
-	  patch -d $(ECO_SOURCE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	  echo "eco-source: applied $$patch"; \
-	done
-
-# every run of the patched bench on the patched RTL
-eco-bench: eco-source scripts/eco_bench.sh
-	bash scripts/eco_bench.sh $(ECO_SOURCE) build/eco/bench pass
-
-# the new tests of the patched bench on the frozen RTL
-eco-bench-fails: eco-source scripts/eco_bench.sh
-	@rm -rf build/eco/frozen_rtl && cp -r $(ECO_SOURCE) build/eco/frozen_rtl
-	@rm -rf build/eco/frozen_rtl/rtl && cp -r rtl build/eco/frozen_rtl/
-	bash scripts/eco_bench.sh build/eco/frozen_rtl build/eco/bench_frozen_rtl fail $(ECO_NEW_RUNS)

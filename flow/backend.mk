@@ -47,7 +47,7 @@ scan-shift: build/visor_lane/6_final.v scripts/scan_shift.sh tb/visor_scan_shift
 	SIM="$(SIM)" bash scripts/scan_shift.sh build/visor_lane/6_final.v build/visor_lane/scan_shift
 
 # Scan shift through the 20 chains of the block, on the routed netlists of both levels
-SCAN_SHIFT_TOP ?= build/visor_fsi/6_final.v
+SCAN_SHIFT_TOP ?= $(LAYOUT_TOP).v
 SCAN_SHIFT_LANE ?= build/visor_lane/6_final.v
 
 .PHONY: scan-shift-top scan-shift-top-case

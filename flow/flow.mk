@@ -35,39 +35,40 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
 # Hand-off views of each level from its final layout. The lane's abstract and timing views are also what the
 # top is built and timed with. Timing views are written one corner a session from the views' constraints.
+# $(1) is the level and $(2) its layout folder, which an ECO of the level has of its own.
 define view_rules
-build/$(1)/views/$(1).lef: build/$(1)/6_final.odb flow/abstract.tcl
-	@mkdir -p build/$(1)/views
-	$$(call run_stage,$(1),abstract,abstract.tcl)
+$(2)/views/$(1).lef: $(2)/6_final.odb flow/abstract.tcl
+	@mkdir -p $(2)/views
+	@echo "abstract of $(notdir $(2))"
+	LEVEL=$(1) BUILD_DIR=$(2) $$(PNR) flow/abstract.tcl > $(2)/abstract.log 2>&1 || { tail -n 30 $(2)/abstract.log; exit 1; }
 
-build/$(1)/views/$(1)_%.lib: build/$(1)/6_final.odb build/$(1)/views/$(1)_%.spef flow/timing_model.tcl \
-    constraints/$(1)_views.sdc
-	@mkdir -p build/$(1)/views
-	@echo "timing view of $(1) at $$*"
-	LEVEL=$(1) MODE=views CORNER=$$* $$(PNR) flow/timing_model.tcl > build/$(1)/timing_model_$$*.log 2>&1 \
-	  || { tail -n 30 build/$(1)/timing_model_$$*.log; exit 1; }
+$(2)/views/$(1)_%.lib: $(2)/6_final.odb $(2)/views/$(1)_%.spef flow/timing_model.tcl constraints/$(1)_views.sdc
+	@mkdir -p $(2)/views
+	@echo "timing view of $(notdir $(2)) at $$*"
+	LEVEL=$(1) BUILD_DIR=$(2) MODE=views CORNER=$$* $$(PNR) flow/timing_model.tcl > $(2)/timing_model_$$*.log 2>&1 \
+	  || { tail -n 30 $(2)/timing_model_$$*.log; exit 1; }
 
-build/$(1)/views/$(1)_%.sdc: build/$(1)/6_final.odb flow/views.tcl $$(call layout_common,$(1))
-	@mkdir -p build/$(1)/views
-	LEVEL=$(1) MODE=$$* $$(PNR) flow/views.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -n 30 build/$(1)/views_$$*.log; exit 1; }
+$(2)/views/$(1)_%.sdc: $(2)/6_final.odb flow/views.tcl $$(call layout_common,$(1))
+	@mkdir -p $(2)/views
+	LEVEL=$(1) BUILD_DIR=$(2) MODE=$$* $$(PNR) flow/views.tcl > $(2)/views_$$*.log 2>&1 || { tail -n 30 $(2)/views_$$*.log; exit 1; }
 
 # Parasitics are extracted in OpenROAD from the DEF, as sign-off extracts them
-build/$(1)/views/$(1)_SS.spef build/$(1)/views/$(1)_TT.spef build/$(1)/views/$(1)_FF.spef &: build/$(1)/6_final.def \
+$(2)/views/$(1)_SS.spef $(2)/views/$(1)_TT.spef $(2)/views/$(1)_FF.spef &: $(2)/6_final.def \
     flow/parasitics.tcl flow/$(1).cfg.tcl
-	@mkdir -p build/$(1)/views
-	@echo "parasitics of $(1)"
-	LEVEL=$(1) openroad -no_splash -exit flow/parasitics.tcl > build/$(1)/parasitics.log 2>&1 \
-	  || { tail -n 30 build/$(1)/parasitics.log; exit 1; }
+	@mkdir -p $(2)/views
+	@echo "parasitics of $(notdir $(2))"
+	LEVEL=$(1) BUILD_DIR=$(2) openroad -no_splash -exit flow/parasitics.tcl > $(2)/parasitics.log 2>&1 \
+	  || { tail -n 30 $(2)/parasitics.log; exit 1; }
 
-build/$(1)/views/$(1).gds: build/$(1)/6_final.gds
+$(2)/views/$(1).gds: $(2)/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-build/$(1)/views/$(1).v: build/$(1)/6_final.v
+$(2)/views/$(1).v: $(2)/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),build/$(level))))
 
 # The view step must stop when a library of another corner is loaded (the top's fast view with the lane's
 # slow view), and on parasitics that leave a loaded driver out (the lane's without its first net, lclka)

@@ -5,7 +5,8 @@
 # and slew at the far end of such nets. The timing views are written on these files, so that they read
 # the wires that sign-off judges.
 set level $::env(LEVEL)
-set build build/$level
+# BUILD_DIR names another layout folder of the level, such as an ECO's
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set out [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 source flow/$level.cfg.tcl
