@@ -301,7 +301,7 @@ dict for {pin slacks} $slacks_after {
 # Write the change report
 set report [open $out/eco_changes.rpt w]
 puts $report "Reset value ECO of [join [lmap {register width old new} $reset_changes {format "%s %d to %d" $register $old $new}] {, }]"
-puts $report "mode $mode, slack in ps on extracted wires (setup at the slow corner, hold at the fast one)"
+puts $report "mode $mode, slack in ps on extracted wires, the worse of the slow and fast corners"
 puts $report ""
 puts $report "cells added: [llength $added]"
 foreach name $added {
