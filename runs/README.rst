@@ -87,3 +87,7 @@ the top (1.5:1, long edge north) and 160.650 x 42.930 um for each lane, which
 give 52.7% and 58.4% utilization at placement against the targets of 52% and
 58%. A later change under ``rtl/`` names its reason, a report, a review item or
 a failing test, in its commit message.
+- ``eco_thresh_trial.rst``: the layout ECO of THRESH's reset value tried end to
+  end on a build of the top with release 1.1's scripts: three gates, eight
+  nets, equivalence with the patched RTL, a partial sign-off and the own
+  checks on the ECO's layout.

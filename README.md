@@ -170,6 +170,20 @@ runs the bench in the simulator, `make fourstate` the four-state reset check.
 catch, and `make formal-case` shows each proof failing when one parameter
 makes it false.
 
+A functional change after release is made as an ECO on the released top,
+which stays as make rebuilds it. `make eco` applies the patches in `eco/` to a
+copy of the sources (`build/eco/src`), runs the ECO stage on the routed top
+(`flow/eco_thresh.tcl`, which changes the reset value of the registers listed
+in `flow/visor_fsi_eco.cfg.tcl`), merges its GDS into `build/visor_fsi_eco`,
+compares the slack of every endpoint with the start and proves the ECO's
+netlist against the patched RTL (`make eco-equiv-case` must fail against the
+frozen RTL). `make signoff-eco` then runs the sign-off command on
+`signoff/visor_fsi-eco.toml`, which holds all but the ECO's cells to the
+released database, and the own checks on the ECO's layout. Any own check or
+`make views` takes the ECO's layout with
+`LAYOUT_TOP=build/visor_fsi_eco/6_final SIGNOFF_TOP=build/signoff/visor_fsi-eco`.
+The tools that run each step are named in `tools/README.rst`.
+
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
