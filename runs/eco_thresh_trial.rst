@@ -33,7 +33,10 @@ change cannot be metal-only.
    nets routed again: 8
    routing violations: 0, antenna violations: 0
 
-The stage took 12 s on four threads, the GDS merge 12 s.
+The stage took 12 s on four threads, the GDS merge 12 s, and the whole of
+``make eco`` (copy and patch, stage, GDS, slack in three modes, synthesis of
+the patched copy and equivalence) 36 s. A second run of the stage wrote the
+same DEF and netlist.
 
 Neighbours routed anew
 ----------------------
@@ -116,6 +119,13 @@ goals                 the five ECO goals pass (cells added 3, removed, resized a
                       routed 8); the locked goals on bench throughput and die area error, since
                       this run measured neither
 parasitics            PASS, 3 of 3 (a run of its own, for the own checks below)
+rtl                   PASS, 6 of 6: the ECO's netlist against the patched RTL, by the command's
+                      own proof (second run, ``--only rtl,structure,crossings,placement,antenna,clocks``)
+structure             PASS, 7 of 7
+crossings             PASS, 15 of 15
+placement             PASS, 4 of 4
+clocks                PASS, 21 of 21
+antenna               N/A, the kit has no antenna rules
 ====================  ===========================================================================
 
 The first ``frozen`` run failed on the netlist and logic of the three THRESH
@@ -152,7 +162,10 @@ Not run
 -------
 
 A whole sign-off run of the ECO, so the bench, gate simulation, coverage,
-mutants, rtl, structure, crossings, placement, routing, antenna, grid, power,
-IR drop, DRC, LVS, clocks, levels and record checks were not run on it. The
+mutants, routing, grid, power, IR drop, DRC, LVS, corners, sdc, constrained,
+exceptions, levels, faults and record checks were not run on it, nor
+``make signoff-eco`` as one command. The ECO stage's own failure paths (a
+register missing from the layout, a cell that moved, a routing violation)
+were not seen to fail on a bad input. The
 bench tests of the new reset value were not run, and no run here shows the
 lane locking correctly with it.
