@@ -6,8 +6,8 @@ end, from the ECO stage to a partial sign-off and the own checks, before the
 release 1.1 run had finished. It started from a build of the top made with the
 scripts and inputs of release 1.1 from the same commit, copied into the work
 tree, and not from the release run's own database. The lane was the same
-layout as that build's (same DEF and GDS checksums as the lane sign-off run
-that was read). The RTL change was a one-line patch of ``THRESH_RESET`` in
+layout as that build's, and its whole sign-off run (same DEF and GDS
+checksums) was copied to ``build/signoff/visor_lane`` for the top's runs. The RTL change was a one-line patch of ``THRESH_RESET`` in
 ``rtl/visor_pkg.sv``, given with ``ECO_PATCHES``, because no patch stood in
 ``eco/`` yet. No bench change was made or run.
 
@@ -105,7 +105,7 @@ Sign-off command
 .. code-block:: text
 
    signoff run signoff/visor_fsi-eco.toml --only lock,frozen,goals,equiv,slack,electrical \
-       --out build/signoff/eco_try -j 4 -D lane_run=/var/cache/visor-fsi/build/signoff/visor_lane
+       --out build/signoff/eco_try -j 4 -D lane_run=build/signoff/visor_lane
 
 ====================  ===========================================================================
 check                 result
