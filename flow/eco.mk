@@ -12,7 +12,7 @@ ECO_CONFIG := signoff/visor_fsi-eco.toml
 ECO_SIGNOFF := build/signoff/visor_fsi-eco
 eco_copied := rtl tb tests model designs design.json
 
-.PHONY: eco eco-source eco-bench eco-bench-fails eco-layout eco-slack eco-synth eco-equiv eco-equiv-case signoff-eco
+.PHONY: eco eco-source eco-bench eco-bench-fails eco-layout eco-layout-case eco-slack eco-slack-case eco-synth eco-equiv eco-equiv-case signoff-eco
 
 eco: eco-source eco-layout eco-slack eco-equiv
 
@@ -56,24 +56,75 @@ $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v &: $(EC
 	  || { tail -n 30 $(ECO_BUILD)/6_eco.log; exit 1; }
 	@grep "^eco: \|^largest\|^cells \|^fill \|^nets \|^routing " $(ECO_BUILD)/6_eco.log
 
+# The stage must stop, before it changes anything, on a register bit that the layout lacks
+eco-layout-case: $(ECO_START) flow/eco_thresh.tcl tests/cases/eco_thresh_wide.cfg.tcl
+	@mkdir -p $(ECO_BUILD)/case_wide
+	@if LEVEL=visor_fsi ECO_OUT=$(ECO_BUILD)/case_wide ECO_SETTINGS=tests/cases/eco_thresh_wide.cfg.tcl \
+	    $(PNR) flow/eco_thresh.tcl > $(ECO_BUILD)/case_wide.log 2>&1; then \
+	  echo "eco-layout-case: the stage passed a register bit that the layout lacks"; exit 1; \
+	elif ! grep -m 1 "^eco: FAIL no flop for u_cfg_parser.thresh\[16\]" $(ECO_BUILD)/case_wide.log; then \
+	  echo "eco-layout-case: the stage failed without naming the bit"; tail -n 3 $(ECO_BUILD)/case_wide.log; exit 1; \
+	elif ls $(ECO_BUILD)/case_wide/6_final.* > /dev/null 2>&1; then \
+	  echo "eco-layout-case: the stage wrote a layout"; exit 1; \
+	fi
+
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/merge_gds.py build/visor_lane/6_final.gds
 	@echo "GDS of visor_fsi_eco"
 	$(PYTHON) flow/merge_gds.py visor_fsi $(ECO_BUILD) > $(ECO_BUILD)/6_gds.log 2>&1 || { tail -n 20 $(ECO_BUILD)/6_gds.log; exit 1; }
 
-# Endpoint slack of the release layout and the ECO's in each mode, and the largest change outside the cone
+# Endpoint slack of the release layout and the ECO's in each mode, and the largest change outside the cone.
+# The rerouted wires change the coupling of their neighbours by a little. A neighbour that the router took up
+# and routed anew moved a lane input by 23 ps in the first trial, so 5 ps tells the two apart.
 eco_modes := func_a func_b shift
+ECO_SLACK_LIMIT_PS := 5
+eco_slack = $(ECO_BUILD)/slack
+eco_slack_change = $(PYTHON) scripts/eco_slack_change.py $(1) $(eco_slack)/$(notdir $(eco_start_folder))_$(1).tsv \
+  $(2) $(ECO_BUILD)/eco_cone.txt $(ECO_SLACK_LIMIT_PS)
 
 eco-slack: $(ECO_BUILD)/6_final.odb flow/eco_slack.tcl scripts/eco_slack_change.py
-	@mkdir -p $(ECO_BUILD)/slack
+	@mkdir -p $(eco_slack)
 	@for mode in $(eco_modes); do \
 	  for layout in $(eco_start_folder) $(ECO_BUILD); do \
-	    table=$(ECO_BUILD)/slack/$$(basename $$layout)_$$mode; \
+	    table=$(eco_slack)/$$(basename $$layout)_$$mode; \
 	    LEVEL=visor_fsi BUILD_DIR=$$layout MODE=$$mode SLACK_TABLE=$$table.tsv $(PNR) flow/eco_slack.tcl > $$table.log 2>&1 \
 	      || { tail -n 20 $$table.log; exit 1; }; \
 	  done; \
-	  $(PYTHON) scripts/eco_slack_change.py $$mode $(ECO_BUILD)/slack/$(notdir $(eco_start_folder))_$$mode.tsv \
-	    $(ECO_BUILD)/slack/$(notdir $(ECO_BUILD))_$$mode.tsv $(ECO_BUILD)/eco_cone.txt || exit 1; \
-	done | tee $(ECO_BUILD)/slack/changes.txt
+	  $(call eco_slack_change,$$mode,$(eco_slack)/$(notdir $(ECO_BUILD))_$$mode.tsv) \
+	    || echo "eco-slack: FAIL the comparison in $$mode"; \
+	done | tee $(eco_slack)/changes.txt; \
+	! grep -q "FAIL" $(eco_slack)/changes.txt
+
+# The comparison must fail on an ECO table with an endpoint outside the cone 20 ps worse, with a slack that
+# is not a number and with an endpoint missing. It reads the func_a tables that eco-slack wrote.
+eco_slack_case_table = $(eco_slack)/case_$(1).tsv
+
+define eco_slack_case
+	@if $(call eco_slack_change,func_a,$(call eco_slack_case_table,$(1))) > $(eco_slack)/case_$(1).log 2>&1; then \
+	  echo "eco-slack-case: the comparison passed case $(1)"; exit 1; \
+	elif ! grep -m 1 "$(2)" $(eco_slack)/case_$(1).log; then \
+	  echo "eco-slack-case: case $(1) failed without '$(2)'"; tail -n 3 $(eco_slack)/case_$(1).log; exit 1; \
+	fi
+endef
+
+eco-slack-case: scripts/eco_slack_change.py
+	@for table in $(eco_slack)/$(notdir $(eco_start_folder))_func_a.tsv $(eco_slack)/$(notdir $(ECO_BUILD))_func_a.tsv \
+	    $(ECO_BUILD)/eco_cone.txt; do \
+	  [ -s $$table ] || { echo "eco-slack-case: FAIL no $$table, run make eco-slack first"; exit 1; }; \
+	done
+	@$(call eco_slack_change,func_a,$(eco_slack)/$(notdir $(ECO_BUILD))_func_a.tsv) > $(eco_slack)/case_unedited.log 2>&1 \
+	  || { echo "eco-slack-case: the unedited tables fail"; tail -n 3 $(eco_slack)/case_unedited.log; exit 1; }
+	@echo "eco-slack-case: unedited tables pass"
+	@endpoint=$$(grep -vxF -f $(ECO_BUILD)/eco_cone.txt <(cut -f1 $(eco_slack)/$(notdir $(ECO_BUILD))_func_a.tsv) \
+	    | grep -m 1 "^u_"); \
+	  awk -F'\t' -v OFS='\t' -v pin="$$endpoint" '$$1 == pin { $$2 -= 20 } { print }' \
+	    $(eco_slack)/$(notdir $(ECO_BUILD))_func_a.tsv > $(call eco_slack_case_table,worse); \
+	  awk -F'\t' -v OFS='\t' -v pin="$$endpoint" '$$1 == pin { $$3 = "n/a" } { print }' \
+	    $(eco_slack)/$(notdir $(ECO_BUILD))_func_a.tsv > $(call eco_slack_case_table,unparsed); \
+	  awk -F'\t' -v pin="$$endpoint" '$$1 != pin' $(eco_slack)/$(notdir $(ECO_BUILD))_func_a.tsv > $(call eco_slack_case_table,missing); \
+	  echo "eco-slack-case: cases edited at $$endpoint"
+	$(call eco_slack_case,worse,FAIL func_a setup)
+	$(call eco_slack_case,unparsed,is not a number)
+	$(call eco_slack_case,missing,1 gone)
 
 # synthesis of the patched RTL, the reference of the equivalence proof and of sign-off's equiv check
 eco-synth: $(ECO_BUILD)/synth/1_synth.v

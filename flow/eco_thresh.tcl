@@ -3,7 +3,8 @@
 set stage_input 6_final.odb
 set clock_tree_built 1
 source flow/corners.tcl
-source flow/visor_fsi_eco.cfg.tcl
+# ECO_SETTINGS names other settings, for the stage's failing case
+source [expr {[info exists ::env(ECO_SETTINGS)] ? $::env(ECO_SETTINGS) : "flow/visor_fsi_eco.cfg.tcl"}]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "build/visor_fsi_eco"}]
@@ -271,12 +272,59 @@ if {[file exists $out/6_eco_drc.rpt]} {
 }
 puts "eco: $antenna_count antenna violations, $drc_count routing violations"
 
+# Collect the endpoints that a touched net reaches through logic. Their paths cross a new cell or a
+# rerouted wire, so they form the ECO's cone together with the changed flops.
+proc fanout_endpoints {nets endpoints} {
+  set reached [dict create]
+  set seen [dict create]
+  set queue $nets
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[dict exists $endpoints [$bterm getName]]} {
+        dict set reached [$bterm getName] 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+      if {[dict exists $endpoints $pin]} {
+        dict set reached $pin 1
+      }
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $reached]
+}
+
 # Compare the slack of every endpoint with the start
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set slacks_after [endpoint_slacks]
 report_worst_slack -max
 report_worst_slack -min
+set cone [dict create]
+foreach pin [concat $cone_endpoints [fanout_endpoints [dict values $touched] $slacks_after]] {
+  dict set cone $pin 1
+}
+puts "eco: [dict size $cone] endpoints in the cone of the touched nets"
 set worst_change {setup 0.0 hold 0.0}
+set cone_change {setup 0.0 hold 0.0}
 set cone_rows {}
 dict for {pin slacks} $slacks_after {
   if {![dict exists $slacks_before $pin]} {
@@ -291,9 +339,11 @@ dict for {pin slacks} $slacks_after {
     set change [expr {$after_slack - $before_slack}]
     if {$pin in $cone_endpoints} {
       lappend cone_rows [format "  %-44s %-5s %9.1f %9.1f %+7.1f" $pin $check $before_slack $after_slack $change]
-    } elseif {abs($change) > abs([dict get $worst_change $check])} {
-      dict set worst_change $check $change
-      dict set worst_change "$check endpoint" $pin
+    }
+    set totals [expr {[dict exists $cone $pin] ? "cone_change" : "worst_change"}]
+    if {abs($change) > abs([dict get [set $totals] $check])} {
+      dict set $totals $check $change
+      dict set $totals "$check endpoint" $pin
     }
   }
 }
@@ -314,16 +364,19 @@ puts $report "fill cells removed: [llength $fill_removed], added: $fill_added"
 puts $report "nets routed again: [dict size $touched]"
 puts $report "routing violations: $drc_count, antenna violations: $antenna_count"
 puts $report ""
-puts $report "endpoints in the cone of the new gates:"
+puts $report "changed flops:"
 puts $report [join [lsort $cone_rows] "\n"]
-foreach check {setup hold} {
-  set endpoint [expr {[dict exists $worst_change "$check endpoint"] ? [dict get $worst_change "$check endpoint"] : "none"}]
-  puts $report [format "largest %s slack change outside the cone: %+.1f ps at %s" $check [dict get $worst_change $check] $endpoint]
+puts $report "endpoints in the cone, the changed flops and the fan-out of the touched nets: [dict size $cone]"
+foreach {label totals} {inside cone_change outside worst_change} {
+  foreach check {setup hold} {
+    set endpoint [expr {[dict exists [set $totals] "$check endpoint"] ? [dict get [set $totals] "$check endpoint"] : "none"}]
+    puts $report [format "largest %s slack change %s the cone: %+.1f ps at %s" $check $label [dict get [set $totals] $check] $endpoint]
+  }
 }
 close $report
 puts [exec cat $out/eco_changes.rpt]
 set channel [open $out/eco_cone.txt w]
-puts $channel [join $cone_endpoints "\n"]
+puts $channel [join [lsort [dict keys $cone]] "\n"]
 close $channel
 
 # Write the database, DEF and netlist
