@@ -140,22 +140,20 @@ eco-equiv: $(ECO_BUILD)/synth/1_synth.v $(ECO_BUILD)/6_final.v
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_DESIGN=$(ECO_DESIGN) EQUIV_INCLUDE=$(ECO_SOURCE)/rtl \
 	  EQUIV_SYNTH=$(ECO_BUILD)/synth/1_synth.v EQUIV_WORK=$(ECO_BUILD)/equiv $(EQUIV) visor_fsi $(ECO_BUILD)/6_final.v
 
-# The same proof against the frozen RTL must find the changed reset values.
-$(ECO_BUILD)/synth_frozen/1_synth.v: $(design_visor_fsi) $(call rtl_files,visor_fsi) tools/synth.tcl $(sdc_visor_fsi) \
-    build/visor_lane/views/visor_lane_SS.lib
-	@mkdir -p $(@D)
-	@echo "synthesis of the frozen visor_fsi"
-	SYNTH_OUT=$(@D) SYNTH_SDC=$(sdc_visor_fsi) $(SYNTH) visor_fsi $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 \
-	  || { tail -n 20 $(@D)/synth.log; exit 1; }
+# Each step of the proof must find the changed reset values against the frozen design: the ECO's netlist
+# against release 1.1's synthesis (layout step), and the patched synthesis against the frozen RTL (RTL step).
+define eco_equiv_case
+	@if EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_SYNTH=$(2) EQUIV_WORK=$(ECO_BUILD)/equiv_case_$(1) \
+	    $(EQUIV) visor_fsi $(3) > $(ECO_BUILD)/equiv_case_$(1).log 2>&1; then \
+	  echo "eco-equiv-case: case $(1) was proved equal"; exit 1; \
+	elif ! grep -q "^equiv: NOT EQUIVALENT" $(ECO_BUILD)/equiv_case_$(1).log; then \
+	  echo "eco-equiv-case: case $(1) failed without a difference"; tail -n 5 $(ECO_BUILD)/equiv_case_$(1).log; exit 1; \
+	else echo "eco-equiv-case: case $(1)"; grep "^equiv: .*\(step\|Verdict\|NOT\)" $(ECO_BUILD)/equiv_case_$(1).log; fi
+endef
 
-eco-equiv-case: $(ECO_BUILD)/synth_frozen/1_synth.v $(ECO_BUILD)/6_final.v
-	@mkdir -p $(ECO_BUILD)
-	@if EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_SYNTH=$(ECO_BUILD)/synth_frozen/1_synth.v EQUIV_WORK=$(ECO_BUILD)/equiv_frozen \
-	    $(EQUIV) visor_fsi $(ECO_BUILD)/6_final.v > $(ECO_BUILD)/equiv_frozen.log 2>&1; then \
-	  echo "eco-equiv-case: the ECO's netlist was proved equal to the frozen RTL"; exit 1; \
-	elif ! grep -q "^equiv: NOT EQUIVALENT" $(ECO_BUILD)/equiv_frozen.log; then \
-	  echo "eco-equiv-case: the proof failed without a difference"; tail -n 5 $(ECO_BUILD)/equiv_frozen.log; exit 1; \
-	else grep "^equiv: " $(ECO_BUILD)/equiv_frozen.log; fi
+eco-equiv-case: build/visor_fsi/1_synth.v $(ECO_BUILD)/synth/1_synth.v $(ECO_BUILD)/6_final.v
+	$(call eco_equiv_case,layout,build/visor_fsi/1_synth.v,$(ECO_BUILD)/6_final.v)
+	$(call eco_equiv_case,rtl,$(ECO_BUILD)/synth/1_synth.v,$(ECO_BUILD)/synth/1_synth.v)
 
 # hand-off views of the ECO's layout
 $(eval $(call view_rules,visor_fsi,$(ECO_BUILD)))
