@@ -12,7 +12,7 @@ ECO_CONFIG := signoff/visor_fsi-eco.toml
 ECO_SIGNOFF := build/signoff/visor_fsi-eco
 eco_copied := rtl tb tests model designs design.json
 
-.PHONY: eco eco-source eco-bench eco-bench-fails eco-layout eco-layout-case eco-slack eco-slack-case eco-synth eco-equiv eco-equiv-case signoff-eco
+.PHONY: eco eco-source eco-bench eco-bench-fails eco-layout eco-layout-case eco-slack eco-slack-case eco-synth eco-equiv eco-equiv-case signoff-eco release-eco
 
 eco: eco-source eco-layout eco-slack eco-equiv
 
@@ -158,12 +158,20 @@ eco-equiv-case: build/visor_fsi/1_synth.v $(ECO_BUILD)/synth/1_synth.v $(ECO_BUI
 # hand-off views of the ECO's layout
 $(eval $(call view_rules,visor_fsi,$(ECO_BUILD)))
 
-# The sign-off command on the ECO's configuration, then every own check that reads the top's layout, on the
-# ECO's layout. The lane keeps release 1.1's layout and sign-off run.
-ECO_OWN_CHECKS := views fourstate check-cells check-routed-visor_fsi scan-shift-top flat-timing mode-switch check-views
+# The ECO's own checks, each with its failing case
+ECO_CHECKS := eco-bench eco-bench-fails eco-layout-case eco-slack eco-slack-case eco-equiv eco-equiv-case
 
+# The top's part of make signoff: release 1.1's routed top, the ECO on it, the sign-off command on the ECO's
+# configuration, then every own check with the top's layout, sign-off run and four-state RTL taken from the
+# ECO. The lane keeps release 1.1's layout and its own sign-off run, which must be there first.
 signoff-eco:
+	$(call need,$(call final_def,visor_fsi) $(call final_gds,visor_fsi))
 	$(call need,eco-source eco-layout eco-synth)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	LAYOUT_TOP=$(ECO_BUILD)/6_final SIGNOFF_TOP=$(ECO_SIGNOFF) FOURSTATE_DESIGN=$(ECO_DESIGN) STEPS_OUT=build/own_checks_eco \
-	  bash scripts/run_steps.sh $(ECO_OWN_CHECKS)
+	LAYOUT_TOP=$(ECO_BUILD)/6_final SIGNOFF_TOP=$(ECO_SIGNOFF) FOURSTATE_DESIGN=$(ECO_DESIGN) STEPS_OUT=build/own_checks \
+	  bash scripts/run_steps.sh $(OWN_CHECKS) $(ECO_CHECKS)
+
+# the release bars on the lane and the ECO's top, after make signoff
+release-eco:
+	signoff run $(config_visor_lane) --release -j $(SIGNOFF_CORES)
+	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_CORES)
