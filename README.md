@@ -155,12 +155,14 @@ early sign-off of both levels and the floorplan check. It took 23 minutes on
 this 15-core machine.
 
 `make signoff` runs outside CI. It builds every level to GDS from a clean
-checkout, with the hand-off views, runs the sign-off command on the lane and
-then on the top, and then the project's own checks, each of which reports its
-own verdict. `make signoff SIGNOFF_FLAGS=--record` also writes the runs'
-figures to `runs/signoff.csv`. `make release` then runs the sign-off command
-with the release bars on both levels. On this machine `make signoff` took 84
-minutes and `make release` 45 (R13 and R14). `make views` writes the
+checkout, with the hand-off views, runs the sign-off command on the lane,
+builds release 1.1's top and the ECO on it (below), runs the sign-off command
+on the ECO's top, and then the project's own checks on that top, each of which
+reports its own verdict. `make signoff SIGNOFF_FLAGS=--record` also writes the
+runs' figures to `runs/signoff.csv`. `make release-eco` then runs the sign-off
+command with the release bars on the lane and the ECO's top, and `make release`
+on release 1.1's two levels. On this machine release 1.1's `make signoff` took
+84 minutes and `make release` 45 (R13 and R14). `make views` writes the
 hand-off views of both levels (GDS, LEF, netlist, SDC per mode, SPEF and
 Liberty per corner). `make check-views` times the Liberty views of both
 levels under their port constraints against the flat timing of the routed
@@ -170,17 +172,23 @@ runs the bench in the simulator, `make fourstate` the four-state reset check.
 catch, and `make formal-case` shows each proof failing when one parameter
 makes it false.
 
-A functional change after release is made as an ECO on the released top,
-which stays as make rebuilds it. `make eco` applies the patches in `eco/` to a
-copy of the sources (`build/eco/src`), runs the ECO stage on the routed top
+A functional change after release is made as an ECO on the released top, which
+stays as make rebuilds it. `make eco-source` applies the patches in `eco/` to
+a copy of the sources (`build/eco/src`), and `make eco-bench` runs every bench
+run on that copy, while `make eco-bench-fails` shows the new tests failing on
+the frozen RTL. `make eco-layout` runs the ECO stage on the routed top
 (`flow/eco_thresh.tcl`, which changes the reset value of the registers listed
-in `flow/visor_fsi_eco.cfg.tcl`), merges its GDS into `build/visor_fsi_eco`,
-compares the slack of every endpoint with the start and proves the ECO's
-netlist against the patched RTL (`make eco-equiv-case` must fail against the
-frozen RTL). `make signoff-eco` then runs the sign-off command on
-`signoff/visor_fsi-eco.toml`, which holds all but the ECO's cells to the
-released database, and the own checks on the ECO's layout. Any own check or
-`make views` takes the ECO's layout with
+in `flow/visor_fsi_eco.cfg.tcl`) and merges its GDS into
+`build/visor_fsi_eco`. `make eco-slack` compares the slack of every endpoint
+with the start in each mode and fails on a change outside the ECO's cone over
+the plan's bound (Functional ECO), and `make eco-equiv` proves the ECO's
+netlist against the patched RTL. `make eco-layout-case`, `make eco-slack-case`
+and `make eco-equiv-case` show those checks failing on bad inputs. `make
+signoff-eco` is the top's part of `make signoff`. It runs the sign-off command
+on `signoff/visor_fsi-eco.toml`, which holds all but the ECO's cells to the
+released database and bounds the cells and nets that the ECO changes, and then
+the own checks on the ECO's layout. Any own check or `make views` takes the
+ECO's layout alone with
 `LAYOUT_TOP=build/visor_fsi_eco/6_final SIGNOFF_TOP=build/signoff/visor_fsi-eco`.
 The tools that run each step are named in `tools/README.rst`.
 
