@@ -16,14 +16,15 @@ synth = "build/visor_fsi_eco/synth/1_synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# Everything but the ECO's gates and the fill beside them stays as release 1.1 routed it.
+# Everything but the ECO's gates and the fill beside them stays as release 1.1 routed it. The two line reset
+# nets that the gates tap are routed again whole, and they ran on M6 and M7 in release 1.1 too, so their
+# wires there change.
 [frozen]
 start = "$start.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-# the nets that the ECO routes again stay on M1 to M5
 layers = ["M6", "V6", "M7"]
-except = ["eco_*", "u_cfg_parser.thresh[7]*", "u_cfg_parser.thresh[12]*", "u_cfg_parser.thresh[13]*"]
-reason = "the ECO puts one gate in front of the D pin of each THRESH flop whose reset value changes (bits 7 and 13 to 1, bit 12 to 0), on a net of the line reset, and takes fill out and back in beside them"
+except = ["eco_*", "u_cfg_parser.thresh[7]*", "u_cfg_parser.thresh[12]*", "u_cfg_parser.thresh[13]*", "net7799", "net8154"]
+reason = "the ECO puts one gate in front of the D pin of each THRESH flop whose reset value changes (bits 7 and 13 to 1, bit 12 to 0), on a net of the line reset (net7799 for the inverse, net8154 for the reset), routes those two nets again and takes fill out and back in beside the flops"
 
 # what the ECO may change: three new gates, and eight nets routed (five touched, three new)
 [[goal]]
