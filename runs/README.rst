@@ -27,6 +27,7 @@ R13   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0         
 R13   top     GDS, SIGNOFF PASS      +65.6 ps    0          +10.9 ps  0          0          3,669
 R14   lane    release, SIGNOFF PASS  +37.0 ps    0          +11.8 ps  0          0          3,991
 R14   top     release, SIGNOFF PASS  +65.6 ps    0          +10.9 ps  0          0          3,669
+E1    top     ECO, partial sign-off  +65.6 ps    0          +11.0 ps  0          0          -
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -75,6 +76,14 @@ Records:
   the sources (12 runs pass) and its two new tests on the release 1.1 RTL,
   where each fails on a lane locked to an ID that it does not carry. No
   layout was built.
+- ``eco_thresh_trial.rst``: the layout ECO of THRESH's reset value tried end to
+  end on a build of the top with release 1.1's scripts: three gates, eight
+  nets, equivalence with the patched RTL, a partial sign-off and the own
+  checks on the ECO's layout.
+- ``eco_thresh_release_1_1.rst``: the same ECO on release 1.1's top, built
+  from scratch: three gates, eight nets, slack before and after in every mode
+  and corner from partial sign-off runs, the frozen table's two reset nets, and
+  the own checks on the ECO's layout.
 
 RTL freeze
 ----------
@@ -87,7 +96,3 @@ the top (1.5:1, long edge north) and 160.650 x 42.930 um for each lane, which
 give 52.7% and 58.4% utilization at placement against the targets of 52% and
 58%. A later change under ``rtl/`` names its reason, a report, a review item or
 a failing test, in its commit message.
-- ``eco_thresh_trial.rst``: the layout ECO of THRESH's reset value tried end to
-  end on a build of the top with release 1.1's scripts: three gates, eight
-  nets, equivalence with the patched RTL, a partial sign-off and the own
-  checks on the ECO's layout.
