@@ -323,7 +323,7 @@ THRESH reset value of 10,368 and bench tests of overlapping training words
      set_phases(phases);
      wait_locked(4'b1001, (2 * GROUPS + 4) * STEP_WORDS, "strongest lanes");
      put_samples((GROUPS + 2) * STEP_WORDS);
-@@ -1930,8 +1941,8 @@
+@@ -2063,8 +2074,8 @@
      expect_lane_lock(1, 0, confirm_symbol(0, p), 4 * STEP_WORDS, "slot 1 of group 1");
  
      // Keep lane 2 alone and switch to mode B. Lane 3 still has search steps queued, which
@@ -334,7 +334,7 @@ THRESH reset value of 10,368 and bench tests of overlapping training words
      switch_mode(1);
      put_idles(160);
  
-@@ -2077,7 +2088,7 @@
+@@ -2210,7 +2221,7 @@
      gen[1].id = 0;
      gen[1].amplitude = 36;
      start_run(0);
@@ -343,7 +343,7 @@ THRESH reset value of 10,368 and bench tests of overlapping training words
      set_phases(phases);
      progress($sformatf("lane 0 carries ID %0d at phase %0d, lane 1 ID 0 at phase %0d", y, phases[0],
                         phases[1]));
-@@ -2142,6 +2153,165 @@
+@@ -2275,6 +2286,165 @@
      progress($sformatf("subcarrier 3: fec_data held in %0d cycles without a word", hold_checked[3]));
    endtask
  
@@ -509,7 +509,7 @@ THRESH reset value of 10,368 and bench tests of overlapping training words
    // replay of the reference model's vectors
  
    function automatic void replay_take(int k, logic [127:0] data, logic sof, logic [3:0] id);
-@@ -2245,10 +2415,10 @@
+@@ -2378,10 +2548,10 @@
  
    // Run each test in a process of its own. One process holding every test took the simulator's
    // C++ compiler far longer than the bench's time budget.
@@ -522,7 +522,7 @@ THRESH reset value of 10,368 and bench tests of overlapping training words
    int selected = -1;
  
    initial forever begin
-@@ -2377,6 +2547,18 @@
+@@ -2510,6 +2680,18 @@
      selected = -1;
    end
  
