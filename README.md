@@ -151,8 +151,9 @@ proof-report-case`, which must find a counterexample), the bench, design and
 lock checks with coverage and mutants at both levels, the lane through global
 placement, the equivalence proof of that netlist against the RTL, the lane
 through routing to its timing views (which the top's synthesis reads), the
-early sign-off of both levels and the floorplan check. It took 23 minutes on
-this 15-core machine.
+early sign-off of both levels and the floorplan check. The top's bench runs
+beside the other steps. It took 17 minutes on this 15-core machine, at commit
+`dc39b44` with an empty HOME and build folder (23 minutes at release 1.0).
 
 `make signoff` runs outside CI. It builds every level to GDS from a clean
 checkout, with the hand-off views, runs the sign-off command on the lane,
