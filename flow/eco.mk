@@ -45,6 +45,11 @@ eco-bench-fails: $(ECO_DESIGN) scripts/eco_bench.sh
 	@rm -rf build/eco/frozen_rtl/rtl && cp -r rtl build/eco/frozen_rtl/
 	bash scripts/eco_bench.sh build/eco/frozen_rtl build/eco/bench_frozen_rtl fail $(ECO_NEW_RUNS)
 
+# picture of the ECO's layout
+$(ECO_BUILD)/6_final.png: $(ECO_BUILD)/6_final.def flow/picture.tcl
+	LEVEL=visor_fsi STAGE=6_final LAYOUT_FOLDER=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
+	  flow/picture.tcl > $(ECO_BUILD)/6_final_picture.log 2>&1 || { tail -n 20 $(ECO_BUILD)/6_final_picture.log; exit 1; }
+
 # the changed cells placed and routed on the release database, then the GDS
 eco-layout: $(ECO_BUILD)/6_final.gds
 

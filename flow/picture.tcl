@@ -16,8 +16,9 @@ foreach master $macro_masters {
 foreach view $block_views {
   read_lef $view
 }
-read_def build/$level/$stage.def
+set folder [expr {[info exists ::env(LAYOUT_FOLDER)] ? $::env(LAYOUT_FOLDER) : "build/$level"}]
+read_def $folder/$stage.def
 
 # Draw the whole level 1,100 pixels wide, where the top's cells still show, with the supply nets left
 # out
-save_image -width 1100 -display_option {Nets/Power false} -display_option {Nets/Ground false} build/$level/$stage.png
+save_image -width 1100 -display_option {Nets/Power false} -display_option {Nets/Ground false} $folder/$stage.png
