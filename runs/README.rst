@@ -27,6 +27,8 @@ R13   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0         
 R13   top     GDS, SIGNOFF PASS      +65.6 ps    0          +10.9 ps  0          0          3,669
 R14   lane    release, SIGNOFF PASS  +37.0 ps    0          +11.8 ps  0          0          3,991
 R14   top     release, SIGNOFF PASS  +65.6 ps    0          +10.9 ps  0          0          3,669
+R15   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0          0          3,991
+R15   top     ECO, SIGNOFF PASS      +65.6 ps    0          +11.0 ps  0          0          3,669
 E1    top     ECO, partial sign-off  +65.6 ps    0          +11.0 ps  0          0          -
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
@@ -84,6 +86,10 @@ Records:
   from scratch: three gates, eight nets, slack before and after in every mode
   and corner from partial sign-off runs, the frozen table's two reset nets, and
   the own checks on the ECO's layout.
+- ``r15_eco_thresh.rst``: release 1.2's ECO of THRESH's reset value, built
+  from a clean clone on release 1.1's routed top, with the whole sign-off run
+  of the lane and the ECO's top, every own check and ECO check, and slack
+  before and after at every mode and corner.
 
 RTL freeze
 ----------
