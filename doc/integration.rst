@@ -12,7 +12,28 @@ block does at its ports, and the specification gives the design. These notes
 give what you need to place, connect, time and test the block. Figures name the
 run that produced them (runs/). R13 is release 1.1, the rebuild of both
 levels from an empty build folder, with the outline, pins and scan chains
-described here.
+described here. Release 1.2 is the same layout with one functional ECO at the
+top (R15), and its figures are those of R13 except where Release 1.2 gives
+others.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the reset value of THRESH from 6,144 to 10,368. At 6,144 a
+lane could lock to the wrong ID where two training words overlap in part
+(IDs 3 and 4 reach 6,528 from the training symbols alone). At 10,368 no pair of
+IDs reaches THRESH in the scan of the training words against each other (R12).
+If you write THRESH, set it to ``216*A`` for a training amplitude ``A`` at the
+lane input, as the interface specification gives. Nothing else changes at the
+ports, and the search time and the relock after a mode switch are as in
+release 1.1.
+
+The change was made as an ECO on release 1.1's routed top: three gates in
+front of the three THRESH flops whose reset value changes, eight nets routed
+again, and every other cell, wire on M6 and M7, pin and the outline held. The
+lane is release 1.1's. The hand-off views of the top were written again from
+the ECO's layout and replace those of release 1.1. Its timing differs from
+release 1.1's by at most @@ECOSLACK@@ ps outside the ECO's cone (R15).
 
 Outline and pins
 ----------------
