@@ -29,6 +29,8 @@ R14   lane    release, SIGNOFF PASS  +37.0 ps    0          +11.8 ps  0         
 R14   top     release, SIGNOFF PASS  +65.6 ps    0          +10.9 ps  0          0          3,669
 R15   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0          0          3,991
 R15   top     ECO, SIGNOFF PASS      +65.6 ps    0          +11.0 ps  0          0          3,669
+R16   lane    release, SIGNOFF PASS  +37.0 ps    0          +11.8 ps  0          0          3,991
+R16   top     release, SIGNOFF PASS  +65.6 ps    0          +11.0 ps  0          0          3,669
 E1    top     ECO, partial sign-off  +65.6 ps    0          +11.0 ps  0          0          -
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
@@ -90,6 +92,8 @@ Records:
   from a clean clone on release 1.1's routed top, with the whole sign-off run
   of the lane and the ECO's top, every own check and ECO check, and slack
   before and after at every mode and corner.
+- ``r16_release_1_2.rst``: the release bars on the lane and the ECO's top, on
+  the layouts of R15.
 
 RTL freeze
 ----------

@@ -14,12 +14,25 @@ func_a, func_b and shift.
 
 ![The routed top: four lanes at the west, lookahead macros and the FIFO column at the east](doc/images/visor_fsi_final_small.png)
 
-**Release 1.1, signed off.** The figures below come from commit `0cc4fbc`,
-built from a clean clone with an empty build folder: `make signoff` (run R13),
-which ended SIGNOFF PASS at both levels in func_a, func_b and shift at SS, TT
-and FF with all 15 own checks passing, and then `make release` (run R14),
-which ended SIGNOFF PASS at both levels with the release bars.
-`signoff/pending` is empty. The integrator's guide is `doc/integration.rst`.
+**Release 1.2, signed off.** Release 1.2 is release 1.1 with one functional
+ECO at the top: THRESH now resets to 10,368 in place of 6,144, so that a lane
+no longer locks to another ID where two training words overlap in part (the
+specification, Search threshold, and the interface specification, Registers).
+Nothing else changes at the ports. The ECO is three gates and eight nets
+routed again on release 1.1's routed top, which `make` still rebuilds, with
+the rest of the layout held to it, and the lane is release 1.1's. From a clean
+clone of commit `d7e288a` with an empty build folder, `make signoff` (run R15)
+built release 1.1 and the ECO, and ended SIGNOFF PASS on the lane and on the
+ECO's top with every own check and ECO check passing, and `make release-eco`
+(run R16) ended SIGNOFF PASS on both with the release bars. `signoff/pending`
+is empty. The integrator's guide is `doc/integration.rst`, whose first section
+gives what changed for you.
+
+**Release 1.1, signed off.** From commit `0cc4fbc`, built from a clean clone
+with an empty build folder: `make signoff` (run R13) ended SIGNOFF PASS at both
+levels in func_a, func_b and shift at SS, TT and FF with all 15 own checks
+passing, and `make release` (run R14) ended SIGNOFF PASS at both levels with
+the release bars.
 
 Release 1.1 takes the same RTL, outlines and pins as release 1.0 and mends
 what a review of 1.0 found. Release 1.0 (runs R10 and R11) passed the sign-off
@@ -46,8 +59,11 @@ The floorplan stops, rather than grow the die, when the cells no longer fit.
 
 Figures come from the runs named, recorded in `runs/`. Setup is at SS with the
 5% derates, hold at FF, both on the parasitics that sign-off extracted. R13 is
-the rebuild of release 1.1 from commit `0cc4fbc`, R14 the release run on the
-same layouts.
+the rebuild of release 1.1 from commit `0cc4fbc`, R14 its release run. R15 is
+release 1.2's ECO run from commit `d7e288a` and R16 its release run. Where
+the ECO moved a figure of the top by 0.1 ps or more, the row gives R15's.
+Every other figure is R13's, which the ECO leaves as it was but for its three
+gates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -57,13 +73,13 @@ same layouts.
 | setup, lane | 0 at SS, all modes | +37.0 ps func_a, +242.1 ps func_b and shift | R13 |
 | hold, lane | 0 at FF | +11.8 ps | R13 |
 | setup, top | 0 at SS, all modes | +65.6 ps func_a, +200.1 ps func_b, +280.4 ps shift | R13 |
-| hold, top | 0 at FF | +10.9 ps func_b, +12.4 ps func_a and shift | R13 |
+| hold, top | 0 at FF | +11.0 ps func_b, +12.4 ps func_a and shift (R13: +10.9 ps func_b) | R15 |
 | setup, flat through both levels | 0 at SS | +37.0 ps func_a, +111.2 ps func_b, +242.1 ps shift | R13, `make flat-timing` |
-| hold, flat through both levels | 0 at FF | +12.4 ps func_a, +10.9 ps func_b, +12.4 ps shift | R13, `make flat-timing` |
+| hold, flat through both levels | 0 at FF | +12.4 ps func_a, +11.0 ps func_b, +12.4 ps shift | R15, `make flat-timing` |
 | front-end input delay | 400 ps (A), 530 ps (B) | in the constraints, met | R13 |
 | FEC output delay | 500 ps | in the constraints, met | R13 |
-| clock insertion through both levels (DR-8) | at most 600 ps at SS | LCLKA 418.8 ps (func_a), LCLKB 422.5 ps (func_b), FCLK 269.3 ps | R13, `make flat-timing` |
-| clock skew through both levels (DR-8) | at most 100 ps at SS | LCLKA 79.5 ps, LCLKB 87.9 ps, FCLK 49.0 ps | R13, `make flat-timing` |
+| clock insertion through both levels (DR-8) | at most 600 ps at SS | LCLKA 418.8 ps (func_a), LCLKB 422.4 ps (func_b), FCLK 269.3 ps | R15, `make flat-timing` |
+| clock skew through both levels (DR-8) | at most 100 ps at SS | LCLKA 79.5 ps, LCLKB 87.8 ps, FCLK 49.0 ps | R15, `make flat-timing` |
 | clock slew | 60 ps | lane 26.0 ps, top 24.0 ps | R13 |
 | SLVT share | at most 35% at each level and overall | lane 5.7%, top 2.9%, overall 5.1% | R13, `make check-cells` |
 | size | about 114,000 placed cells and 16 SRAM macros | 127,910 cells placed and 134,221 routed (6,813 of them hold cells), 110,921 synthesized (lane 24,213, top 14,069), 16 macros | R13, `scripts/size_table.py` |
@@ -80,7 +96,11 @@ same layouts.
 | control outputs after reset (DR-3) | never unknown | 0 unknown in 3,694 samples | R13, `make fourstate` |
 | coverage | 90% of lines and branches | lane 100%, 100% (96.7%, 94.8% by the design's bench alone, which binds at a release); top 98.4%, 97.7% | R13, R14 |
 | mutants | 85%, control 70% | lane 93.3%, 100% (90%, 85% by the design's bench alone); top 100%, 90% | R13, R14 |
-| Liberty views against flat timing | within the derate and uncertainty margin | no arc missing, every port with a port delay within the margin: at most +33.5 ps at the top and +26.3 ps at the lane (setup at SS, mode A); R10 gave +114.8 ps, 212 inputs over | R13, `make check-views`, `make timing-model-derate` |
+| Liberty views against flat timing | within the derate and uncertainty margin | no arc missing, every port with a port delay within the margin: at most +33.6 ps at the top and +26.3 ps at the lane (setup at SS, mode A); R10 gave +114.8 ps, 212 inputs over | R15, `make check-views`, `make timing-model-derate` |
+| THRESH reset value (release 1.2) | above every metric of a partial overlap of two training words | 10,368 against a largest cross metric of 8,640 in the scan; no pair of IDs reaches it; the matched window gives 12,288 | R12 |
+| ECO cells and nets (release 1.2) | the cells that the patch needs, the rest held to release 1.1 | 3 gates added, none removed, resized or moved, 8 nets routed again, every other M6 and M7 wire held | R15, sign-off goals and frozen |
+| ECO slack change outside its cone | at most 5 ps either way, every mode | +1.2 ps setup, -0.5 ps hold; 1.2 ps at most in sign-off's worst paths | R15, `make eco-slack` |
+| ECO netlist against the patched RTL | equivalent | proved, and not equivalent to release 1.1 | R15, `make eco-equiv`, `make eco-equiv-case` |
 
 Each own check named in the last column is seen to fail on a bad input by its
 `-case` target (`make flat-timing-case`, `check-cells-case`,
@@ -93,8 +113,8 @@ Each own check named in the last column is seen to fail on a bad input by its
 - The Liberty views do not carry the bounds of the ports that have a bound
   alone (`lrst_n`, `frst_n`, `mode_sel` at the top), and the views check
   reports those ports apart without judging them.
-- Hold at the top is thin: +10.9 ps in func_b at FF, in sign-off and in
-  flat timing (R13).
+- Hold at the top is thin: +11.0 ps in func_b at FF, in sign-off and in
+  flat timing (R15, +10.9 ps in R13).
 - Four mutants survive the mutant checks in R13: in the lane the buffered
   check report's send condition held at 0 (`visor_lane_report`, line 86) and
   slot 6's `last_slot` load value, at the top the control mutants of the
@@ -118,18 +138,21 @@ Each own check named in the last column is seen to fail on a bad input by its
   assertion stopped `+test=workload` and `+test=fifo_resets` on the routed
   netlist of release 1.0 at simulator seed 4. The seeds that sign-off uses
   (1 to 3 and all ones) pass.
-- Training words of different IDs can reach THRESH against each other where
-  they overlap in part. The scan of R12, in the reference model with the
-  design's metric, gives 6,528 against the reset value of 6,144 for IDs 3 and
-  4 from the training symbols alone, and up to 8,640 with random payload. A
-  lane that searches for an ID that is not on the line, or for a neighbour of
-  the ID it carries, can then lock to the wrong ID. The search-state workload
-  picks IDs that stay below THRESH. Until THRESH is raised, set it above the
-  cross metric as the specification (Search threshold) gives.
+- THRESH's reset value of 10,368 (release 1.2) holds for a training amplitude
+  of 48 at the lane input. At another amplitude THRESH must be written to
+  `216*A`, and a lane finds its own ID only while the amplitude stays between
+  27/32 and 1.2 times the `A` that THRESH was written for (R12). Release 1.1
+  reset it to 6,144, at which IDs 3 and 4 reach 6,528 against each other.
+- The ECO stage's own stops on another cell moved and on routing or antenna
+  violations were not seen to fail on a bad input. Sign-off's frozen and
+  routing checks judge both on the ECO's layout (R15). The new bench tests of
+  the ECO run at seeds 1 and 2 in the bench, and passed at seeds 3 to 5 in one
+  run by hand.
 - The three SPEF files of each level come from one extraction, since the kit
   has one set of extraction rules.
 - The top's drc check ran the deck on 107 of the die's 532 windows, as the
-  sign-off command draws them.
+  sign-off command draws them, and whether a drawn window covers the ECO's
+  three gates was not found.
 - The lookahead and FIFO macros have typical-only timing views, so paths
   through them are estimates, and the kit has no antenna rules.
 - The mode switch ran one seed and one switch in each direction at each
