@@ -15,3 +15,9 @@ proc restore_held_wires {} {
     set_net_routing -layers M7 $::held_wires
   }
 }
+
+# Check the rules over the whole routed layout, routing nothing, and write the violations to the report
+proc check_final_routing {report} {
+  detailed_route -check_only -output_drc $report
+  puts "eco: final routing checked by the router, report $report"
+}
