@@ -61,17 +61,29 @@ $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v &: $(EC
 	  || { tail -n 30 $(ECO_BUILD)/6_eco.log; exit 1; }
 	@grep "^eco: \|^largest\|^cells \|^fill \|^nets \|^routing " $(ECO_BUILD)/6_eco.log
 
-# The stage must stop, before it changes anything, on a register bit that the layout lacks
-eco-layout-case: $(ECO_START) flow/eco_thresh.tcl tests/cases/eco_thresh_wide.cfg.tcl
-	@mkdir -p $(ECO_BUILD)/case_wide
-	@if LEVEL=visor_fsi ECO_OUT=$(ECO_BUILD)/case_wide ECO_SETTINGS=tests/cases/eco_thresh_wide.cfg.tcl \
-	    $(PNR) flow/eco_thresh.tcl > $(ECO_BUILD)/case_wide.log 2>&1; then \
-	  echo "eco-layout-case: the stage passed a register bit that the layout lacks"; exit 1; \
-	elif ! grep -m 1 "^eco: FAIL no flop for u_cfg_parser.thresh\[16\]" $(ECO_BUILD)/case_wide.log; then \
-	  echo "eco-layout-case: the stage failed without naming the bit"; tail -n 3 $(ECO_BUILD)/case_wide.log; exit 1; \
-	elif ls $(ECO_BUILD)/case_wide/6_final.* > /dev/null 2>&1; then \
-	  echo "eco-layout-case: the stage wrote a layout"; exit 1; \
+# The stage must stop, naming the cause and writing no layout: on a register bit that the layout lacks
+# (before it changes anything), on a held cell that legalization moved, on a short in the routed layout
+# (laid after fill, which only the check of the final routing can see), and on a line of that check's
+# report that it cannot read
+define eco_layout_case
+	@rm -rf $(ECO_BUILD)/case_$(1) && mkdir -p $(ECO_BUILD)/case_$(1)
+	@if LEVEL=visor_fsi ECO_OUT=$(ECO_BUILD)/case_$(1) ECO_SETTINGS=tests/cases/eco_thresh_$(1).cfg.tcl \
+	    $(PNR) flow/eco_thresh.tcl > $(ECO_BUILD)/case_$(1).log 2>&1; then \
+	  echo "eco-layout-case: the stage passed case $(1)"; exit 1; \
+	elif ! grep -m 1 "$(2)" $(ECO_BUILD)/case_$(1).log; then \
+	  echo "eco-layout-case: case $(1) failed without '$(2)'"; tail -n 3 $(ECO_BUILD)/case_$(1).log; exit 1; \
+	elif ls $(ECO_BUILD)/case_$(1)/6_final.* > /dev/null 2>&1; then \
+	  echo "eco-layout-case: case $(1) wrote a layout"; exit 1; \
 	fi
+endef
+
+eco_layout_cases := wide moved short unread
+eco-layout-case: $(ECO_START) flow/eco_thresh.tcl $(PNR_ECO) $(foreach case,$(eco_layout_cases),tests/cases/eco_thresh_$(case).cfg.tcl)
+	$(call eco_layout_case,wide,^eco: FAIL no flop for u_cfg_parser.thresh\[16\])
+	$(call eco_layout_case,moved,^eco: FAIL 1 cells besides the new gates moved or changed)
+	$(call eco_layout_case,short,^eco: FAIL the routed change has violations)
+	$(call eco_layout_case,unread,^eco: FAIL cannot read the line)
+	@grep -h "in the check of the final layout" $(ECO_BUILD)/case_short.log
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/merge_gds.py build/visor_lane/6_final.gds
 	@echo "GDS of visor_fsi_eco"

@@ -11,9 +11,14 @@ set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "build/visor_fsi
 file mkdir $out
 set units [$tech getDbUnitsPerMicron]
 
-# Router steps that OpenROAD lacks come from the tool layer
+# Router steps that OpenROAD lacks come from the tool layer. Without a check of the final routing the
+# stage cannot judge its layout, so it stops.
 proc release_held_wires {} {}
 proc restore_held_wires {} {}
+proc check_final_routing {report} {
+  puts "eco: FAIL no check of the final routing, which the tool layer gives"
+  exit 1
+}
 if {[info exists ::env(PNR_ECO)]} {
   source $::env(PNR_ECO)
 }
@@ -261,16 +266,36 @@ filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R F
 global_connect
 set fill_added [llength [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] ECO_FILLER_*]]
 
-# Check the final layout
+# Count the violations of a router report: each is a type line with its sources and box. A report that
+# is missing, or holds a line of another form, stops the stage, since it cannot be counted.
+proc routing_violations {report} {
+  if {![file exists $report]} {
+    puts "eco: FAIL no routing report $report"
+    exit 1
+  }
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set count 0
+  foreach line $lines {
+    if {[regexp {^violation type: } $line]} {
+      incr count
+    } elseif {![regexp {^\s*$|^\s+(srcs: |bbox = )} $line]} {
+      puts "eco: FAIL cannot read the line '$line' of $report"
+      exit 1
+    }
+  }
+  return $count
+}
+
+# Check the final layout: the router's leftovers, then the rules over the whole routed and filled layout
 check_placement -verbose
 set antenna_count [check_antennas -report_file $out/6_eco_antenna.rpt]
-set drc_count 0
-if {[file exists $out/6_eco_drc.rpt]} {
-  set channel [open $out/6_eco_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
-puts "eco: $antenna_count antenna violations, $drc_count routing violations"
+set drc_count [routing_violations $out/6_eco_drc.rpt]
+check_final_routing $out/6_eco_drc_final.rpt
+set final_drc_count [routing_violations $out/6_eco_drc_final.rpt]
+puts "eco: $antenna_count antenna violations, $drc_count routing violations left by the router,\
+  $final_drc_count in the check of the final layout"
 
 # Collect the endpoints that a touched net reaches through logic. Their paths cross a new cell or a
 # rerouted wire, so they form the ECO's cone together with the changed flops.
@@ -362,7 +387,7 @@ foreach name $added {
 puts $report "cells changed, moved or removed, fill aside: 0 (new cells, since the layout has no spare cells for a metal-only change)"
 puts $report "fill cells removed: [llength $fill_removed], added: $fill_added"
 puts $report "nets routed again: [dict size $touched]"
-puts $report "routing violations: $drc_count, antenna violations: $antenna_count"
+puts $report "routing violations: $drc_count left by the router, $final_drc_count in the final layout; antenna violations: $antenna_count"
 puts $report ""
 puts $report "changed flops:"
 puts $report [join [lsort $cone_rows] "\n"]
@@ -379,11 +404,12 @@ set channel [open $out/eco_cone.txt w]
 puts $channel [join [lsort [dict keys $cone]] "\n"]
 close $channel
 
-# Write the database, DEF and netlist
+# Write the database, DEF and netlist, or only a database to look into when the change has violations
+if {$antenna_count || $drc_count || $final_drc_count} {
+  write_db $out/6_eco_failed.odb
+  puts "eco: FAIL the routed change has violations, see $out/6_eco_failed.odb"
+  exit 1
+}
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $out/6_final.v
-if {$antenna_count || $drc_count} {
-  puts "eco: FAIL the routed change has violations"
-  exit 1
-}
