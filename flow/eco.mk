@@ -12,7 +12,7 @@ ECO_CONFIG := signoff/visor_fsi-eco.toml
 ECO_SIGNOFF := build/signoff/visor_fsi-eco
 eco_copied := rtl tb tests model designs design.json
 
-.PHONY: eco eco-source eco-bench eco-bench-fails eco-layout eco-layout-case eco-slack eco-slack-case eco-synth eco-equiv eco-equiv-case signoff-eco release-eco
+.PHONY: eco eco-source eco-bench eco-bench-fails eco-drc eco-drc-case eco-layout eco-layout-case eco-slack eco-slack-case eco-synth eco-equiv eco-equiv-case signoff-eco release-eco
 
 eco: eco-source eco-layout eco-slack eco-equiv
 
@@ -34,16 +34,19 @@ $(ECO_DESIGN): $(ECO_PATCHES) scripts/eco_design.py $(shell git ls-files $(eco_c
 	done
 	python3 scripts/eco_design.py $(ECO_SOURCE) $@
 
-# Run every bench run of the patched copy, then the new tests on the frozen RTL, where each must fail
+# Run every bench run of the patched copy and the new tests at three more seeds, then the new tests at
+# all five seeds on the frozen RTL, where each must fail
 ECO_NEW_RUNS := "+test=cross_ids" "+test=cross_pairs" "+test=cross_ids +seed=2" "+test=cross_pairs +seed=2"
+ECO_SEED_RUNS := $(foreach seed,3 4 5,"+test=cross_ids +seed=$(seed)" "+test=cross_pairs +seed=$(seed)")
 
 eco-bench: $(ECO_DESIGN) scripts/eco_bench.sh
 	bash scripts/eco_bench.sh $(ECO_SOURCE) build/eco/bench pass
+	bash scripts/eco_bench.sh $(ECO_SOURCE) build/eco/bench_seeds pass $(ECO_SEED_RUNS)
 
 eco-bench-fails: $(ECO_DESIGN) scripts/eco_bench.sh
 	@rm -rf build/eco/frozen_rtl && cp -r $(ECO_SOURCE) build/eco/frozen_rtl
 	@rm -rf build/eco/frozen_rtl/rtl && cp -r rtl build/eco/frozen_rtl/
-	bash scripts/eco_bench.sh build/eco/frozen_rtl build/eco/bench_frozen_rtl fail $(ECO_NEW_RUNS)
+	bash scripts/eco_bench.sh build/eco/frozen_rtl build/eco/bench_frozen_rtl fail $(ECO_NEW_RUNS) $(ECO_SEED_RUNS)
 
 # picture of the ECO's layout
 $(ECO_BUILD)/6_final.png: $(ECO_BUILD)/6_final.def flow/picture.tcl
@@ -143,6 +146,35 @@ eco-slack-case: scripts/eco_slack_change.py
 	$(call eco_slack_case,unparsed,is not a number)
 	$(call eco_slack_case,missing,1 gone)
 
+# Design rules where the ECO's GDS differs from release 1.1's. The sign-off run checks the top on a
+# sample of its 10 um windows, which holds none of the ECO's gates, so this runs the kit flow's deck on
+# every tile of 10 um that reaches a difference, in both GDS files, and fails on a marker that only the
+# ECO's tile has. The tip-to-tip and parallel-run spacing of wires on adjacent M4 to M7 tracks is not
+# judged: the technology LEF gives the router no such rule, and release 1.1's tiles break it too.
+ECO_DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+ECO_DRC_JOBS := 6
+ECO_DRC_UNJUDGED := $(foreach metal,4 5 6 7,$(foreach rule,3 4 5,M$(metal).S.$(rule)))
+eco_drc = $(PYTHON) scripts/eco_drc.py --before $(1) --after $(2) --top visor_fsi --deck $(ECO_DRC_DECK) \
+  --out $(3) --tile 10 --jobs $(ECO_DRC_JOBS) --unjudged $(ECO_DRC_UNJUDGED)
+
+eco-drc: $(call final_gds,visor_fsi) $(ECO_BUILD)/6_final.gds scripts/eco_drc.py
+	@rm -rf $(ECO_BUILD)/drc
+	$(call eco_drc,$(call final_gds,visor_fsi),$(ECO_BUILD)/6_final.gds,$(ECO_BUILD)/drc) > $(ECO_BUILD)/drc.log 2>&1; \
+	  status=$$?; grep "^eco_drc: " $(ECO_BUILD)/drc.log; [ $$status -eq 0 ]
+
+# The check must find a 12 nm square of M2 laid beside the first new gate of the ECO's GDS
+eco-drc-case: $(ECO_BUILD)/6_final.gds scripts/eco_drc.py scripts/gds_with_box.py
+	@rm -rf $(ECO_BUILD)/drc_case && mkdir -p $(ECO_BUILD)/drc_case
+	@$(PYTHON) scripts/gds_with_box.py $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/drc_case/with_box.gds visor_fsi \
+	  20 0 167.400 113.700 167.412 113.712
+	@if $(call eco_drc,$(ECO_BUILD)/6_final.gds,$(ECO_BUILD)/drc_case/with_box.gds,$(ECO_BUILD)/drc_case/tiles) \
+	    > $(ECO_BUILD)/drc_case.log 2>&1; then \
+	  echo "eco-drc-case: the check passed a GDS with a square of M2 under the minimum width"; exit 1; \
+	elif ! grep -m 1 "^eco_drc: FAIL .* markers in the ECO's layout" $(ECO_BUILD)/drc_case.log; then \
+	  echo "eco-drc-case: the check failed without counting markers"; tail -n 3 $(ECO_BUILD)/drc_case.log; exit 1; \
+	fi
+	@grep "^eco_drc: new marker" $(ECO_BUILD)/drc_case.log
+
 # synthesis of the patched RTL, the reference of the equivalence proof and of sign-off's equiv check
 eco-synth: $(ECO_BUILD)/synth/1_synth.v
 
@@ -176,7 +208,7 @@ eco-equiv-case: build/visor_fsi/1_synth.v $(ECO_BUILD)/synth/1_synth.v $(ECO_BUI
 $(eval $(call view_rules,visor_fsi,$(ECO_BUILD)))
 
 # The ECO's own checks, each with its failing case
-ECO_CHECKS := eco-bench eco-bench-fails eco-layout-case eco-slack eco-slack-case eco-equiv eco-equiv-case
+ECO_CHECKS := eco-bench eco-bench-fails eco-layout-case eco-drc eco-drc-case eco-slack eco-slack-case eco-equiv eco-equiv-case
 
 # The top's part of make signoff: release 1.1's routed top, the ECO on it, the sign-off command on the ECO's
 # configuration, then every own check with the top's layout, sign-off run and four-state RTL taken from the
