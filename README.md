@@ -143,16 +143,22 @@ Each own check named in the last column is seen to fail on a bad input by its
   `216*A`, and a lane finds its own ID only while the amplitude stays between
   27/32 and 1.2 times the `A` that THRESH was written for (R12). Release 1.1
   reset it to 6,144, at which IDs 3 and 4 reach 6,528 against each other.
-- The ECO stage's own stops on another cell moved and on routing or antenna
-  violations were not seen to fail on a bad input. Sign-off's frozen and
-  routing checks judge both on the ECO's layout (R15). The new bench tests of
-  the ECO run at seeds 1 and 2 in the bench, and passed at seeds 3 to 5 in one
-  run by hand.
+- The ECO stage's antenna stop has not been seen to fail on a bad input: no
+  failing case lays an antenna. Its stops on a missing register bit, a held
+  cell that moved, a routing violation and an unreadable report line each fail
+  in `make eco-layout-case`.
+- The new bench tests of the ECO run at seeds 1 and 2 in the patched bench,
+  which sign-off runs, and at seeds 3 to 5 only in `make eco-bench`.
 - The three SPEF files of each level come from one extraction, since the kit
   has one set of extraction rules.
 - The top's drc check ran the deck on 107 of the die's 532 windows, as the
-  sign-off command draws them, and whether a drawn window covers the ECO's
-  three gates was not found.
+  sign-off command draws them, and in R15 none of them held the ECO's three
+  gates or its rerouted wires. `make eco-drc` runs the kit flow's deck on the
+  15 tiles of 10 um where the ECO's GDS differs from release 1.1's and finds no
+  judged marker that release 1.1 lacks. It finds 2 new M5.S.5 markers (parallel
+  run of two M5 wires on adjacent tracks under 44 nm, at 169.5, 87.0 um), a rule
+  that the technology LEF does not give the router and that release 1.1's GDS
+  breaks 12 times in the same tile; they are listed and not judged (R17).
 - The lookahead and FIFO macros have typical-only timing views, so paths
   through them are estimates, and the kit has no antenna rules.
 - The mode switch ran one seed and one switch in each direction at each
@@ -206,8 +212,15 @@ in `flow/visor_fsi_eco.cfg.tcl`) and merges its GDS into
 `build/visor_fsi_eco`. `make eco-slack` compares the slack of every endpoint
 with the start in each mode and fails on a change outside the ECO's cone over
 the plan's bound (Functional ECO), and `make eco-equiv` proves the ECO's
-netlist against the patched RTL. `make eco-layout-case`, `make eco-slack-case`
-and `make eco-equiv-case` show those checks failing on bad inputs. `make
+netlist against the patched RTL. The ECO stage itself stops on another cell
+moved and on a routing or antenna violation, and it checks the rules over the
+whole routed and filled top once fill is back. `make eco-drc` runs the kit
+flow's deck on every 10 um tile where the ECO's GDS differs from release 1.1's,
+in both GDS files, and fails on a marker that only the ECO's tile has, since
+sign-off's drc samples windows that need not hold the change. `make eco-bench`
+also runs the new tests at seeds 3 to 5. `make eco-layout-case`, `make
+eco-drc-case`, `make eco-slack-case` and `make eco-equiv-case` show those checks
+failing on bad inputs. `make
 signoff-eco` is the top's part of `make signoff`. It runs the sign-off command
 on `signoff/visor_fsi-eco.toml`, which holds all but the ECO's cells to the
 released database and bounds the cells and nets that the ECO changes, and then
