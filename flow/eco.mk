@@ -162,6 +162,10 @@ eco-drc: $(call final_gds,visor_fsi) $(ECO_BUILD)/6_final.gds scripts/eco_drc.py
 	$(call eco_drc,$(call final_gds,visor_fsi),$(ECO_BUILD)/6_final.gds,$(ECO_BUILD)/drc) > $(ECO_BUILD)/drc.log 2>&1; \
 	  status=$$?; grep "^eco_drc: " $(ECO_BUILD)/drc.log; [ $$status -eq 0 ]
 
+# picture of the differences and the tiles
+$(ECO_BUILD)/drc_tiles.png: $(call final_gds,visor_fsi) $(ECO_BUILD)/6_final.gds scripts/eco_drc.py scripts/eco_drc_picture.py
+	$(PYTHON) scripts/eco_drc_picture.py $(call final_gds,visor_fsi) $(ECO_BUILD)/6_final.gds $@
+
 # The check must find a 12 nm square of M2 laid beside the first new gate of the ECO's GDS
 eco-drc-case: $(ECO_BUILD)/6_final.gds scripts/eco_drc.py scripts/gds_with_box.py
 	@rm -rf $(ECO_BUILD)/drc_case && mkdir -p $(ECO_BUILD)/drc_case
