@@ -31,6 +31,8 @@ R15   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0         
 R15   top     ECO, SIGNOFF PASS      +65.6 ps    0          +11.0 ps  0          0          3,669
 R16   lane    release, SIGNOFF PASS  +37.0 ps    0          +11.8 ps  0          0          3,991
 R16   top     release, SIGNOFF PASS  +65.6 ps    0          +11.0 ps  0          0          3,669
+R17   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0          0          3,991
+R17   top     ECO, SIGNOFF PASS      +65.6 ps    0          +11.0 ps  0          0          3,669
 E1    top     ECO, partial sign-off  +65.6 ps    0          +11.0 ps  0          0          -
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
@@ -94,6 +96,10 @@ Records:
   before and after at every mode and corner.
 - ``r16_release_1_2.rst``: the release bars on the lane and the ECO's top, on
   the layouts of R15.
+- ``r17_eco_checks_rebuild.rst``: release 1.2 rebuilt from a clean clone with
+  the ECO stage's check of the final routing and its four failing cases, and
+  the design rules of every tile where the ECO's GDS differs from release
+  1.1's; the same files and figures as R15.
 
 RTL freeze
 ----------

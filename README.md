@@ -25,7 +25,12 @@ clone of commit `d7e288a` with an empty build folder, `make signoff` (run R15)
 built release 1.1 and the ECO, and ended SIGNOFF PASS on the lane and on the
 ECO's top with every own check and ECO check passing, and `make release-eco`
 (run R16) ended SIGNOFF PASS on both with the release bars. `signoff/pending`
-is empty. The integrator's guide is `doc/integration.rst`, whose first section
+is empty. Run R17 rebuilt release 1.2 the same way from commit `59a1ea9`,
+which adds a check of the ECO's final routing with failing cases for each of
+the ECO stage's stops, and a run of the kit flow's deck on every tile where
+the ECO's GDS differs from release 1.1's. It gave the same DEF and GDS files,
+SIGNOFF PASS on the lane and the ECO's top, and all 24 own and ECO checks
+passing. The integrator's guide is `doc/integration.rst`, whose first section
 gives what changed for you.
 
 **Release 1.1, signed off.** From commit `0cc4fbc`, built from a clean clone
@@ -60,7 +65,8 @@ The floorplan stops, rather than grow the die, when the cells no longer fit.
 Figures come from the runs named, recorded in `runs/`. Setup is at SS with the
 5% derates, hold at FF, both on the parasitics that sign-off extracted. R13 is
 the rebuild of release 1.1 from commit `0cc4fbc`, R14 its release run. R15 is
-release 1.2's ECO run from commit `d7e288a` and R16 its release run. Where
+release 1.2's ECO run from commit `d7e288a` and R16 its release run. R17
+rebuilt release 1.2 with the ECO's new checks and gave the same files. Where
 the ECO moved a figure of the top by 0.1 ps or more, the row gives R15's.
 Every other figure is R13's, which the ECO leaves as it was but for its three
 gates.
@@ -101,6 +107,8 @@ gates.
 | ECO cells and nets (release 1.2) | the cells that the patch needs, the rest held to release 1.1 | 3 gates added, none removed, resized or moved, 8 nets routed again, every other M6 and M7 wire held | R15, sign-off goals and frozen |
 | ECO slack change outside its cone | at most 5 ps either way, every mode | +1.2 ps setup, -0.5 ps hold; 1.2 ps at most in sign-off's worst paths | R15, `make eco-slack` |
 | ECO netlist against the patched RTL | equivalent | proved, and not equivalent to release 1.1 | R15, `make eco-equiv`, `make eco-equiv-case` |
+| ECO routing in the routed and filled top | no violation | 0 left by the router, 0 in the check of the whole top after fill | R17, ECO stage |
+| design rules where the ECO's GDS differs | no marker that release 1.1 lacks | 15 tiles of 10 um, no judged new marker; 2 new M5.S.5 markers listed, not judged (a rule that the technology LEF does not give the router) | R17, `make eco-drc`, `make eco-drc-case` |
 
 Each own check named in the last column is seen to fail on a bad input by its
 `-case` target (`make flat-timing-case`, `check-cells-case`,
@@ -181,8 +189,10 @@ lock checks with coverage and mutants at both levels, the lane through global
 placement, the equivalence proof of that netlist against the RTL, the lane
 through routing to its timing views (which the top's synthesis reads), the
 early sign-off of both levels and the floorplan check. The top's bench runs
-beside the other steps. It took 17 minutes on this 15-core machine, at commit
-`dc39b44` with an empty HOME and build folder (23 minutes at release 1.0).
+beside the other steps. It took 13 minutes on this 15-core machine, at commit
+`df4246f` with an empty HOME and build folder, while the own checks of a
+`make signoff` run went on beside it (17 minutes at `dc39b44`, 23 at release
+1.0).
 
 `make signoff` runs outside CI. It builds every level to GDS from a clean
 checkout, with the hand-off views, runs the sign-off command on the lane,
@@ -192,7 +202,8 @@ reports its own verdict. `make signoff SIGNOFF_FLAGS=--record` also writes the
 runs' figures to `runs/signoff.csv`. `make release-eco` then runs the sign-off
 command with the release bars on the lane and the ECO's top, and `make release`
 on release 1.1's two levels. On this machine release 1.1's `make signoff` took
-84 minutes and `make release` 45 (R13 and R14). `make views` writes the
+84 minutes and `make release` 45 (R13 and R14), and release 1.2's `make
+signoff` 76 minutes (R17). `make views` writes the
 hand-off views of both levels (GDS, LEF, netlist, SDC per mode, SPEF and
 Liberty per corner). `make check-views` times the Liberty views of both
 levels under their port constraints against the flat timing of the routed
