@@ -171,7 +171,9 @@ Not run
 
 ``make release-eco`` was not run again: the sign-off runs judged the same
 DEF, GDS and figures as R15, and R16 ran the release bars on them. The
-ECO stage's antenna stop has no failing case. The ``-case`` targets of the own
+ECO stage's antenna stop has no failing case: the kit's technology and cell
+LEFs give no antenna rule, so the antenna check finds nothing on any layout
+here. The ``-case`` targets of the own
 checks that the ECO does not add were not run in this build. The test command
 (``.ci/run`` on a clean clone of commit ``df4246f``, which changes only
 documents after this run's commit) passed 12 of 12 steps in 12.8 minutes,

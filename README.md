@@ -151,8 +151,9 @@ Each own check named in the last column is seen to fail on a bad input by its
   `216*A`, and a lane finds its own ID only while the amplitude stays between
   27/32 and 1.2 times the `A` that THRESH was written for (R12). Release 1.1
   reset it to 6,144, at which IDs 3 and 4 reach 6,528 against each other.
-- The ECO stage's antenna stop has not been seen to fail on a bad input: no
-  failing case lays an antenna. Its stops on a missing register bit, a held
+- The ECO stage's antenna stop has not been seen to fail on a bad input: the
+  kit's technology and cell LEFs give no antenna rule, so the antenna check
+  finds nothing on any layout of this kit. Its other stops on a missing register bit, a held
   cell that moved, a routing violation and an unreadable report line each fail
   in `make eco-layout-case`.
 - The new bench tests of the ECO run at seeds 1 and 2 in the patched bench,
