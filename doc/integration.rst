@@ -35,7 +35,7 @@ lane is release 1.1's. The hand-off views of the top were written again from
 the ECO's layout and replace those of release 1.1. Its timing differs from
 release 1.1's by at most 1.2 ps outside the ECO's cone (+1.2 ps setup and
 -0.5 ps hold, every mode, R15). Sign-off's drc check samples the top's
-windows, and none of those that it drew holds the change, so the kit flow's
+windows, and none of those that it drew holds the new gates, so the kit flow's
 deck was also run on every 10 um tile where the ECO's GDS differs from release
 1.1's (``make eco-drc``, R17): no marker there that release 1.1 lacks, but for
 two of the M5 parallel-run rule, which the technology LEF does not give the

@@ -113,9 +113,12 @@ The picture (``make build/visor_fsi_eco/drc_tiles.png``, made from this
 run's GDS files) shows in red every place where the ECO's top cell differs from
 release 1.1's, and in black the 15 tiles of 10 um that ``make eco-drc``
 checked in both GDS files. The sign-off run's drc windows are 10 um squares
-too; the extent of the M1 shapes in each of R15's 107 window files showed
-none of them at the new gates (167.2 to 168.9 um east, 110.4 to 114.5 um
-north); the two nearest windows of that height lie at 188.9 and 233.2 um east.
+too, and this run drew the same 107 as R15. The extent of the boundary layer
+(100/0) in each window file shows that none of them holds a new gate (167.2
+to 168.9 um east, 110.4 to 114.5 um north), and that 8 of them hold parts of
+the rerouted wires. One of those, at 158.1 to 170.9 um east and 77.8 to
+89.1 um north, holds the two new M5.S.5 markers below, a rule that sign-off
+counts among those that stock blocks break and does not judge.
 
 .. code-block:: text
 

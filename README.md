@@ -161,8 +161,8 @@ Each own check named in the last column is seen to fail on a bad input by its
 - The three SPEF files of each level come from one extraction, since the kit
   has one set of extraction rules.
 - The top's drc check ran the deck on 107 of the die's 532 windows, as the
-  sign-off command draws them, and in R15 none of them held the ECO's three
-  gates or its rerouted wires. `make eco-drc` runs the kit flow's deck on the
+  sign-off command draws them. In R15 and R17 none of them held the ECO's
+  three gates, and 8 held parts of its rerouted wires. `make eco-drc` runs the kit flow's deck on the
   15 tiles of 10 um where the ECO's GDS differs from release 1.1's and finds no
   judged marker that release 1.1 lacks. It finds 2 new M5.S.5 markers (parallel
   run of two M5 wires on adjacent tracks under 44 nm, at 169.5, 87.0 um), a rule
