@@ -26,8 +26,9 @@ built release 1.1 and the ECO, and ended SIGNOFF PASS on the lane and on the
 ECO's top with every own check and ECO check passing, and `make release-eco`
 (run R16) ended SIGNOFF PASS on both with the release bars. `signoff/pending`
 is empty. Run R17 rebuilt release 1.2 the same way from commit `59a1ea9`,
-which adds a check of the ECO's final routing with failing cases for each of
-the ECO stage's stops, and a run of the kit flow's deck on every tile where
+which adds a check of the ECO's final routing, failing cases for the ECO
+stage's stops (all but the antenna stop, since the kit has no antenna rule),
+and a run of the kit flow's deck on every tile where
 the ECO's GDS differs from release 1.1's. It gave the same DEF and GDS files,
 SIGNOFF PASS on the lane and the ECO's top, and all 24 own and ECO checks
 passing. The integrator's guide is `doc/integration.rst`, whose first section
