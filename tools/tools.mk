@@ -24,6 +24,3 @@ EQUIV_VERSION = eqcheck --version
 
 # clock tree options of the place-and-route tool beyond OpenROAD's own
 export PNR_OPTIONS ?= tools/pnr_options.tcl
-
-# router steps of the layout ECO beyond OpenROAD's own
-export PNR_ECO ?= tools/pnr_eco.tcl
