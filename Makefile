@@ -12,8 +12,7 @@ SIM_THREADS := 4
 EQUIV_THREADS := 4
 SIGNOFF_CORES := 4
 
-# Final layout of the top and its sign-off run, which the views and own checks read. An ECO's layout is
-# checked with LAYOUT_TOP=build/visor_fsi_eco/6_final SIGNOFF_TOP=build/signoff/visor_fsi-eco.
+# final layout of the top and its sign-off run, which the views and own checks read
 LAYOUT_TOP ?= build/visor_fsi/6_final
 SIGNOFF_TOP ?= build/signoff/visor_fsi
 top_folder = $(patsubst %/,%,$(dir $(LAYOUT_TOP)))
@@ -21,7 +20,6 @@ top_folder = $(patsubst %/,%,$(dir $(LAYOUT_TOP)))
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
--include flow/eco.mk
 
 LEVEL ?= visor_lane
 LEVELS := visor_lane visor_fsi
@@ -64,8 +62,6 @@ endef
 help:
 	@echo "targets: synth LEVEL=visor_lane|visor_fsi, synth-lane, synth-top, place-lane, check-placed, equiv-lane,"
 	@echo "         early, bench, sim, fourstate, proof-report, formal, formal-case, test, signoff, views, versions, clean"
-	@echo "ECO:     eco-source, eco-bench, eco-bench-fails, eco-layout, eco-slack, eco-synth, eco-equiv, the -case targets,"
-	@echo "         signoff-eco, release-eco"
 
 # synthesis
 synth: build/$(LEVEL)/1_synth.v
@@ -245,7 +241,7 @@ check-floorplan: check-floorplan-visor_lane
 test:
 	@SIDE_STEPS="$(TEST_SIDE_STEPS)" bash scripts/run_steps.sh $(TEST_STEPS)
 
-# every level to GDS, the top with its ECO, then the sign-off command and the own scripts
+# every level to GDS, then the sign-off command and the own scripts
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 # The own checks run one after another and each gives its verdict, so that one miss hides no other.
 OWN_CHECKS := views fourstate proof-report formal check-floorplan-visor_lane check-floorplan-visor_fsi check-cells \
@@ -256,9 +252,12 @@ signoff:
 	$(call need,$(call final_gds,visor_lane))
 	$(call need,$(call views_of,visor_lane))
 	signoff run $(config_visor_lane) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory signoff-eco
+	$(call need,$(call final_def,visor_fsi))
+	$(call need,$(call final_gds,visor_fsi))
+	signoff run $(config_visor_fsi) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	STEPS_OUT=build/own_checks bash scripts/run_steps.sh $(OWN_CHECKS)
 
-# the release bars on both levels of release 1.1: nothing may be open, and extra benches do not count
+# the release bars on both levels, after make signoff: nothing may be open, and extra benches do not count
 release:
 	signoff run $(config_visor_lane) --release -j $(SIGNOFF_CORES)
 	signoff run $(config_visor_fsi) --release -j $(SIGNOFF_CORES)

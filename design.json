@@ -56,16 +56,19 @@
     "plusargs": [
       "+test=workload",
       "+test=mode_b",
-      "+test=config,tie,slot_align",
-      "+test=bursts",
+      "+test=config,tie,slot_align,cross_pairs +seed=2",
+      "+test=bursts,cross_ids",
       "+test=phases",
-      "+test=peaks",
+      "+test=peaks,cross_pairs",
       "+test=swap,lane_order,group_end",
       "+test=margins",
       "+test=loss,false_candidate",
       "+test=resets,check_clear,fifo_resets",
       "+test=mode_switch",
-      "+test=model,idle_slots,fec_hold"
+      "+test=model,idle_slots,fec_hold,cross_ids +seed=2",
+      "+test=cross_ids,cross_pairs +seed=3",
+      "+test=cross_ids,cross_pairs +seed=4",
+      "+test=cross_ids,cross_pairs +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

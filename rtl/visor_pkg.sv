@@ -31,7 +31,7 @@ package visor_pkg;
   localparam logic [7:0] CFG_ID_MASK = 8'h04;
 
   // configuration reset values
-  localparam logic [15:0] THRESH_RESET = 16'd6144;
+  localparam logic [15:0] THRESH_RESET = 16'd10368;
   localparam logic [3:0] MISS_LIMIT_RESET = 4'd3;
   localparam logic [3:0] LANE_EN_RESET = 4'hf;
   localparam logic [15:0] ID_MASK_RESET = 16'hffff;

@@ -679,7 +679,7 @@ module visor_fsi_tb;
   endfunction
 
   // Highest metric of ID x against training word y alone, at every partial overlap. Training
-  // words of different IDs are parts of one PRBS and can reach THRESH there (IDs 3 and 4 do).
+  // words of different IDs are parts of one PRBS, so this reaches 6,528 (IDs 3 and 4).
   function automatic int cross_peak(int y, int x);
     int highest;
     int metric;
@@ -698,14 +698,15 @@ module visor_fsi_tb;
     return highest;
   endfunction
 
-  // Pick the four IDs that no subcarrier carries and whose training words lie farthest from
-  // those that are sent.
+  // Pick four random IDs that no subcarrier carries.
   function automatic void pick_search_ids();
     logic [255:0] word;
     int peak [16];
     int sent [$];
     int order [$];
     int metric;
+    int highest;
+    int pick;
     for (int x = 0; x < 16; x++) begin
       word = training_word(x);
       for (int i = 0; i < 256; i++) begin
@@ -723,10 +724,18 @@ module visor_fsi_tb;
         order.push_back(x);
       end
     end
-    order.sort() with (peak[item] * 16 + item);
+    for (int i = order.size() - 1; i > 0; i--) begin
+      pick = rng.range(0, i);
+      {order[i], order[pick]} = {order[pick], order[i]};
+    end
     search_ids = order[0:3];
+    search_ids.sort();
+    highest = 0;
+    foreach (search_ids[i]) begin
+      highest = (peak[search_ids[i]] > highest) ? peak[search_ids[i]] : highest;
+    end
     progress($sformatf("search IDs %0d %0d %0d %0d, highest cross peak with a sent training word %0d",
-                       search_ids[0], search_ids[1], search_ids[2], search_ids[3], peak[search_ids[3]]));
+                       search_ids[0], search_ids[1], search_ids[2], search_ids[3], highest));
   endfunction
 
   // A candidate is not seen at the ports, so hold the words sent to THRESH instead: no window
@@ -1208,7 +1217,9 @@ module visor_fsi_tb;
       phases[k] = early_phase();
     end
     start_run(0);
-    configure({ADDRESS_ID_MASK}, {id_mask({x, y})});
+
+    // Set THRESH for the weaker lane's amplitude, which the reset value does not reach.
+    configure({ADDRESS_THRESH, ADDRESS_ID_MASK}, {THRESH_PER_AMPLITUDE * 40, id_mask({x, y})});
     set_phases(phases);
     wait_locked(4'b1001, (2 * GROUPS + 4) * STEP_WORDS, "strongest lanes");
     put_samples((GROUPS + 2) * STEP_WORDS);
@@ -2063,8 +2074,8 @@ module visor_fsi_tb;
     expect_lane_lock(1, 0, confirm_symbol(0, p), 4 * STEP_WORDS, "slot 1 of group 1");
 
     // Keep lane 2 alone and switch to mode B. Lane 3 still has search steps queued, which
-    // the flush must clear.
-    configure({ADDRESS_LANE_EN}, {32'h4});
+    // the flush must clear. THRESH is set for lane 2's weaker amplitude below.
+    configure({ADDRESS_THRESH, ADDRESS_LANE_EN}, {THRESH_PER_AMPLITUDE * 40, 32'h4});
     switch_mode(1);
     put_idles(160);
 
@@ -2210,7 +2221,7 @@ module visor_fsi_tb;
     gen[1].id = 0;
     gen[1].amplitude = 36;
     start_run(0);
-    configure({ADDRESS_ID_MASK}, {id_mask({0, y})});
+    configure({ADDRESS_THRESH, ADDRESS_ID_MASK}, {THRESH_PER_AMPLITUDE * 36, id_mask({0, y})});
     set_phases(phases);
     progress($sformatf("lane 0 carries ID %0d at phase %0d, lane 1 ID 0 at phase %0d", y, phases[0],
                        phases[1]));
@@ -2273,6 +2284,165 @@ module visor_fsi_tb;
     check(hold_checked[3] >= 16, $sformatf("subcarrier 3: only %0d cycles without a word were compared",
                                            hold_checked[3]));
     progress($sformatf("subcarrier 3: fec_data held in %0d cycles without a word", hold_checked[3]));
+  endtask
+
+  // training words that overlap another ID's search windows
+
+  // Release 1.1 reset THRESH to half the matched metric, which a partial overlap of two
+  // training words can reach. The lured windows are drawn at or above it.
+  localparam int LURE_FLOOR = PERFECT_METRIC_PER_AMPLITUDE * AMPLITUDE / 2;
+
+  // Lane k carries ID y, and the window of ID x that starts offset symbols after y's training
+  // word reaches LURE_FLOOR in every frame.
+  function automatic void set_lure(int k, int x, int y, int offset);
+    gen[k].lure_id[y] = x;
+    gen[k].lure_offset[y] = offset;
+    gen[k].lure_floor = LURE_FLOOR;
+  endfunction
+
+  // A random phase whose window at the given offset starts count or fewer symbols after a
+  // multiple of 64 plus first, so that the group of that residue tests it.
+  function automatic int lure_phase(int offset, int first, int count);
+    int residue;
+    residue = first + rng.range(0, count - 1);
+    return (64 * rng.range(0, 31) + residue - offset + FRAME_SYMBOLS) % FRAME_SYMBOLS;
+  endfunction
+
+  // Hold every lane to its own ID: the expected number of locks, and no lock left over on a
+  // lane that must stay unlocked. Words, IDs and frame starts are checked as they arrive.
+  task automatic check_cross_locks(int expected [4], string label);
+    for (int k = 0; k < 4; k++) begin
+      check(board[k].locks == expected[k],
+            $sformatf("%s: lane %0d locked %0d times, expected %0d", label, k, board[k].locks,
+                      expected[k]));
+      check(expected[k] > 0 || !board[k].locked, $sformatf("%s: lane %0d is locked", label, k));
+      progress($sformatf("%s: lane %0d carries ID %0d, %0d locks, %0d lured windows, highest %0d",
+                         label, k, gen[k].id, board[k].locks, gen[k].lure_windows,
+                         gen[k].lure_highest));
+      check(gen[k].lure_short == 0, $sformatf("%s: lane %0d has %0d lured windows below %0d", label,
+                                              k, gen[k].lure_short, LURE_FLOOR));
+    end
+  endtask
+
+  task automatic test_cross_ids();
+    int phases [4];
+    int expected [4];
+    int phase;
+    bit moved;
+
+    // ID_MASK holds IDs 3 and 4. Lane 0 carries ID 4, so it searches ID 3 first and meets
+    // ID 3's window 16 symbols into each of its frames in group 2. Lanes 2 and 3 carry ID 14,
+    // which stays outside the mask, and meet ID 3's window at the same offset in group 4 or 5.
+    // Lane 1 carries ID 3 in group 7 or later, so that no lane holds ID 3 while the others
+    // meet its window, and a false candidate of lane 0 would be settled before lanes 2 and 3
+    // report.
+    pick_ids();
+    gen[0].id = 4;
+    gen[1].id = 3;
+    gen[2].id = 14;
+    gen[3].id = 14;
+    for (int k = 0; k < 4; k++) begin
+      gen[k].swap = rng.chance(50);
+    end
+    phases[0] = lure_phase(16, 2 * LAGS + 2, LAGS - 2);
+    phases[1] = 64 * rng.range(0, 31) + rng.range(7 * LAGS, 63);
+    phases[2] = lure_phase(16, 4 * LAGS, 2 * LAGS);
+    phases[3] = lure_phase(16, 4 * LAGS, 2 * LAGS);
+    for (int k = 0; k < 2; k++) begin
+      set_lure(k, 3, 4, 16);
+      set_lure(k, 4, 3, -16);
+    end
+    set_lure(2, 3, 14, 16);
+    set_lure(3, 3, 14, 16);
+    start_run(0);
+    configure({ADDRESS_MISS_LIMIT, ADDRESS_ID_MASK}, {32'd1, id_mask({3, 4})});
+    set_phases(phases);
+    progress($sformatf("lanes carry IDs 4 3 14 14 at phases %0d %0d %0d %0d", phases[0], phases[1],
+                       phases[2], phases[3]));
+    wait_locked(4'b0011, (2 * GROUPS + 4) * STEP_WORDS, "mask 3 and 4");
+    wait_frames(4'b0011, 1, "mask 3 and 4");
+    expected = '{1, 1, 0, 0};
+    check_cross_locks(expected, "mask 3 and 4");
+
+    // Lane 0's subcarrier now carries ID 3 at the same phase. It misses once and searches again
+    // from its warm ID 4, meeting ID 4's window 16 symbols before each frame. Lane 1's
+    // subcarrier carries ID 4 once its lock has dropped, at a phase in group 0 or 1, and lane 1
+    // searches ID 3 first.
+    gen[0].id = 3;
+    gen[1].trained = 0;
+    phase = 64 * rng.range(0, 31) + rng.range(0, 2 * LAGS - 1);
+    progress($sformatf("lane 0 carries ID 3 from its next frame, lane 1 ID 4 at phase %0d", phase));
+    moved = 0;
+    for (int i = 0; i < 3 * FRAME_WORDS && !moved; i++) begin
+      put_sample();
+      if (!board[1].locked) begin
+        gen[1].id = 4;
+        gen[1].trained = 1;
+        gen[1].set_phase(phase, 4 * lane_words);
+        moved = 1;
+      end
+    end
+    check(moved, "lane 1 kept its lock without training words");
+    wait_unlocked(4'b0011, 2 * FRAME_WORDS, "IDs exchanged");
+    wait_locked(4'b0011, (2 * GROUPS + 4) * STEP_WORDS, "IDs exchanged");
+    wait_frames(4'b0011, 1, "IDs exchanged");
+    expected = '{2, 2, 0, 0};
+    check_cross_locks(expected, "IDs exchanged");
+  endtask
+
+  // Let one step of a search pass, with the commands already sent, and then the report.
+  task automatic search_one_step(int x);
+    configure({ADDRESS_ID_MASK}, {id_mask({x})});
+    put_samples(3 * STEP_WORDS + 128);
+  endtask
+
+  task automatic test_cross_pairs();
+    int phases [4];
+    int expected [4];
+
+    // ID_MASK holds one ID at a time, for the first step of its search, whose group 0 tests
+    // the offset of each lured window. Lane 0 carries ID 0 and meets ID 2 16 symbols into its
+    // frames, lane 1 carries ID 3 and meets ID 14 16 symbols before them, lane 2 carries ID 0
+    // and meets ID 1 8 symbols into them, and lane 3 carries ID 1 and meets ID 0 8 symbols
+    // before them. Lanes 0 and 2 sit in groups 6 and 8, which the search of ID 0 does not
+    // reach before the mask moves on.
+    pick_ids();
+    gen[0].id = 0;
+    gen[1].id = 3;
+    gen[2].id = 0;
+    gen[3].id = 1;
+    for (int k = 0; k < 4; k++) begin
+      gen[k].swap = rng.chance(50);
+    end
+    set_lure(0, 2, 0, 16);
+    set_lure(1, 14, 3, -16);
+    set_lure(2, 1, 0, 8);
+    set_lure(3, 0, 1, -8);
+    phases[0] = (64 * rng.range(0, 31) + 48) % FRAME_SYMBOLS;
+    phases[1] = lure_phase(-16, 0, 5);
+    phases[2] = lure_phase(8, 0, LAGS);
+    phases[3] = lure_phase(-8, 0, LAGS - 1);
+    start_run(0);
+    configure({ADDRESS_ID_MASK}, {id_mask({2})});
+    set_phases(phases);
+    progress($sformatf("lanes carry IDs 0 3 0 1 at phases %0d %0d %0d %0d", phases[0], phases[1],
+                       phases[2], phases[3]));
+    put_samples(3 * STEP_WORDS + 128);
+    search_one_step(14);
+    search_one_step(0);
+
+    // Lane 3 finds its own ID in group 1 of ID 1, after lane 2 has met ID 1's window.
+    search_one_step(1);
+    wait_locked(4'b1000, 3 * STEP_WORDS, "mask 1");
+    configure({ADDRESS_ID_MASK}, {id_mask({3})});
+    wait_locked(4'b1010, 7 * STEP_WORDS, "mask 3");
+
+    // Lane 0 locks in group 6 of ID 0, so lane 2 finds its ID held.
+    configure({ADDRESS_ID_MASK}, {id_mask({0})});
+    wait_locked(4'b1011, (GROUPS + 4) * STEP_WORDS, "mask 0");
+    wait_frames(4'b1011, 1, "own IDs");
+    expected = '{1, 1, 0, 1};
+    check_cross_locks(expected, "own IDs");
   endtask
 
   // replay of the reference model's vectors
@@ -2378,10 +2548,10 @@ module visor_fsi_tb;
 
   // Run each test in a process of its own. One process holding every test took the simulator's
   // C++ compiler far longer than the bench's time budget.
-  localparam string TESTS [21] = '{"workload", "mode_b", "config", "bursts", "phases", "peaks", "swap",
+  localparam string TESTS [23] = '{"workload", "mode_b", "config", "bursts", "phases", "peaks", "swap",
                                    "margins", "loss", "resets", "mode_switch", "model", "false_candidate",
                                    "check_clear", "tie", "lane_order", "group_end", "slot_align",
-                                   "idle_slots", "fifo_resets", "fec_hold"};
+                                   "idle_slots", "fifo_resets", "fec_hold", "cross_ids", "cross_pairs"};
   int selected = -1;
 
   initial forever begin
@@ -2507,6 +2677,18 @@ module visor_fsi_tb;
   initial forever begin
     wait (selected == 20);
     test_fec_hold();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 21);
+    test_cross_ids();
+    selected = -1;
+  end
+
+  initial forever begin
+    wait (selected == 22);
+    test_cross_pairs();
     selected = -1;
   end
 

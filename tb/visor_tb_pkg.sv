@@ -12,6 +12,8 @@ package visor_tb_pkg;
   localparam int FRAME_WORDS = 512;
   localparam int AMPLITUDE = 48;
   localparam int PERFECT_METRIC_PER_AMPLITUDE = 256;
+  localparam int THRESH_PER_AMPLITUDE = 216;
+  localparam int THRESH_RESET = 10368;
 
   // configuration packets
   localparam logic [15:0] SYNC = 16'h5a3c;
@@ -37,13 +39,13 @@ package visor_tb_pkg;
   localparam int LOCK_FCLK_EDGES = 4;
 
   // configuration as the bench last wrote it
-  int unsigned model_thresh = 6144;
+  int unsigned model_thresh = THRESH_RESET;
   int unsigned model_miss_limit = 3;
   int unsigned model_lane_en = 32'hf;
   int unsigned model_id_mask = 32'hffff;
 
   function automatic void reset_model();
-    model_thresh = 6144;
+    model_thresh = THRESH_RESET;
     model_miss_limit = 3;
     model_lane_en = 32'hf;
     model_id_mask = 32'hffff;
@@ -195,6 +197,36 @@ package visor_tb_pkg;
     return pack_symbol(part[0], part[1], part[2], part[3]);
   endfunction
 
+  // Metric of a 64-symbol window against a training word, as the specification forms it.
+  // Swaps and turns by quarters leave it unchanged.
+  function automatic int window_metric_of(logic [31:0] symbols [TRAIN_SYMBOLS], logic [255:0] word);
+    int re [4];
+    int im [4];
+    int value_i;
+    int value_q;
+    int sign_i;
+    int sign_q;
+    int m [4];
+    re = '{0, 0, 0, 0};
+    im = '{0, 0, 0, 0};
+    for (int j = 0; j < TRAIN_SYMBOLS; j++) begin
+      for (int u = 0; u < 2; u++) begin
+        value_i = int'(signed'(symbols[j][16*u +: 8]));
+        value_q = int'(signed'(symbols[j][16*u + 8 +: 8]));
+        for (int t = 0; t < 2; t++) begin
+          sign_i = word[4*j + 2*t] ? -1 : 1;
+          sign_q = word[4*j + 2*t + 1] ? -1 : 1;
+          re[2*u + t] += sign_i * value_i + sign_q * value_q;
+          im[2*u + t] += sign_i * value_q - sign_q * value_i;
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      m[c] = (re[c] < 0 ? -re[c] : re[c]) + (im[c] < 0 ? -im[c] : im[c]);
+    end
+    return (m[1] + m[2] > m[0] + m[3]) ? m[1] + m[2] : m[0] + m[3];
+  endfunction
+
   // One frame of one subcarrier as sent
   class Frame;
     int index;
@@ -250,6 +282,17 @@ package visor_tb_pkg;
     logic [255:0] word;
     int word_id;
 
+    // Payload beside the training words of ID y is redrawn until the window of ID lure_id[y]
+    // that starts lure_offset[y] symbols after the word reaches lure_floor, so that a search of
+    // that ID meets a strong partial overlap in every frame.
+    int lure_id [16];
+    int lure_offset [16];
+    int lure_floor;
+    int lure_windows;
+    int lure_short;
+    int lure_highest;
+    logic [31:0] lured [$];
+
     function new(int lane, longint unsigned seed);
       this.lane = lane;
       rng = new(seed);
@@ -264,6 +307,57 @@ package visor_tb_pkg;
       symbol_count = 0;
       word_id = -1;
       current = null;
+      lure_id = '{default: -1};
+      lure_offset = '{default: 0};
+      lure_floor = 0;
+      lure_windows = 0;
+      lure_short = 0;
+      lure_highest = 0;
+    endfunction
+
+    // Draw count payload symbols into the window from index first until the window reaches
+    // lure_floor against ID x, and queue them for sending.
+    function void draw_lure(logic [31:0] window [TRAIN_SYMBOLS], int first, int count, int x);
+      logic [255:0] searched;
+      int metric;
+      searched = training_word(x);
+      metric = 0;
+      for (int tries = 0; tries < 10000 && metric < lure_floor; tries++) begin
+        for (int j = first; j < first + count; j++) begin
+          window[j] = payload_symbol(rng);
+        end
+        metric = window_metric_of(window, searched);
+      end
+      for (int j = first; j < first + count; j++) begin
+        lured.push_back(window[j]);
+      end
+      lure_windows++;
+      lure_short += (metric < lure_floor);
+      lure_highest = (metric > lure_highest) ? metric : lure_highest;
+    endfunction
+
+    // window that starts inside the current frame's training word
+    function void lure_after();
+      logic [31:0] window [TRAIN_SYMBOLS];
+      int offset;
+      offset = lure_offset[current.id];
+      for (int j = 0; j < TRAIN_SYMBOLS - offset; j++) begin
+        window[j] = training_symbol(word, offset + j, current.amplitude, current.tilt);
+      end
+      draw_lure(window, TRAIN_SYMBOLS - offset, offset, lure_id[current.id]);
+    endfunction
+
+    // window that ends inside the next frame's training word
+    function void lure_before();
+      logic [31:0] window [TRAIN_SYMBOLS];
+      logic [255:0] next_word;
+      int lead;
+      lead = -lure_offset[id];
+      next_word = training_word(id);
+      for (int j = lead; j < TRAIN_SYMBOLS; j++) begin
+        window[j] = training_symbol(next_word, j - lead, amplitude, tilt);
+      end
+      draw_lure(window, 0, lead, lure_id[id]);
     endfunction
 
     // Start the stream so that the next training word begins at lane symbol index
@@ -271,6 +365,7 @@ package visor_tb_pkg;
     function void set_phase(int phase, longint next_symbol);
       longint offset;
       symbol_count = next_symbol;
+      lured.delete();
       offset = (next_symbol - longint'(phase)) % longint'(FRAME_SYMBOLS);
       if (offset < 0) begin
         offset += longint'(FRAME_SYMBOLS);
@@ -323,7 +418,16 @@ package visor_tb_pkg;
           current.thresh_at_check = model_thresh;
         end
       end else begin
-        logical = rotate_symbol(payload_symbol(rng), current.rotation);
+        if (position == TRAIN_SYMBOLS && current.trained && current.id >= 0
+            && lure_id[current.id] >= 0 && lure_offset[current.id] > 0) begin
+          lure_after();
+        end
+        if (trained && lure_id[id] >= 0 && lure_offset[id] < 0
+            && position == FRAME_SYMBOLS + lure_offset[id]) begin
+          lure_before();
+        end
+        logical = rotate_symbol((lured.size() > 0) ? lured.pop_front() : payload_symbol(rng),
+                                current.rotation);
         if (position == TRAIN_SYMBOLS) begin
           current.payload_start = now;
         end
@@ -374,6 +478,7 @@ package visor_tb_pkg;
     bit cut_allowed;
     bit drop_allowed;
     bit ignore_lock;
+    bit astray;
     bit whole[int];
     int whole_frames;
     int words;
@@ -393,6 +498,7 @@ package visor_tb_pkg;
       cut_allowed = 0;
       drop_allowed = 0;
       ignore_lock = 0;
+      astray = 0;
       whole_frames = 0;
       words = 0;
       locks = 0;
@@ -509,6 +615,20 @@ package visor_tb_pkg;
       return null;
     endfunction
 
+    // where a first word lies in the payload sent, for a frame start at the wrong phase
+    function string locate(logic [127:0] data);
+      Frame f;
+      foreach (gen.frames[i]) begin
+        f = gen.frames[i];
+        for (int s = 0; s + 3 < f.filled; s++) begin
+          if ({f.payload[s + 3], f.payload[s + 2], f.payload[s + 1], f.payload[s]} === data) begin
+            return $sformatf("payload symbol %0d of frame %0d", s, f.index);
+          end
+        end
+      end
+      return "no sent payload";
+    endfunction
+
     function void take(real now, logic [127:0] data, logic sof, logic [3:0] id);
       Frame found;
       words++;
@@ -519,6 +639,7 @@ package visor_tb_pkg;
         end
         cut_allowed = 0;
         in_frame = 0;
+        astray = 1;
         found = match(data);
         checks++;
         if (!locked && !ignore_lock) begin
@@ -530,8 +651,8 @@ package visor_tb_pkg;
           return;
         end
         if (found == null) begin
-          fail($sformatf("%s: first word %h matches no frame, expected frame %0d", name(), data,
-                         expect_first));
+          fail($sformatf("%s: first word %h with fec_id %0d matches no frame, expected frame %0d of ID %0d (found at %s)",
+                         name(), data, id, expect_first, locked_id, locate(data)));
           return;
         end
         if (found.index < expect_first || found.index > expect_last) begin
@@ -541,12 +662,16 @@ package visor_tb_pkg;
         end
         expecting = 0;
         in_frame = 1;
+        astray = 0;
         sof_time = now;
         frame = found;
         frame_id = locked_id;
         word = 0;
       end else if (!in_frame) begin
-        fail($sformatf("%s: word %h outside a frame", name(), data));
+        // Report a frame that started wrongly once, not at each of its words.
+        if (!astray) begin
+          fail($sformatf("%s: word %h outside a frame", name(), data));
+        end
         return;
       end
 
