@@ -65,10 +65,7 @@
       "+test=loss,false_candidate",
       "+test=resets,check_clear,fifo_resets",
       "+test=mode_switch",
-      "+test=model,idle_slots,fec_hold,cross_ids +seed=2",
-      "+test=cross_ids,cross_pairs +seed=3",
-      "+test=cross_ids,cross_pairs +seed=4",
-      "+test=cross_ids,cross_pairs +seed=5"
+      "+test=model,idle_slots,fec_hold,cross_ids +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

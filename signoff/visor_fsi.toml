@@ -67,6 +67,13 @@ name = "fec_*"
 modes = ["shift"]
 output_ns = [0.0, 2.5]
 
+# The overlap tests at three more seeds, beside the bench's runs at seeds 1 and 2, since the bench
+# takes twelve runs at most
+[[extra_bench]]
+top = "visor_fsi_tb"
+files = ["tb/visor_tb_pkg.sv", "tb/visor_fsi_tb.sv"]
+plusargs = ["+test=cross_ids,cross_pairs +seed=3", "+test=cross_ids,cross_pairs +seed=4", "+test=cross_ids,cross_pairs +seed=5"]
+
 # macros
 [[macro]]
 name = "fakeram_256x128"
