@@ -56,6 +56,7 @@ define need
 	$(MAKE) --no-print-directory $(1)
 endef
 
+.PHONY: signoff-locked power-breakdown power-breakdown-case
 .PHONY: help synth synth-lane synth-top place-lane check-placed equiv-lane check-floorplan early early-lane early-top bench bench-lane bench-top \
         sim fourstate proof-report proof-report-case formal formal-case test signoff release views versions clean
 
@@ -245,7 +246,8 @@ test:
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 # The own checks run one after another and each gives its verdict, so that one miss hides no other.
 OWN_CHECKS := views fourstate proof-report formal check-floorplan-visor_lane check-floorplan-visor_fsi check-cells \
-  check-routed clock-report scan-shift scan-shift-top flat-timing mode-switch check-views timing-model-derate
+  check-routed clock-report scan-shift scan-shift-top flat-timing mode-switch check-views timing-model-derate \
+  power-breakdown power-breakdown-case
 
 signoff:
 	$(call need,$(call final_def,visor_lane))
@@ -255,12 +257,50 @@ signoff:
 	$(call need,$(call final_def,visor_fsi))
 	$(call need,$(call final_gds,visor_fsi))
 	signoff run $(config_visor_fsi) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory signoff-locked
 	STEPS_OUT=build/own_checks bash scripts/run_steps.sh $(OWN_CHECKS)
+
+# The locked state, which the leaf runs in: the lane's whole run in the workload's locked window, then the
+# top's power, drop and goals in that window with each lane at its locked power
+signoff-locked:
+	signoff run signoff/visor_lane-locked.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/visor_fsi-locked.toml --only power,ir,goals -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # the release bars on both levels, after make signoff: nothing may be open, and extra benches do not count
 release:
 	signoff run $(config_visor_lane) --release -j $(SIGNOFF_CORES)
 	signoff run $(config_visor_fsi) --release -j $(SIGNOFF_CORES)
+
+# Power of both routed levels in both states by group and by unit, from each sign-off run's table of
+# instances, with its total beside the run's power_mw
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+power_lef = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_64x64.lef build/visor_lane/views/visor_lane.lef
+power_liberty = $(foreach vt,RVT LVT SLVT,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+power_breakdown = python3 scripts/power_breakdown.py --level $(1) --state $(2) --run $(3) --def $(4) \
+  --limits signoff/$(1).limits.toml --lef $(power_lef) --liberty $(power_liberty) $(5)
+
+power-breakdown: scripts/power_breakdown.py
+	@mkdir -p build/power
+	$(call power_breakdown,visor_lane,search,build/signoff/visor_lane,$(call final_def,visor_lane),--out build/power/visor_lane_search.txt)
+	$(call power_breakdown,visor_lane,locked,build/signoff/visor_lane-locked,$(call final_def,visor_lane),--out build/power/visor_lane_locked.txt)
+	$(call power_breakdown,visor_fsi,search,$(SIGNOFF_TOP),$(LAYOUT_TOP).def,--lane-run build/signoff/visor_lane --out build/power/visor_fsi_search.txt)
+	$(call power_breakdown,visor_fsi,locked,build/signoff/visor_fsi-locked,$(LAYOUT_TOP).def,--lane-run build/signoff/visor_lane-locked --out build/power/visor_fsi_locked.txt)
+
+# The breakdown must stop on an instance line that it cannot read and on a run with no power table
+power-breakdown-case: scripts/power_breakdown.py
+	@rm -rf build/power/case && mkdir -p build/power/case/unread/power build/power/case/unread/activity build/power/case/absent
+	@ln -s $(abspath build/signoff/visor_lane/report.json) build/power/case/unread/report.json
+	@ln -s $(abspath build/signoff/visor_lane/activity/activity.tcl) build/power/case/unread/activity/activity.tcl
+	@awk 'NR == 100 { $$3 = "n/a" } { print }' OFS='\t' build/signoff/visor_lane/power/instances.tsv > build/power/case/unread/power/instances.tsv
+	@ln -s $(abspath build/signoff/visor_lane/report.json) build/power/case/absent/report.json
+	@for case in unread absent; do \
+	  if $(call power_breakdown,visor_lane,search,build/power/case/$$case,$(call final_def,visor_lane),--out build/power/case/$$case.txt) \
+	      > build/power/case/$$case.log 2>&1; then \
+	    echo "power-breakdown-case: the breakdown passed case $$case"; exit 1; \
+	  fi; \
+	  grep -m 1 "^power_breakdown: FAIL" build/power/case/$$case.log || { echo "power-breakdown-case: case $$case failed with no reason"; exit 1; }; \
+	done
 
 # SLVT share of each routed level and of the top with its four lanes
 routed_def_visor_lane ?= $(call final_def,visor_lane)

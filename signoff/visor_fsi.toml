@@ -4,9 +4,8 @@ design = "design.json"
 # the layout that is judged; -D layout=PATH picks another
 [vars]
 layout = "build/visor_fsi/6_final"
-# The power window is the search state, the worse one. Give -D power_from=locked_start_ns
-# -D power_to=locked_end_ns for the locked state, with lane_run naming a whole lane run in
-# that state. A lane run of selected checks (--only) gives the top no lane power, and each
+# The power window is the search state, the worse one. visor_fsi-locked.toml takes the
+# locked state. A lane run of selected checks (--only) gives the top no lane power, and each
 # lane then counts with its Liberty power alone.
 power_from = "search_start_ns"
 power_to = "search_end_ns"

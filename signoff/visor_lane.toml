@@ -4,8 +4,8 @@ design = "designs/visor_lane.json"
 # the layout that is judged; -D layout=PATH picks another
 [vars]
 layout = "build/visor_lane/6_final"
-# The power window is the search state, the worse one. Give -D power_from=locked_start_ns
-# -D power_to=locked_end_ns for the locked state.
+# The power window is the search state, the worse one. visor_lane-locked.toml takes the
+# locked state.
 power_from = "search_start_ns"
 power_to = "search_end_ns"
 
