@@ -36,6 +36,9 @@ module visor_channel
 
   logic                  write_go;
   logic                  write_odd;
+  logic                  take_reads;
+  logic                  even_ce;
+  logic                  odd_ce;
   logic                  even_we;
   logic                  odd_we;
   logic [7:0]            even_addr;
@@ -80,22 +83,29 @@ module visor_channel
   assign even_addr = write_odd ? cap_read_cnt[8:1] : cap_cnt[8:1];
   assign odd_addr = write_odd ? cap_cnt[8:1] : cap_read_cnt[8:1];
 
+  // Read the other macro only while the deframer takes the words, since an
+  // idle deframer ignores them.
+  assign even_ce = even_we | (write_go & write_odd & take_reads);
+  assign odd_ce = odd_we | (write_go & ~write_odd & take_reads);
+
   visor_sram_256x128 u_sram_even (
-    .clk  (clk),
-    .ce   (write_go),
-    .we   (even_we),
-    .addr (even_addr),
-    .wdata(cap_data),
-    .rdata(even_rdata)
+    .clk    (clk),
+    .ce     (even_ce),
+    .we     (even_we),
+    .addr   (even_addr),
+    .wdata  (cap_data),
+    .test_en(scan_en),
+    .rdata  (even_rdata)
   );
 
   visor_sram_256x128 u_sram_odd (
-    .clk  (clk),
-    .ce   (write_go),
-    .we   (odd_we),
-    .addr (odd_addr),
-    .wdata(cap_data),
-    .rdata(odd_rdata)
+    .clk    (clk),
+    .ce     (odd_ce),
+    .we     (odd_we),
+    .addr   (odd_addr),
+    .wdata  (cap_data),
+    .test_en(scan_en),
+    .rdata  (odd_rdata)
   );
 
   // tag the read data with its sample count
@@ -122,7 +132,8 @@ module visor_channel
     .out_valid       (frame_valid),
     .out_sof         (frame_sof),
     .out_data        (frame_data),
-    .out_id          (frame_id)
+    .out_id          (frame_id),
+    .take_reads      (take_reads)
   );
 
   visor_fec_fifo u_fifo (
@@ -130,6 +141,7 @@ module visor_channel
     .fclk            (fclk),
     .fifo_arst_line_n(fifo_arst_line_n),
     .fifo_arst_fclk_n(fifo_arst_fclk_n),
+    .scan_en         (scan_en),
     .wr_valid        (frame_valid),
     .wr_sof          (frame_sof),
     .wr_data         (frame_data),

@@ -20,7 +20,8 @@ module visor_deframer
   output logic                  out_valid,
   output logic                  out_sof,
   output logic [127:0]          out_data,
-  output logic [ID_BITS-1:0]    out_id
+  output logic [ID_BITS-1:0]    out_id,
+  output logic                  take_reads
 );
 
   localparam logic [COUNT_BITS-1:0] LAST_INDEX = COUNT_BITS'(FRAME_WORDS - 1);
@@ -60,6 +61,11 @@ module visor_deframer
     .test_en(scan_en),
     .gclk   (gclk)
   );
+
+  // Ask for lookahead reads while settings wait for their start word or a
+  // frame is open. New settings count from the cycle they arrive, because
+  // they can apply at the next word.
+  assign take_reads = set_valid | pending_valid | frame_active;
 
   // locate the word holding symbol (p + 64) mod 2048
   assign set_start = {set_phase[10:6] + 5'd1, set_phase[5:2]};

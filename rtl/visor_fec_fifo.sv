@@ -7,6 +7,7 @@ module visor_fec_fifo
   input  logic               fclk,
   input  logic               fifo_arst_line_n,
   input  logic               fifo_arst_fclk_n,
+  input  logic               scan_en,
   input  logic               wr_valid,
   input  logic               wr_sof,
   input  logic [127:0]       wr_data,
@@ -63,25 +64,27 @@ module visor_fec_fifo
   end
 
   visor_regfile_64x64 u_regfile_low (
-    .wclk (clk),
-    .wen  (write),
-    .waddr(write_bin[5:0]),
-    .wdata(wr_data[63:0]),
-    .rclk (fclk),
-    .ren  (read),
-    .raddr(read_bin[5:0]),
-    .rdata(read_data[63:0])
+    .wclk   (clk),
+    .wen    (write),
+    .waddr  (write_bin[5:0]),
+    .wdata  (wr_data[63:0]),
+    .rclk   (fclk),
+    .ren    (read),
+    .raddr  (read_bin[5:0]),
+    .test_en(scan_en),
+    .rdata  (read_data[63:0])
   );
 
   visor_regfile_64x64 u_regfile_high (
-    .wclk (clk),
-    .wen  (write),
-    .waddr(write_bin[5:0]),
-    .wdata(wr_data[127:64]),
-    .rclk (fclk),
-    .ren  (read),
-    .raddr(read_bin[5:0]),
-    .rdata(read_data[127:64])
+    .wclk   (clk),
+    .wen    (write),
+    .waddr  (write_bin[5:0]),
+    .wdata  (wr_data[127:64]),
+    .rclk   (fclk),
+    .ren    (read),
+    .raddr  (read_bin[5:0]),
+    .test_en(scan_en),
+    .rdata  (read_data[127:64])
   );
 
   // cross the pointers

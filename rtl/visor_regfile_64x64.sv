@@ -8,17 +8,38 @@ module visor_regfile_64x64 (
   input  logic        rclk,
   input  logic        ren,
   input  logic [5:0]  raddr,
+  input  logic        test_en,
   output logic [63:0] rdata
 );
 
+  logic write_clk;
+  logic read_clk;
+
+  // The macro draws its clock energy on every edge, enabled or not, so each
+  // port is clocked only in the cycles of its own transfers. Read data holds
+  // between reads, as it does with the enable low.
+  visor_clock_gate u_write_gate (
+    .clk    (wclk),
+    .en     (wen),
+    .test_en(test_en),
+    .gclk   (write_clk)
+  );
+
+  visor_clock_gate u_read_gate (
+    .clk    (rclk),
+    .en     (ren),
+    .test_en(test_en),
+    .gclk   (read_clk)
+  );
+
   // write whole words only
   fakeregfile_64x64 u_macro (
-    .wclk     (wclk),
+    .wclk     (write_clk),
     .wen_in   (wen),
     .waddr_in (waddr),
     .wdata_in (wdata),
     .wmask_in ({64{1'b1}}),
-    .rclk     (rclk),
+    .rclk     (read_clk),
     .ren_in   (ren),
     .raddr_in (raddr),
     .rdata_out(rdata)
