@@ -95,13 +95,18 @@ build/visor_fsi/6_1_fill.odb: build/visor_fsi/5_route.odb flow/finish.tcl
 	LEVEL=visor_fsi FINAL_NAME=6_1_fill $(PNR) flow/finish.tcl > build/visor_fsi/6_finish.log 2>&1 \
 	  || { tail -n 30 build/visor_fsi/6_finish.log; exit 1; }
 
-# Repair the slew of the scan enable tree, which the routing stage's timer does not see
+# Repair the slew of the scan enable tree, which the routing stage's timer does not see, then what mode B's
+# trees leave, since the stages before time mode A alone
 build/visor_fsi/6_final.odb build/visor_fsi/6_final.def build/visor_fsi/6_final.v build/visor_fsi/6_final.gds &: \
     build/visor_fsi/6_1_fill.odb flow/eco.tcl flow/merge_gds.py build/visor_lane/6_final.gds
 	@echo "6_eco of visor_fsi"
 	LEVEL=visor_fsi ECO_INPUT=6_1_fill.odb $(PNR) flow/eco.tcl > build/visor_fsi/6_eco.log 2>&1 \
 	  || { tail -n 30 build/visor_fsi/6_eco.log; exit 1; }
 	@grep "^eco: " build/visor_fsi/6_eco.log
+	@echo "6_eco of visor_fsi in func_b"
+	LEVEL=visor_fsi MODE=func_b ECO_INPUT=6_final.odb $(PNR) flow/eco.tcl > build/visor_fsi/6_eco_func_b.log 2>&1 \
+	  || { tail -n 30 build/visor_fsi/6_eco_func_b.log; exit 1; }
+	@grep "^eco: " build/visor_fsi/6_eco_func_b.log
 	@echo "GDS of visor_fsi"
 	$(PYTHON) flow/merge_gds.py visor_fsi > build/visor_fsi/6_gds.log 2>&1 || { tail -n 20 build/visor_fsi/6_gds.log; exit 1; }
 
