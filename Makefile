@@ -343,30 +343,34 @@ check-routed-case: $(routed_def_visor_lane) scripts/check_floorplan.tcl tests/ca
 	fi
 	grep "signal nets above M5" build/targets/check_routed_case.log
 
-# Mode switch on the routed netlists of both levels, with the parasitics from sign-off, at every corner
+# Mode switch on the routed netlists of both levels, with the parasitics from sign-off, at every corner, with
+# three seeds at SS and FF. The runs go side by side, each in a folder of its own.
 MODE_SWITCH_TOP ?= $(LAYOUT_TOP).v
 MODE_SWITCH_LANE ?= build/visor_lane/6_final.v
 MODE_SWITCH_PARASITICS ?= build/signoff
-MODE_SWITCH_CORNERS ?= SS TT FF
+MODE_SWITCH_RUNS ?= SS:1 SS:2 SS:3 TT:1 FF:1 FF:2 FF:3
 mode_switch_spef = $(SIGNOFF_TOP)/parasitics/$(1).spef $(MODE_SWITCH_PARASITICS)/visor_lane/parasitics/$(1).spef
 mode_switch_inputs = $(MODE_SWITCH_TOP) $(MODE_SWITCH_LANE) $(call mode_switch_spef,SS)
 
 .PHONY: mode-switch mode-switch-case
+mode-switch: SIM_THREADS = 2
 mode-switch:
 	@mkdir -p build/mode_switch
-	@failed=0; \
-	for corner in $(MODE_SWITCH_CORNERS); do \
-	  echo "mode-switch: $$corner delays, output in build/mode_switch/$$corner"; \
-	  rm -f build/mode_switch/$$corner/timed/result.txt; \
-	  CORNER=$$corner SIM="$(SIM)" bash scripts/mode_switch.sh $(MODE_SWITCH_TOP) $(MODE_SWITCH_LANE) \
-	    $(call mode_switch_spef,$$corner) build/mode_switch/$$corner 2>&1 | tee build/mode_switch/$$corner.log \
-	    || failed=1; \
+	@for run in $(MODE_SWITCH_RUNS); do \
+	  corner=$${run%%:*}; seed=$${run##*:}; name=$${corner}_seed$$seed; \
+	  echo "mode-switch: $$corner delays, seed $$seed, output in build/mode_switch/$$name"; \
+	  rm -f build/mode_switch/$$name/timed/result.txt; \
+	  CORNER=$$corner SEED=$$seed SIM="$(SIM)" bash scripts/mode_switch.sh $(MODE_SWITCH_TOP) $(MODE_SWITCH_LANE) \
+	    $(SIGNOFF_TOP)/parasitics/$$corner.spef $(MODE_SWITCH_PARASITICS)/visor_lane/parasitics/$$corner.spef \
+	    build/mode_switch/$$name > build/mode_switch/$$name.log 2>&1 & \
 	done; \
-	echo; \
-	for corner in $(MODE_SWITCH_CORNERS); do \
-	  pulse=$$(sed -n "s/^mode_switch: \(shortest pulse.*\)/\1/p" build/mode_switch/$$corner/timed/result.txt 2>/dev/null); \
-	  verdict=$$(grep -hx "MODE SWITCH PASS\|MODE SWITCH FAIL" build/mode_switch/$$corner.log | tail -n 1); \
-	  echo "mode-switch: $$corner: $${pulse:-no shortest pulse recorded}, $${verdict:-no verdict}"; \
+	wait; \
+	failed=0; \
+	for run in $(MODE_SWITCH_RUNS); do \
+	  corner=$${run%%:*}; seed=$${run##*:}; name=$${corner}_seed$$seed; \
+	  pulse=$$(sed -n "s/^mode_switch: \(shortest pulse.*\)/\1/p" build/mode_switch/$$name/timed/result.txt 2>/dev/null); \
+	  verdict=$$(grep -hx "MODE SWITCH PASS\|MODE SWITCH FAIL" build/mode_switch/$$name.log | tail -n 1); \
+	  echo "mode-switch: $$corner seed $$seed: $${pulse:-no shortest pulse recorded}, $${verdict:-no verdict}"; \
 	  [ "$$verdict" = "MODE SWITCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
