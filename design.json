@@ -7,7 +7,6 @@
     "rtl/visor_sync.sv",
     "rtl/visor_reset_sync.sv",
     "rtl/visor_clock_gate.sv",
-    "rtl/visor_macro_clock_gate.sv",
     "rtl/visor_clock_scan_mux.sv",
     "rtl/visor_clock_mux.sv",
     "rtl/visor_correlator.sv",

@@ -39,7 +39,6 @@
       "rtl/visor_sequencer.sv",
       "rtl/visor_cfg_parser.sv",
       "rtl/visor_mode_ctrl.sv",
-      "rtl/visor_macro_clock_gate.sv",
       "rtl/visor_sram_256x128.sv",
       "rtl/visor_regfile_64x64.sv",
       "rtl/visor_fec_fifo.sv",

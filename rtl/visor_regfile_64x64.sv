@@ -18,14 +18,14 @@ module visor_regfile_64x64 (
   // The macro draws its clock energy on every edge, enabled or not, so each
   // port is clocked only in the cycles of its own transfers. Read data holds
   // between reads, as it does with the enable low.
-  visor_macro_clock_gate u_write_gate (
+  visor_clock_gate u_write_gate (
     .clk    (wclk),
     .en     (wen),
     .test_en(test_en),
     .gclk   (write_clk)
   );
 
-  visor_macro_clock_gate u_read_gate (
+  visor_clock_gate u_read_gate (
     .clk    (rclk),
     .en     (ren),
     .test_en(test_en),

@@ -14,7 +14,7 @@ module visor_sram_256x128 (
 
   // The macro draws its clock energy on every edge, so it is clocked only
   // in the cycles of its own accesses. Read data holds in between.
-  visor_macro_clock_gate u_clock_gate (
+  visor_clock_gate u_clock_gate (
     .clk    (clk),
     .en     (ce),
     .test_en(test_en),

@@ -85,7 +85,7 @@ simulate() {
 
 # Lock, switch and relock with zero-delay cells
 echo "mode_switch: run 1 of 2 with zero-delay cells, so its pulse widths are those of the logic alone"
-printf '%s\n' "$out/cells.v" tb/cells/ICGx2_ASAP7_75t_R.sv tb/cells/ICGx4_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv \
+printf '%s\n' "$out/cells.v" tb/cells/ICGx2_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv \
   tb/models/fakeregfile_64x64.sv "$lane_netlist" "$top_netlist" rtl/visor_pkg.sv tb/visor_tb_pkg.sv \
   tb/visor_mode_switch_tb.sv > "$out/files.f"
 simulate "$out/files.f" "$out/run.log"
