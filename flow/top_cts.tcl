@@ -40,6 +40,28 @@ unset_case_analysis [get_pins {u_clock_mux.u_gate_b.u_icg/ENA u_lane*/lclkb u_la
 unset_case_analysis [get_ports test_mode]
 create_clock -name SCLK -period 5000 [get_ports sclk]
 
+# Give each memory clock gate a four-drive cell
+# Each memory macro takes its clock through a gate of its own. A two-drive gate took about 93 ps at SS into
+# the macro's clock pin, and the builder then put a buffer behind it and made the rest of the top's tree
+# later to match, by 43 ps on LCLKA, which took the skew through both levels to 105.5 ps. Synthesis keeps
+# the two-drive cell, since the gate's drive matters only to the tree.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set memory_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx2_ASAP7_75t_R"} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] in $macro_masters} {
+      $inst swapMaster $strong_gate
+      incr memory_gates
+      break
+    }
+  }
+}
+puts "cts: $memory_gates memory clock gates take ICGx4_ASAP7_75t_R"
+detailed_placement
+
 # Build the trees
 # The macros' clock pins stay on the tree. This builder balances them with the registers (their arrival
 # lies within that of the registers' pins), whereas hanging them on the nearest register leaf after the

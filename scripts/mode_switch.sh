@@ -85,7 +85,7 @@ simulate() {
 
 # Lock, switch and relock with zero-delay cells
 echo "mode_switch: run 1 of 2 with zero-delay cells, so its pulse widths are those of the logic alone"
-printf '%s\n' "$out/cells.v" tb/cells/ICGx2_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv \
+printf '%s\n' "$out/cells.v" tb/cells/ICGx2_ASAP7_75t_R.sv tb/cells/ICGx4_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv \
   tb/models/fakeregfile_64x64.sv "$lane_netlist" "$top_netlist" rtl/visor_pkg.sv tb/visor_tb_pkg.sv \
   tb/visor_mode_switch_tb.sv > "$out/files.f"
 simulate "$out/files.f" "$out/run.log"
@@ -107,11 +107,12 @@ rm -f "$out/timed/written.sdf"
 
 # Give the cell models paths that the delays can annotate
 python3 scripts/mode_switch.py models "$out/cells.v" "$out/timed/cells.v" || fail "timed cell models not built"
-sed 's/^endmodule/  specify\n    (CLK => GCLK) = 0;\n  endspecify\n\nendmodule/' tb/cells/ICGx2_ASAP7_75t_R.sv \
-  > "$out/timed/ICGx2_ASAP7_75t_R.sv"
+for gate in ICGx2_ASAP7_75t_R ICGx4_ASAP7_75t_R; do
+  sed 's/^endmodule/  specify\n    (CLK => GCLK) = 0;\n  endspecify\n\nendmodule/' tb/cells/$gate.sv > "$out/timed/$gate.sv"
+done
 
 # Switch under traffic with those delays
-printf '%s\n' "$out/timed/cells.v" "$out/timed/ICGx2_ASAP7_75t_R.sv" tb/models/fakeram_256x128.sv \
+printf '%s\n' "$out/timed/cells.v" "$out/timed/ICGx2_ASAP7_75t_R.sv" "$out/timed/ICGx4_ASAP7_75t_R.sv" tb/models/fakeram_256x128.sv \
   tb/models/fakeregfile_64x64.sv "$lane_netlist" "$top_netlist" rtl/visor_pkg.sv tb/visor_tb_pkg.sv \
   tb/visor_mode_switch_tb.sv > "$out/timed/files.f"
 rm -f "$out/timed/result.txt"

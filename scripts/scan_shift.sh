@@ -90,7 +90,7 @@ if [ -n "$top_netlist" ]; then
   top_flops=$(grep -c "^ *SDF[HL]x[0-9]_ASAP7_75t_" "$top_netlist")
   echo "scan_shift: $top_flops scan flops in the top and $flops in each of four lanes"
   flops=$((top_flops + 4 * flops))
-  printf '%s\n' +define+SCAN_SHIFT_BLOCK "$out/cells.v" tb/cells/ICGx2_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv \
+  printf '%s\n' +define+SCAN_SHIFT_BLOCK "$out/cells.v" tb/cells/ICGx2_ASAP7_75t_R.sv tb/cells/ICGx4_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv \
     tb/models/fakeregfile_64x64.sv "$lane_netlist" "$top_netlist" tb/visor_scan_shift_tb.sv > "$out/files.f"
 else
   echo "scan_shift: $flops scan flops in the lane"
