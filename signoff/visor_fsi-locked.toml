@@ -169,3 +169,9 @@ from = ["u_clock_mux.u_sync_a.stage[1]", "u_clock_mux.u_sync_b.stage[1]"]
 to = ["u_clock_mux.u_sync_a.stage", "u_clock_mux.u_sync_b.stage", "u_mode_ctrl.u_state_sync.stage"]
 gated_by = ["u_mode_ctrl.clk_sel"]
 reason = "the glitch-free mux's side states, on their raw clocks, are read by the other side and by the mode controller through synchronizers"
+
+# Power in the locked state at least 10% below release 1.3's baseline (run R18, 158.24 mW at TT in
+# func_a, so at most 142.42 mW)
+[[goal]]
+figure = "power_mw"
+max = 142.42

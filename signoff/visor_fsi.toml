@@ -169,3 +169,9 @@ from = ["u_clock_mux.u_sync_a.stage[1]", "u_clock_mux.u_sync_b.stage[1]"]
 to = ["u_clock_mux.u_sync_a.stage", "u_clock_mux.u_sync_b.stage", "u_mode_ctrl.u_state_sync.stage"]
 gated_by = ["u_mode_ctrl.clk_sel"]
 reason = "the glitch-free mux's side states, on their raw clocks, are read by the other side and by the mode controller through synchronizers"
+
+# Power in the search state no higher than release 1.3's baseline, the folded THRESH design built
+# through the release 1.2 flow (run R18, 191.72 mW at TT in func_a)
+[[goal]]
+figure = "power_mw"
+max = 191.72
