@@ -12,19 +12,13 @@ module visor_regfile_64x64 (
   output logic [63:0] rdata
 );
 
-  logic write_clk;
   logic read_clk;
 
-  // The macro draws its clock energy on every edge, enabled or not, so each
-  // port is clocked only in the cycles of its own transfers. Read data holds
-  // between reads, as it does with the enable low.
-  visor_clock_gate u_write_gate (
-    .clk    (wclk),
-    .en     (wen),
-    .test_en(test_en),
-    .gclk   (write_clk)
-  );
-
+  // The macro draws its clock energy on every edge, enabled or not, so the
+  // read port is clocked only in the cycles of its reads. Read data holds
+  // between reads, as it does with the enable low. The write port keeps the
+  // line clock, because a gate there made the line clock's tree later than
+  // its skew through both levels allows.
   visor_clock_gate u_read_gate (
     .clk    (rclk),
     .en     (ren),
@@ -34,7 +28,7 @@ module visor_regfile_64x64 (
 
   // write whole words only
   fakeregfile_64x64 u_macro (
-    .wclk     (write_clk),
+    .wclk     (wclk),
     .wen_in   (wen),
     .waddr_in (waddr),
     .wdata_in (wdata),
