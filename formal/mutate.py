@@ -46,6 +46,12 @@ MUTANTS = {
             ("      window <= window + 5'(&word);\n", "      window_q <= window + 5'(&word);\n"),
         ],
     ),
+    # The FIFO macro's read enable held high at the macro, while its clock gate still takes the enable.
+    "read_enable": (
+        "rtl/visor_regfile_64x64.sv",
+        "visor_regfile_64x64",
+        [("    .ren_in   (ren),\n", "    .ren_in   (1'b1),\n")],
+    ),
 }
 
 
@@ -61,10 +67,11 @@ def main():
         if text.count(old) != 1:
             sys.exit(f"mutate: the changed lines occur {text.count(old)} times in {source}, not once")
         text = text.replace(old, new)
-    header = f"module {module}\n"
-    if text.count(header) != 1:
+    headers = [f"module {module}\n", f"module {module} (\n"]
+    if sum(text.count(header) for header in headers) != 1:
         sys.exit(f"mutate: no single 'module {module}' line in {source}")
-    text = text.replace(header, f"module {module}_mutant\n")
+    for header in headers:
+        text = text.replace(header, header.replace(module, f"{module}_mutant"))
     pathlib.Path(sys.argv[2]).write_text(text)
     print(f"mutate: {sys.argv[2]} holds {module}_mutant ({sys.argv[1]})")
 

@@ -16,6 +16,7 @@ jobs=(
   "schedule_entries - BAD=1"
   "report_link check_metric STALLS=1"
   "slot_window window_bit EVERY_CYCLE=1"
+  "read_gate read_enable TEST_EN=1"
 )
 
 failed=0
