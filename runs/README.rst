@@ -34,6 +34,11 @@ R16   top     release, SIGNOFF PASS  +65.6 ps    0          +11.0 ps  0         
 R17   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0          0          3,991
 R17   top     ECO, SIGNOFF PASS      +65.6 ps    0          +11.0 ps  0          0          3,669
 E1    top     ECO, partial sign-off  +65.6 ps    0          +11.0 ps  0          0          -
+R18   lane    GDS, whole sign-off    +37.0 ps    0          +11.8 ps  0          0          3,991
+R18   top     GDS, whole sign-off    +80.1 ps    0          +6.4 ps   0          0          3,719
+R19   top     trials, partial        see record  -          -         -          -          -
+R20   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0          0          3,991
+R20   top     GDS, SIGNOFF PASS      +49.9 ps    0          +15.2 ps  0          0          3,893
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -100,6 +105,16 @@ Records:
   the ECO stage's check of the final routing and its four failing cases, and
   the design rules of every tile where the ECO's GDS differs from release
   1.1's; the same files and figures as R15.
+
+- ``r18_power_baseline.rst``: release 1.2's ECO folded into the RTL and built
+  through the flow as it stood, the baseline of release 1.3's power work, with
+  the power of both states by group and by unit.
+- ``r19_memory_clock_gates.rst``: the memory clock gates and the clock-tree
+  variants tried for them, judged at the clock-tree stage and with partial
+  sign-off runs and flat timing.
+- ``r20_release_1_3_rebuild.rst``: release 1.3 built from a clean clone, the
+  whole sign-off runs of both levels, the locked-state runs, every own check
+  and the power breakdown before and after.
 
 RTL freeze
 ----------
