@@ -499,3 +499,88 @@ run R13 and released in run R14, which cover every row.
        equivalence and the early sign-offs, at four threads each. No test,
        mutant or coverage bar was dropped.
      - the test command's run time on the release commit, in the README
+
+Memory clock-gate review
+------------------------
+
+Release 1.3 as first drawn put a clock gate in front of every memory macro
+clock pin and read the lookahead macro that is not being written only while the deframer
+took the words. Before it was built into a layout, the change was reviewed by
+a reviewer who had no part in it and got only the statement of work, the
+specification and the RTL change. The reviewer also ran a channel-level
+simulation of the old and new RTL in lockstep (random samples, configuration
+words, settings changes, line reset alone, FCLK reset alone, flush, a mode
+switch and a slow FCLK that fills the FIFO) and found no difference at the FEC
+ports. Each row gives a fault that the review could show, the fix and the run
+or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MG-1
+     - The clock plan had no budget for a gate in front of each macro clock
+       pin. A two-drive gate takes 103 to 124 ps at SS into a macro's 25 fF
+       clock pin, so a tree that balances the gate's clock pin like a
+       register's leaves all 24 macro pins about 110 ps late, over the 100 ps
+       skew target, and adds about 50 ps to the hold need of about 1,700
+       macro inputs at FF.
+     - medium
+     - Synthesis keeps the two-drive gate, and the clock-tree stage gives each
+       memory gate a four-drive cell before the trees are built. Built so, the
+       eight FIFO write gates in the north-east corner still set the line
+       clock's latency (skew through both levels 102.5 ps), so the FIFO write
+       clocks stay ungated and the lookahead and FIFO read gates remain
+       (run record R19).
+     - ``make flat-timing``, sign-off's clocks, slack and electrical checks
+       and the hold cells in R20
+   * - MG-2
+     - Mutants that widen the new enables (``take_reads`` held at 1, a
+       macro's enable or gate enable ORed with 1) change nothing at the
+       ports, so no bench run can catch them. A ``take_reads`` without its
+       ``set_valid`` term fails only when ``set_valid`` rises in the very
+       cycle whose read is the start word. The top's sequencer raises it at
+       least 56 cycles before that read, so the top's bench never reaches the
+       case.
+     - medium
+     - No change to the design. Mutants that narrow an enable fail the bench
+       (``take_reads`` without ``frame_active``: 2,071 errors in the
+       workload run). The one mutant of the new logic that survived sign-off's
+       draw in R20, the FIFO macro's read enable held high at the macro while
+       its gate still takes the enable, is proved to leave the read data
+       unchanged (``read_gate``), and the same proof fails with the gate's
+       test pin held high. The ``set_valid`` term stays, so that the reader
+       meets the specification's ``set_valid`` deadline at any decision
+       latency up to 43 cycles, and a mutant that drops it is neither caught
+       nor proved (README, open items).
+     - the workload run, sign-off's mutant check in R20, ``make formal``
+       and ``make formal-case``
+   * - MG-3
+     - The specification's Functional ECO section said that a change after
+       release is made on the routed top with the RTL frozen, which no ECO of
+       24 clock-tree cells can follow, and that the release 1.1 sources keep
+       THRESH at 6,144, which the RTL no longer does.
+     - medium
+     - Release 1.3 is a new release, rebuilt from the RTL through the whole
+       flow and signed off at both levels. The Functional ECO section now
+       describes release 1.2's ECO as history and names the commit that
+       rebuilds it.
+     - the specification (Functional ECO), the README, R20 and R21
+   * - MG-4
+     - The specification's Lookahead reader and FIFO sections, its reset rule
+       (each domain's reset in every functional clock-gate enable), its cell
+       counts, its hold cells before the macros and its power table all
+       predated the gates.
+     - low
+     - The sections describe the gated reads and clocks, and the reset rule
+       names the memory gates as its exception: the macros hold no reset
+       state and their enables fall with either reset, which ORing a reset
+       into them left unchanged at the ports in the review's simulation. The
+       counts and the power table come from the release 1.3 runs.
+     - the specification (Lookahead reader, FIFO, Resets, Clock structure,
+       Power), R20

@@ -10,36 +10,46 @@ contains the four hardened lanes (``visor_lane``) and the 16 memory macros, so
 you handle neither separately. The interface specification gives what the
 block does at its ports, and the specification gives the design. These notes
 give what you need to place, connect, time and test the block. Figures name the
-run that produced them (runs/). R13 is release 1.1, the rebuild of both
-levels from an empty build folder, with the outline, pins and scan chains
-described here. Release 1.2 is the same layout with one functional ECO at the
-top (R15), and its figures are those of R13 except where Release 1.2 gives
-others.
+run that produced them (runs/). R20 is release 1.3, the rebuild of both levels
+from an empty build folder with the outline, pins and scan chains described
+here, and R21 its release run.
 
-Release 1.2
------------
+Changes
+-------
 
-Release 1.2 changes the reset value of THRESH from 6,144 to 10,368. At 6,144 a
+Release 1.3 lowers the block's power in the search state, which start-up,
+every mode switch and an ID of ID_MASK that is not on the line keep the lanes
+in. The memory macros draw their clock-pin energy on every edge, enabled or
+not, so each lookahead macro and each FIFO macro's read port now takes its
+clock through a gate of its own, and the lookahead macro that is not being
+written is read only while the deframer takes the words. The block's power in
+the search state fell from 191.7 mW to 159.5 mW, and in the locked state it is
+158.9 mW against 158.2 mW before (R18, R20).
+THRESH's reset value of 10,368, which release 1.2 brought in as an ECO, now
+stands in the RTL, and both levels are built from it. Nothing changes at the
+ports: the outline, the pins, the scan chains, the port timing and the
+registers are as in release 1.2. The hand-off views of both levels replace
+release 1.2's.
+
+Release 1.2 changed the reset value of THRESH from 6,144 to 10,368. At 6,144 a
 lane could lock to the wrong ID where two training words overlap in part
 (IDs 3 and 4 reach 6,528 from the training symbols alone). At 10,368 no pair of
 IDs reaches THRESH in the scan of the training words against each other (R12).
 If you write THRESH, set it to ``216*A`` for a training amplitude ``A`` at the
-lane input, as the interface specification gives. Nothing else changes at the
-ports, and the search time and the relock after a mode switch are as in
-release 1.1.
+lane input, as the interface specification gives. It was made as an ECO on
+release 1.1's routed top: three gates, eight nets routed again, and every other
+cell and wire held (R15 to R17). It is rebuilt from commit ``0fb5eff`` with
+``make signoff`` and ``make release-eco``.
 
-The change was made as an ECO on release 1.1's routed top: three gates in
-front of the three THRESH flops whose reset value changes, eight nets routed
-again, and every other cell, wire on M6 and M7, pin and the outline held. The
-lane is release 1.1's. The hand-off views of the top were written again from
-the ECO's layout and replace those of release 1.1. Its timing differs from
-release 1.1's by at most 1.2 ps outside the ECO's cone (+1.2 ps setup and
--0.5 ps hold, every mode, R15). Sign-off's drc check samples the top's
-windows, and none of those that it drew holds the new gates, so the kit flow's
-deck was also run on every 10 um tile where the ECO's GDS differs from release
-1.1's (``make eco-drc``, R17): no marker there that release 1.1 lacks, but for
-two of the M5 parallel-run rule, which the technology LEF does not give the
-router and which release 1.1 breaks in the same tile too.
+Release 1.1 (R13, R14) took the RTL, outlines and pins of release 1.0 and
+mended what a review of 1.0 found. Release 1.0 (R10, R11) passed the sign-off
+command at both levels but was not signed off, because the top's utilization
+at placement (53.3%) and the views check (input setup up to 114.8 ps
+optimistic in the top's Liberty views) failed. In 1.1 the lane input buffers
+are held under their ports through global placement, the views carry the
+block's derates, the reset test covers every reset at every step of a FIFO
+transfer, and the surviving mutants have a test or a proof. The design
+review's tables give each fix.
 
 Outline and pins
 ----------------
@@ -491,37 +501,67 @@ each lane's current from the lane's own run.
 A searching lane toggles every search correlator on every word, while a locked
 lane's search slots are clock-gated. All lanes search after start-up and after
 every mode switch, and a lane goes on searching for as long as an ID of
-ID_MASK is not on the line, which is normal operation. Sign-off therefore
-judges power and drop in the search state. The bench's workload run first
-names four IDs in ID_MASK that no subcarrier carries, so every lane searches
-from 545.5 to 2,593.6 ns, and then delivers frames with every lane locked from
-20,019.5 to 23,091.5 ns. Both windows are timed at TT in ``func_a``.
+ID_MASK is not on the line, which is normal operation. The bench's workload
+run first names four IDs in ID_MASK that no subcarrier carries, so every lane
+searches from 545.5 to 2,593.6 ns, and then delivers frames with every lane
+locked from 20,019.5 to 23,091.5 ns. Both windows are timed at TT in
+``func_a``, on the routed netlists with the workload's activity.
 
-.. list-table:: Power and static IR drop by state (drop as VDD / VSS)
+The figures below are release 1.3's (R20), at TT in ``func_a``. Use the
+search state for the supply's worst case and the locked state for the leaf's
+running power. The memories' share is an estimate: their Liberty gives the
+clock-pin and pin energies of the kit's memory models, and the limits add 4 mW
+for each lookahead macro and 2 mW for each FIFO macro at every instance.
+
+.. list-table:: Power budget by state
+   :header-rows: 1
+
+   * - part
+     - searching
+     - locked
+   * - four lanes (16.26 mW and 4.85 mW each)
+     - 65.0 mW
+     - 19.4 mW
+   * - eight lookahead macros, Liberty
+     - 12.0 mW
+     - 22.8 mW
+   * - eight FIFO macros, Liberty
+     - 22.6 mW
+     - 44.2 mW
+   * - sixteen macros, assumed by the limits
+     - 48.0 mW
+     - 48.0 mW
+   * - top clock network, with the register clock pins
+     - 4.0 mW
+     - 6.3 mW
+   * - top registers, logic, repair and hold buffers
+     - 7.9 mW
+     - 18.3 mW
+   * - block
+     - 159.5 mW
+     - 158.9 mW
+
+.. list-table:: Static IR drop by state (VDD / VSS)
    :header-rows: 1
 
    * - state
-     - lane power
-     - block power
-     - lane drop (share 1.0%)
-     - top drop (share 2.0%)
-     - layout
+     - lane (share 1.0%)
+     - top (share 2.0%)
    * - searching
-     - 16.28 mW
-     - 191.6 mW
      - 0.335% / 0.317%
-     - 1.505% / 1.611%
-     - R13
+     - 1.503% / 1.609%
    * - locked
-     - 4.849 mW
-     - 157.7 mW
      - 0.321% / 0.316%
-     - 1.365% / 1.160%
-     - R13
+     - 1.347% / 1.178%
 
-Both states were measured on the routed netlists of release 1.1 (R13), the
-locked one with the workload's locked window named on the sign-off command
-line. The search state is the worse one at both levels.
+The memories draw their clock energy on every edge, so each lookahead macro's
+clock and each FIFO macro's read clock is gated to its accesses. In the search
+state no lookahead word is read and no FIFO word is written or read, which
+saves 32.4 mW against release 1.2's layout built the same way (191.7 mW). In
+the locked state every lookahead macro is accessed in every cycle and each
+FIFO port in 97% of them, so the block takes about what it did (158.2 mW).
+The FIFO macros' write clocks run ungated. ``make power-breakdown`` gives each
+level's power by group and by unit in both states.
 
 Memory models
 -------------
@@ -533,8 +573,7 @@ macros' own delays, in place of the 5% on every other cell. These figures rest
 on the typical views and are estimates:
 
 - setup and hold of every path into and out of a macro at SS and FF, and with
-  them the 440 hold cells that the hold repair placed
-  before macro pins (R13)
+  them the hold cells that the hold repair placed before macro pins
 - the macros' share of the block power in both states, and the 4 mW and
   2 mW that the drop analysis assumes for them
 
@@ -558,7 +597,8 @@ Known limitations
 - The DRC check ran the deck on 107 of the top's 532 windows and 36 of the
   lane's 85, as the sign-off command draws them, and the kit has no antenna
   rules.
-- The mode switch ran with one seed and one switch each way per corner.
+- The mode switch runs one switch each way per seed, with seeds 1 to 3 at SS
+  and FF and seed 1 at TT.
 - Two of the lane's 30 mutants survive its check in R13: the buffered check
   report's send condition held at 0 (``visor_lane_report``) and slot 6's
   ``last_slot`` load value. At the top every one of 30 mutants is caught, and

@@ -311,3 +311,31 @@ one edge, where the block stops its line clock during a reset.
 ``slot_window`` leaves both slot clocks free, which covers the lane's clock
 gates. The mutant copies of ``rtl/`` used with the bench were written by hand
 for the instances named and are not kept.
+
+Release 1.3: the FIFO read gate
+-------------------------------
+
+Sign-off's mutant draw on release 1.3 (R20) left one survivor in the new
+gating logic: the FIFO macro's read enable held high at the macro's pin, while
+the clock gate in front of the macro's read clock still takes the real enable.
+The gate lets an edge through only in a cycle with the enable high, so the
+macro reads exactly when it did. The proof ``read_gate`` runs two register
+file wrappers with the kit's memory model and the clock gate's model, one with
+the mutant, driven from registers on their own write and read clocks as the
+FIFO drives them, with both memories starting at zero, and shows that their
+read data never differ. Its bad case holds the gate's test pin high, as scan
+shift alone does, so that every read edge passes and the mutant reads where
+the design holds.
+
+.. code-block:: text
+
+   $ sby -f formal/read_gate.sby -d build/formal/read_gate       (as make formal runs it)
+   summary: engine_0 (abc pdr) returned PASS
+   DONE (PASS, rc=0)                                             (about 4 minutes)
+   $ the same with -G TEST_EN=1                                  (as make formal-case runs it)
+   summary: engine_0 (abc pdr) returned FAIL
+   DONE (FAIL, rc=2)                                             (under a minute)
+
+The proof was run on its own at commit ``52ad6ae``, after R20, whose own
+checks ran the six proofs before it.
+
