@@ -109,12 +109,12 @@ Its case asks the same of slot 5 and fails.
 
 .. code-block:: text
 
-   $ make formal
+   $ bash formal/prove.sh            (the command of make formal)
    proof swap_lane: PASS in 128 s, see build/formal/swap_lane.log
    proof swap_sequencer: PASS in 25 s, see build/formal/swap_sequencer.log
    proof last_slot_load: PASS in 1 s, see build/formal/last_slot_load.log
    proofs: all 3 ended as expected (prove)
-   $ make formal-case
+   $ bash formal/prove.sh case       (the command of make formal-case)
    proof swap_lane_case: FAIL in 7 s, see build/formal/swap_lane_case.log
    proof swap_sequencer_case: FAIL in 11 s, see build/formal/swap_sequencer_case.log
    proof last_slot_load_case: FAIL in 1 s, see build/formal/last_slot_load_case.log
@@ -277,7 +277,7 @@ Commands and results
 
 .. code-block:: text
 
-   $ make formal
+   $ bash formal/prove.sh            (the command of make formal)
    proof swap_lane: PASS in 243 s, see build/formal/swap_lane.log
    proof swap_sequencer: PASS in 31 s, see build/formal/swap_sequencer.log
    proof last_slot_load: PASS in 1 s, see build/formal/last_slot_load.log
@@ -285,7 +285,7 @@ Commands and results
    proof report_link: PASS in 2 s, see build/formal/report_link.log
    proof slot_window: PASS in 51 s, see build/formal/slot_window.log
    proofs: all 6 ended as expected (prove)
-   $ make formal-case
+   $ bash formal/prove.sh case       (the command of make formal-case)
    proof swap_lane_case: FAIL in 7 s, see build/formal/swap_lane_case.log
    proof swap_sequencer_case: FAIL in 11 s, see build/formal/swap_sequencer_case.log
    proof last_slot_load_case: FAIL in 2 s, see build/formal/last_slot_load_case.log
@@ -329,13 +329,25 @@ the design holds.
 
 .. code-block:: text
 
-   $ sby -f formal/read_gate.sby -d build/formal/read_gate       (as make formal runs it)
-   summary: engine_0 (abc pdr) returned PASS
-   DONE (PASS, rc=0)                                             (about 4 minutes)
-   $ the same with -G TEST_EN=1                                  (as make formal-case runs it)
-   summary: engine_0 (abc pdr) returned FAIL
-   DONE (FAIL, rc=2)                                             (under a minute)
+   $ bash formal/prove.sh            (the command of make formal)
+   proof swap_lane: PASS in 261 s, see build/formal/swap_lane.log
+   proof swap_sequencer: PASS in 25 s, see build/formal/swap_sequencer.log
+   proof last_slot_load: PASS in 0 s, see build/formal/last_slot_load.log
+   proof schedule_entries: PASS in 1 s, see build/formal/schedule_entries.log
+   proof report_link: PASS in 2 s, see build/formal/report_link.log
+   proof slot_window: PASS in 40 s, see build/formal/slot_window.log
+   proof read_gate: PASS in 183 s, see build/formal/read_gate.log
+   proofs: all 7 ended as expected (prove)
+   $ bash formal/prove.sh case       (the command of make formal-case)
+   proof swap_lane_case: FAIL in 5 s, see build/formal/swap_lane_case.log
+   proof swap_sequencer_case: FAIL in 9 s, see build/formal/swap_sequencer_case.log
+   proof last_slot_load_case: FAIL in 0 s, see build/formal/last_slot_load_case.log
+   proof schedule_entries_case: FAIL in 1 s, see build/formal/schedule_entries_case.log
+   proof report_link_case: FAIL in 1 s, see build/formal/report_link_case.log
+   proof slot_window_case: FAIL in 1 s, see build/formal/slot_window_case.log
+   proof read_gate_case: FAIL in 14 s, see build/formal/read_gate_case.log
+   proofs: all 7 ended as expected (case)
 
-The proof was run on its own at commit ``52ad6ae``, after R20, whose own
-checks ran the six proofs before it.
+``make formal`` and ``make formal-case`` ran at commit ``2bf5239``, after
+R20, whose own checks ran the six proofs before this one.
 
