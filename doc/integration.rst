@@ -106,7 +106,7 @@ south edge.
 The signal pins stand at a pitch of 0.192 um, so each FEC group takes 25.9 um
 and the front-end group 98.7 um. The top has 1,103 signal pins and each lane
 351. Both pin tables were written from the routed layouts of R07 and R08, and
-R13 has every pin in the same place. The LEF view gives the shape and layer of
+R13 and R20 have every pin in the same place. The LEF view gives the shape and layer of
 every pin, and you should take pin positions from it.
 
 Hand-off views
@@ -174,10 +174,10 @@ chip's own timing the top's Liberty views stand for the whole block.
 ``make check-views`` times each level's Liberty views at SS, TT and FF in
 ``func_a`` and ``func_b`` with the level's port constraints, and compares
 every port path with the flat timing of the routed netlists. On the layouts of
-R13, with the views written as Derates in the views describes, every port with
+R20, with the views written as Derates in the views describes, every port with
 a port delay is within the check's margin at both levels. The largest difference is
-+33.5 ps at the top and +26.3 ps at the lane, both in setup at SS in mode A,
-against 80 ps (R13).
++48.7 ps at the top and +26.3 ps at the lane, both in setup at SS in mode A,
+against 80 ps (R20).
 
 Ports that carry only a bound (``lrst_n``, ``frst_n`` and ``mode_sel`` at the
 top) are not carried by the views. Such a bound ends at the view's setup arc,
@@ -277,28 +277,24 @@ and late arrival.
    * - clock and mode
      - insertion delay (limit 600 ps)
      - skew (limit 100 ps)
-     - mean arrival
      - run
    * - LCLKA, ``func_a``
-     - 418.8 ps
-     - 79.5 ps
-     - 375.5 ps
-     - R13
+     - 413.1 ps
+     - 83.0 ps
+     - R20
    * - LCLKB, ``func_b``
-     - 422.5 ps
-     - 87.9 ps
-     - 374.2 ps
-     - R13
+     - 423.2 ps
+     - 80.8 ps
+     - R20
    * - FCLK, ``func_a`` and ``func_b``
-     - 269.3 ps
-     - 49.0 ps
-     - 243.8 ps
-     - R13
+     - 290.8 ps
+     - 51.3 ps
+     - R20
 
-At the top's port registers, the sign-off clock check of R13 reads a mean
-arrival of 243.7 ps for FCLK at SS (182.2 ps at TT and 147.7 ps at FF) over
-the 541 FEC output registers, and 423.5 ps for SCLK in ``shift``. The skew
-among those registers is at most 5.6 ps in the functional modes and 16.9 ps in
+At the top's port registers, the sign-off clock check of R20 reads a mean
+arrival of 262.4 ps for FCLK at SS (194.8 ps at TT and 156.4 ps at FF) over
+the 541 FEC output registers, and 415.6 ps for SCLK in ``shift``. The skew
+among those registers is at most 7.2 ps in the functional modes and 8.2 ps in
 ``shift``, against 50 ps and 250 ps allowed. The sample bus's port registers
 sit in the lanes, and their arrival is not reported apart from the others.
 
@@ -418,20 +414,21 @@ under 450 ps and asks for lock within one full search after the return.
    * - delays
      - shortest pulse (limit 450 ps)
      - run
-   * - SS
-     - 486 ps
-     - R13
-   * - TT
-     - 487 ps
-     - R13
-   * - FF
+   * - SS, seeds 1 to 3
      - 490 ps
-     - R13
+     - R20
+   * - TT, seed 1
+     - 490 ps
+     - R20
+   * - FF, seeds 1 to 3
+     - 492 ps
+     - R20
 
 The relock is judged in the run with zero-delay cells that precedes each
 delayed run, on the same netlists. The longest relock after the
 return was 5.04 us against the 82.26 us of one full search in
-mode A (R13). Each switch ran with one seed, once in each direction.
+mode A (R20). Each seed switches once in each direction, and the seed changes
+the data and not the phase of the switch.
 
 Scan
 ----
@@ -447,7 +444,7 @@ The scan flops are SDFH cells, which have only an inverted output, and no
 inverter stands between them. A chain with an even number of flops therefore
 returns its data true, and one with an odd number inverted.
 
-.. list-table:: Scan chains of the routed netlists (R13)
+.. list-table:: Scan chains of the routed netlists (R20)
    :header-rows: 1
 
    * - chains
@@ -599,13 +596,18 @@ Known limitations
   rules.
 - The mode switch runs one switch each way per seed, with seeds 1 to 3 at SS
   and FF and seed 1 at TT.
-- Two of the lane's 30 mutants survive its check in R13: the buffered check
+- Two of the lane's 30 mutants survive its check in R20: the buffered check
   report's send condition held at 0 (``visor_lane_report``) and slot 6's
-  ``last_slot`` load value. At the top every one of 30 mutants is caught, and
-  two of 20 control mutants survive (the lane's ``best_swap`` condition and a
-  lag slot's ``window[4]`` inverted). Each of the four is proved to change
-  nothing at the ports (``make formal``), and the mutant checks still count
-  them as survivors.
-- The lane's own testbench reaches every line of the lane (R13), but it runs
+  ``last_slot`` load value. At the top one of 30 mutants survives (the FIFO
+  read gate's enable held high at the macro), and two of 20 control mutants
+  (the lane's ``best_swap`` condition and a lag slot's ``window[4]``
+  inverted). Each of the five is proved to change nothing at the ports
+  (``make formal``), and the mutant checks still count them as survivors.
+- The lane's own testbench reaches every line of the lane (R20), but it runs
   as an extra bench, which a release does not count. The top's testbench
-  alone reaches 96.7% of the lane's lines.
+  alone reaches 96.7% of the lane's lines. The lane's power is judged on the
+  block's workload, which only the top's testbench runs, so the top's
+  testbench is the lane's design bench.
+- The block's locked-state power (158.9 mW) misses release 1.3's goal of 10%
+  below the baseline (142.4 mW), because the memories are accessed in nearly
+  every cycle in that state (Power and supply).
