@@ -39,6 +39,8 @@ R18   top     GDS, whole sign-off    +80.1 ps    0          +6.4 ps   0         
 R19   top     trials, partial        see record  -          -         -          -          -
 R20   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0          0          3,991
 R20   top     GDS, SIGNOFF PASS      +49.9 ps    0          +15.2 ps  0          0          3,893
+R21   lane    release, SIGNOFF PASS  +37.0 ps    0          +11.8 ps  0          0          3,991
+R21   top     release, SIGNOFF PASS  +49.9 ps    0          +15.2 ps  0          0          3,893
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -115,6 +117,8 @@ Records:
 - ``r20_release_1_3_rebuild.rst``: release 1.3 built from a clean clone, the
   whole sign-off runs of both levels, the locked-state runs, every own check
   and the power breakdown before and after.
+- ``r21_release_1_3.rst``: the release bars on both levels, on the layouts of
+  R20.
 
 RTL freeze
 ----------
