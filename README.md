@@ -157,9 +157,10 @@ It runs the proof of the lane's report link, the bench, design and lock checks
 with coverage and mutants at both levels, the lane through global placement and
 its equivalence proof, the lane through routing to its timing views, the early
 sign-off of both levels and the floorplan check, with the top's bench beside
-them. It took 24 minutes on this 15-core machine at commit `9308f08` and 20
-minutes at `97e978d`, with an empty HOME and build folder, while sign-off runs
-went on beside it (13 minutes alone at release 1.2).
+them. It took 20 minutes on this 15-core machine at commit `3305913`, alone,
+with an empty HOME and build folder (13 minutes at release 1.2). The top's
+bench step, with its mutants and the overlap tests' extra bench, takes most of
+it.
 
 `make signoff` builds both levels to GDS from a clean checkout with the hand-off
 views, runs the sign-off command on the lane and the top, then the locked-state
