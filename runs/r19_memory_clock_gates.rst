@@ -57,7 +57,7 @@ against 341 ps at the FEC output registers. Not routed further.
 N3. With ICGx4 in the wrappers the top's synthesis came out 444 cells larger
 and the floorplan stopped at 53.5% of the rows against 52% and one point.
 Synthesis therefore keeps ICGx2, and the clock-tree stage swaps the memory
-gates (commit ``05095f6``).
+gates (commit ``ff41ff5``).
 
 N4. Latency and hold improved (5,079 hold cells, +5.3 ps hold in shift at
 FF), slack, clocks and electrical passed in every mode, but the skew through

@@ -27,7 +27,7 @@ What changed from the baseline
   being written is read only while the deframer takes the words
   (``979c715``, ``c246323``).
 - The clock-tree stage gives those 16 gates a four-drive cell (ICGx4) before
-  the trees are built (``05095f6``), and the final stage runs its ECO once more
+  the trees are built (``ff41ff5``), and the final stage runs its ECO once more
   in func_b (``287f45c``).
 - The cell area of the top went from 3,719.1 to 3,893.4 um2, mostly in hold
   cells (4,345 against 3,656) and the gates. The top still places at 52.6% of
