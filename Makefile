@@ -12,6 +12,11 @@ SIM_THREADS := 4
 EQUIV_THREADS := 4
 SIGNOFF_CORES := 4
 
+# Speed grade of the constraints (constraints/visor_grade.sdc). The one layout is built at the 1,100 MHz
+# grade; the checks of each grade name theirs, and sign-off sets it in each configuration's modes.
+GRADE := 1100
+export VISOR_GRADE = $(GRADE)
+
 # final layout of the top and its sign-off run, which the views and own checks read
 LAYOUT_TOP ?= build/visor_fsi/6_final
 SIGNOFF_TOP ?= build/signoff/visor_fsi
@@ -93,11 +98,14 @@ equiv-lane: $(LANE_PLACED_NETLIST)
 # constraints and taps before routing
 early: early-lane early-top
 
+# at each grade, on the one placed lane and synthesized top
 early-lane: $(LANE_PLACED_DEF)
 	signoff run $(config_visor_lane) --early $(LANE_PLACED_DEF) --out build/signoff/visor_lane.early -j $(SIGNOFF_CORES)
+	signoff run signoff/visor_lane_1100.toml --early $(LANE_PLACED_DEF) --out build/signoff/visor_lane_1100.early -j $(SIGNOFF_CORES)
 
 early-top: build/visor_fsi/1_synth.v $(foreach corner,SS TT FF,build/visor_lane/views/visor_lane_$(corner).lib)
 	signoff run $(config_visor_fsi) --early build/visor_fsi/1_synth.v --out build/signoff/visor_fsi.early -j $(SIGNOFF_CORES)
+	signoff run signoff/visor_fsi_1100.toml --early build/visor_fsi/1_synth.v --out build/signoff/visor_fsi_1100.early -j $(SIGNOFF_CORES)
 
 # bench runs judged by the sign-off command
 bench: bench-lane bench-top

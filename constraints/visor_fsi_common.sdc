@@ -1,10 +1,11 @@
 # Top timing constraints
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] visor_grade.sdc]
 
-# Line clocks
-create_clock -name LCLKA -period 1000 [get_ports lclka]
-create_clock -name LCLKB -period 1333.3 [get_ports lclkb]
+# Line clocks, at the grade's periods
+create_clock -name LCLKA -period $lclka_period [get_ports lclka]
+create_clock -name LCLKB -period $lclkb_period [get_ports lclkb]
 set_clock_uncertainty -setup 30 [get_clocks LCLKA]
 set_clock_uncertainty -setup 40 [get_clocks LCLKB]
 set_clock_uncertainty -hold 10 [get_clocks {LCLKA LCLKB}]
@@ -15,7 +16,7 @@ if {$mode eq "shift"} {
   set_clock_uncertainty -setup 40 [get_clocks SCLK]
   set_clock_uncertainty -hold 10 [get_clocks SCLK]
 } else {
-  create_clock -name FCLK -period 1000 [get_ports fclk]
+  create_clock -name FCLK -period $fclk_period [get_ports fclk]
   set_clock_uncertainty -setup 30 [get_clocks FCLK]
   set_clock_uncertainty -hold 10 [get_clocks FCLK]
 }
@@ -94,13 +95,13 @@ if {$mode eq "shift"} {
 } else {
   set fec_side [at_mean_arrival FCLK]
 
-  # front-end sample bus
-  set front_end_delay [expr {$mode eq "func_a" ? 400 : 530}]
+  # front-end sample bus, in the grade's share of the period (400 and 530 ps at 1,000 MHz)
+  set front_end_delay [grade_budget [expr {$mode eq "func_a" ? 400 : 530}]]
   set_input_delay {*}$line -max $front_end_delay $front_end
   set_input_delay {*}$line -min 0 $front_end
 
-  # FEC bus
-  set_output_delay {*}$fec_side -max 500 $fec
+  # FEC bus, in the grade's share of the period (500 ps at 1,000 MHz)
+  set_output_delay {*}$fec_side -max [grade_budget 500] $fec
   set_output_delay {*}$fec_side -min 0 $fec
 
   # scan chains, idle in operation

@@ -1,10 +1,11 @@
 # Lane timing constraints
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] visor_grade.sdc]
 
-# Line clocks
-create_clock -name LCLKA -period 1000 [get_ports lclka]
-create_clock -name LCLKB -period 1333.3 [get_ports lclkb]
+# Line clocks, at the grade's periods
+create_clock -name LCLKA -period $lclka_period [get_ports lclka]
+create_clock -name LCLKB -period $lclkb_period [get_ports lclkb]
 set_clock_uncertainty -setup 30 [get_clocks LCLKA]
 set_clock_uncertainty -setup 40 [get_clocks LCLKB]
 set_clock_uncertainty -hold 10 [get_clocks {LCLKA LCLKB}]
@@ -60,19 +61,19 @@ if {$mode eq "shift"} {
   set_output_delay {*}$line -max 2500 [concat $forward_out $link_out]
   set_output_delay {*}$line -min 0 [concat $forward_out $link_out]
 } else {
-  # sample bus from the north edge
-  set sample_delay [expr {$mode eq "func_a" ? 550 : 680}]
+  # sample bus from the north edge, in the grade's share of the period
+  set sample_delay [grade_budget [expr {$mode eq "func_a" ? 550 : 680}]]
   set_input_delay {*}$line -max $sample_delay $sample_in
   set_input_delay {*}$line -min 0 $sample_in
 
   # forward bus to the capture registers
-  set_output_delay {*}$line -max 600 $forward_out
+  set_output_delay {*}$line -max [grade_budget 600] $forward_out
   set_output_delay {*}$line -min 0 $forward_out
 
   # command, report and reset links
-  set_input_delay {*}$line -max 500 $link_in
+  set_input_delay {*}$line -max [grade_budget 500] $link_in
   set_input_delay {*}$line -min 0 $link_in
-  set_output_delay {*}$line -max 600 $link_out
+  set_output_delay {*}$line -max [grade_budget 600] $link_out
   set_output_delay {*}$line -min 0 $link_out
 }
 

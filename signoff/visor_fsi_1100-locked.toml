@@ -1,0 +1,9 @@
+# visor_fsi at the 1,100 MHz grade, power in the locked state, on 1,000 MHz activity as in visor_fsi_1100.toml
+include = ["signoff/visor_fsi_1100.limits.toml", "signoff/visor_fsi.common.toml"]
+
+[vars]
+grade = "1100"
+layout = "build/visor_fsi/6_final"
+power_from = "locked_start_ns"
+power_to = "locked_end_ns"
+lane_run = "build/signoff/visor_lane_1100-locked"
