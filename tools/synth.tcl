@@ -96,9 +96,11 @@ read_sdc -read_dir /opt/signoff $sdc
 # were timed against LCLKB edges 333 ps away. Cut the gate's clock arc to match mode A.
 set_disable_timing -from CLK -to GCLK [get_cells -hierarchical *u_clock_mux.u_gate_b.u_icg]
 
-# build
+# build, at SYNTH_EFFORT (medium unless the Makefile names another for the level)
+set effort [expr {[info exists env(SYNTH_EFFORT)] ? $env(SYNTH_EFFORT) : "medium"}]
+puts "synth: effort $effort"
 file delete -force $out/synth_stages
-synthesize -provable -stages $out/synth_stages
+synthesize -provable -effort $effort -stages $out/synth_stages
 
 # reports
 report_results > $out/synth_results.txt
