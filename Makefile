@@ -102,14 +102,24 @@ equiv-lane: $(LANE_PLACED_NETLIST)
 # constraints and taps before routing
 early: early-lane early-top
 
-# at each grade, on the one placed lane and synthesized top
+# Both grades run side by side on the one placed lane and synthesized top, each with its log, shown after.
+# $(1) is the level, $(2) what is judged.
+define early_grades
+	@mkdir -p build/signoff
+	@signoff run signoff/$(1).toml --early $(2) --out build/signoff/$(1).early -j $(SIGNOFF_CORES) \
+	  > build/signoff/$(1).early.log 2>&1 & first=$$!; \
+	signoff run signoff/$(1)_1100.toml --early $(2) --out build/signoff/$(1)_1100.early -j $(SIGNOFF_CORES) \
+	  > build/signoff/$(1)_1100.early.log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	cat build/signoff/$(1).early.log build/signoff/$(1)_1100.early.log; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+endef
+
 early-lane: $(LANE_PLACED_DEF)
-	signoff run $(config_visor_lane) --early $(LANE_PLACED_DEF) --out build/signoff/visor_lane.early -j $(SIGNOFF_CORES)
-	signoff run signoff/visor_lane_1100.toml --early $(LANE_PLACED_DEF) --out build/signoff/visor_lane_1100.early -j $(SIGNOFF_CORES)
+	$(call early_grades,visor_lane,$(LANE_PLACED_DEF))
 
 early-top: build/visor_fsi/1_synth.v $(foreach corner,SS TT FF,build/visor_lane/views/visor_lane_$(corner).lib)
-	signoff run $(config_visor_fsi) --early build/visor_fsi/1_synth.v --out build/signoff/visor_fsi.early -j $(SIGNOFF_CORES)
-	signoff run signoff/visor_fsi_1100.toml --early build/visor_fsi/1_synth.v --out build/signoff/visor_fsi_1100.early -j $(SIGNOFF_CORES)
+	$(call early_grades,visor_fsi,build/visor_fsi/1_synth.v)
 
 # bench runs judged by the sign-off command
 bench: bench-lane bench-top
@@ -266,22 +276,28 @@ signoff:
 	$(call need,$(call final_gds,visor_lane))
 	$(call need,$(call views_of,visor_lane))
 	signoff run $(config_visor_lane) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/visor_lane_1100.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(call need,$(call final_def,visor_fsi))
 	$(call need,$(call final_gds,visor_fsi))
 	signoff run $(config_visor_fsi) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/visor_fsi_1100.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-locked
 	STEPS_OUT=build/own_checks bash scripts/run_steps.sh $(OWN_CHECKS)
 
 # The locked state, which the leaf runs in: the lane's whole run in the workload's locked window, then the
-# top's power, drop and goals in that window with each lane at its locked power
+# top's power, drop and goals in that window at each grade, with each lane at its locked power
 signoff-locked:
 	signoff run signoff/visor_lane-locked.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/visor_fsi-locked.toml --only power,ir,goals -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/visor_fsi_1100-locked.toml --only power,ir,goals -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# the release bars on both levels, after make signoff: nothing may be open, and extra benches do not count
+# the release bars on both levels at both grades, after make signoff: nothing may be open, and extra
+# benches do not count
 release:
 	signoff run $(config_visor_lane) --release -j $(SIGNOFF_CORES)
+	signoff run signoff/visor_lane_1100.toml --release -j $(SIGNOFF_CORES)
 	signoff run $(config_visor_fsi) --release -j $(SIGNOFF_CORES)
+	signoff run signoff/visor_fsi_1100.toml --release -j $(SIGNOFF_CORES)
 
 # Power of both routed levels in both states by group and by unit, from each sign-off run's table of
 # instances, with its total beside the run's power_mw
