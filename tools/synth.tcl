@@ -96,6 +96,12 @@ read_sdc -read_dir /opt/signoff $sdc
 # were timed against LCLKB edges 333 ps away. Cut the gate's clock arc to match mode A.
 set_disable_timing -from CLK -to GCLK [get_cells -hierarchical *u_clock_mux.u_gate_b.u_icg]
 
+# SYNTH_LATE_DERATE replaces the constraints' late derate of 1.05, to leave layout a margin
+if {[info exists env(SYNTH_LATE_DERATE)]} {
+  set_timing_derate -late $env(SYNTH_LATE_DERATE)
+  puts "synth: late derate $env(SYNTH_LATE_DERATE)"
+}
+
 # build, at SYNTH_EFFORT (medium unless the Makefile names another for the level)
 set effort [expr {[info exists env(SYNTH_EFFORT)] ? $env(SYNTH_EFFORT) : "medium"}]
 puts "synth: effort $effort"
