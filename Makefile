@@ -36,9 +36,11 @@ sdc_visor_lane := constraints/visor_lane_func_a.sdc
 sdc_visor_fsi := constraints/visor_fsi_func_a.sdc
 rtl_files = $(shell python3 scripts/design_info.py $(design_$(1)) files)
 # The lane's correlators take high effort: at 909 ps medium effort gave 3538 um2, a point over the lane's
-# planned utilization, and high effort 3381 um2 with the clock met by the estimate.
+# planned utilization band. High effort gave 3381 um2, which placed at 56.9%, under the band, so the lane's
+# synthesis also keeps a late derate of 1.10 in place of 1.05 and spends that area on margin for layout.
 synth_effort_visor_lane := high
 synth_effort_visor_fsi := medium
+synth_late_derate_visor_lane := 1.10
 
 # layout files that later targets read
 LANE_PLACED := build/visor_lane/3_place.odb
@@ -82,7 +84,7 @@ define synth_rule
 build/$(1)/1_synth.v: $(call rtl_files,$(1)) $(design_$(1)) $(sdc_$(1)) tools/synth.tcl
 	@mkdir -p build/$(1)
 	@echo "synthesis of $(1)"
-	SYNTH_SDC=$(sdc_$(1)) SYNTH_EFFORT=$(synth_effort_$(1)) $(SYNTH) $(1) $(SYNTH_THREADS) > build/$(1)/synth.log 2>&1 || { tail -n 20 build/$(1)/synth.log; exit 1; }
+	SYNTH_SDC=$(sdc_$(1)) SYNTH_EFFORT=$(synth_effort_$(1)) $(if $(synth_late_derate_$(1)),SYNTH_LATE_DERATE=$(synth_late_derate_$(1))) $(SYNTH) $(1) $(SYNTH_THREADS) > build/$(1)/synth.log 2>&1 || { tail -n 20 build/$(1)/synth.log; exit 1; }
 	@grep -h "FLOW-040" build/$(1)/synth.log
 	@cat build/$(1)/synth_vt.txt
 endef
