@@ -50,9 +50,98 @@ if {$lane_top > 0} {
   $strip setSoft
 }
 
+# Hold each FEC output register, and any cell between it and its port, under the port while the cells are
+# placed. The path to the port has only the port budget (424 ps at 1,100 MHz), while the path from the
+# FIFO macro into the register has a whole FCLK cycle. Left free, the placer put channel 3's registers
+# midway to its macros, up to 145 um from their ports, and repair at global routing then added 6,800
+# buffers and overflowed the north-east corner. The registers are packed westward in rows below the
+# north edge, over the lookahead macros' keep-out and clear of the FIFO column.
+set output_cells {}
+if {[info exists fec_output_ports] && [llength [get_ports -quiet $fec_output_ports]]} {
+  set core [$block getCoreArea]
+  set fifo_west [$core xMax]
+  set memory_top [$core yMin]
+  set blocks_east [$core xMin]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeregfile_64x64"} {
+      set fifo_west [expr {min($fifo_west, [$box xMin])}]
+    } elseif {$master eq "fakeram_256x128"} {
+      set memory_top [expr {max($memory_top, [$box yMax])}]
+    } elseif {$master in $lane_masters} {
+      set blocks_east [expr {max($blocks_east, [$box xMax])}]
+    }
+  }
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set site_width [$site getWidth]
+  set strip_west [expr {$blocks_east + round(1.08 * $dbu)}]
+  set strip_east [expr {$fifo_west - round(1.08 * $dbu)}]
+  set strip_bottom [expr {$memory_top + round(1.08 * $dbu)}]
+  set row_count [expr {([$core yMax] - $strip_bottom) / $row_height}]
+  puts [format "place: FEC output registers between x %.2f and %.2f um, %d rows down from the north edge" \
+    [expr {double($strip_west) / $dbu}] [expr {double($strip_east) / $dbu}] $row_count]
+  set row_orient [dict create]
+  foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+  }
+
+  # Collect each port's register and the cells between
+  set wanted {}
+  foreach port [get_ports $fec_output_ports] {
+    set registers [get_fanin -to $port -flat -only_cells -startpoints_only]
+    if {[llength $registers] != 1} {
+      puts "place: [get_full_name $port] is driven by [llength $registers] registers, not one"
+      exit 1
+    }
+    set cells {}
+    foreach cell [get_fanin -to $port -flat -only_cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne "NULL"} {
+        lappend cells $inst
+      }
+    }
+    set box [[$block findBTerm [get_full_name $port]] getBBox]
+    lappend wanted [list [expr {([$box xMin] + [$box xMax]) / 2}] $cells]
+  }
+
+  # Pack the cells westward, row by row from the north edge, nearest their ports
+  set row_west [lrepeat $row_count $strip_east]
+  foreach entry [lsort -integer -decreasing -index 0 $wanted] {
+    lassign $entry port_x cells
+    foreach inst $cells {
+      set width [[$inst getMaster] getWidth]
+      set placed 0
+      for {set row 0} {$row < $row_count && !$placed} {incr row} {
+        set x [expr {min($port_x, [lindex $row_west $row] - $width)}]
+        set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+        if {min($port_x, $strip_east) - $x > round(20 * $dbu) || $x < $strip_west} {
+          continue
+        }
+        set y [expr {[$core yMax] - ($row + 1) * $row_height}]
+        $inst setLocation $x $y
+        $inst setOrient [dict get $row_orient $y]
+        $inst setPlacementStatus FIRM
+        lset row_west $row $x
+        lappend output_cells $inst
+        set placed 1
+      }
+      if {!$placed} {
+        puts "place: no room under its port for [$inst getName]"
+        exit 1
+      }
+    }
+  }
+  puts "place: [llength $output_cells] FEC output cells held under their ports in $row_count rows"
+}
+
 # Place for timing
 global_placement -timing_driven -density $place_density
 foreach {bterm inst} $lane_input_buffers {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $output_cells {
   $inst setPlacementStatus PLACED
 }
 

@@ -75,4 +75,6 @@ set lane_fed_inputs {fe_data* fe_valid fe_ctrl}
 set lane_input_buffer BUFx6f_ASAP7_75t_SL
 # Timing repair removes the buffers of frst_n and mode_sel, whose only loads are their synchronizers
 set held_port_buffers {frst_n mode_sel}
+# outputs whose registers are held under their ports while the cells are placed
+set fec_output_ports {fec_*}
 set place_density 0.55
