@@ -80,8 +80,15 @@ synth: build/$(LEVEL)/1_synth.v
 synth-lane: build/visor_lane/1_synth.v
 synth-top: build/visor_fsi/1_synth.v
 
+# Each level's synthesis settings, rewritten only when they change, so that a change redoes synthesis
+.PHONY: synth-settings-always
+build/%/synth_settings.txt: synth-settings-always
+	@mkdir -p $(@D)
+	@echo "grade $(GRADE), effort $(synth_effort_$*), late derate $(or $(synth_late_derate_$*),as constrained)" | cmp -s - $@ \
+	  || echo "grade $(GRADE), effort $(synth_effort_$*), late derate $(or $(synth_late_derate_$*),as constrained)" > $@
+
 define synth_rule
-build/$(1)/1_synth.v: $(call rtl_files,$(1)) $(design_$(1)) $(sdc_$(1)) tools/synth.tcl
+build/$(1)/1_synth.v: $(call rtl_files,$(1)) $(design_$(1)) $(sdc_$(1)) tools/synth.tcl build/$(1)/synth_settings.txt
 	@mkdir -p build/$(1)
 	@echo "synthesis of $(1)"
 	SYNTH_SDC=$(sdc_$(1)) SYNTH_EFFORT=$(synth_effort_$(1)) $(if $(synth_late_derate_$(1)),SYNTH_LATE_DERATE=$(synth_late_derate_$(1))) $(SYNTH) $(1) $(SYNTH_THREADS) > build/$(1)/synth.log 2>&1 || { tail -n 20 build/$(1)/synth.log; exit 1; }
