@@ -41,6 +41,8 @@ R20   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0         
 R20   top     GDS, SIGNOFF PASS      +49.9 ps    0          +15.2 ps  0          0          3,893
 R21   lane    release, SIGNOFF PASS  +37.0 ps    0          +11.8 ps  0          0          3,991
 R21   top     release, SIGNOFF PASS  +49.9 ps    0          +15.2 ps  0          0          3,893
+R22   lane    trials at 1,100 MHz    +26.5 ps    0          +11.4 ps  0          -          -
+R22   top     trials at 1,100 MHz    +34.1 ps    0          +12.1 ps  0          -          -
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -119,6 +121,10 @@ Records:
   and the power breakdown before and after.
 - ``r21_release_1_3.rst``: the release bars on both levels, on the layouts of
   R20.
+- ``r22_grade_1100_trials.rst``: release 1.3's RTL at the 1,100 MHz
+  constraints, the path classes before and after, and the three fixes (the
+  lane's synthesis effort and derate, the FEC output registers held under
+  their ports).
 
 RTL freeze
 ----------
