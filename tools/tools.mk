@@ -15,8 +15,12 @@ PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_VERSION = laypnr --version
 
 # simulation in four states: $(SIM) -f FILES.f --top TOP +ARGS
-SIM = poppy sim --threads $(SIM_THREADS)
+# The build threads are capped too, since the simulator otherwise compiles on every core.
+SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 SIM_VERSION = poppy --version
+
+# the simulator's warning that delays of the SDF matched no cell, which a netlist run with no edits must not give
+SIM_SDF_MISSED = entries were not applied
 
 # equivalence: $(EQUIV) LEVEL NETLIST proves the netlist against the RTL
 EQUIV = bash tools/equiv.sh
