@@ -427,6 +427,35 @@ mode-switch-case:
 	$(call mode_switch_case,lane_no_sync,LANE_EDIT)
 	$(call mode_switch_case,top_plain_gate,TOP_EDIT)
 
+# Mode switch of one grade at every phase between the line clocks, on the routed netlists of both levels
+# with SS and FF delays. The two runs go side by side, each in a folder of its own.
+MODE_SWEEP_CORNERS ?= SS FF
+MODE_SWEEP_PHASES ?= 32
+mode_sweep_folder = build/mode_switch_sweep/$(GRADE)
+mode_sweep_env = PHASES=$(MODE_SWEEP_PHASES) SIM="$(SIM)" SIM_SDF_MISSED="$(SIM_SDF_MISSED)"
+
+.PHONY: mode-switch-sweep
+mode-switch-sweep: SIM_THREADS = 1
+mode-switch-sweep:
+	@mkdir -p $(mode_sweep_folder)
+	@start=$$SECONDS; \
+	for corner in $(MODE_SWEEP_CORNERS); do \
+	  echo "mode-switch-sweep: grade $(GRADE), $$corner delays, output in $(mode_sweep_folder)/$$corner"; \
+	  CORNER=$$corner GRADE=$(GRADE) $(mode_sweep_env) bash scripts/mode_switch_sweep.sh $(MODE_SWITCH_TOP) $(MODE_SWITCH_LANE) $(call mode_switch_spef,$$corner) \
+	    $(mode_sweep_folder)/$$corner > $(mode_sweep_folder)/$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	failed=0; \
+	for corner in $(MODE_SWEEP_CORNERS); do \
+	  verdict=$$(grep -hx "MODE SWEEP PASS\|MODE SWEEP FAIL" $(mode_sweep_folder)/$$corner.log | tail -n 1); \
+	  echo "mode-switch-sweep: grade $(GRADE) at $$corner: $${verdict:-no verdict}"; \
+	  grep "^mode_sweep: u_" $(mode_sweep_folder)/$$corner/result.txt 2>/dev/null | sed "s/^mode_sweep: /  $$corner /" \
+	    || { echo "mode-switch-sweep: no pulse widths from $$corner"; tail -n 3 $(mode_sweep_folder)/$$corner.log; failed=1; }; \
+	  [ "$$verdict" = "MODE SWEEP PASS" ] || failed=1; \
+	done; \
+	echo "mode-switch-sweep: both runs took $$((SECONDS - start)) s"; \
+	exit $$failed
+
 # hand-off views of both levels
 views:
 	$(call need,$(call views_of,visor_lane))
