@@ -434,7 +434,7 @@ MODE_SWEEP_PHASES ?= 32
 mode_sweep_folder = build/mode_switch_sweep/$(GRADE)
 mode_sweep_env = PHASES=$(MODE_SWEEP_PHASES) SIM="$(SIM)" SIM_SDF_MISSED="$(SIM_SDF_MISSED)"
 
-.PHONY: mode-switch-sweep
+.PHONY: mode-switch-sweep mode-switch-sweep-case
 mode-switch-sweep: SIM_THREADS = 1
 mode-switch-sweep:
 	@mkdir -p $(mode_sweep_folder)
@@ -454,6 +454,39 @@ mode-switch-sweep:
 	  [ "$$verdict" = "MODE SWEEP PASS" ] || failed=1; \
 	done; \
 	echo "mode-switch-sweep: both runs took $$((SECONDS - start)) s"; \
+	exit $$failed
+
+# Edit one netlist so that its mux makes short pulses, and see the sweep fail on them at SS.
+# The plain gate runs at 1,000 MHz. At 1,100 MHz the B side's enable reaches the gate only 7 ps before
+# the end of LCLKB's high phase there, and the simulator swallows so short a runt in the gate's own delay.
+MODE_SWEEP_CASES := lane_no_sync:LANE_EDIT:1100 top_plain_gate:TOP_EDIT:1000
+mode_sweep_case_folder = build/mode_switch_sweep/case
+
+mode-switch-sweep-case: SIM_THREADS = 1
+mode-switch-sweep-case:
+	@mkdir -p $(mode_sweep_case_folder)
+	@for case in $(MODE_SWEEP_CASES); do \
+	  IFS=: read -r name edit grade <<< "$$case"; \
+	  echo "mode-switch-sweep-case: case $$name at grade $$grade, output in $(mode_sweep_case_folder)/$$name"; \
+	  env $$edit=tests/cases/mode_switch_$$name.sed CORNER=SS GRADE=$$grade $(mode_sweep_env) \
+	    bash scripts/mode_switch_sweep.sh $(mode_switch_inputs) \
+	    $(mode_sweep_case_folder)/$$name > $(mode_sweep_case_folder)/$$name.log 2>&1 & \
+	done; \
+	wait; \
+	failed=0; \
+	for case in $(MODE_SWEEP_CASES); do \
+	  name=$${case%%:*}; log=$(mode_sweep_case_folder)/$$name.log; \
+	  if grep -qx "MODE SWEEP PASS" $$log; then \
+	    echo "mode-switch-sweep-case: the sweep passed case $$name"; failed=1; \
+	  elif ! grep -q "BENCH FAIL: .* pulse of" $$log; then \
+	    echo "mode-switch-sweep-case: case $$name failed without a short pulse"; tail -n 3 $$log; failed=1; \
+	  else \
+	    echo "mode-switch-sweep-case: case $$name failed on short pulses, as it must:"; \
+	    grep -m 3 "BENCH FAIL: .* pulse of" $$log | sed "s/^.*BENCH FAIL: /  /"; \
+	    grep "^mode_sweep: shortest pulse" $$log | sed "s/^mode_sweep: /  /"; \
+	    echo "  $$(grep -c ' FAIL$$' $(mode_sweep_case_folder)/$$name/table.txt) rows of the table fail"; \
+	  fi; \
+	done; \
 	exit $$failed
 
 # hand-off views of both levels
