@@ -125,6 +125,9 @@ Records:
   constraints, the path classes before and after, and the three fixes (the
   lane's synthesis effort and derate, the FEC output registers held under
   their ports).
+- ``mode_switch_sweep_r13.rst``: the mode switch at 32 phases each way, at
+  both speed grades with SS and FF delays, on the netlists of R20, and the
+  sweep's two failing cases.
 
 RTL freeze
 ----------

@@ -74,7 +74,7 @@ the routed netlists with the workload's activity.
 
 Each own check named in the last column is seen to fail on a bad input by its
 `-case` target (`make flat-timing-case`, `check-cells-case`,
-`check-routed-case`, `mode-switch-case`, `scan-shift-top-case`,
+`check-routed-case`, `mode-switch-case`, `mode-switch-sweep-case`, `scan-shift-top-case`,
 `check-floorplan-case`, `timing-view-case`, `check-views-case`,
 `timing-model-derate-case`, `formal-case`, `proof-report-case`,
 `power-breakdown-case`).
@@ -120,7 +120,11 @@ Each own check named in the last column is seen to fail on a bad input by its
   twelve runs at most.
 - The mode switch runs one switch each way per seed. The seed changes the
   data, not the phase of the switch, so the three seeds at SS and FF gave the
-  same shortest pulse.
+  same shortest pulse. `make mode-switch-sweep GRADE=1000` (or `1100`)
+  switches at 32 phases each way with SS and FF delays instead, and checks
+  the pulses and the switch but not the outputs or the relock. On release
+  1.3's netlists no pulse came under the limit at either grade
+  (`runs/mode_switch_sweep_r13.rst`).
 - `fifo_resets` meets each reset in a random state that traffic and register
   writes reach, not an arbitrary one, because the bench never sets the
   block's flops. In the sign-off runs the flops start from random values only
