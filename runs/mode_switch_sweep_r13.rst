@@ -11,7 +11,7 @@ registers of the top and of each lane.
 What was run
 ------------
 
-The targets ran on commit ``f1a71ac``, one after another, with
+The targets ran with the bench, scripts and targets of commit ``b0045c5``, one after another, with
 ``MODE_SWITCH_TOP``, ``MODE_SWITCH_LANE``, ``SIGNOFF_TOP`` and
 ``MODE_SWITCH_PARASITICS`` pointed at the netlists and sign-off parasitics in
 release 1.3's build folder (the layouts of R20):
