@@ -277,8 +277,8 @@ test:
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 # The own checks run one after another and each gives its verdict, so that one miss hides no other.
 OWN_CHECKS := views fourstate proof-report formal check-floorplan-visor_lane check-floorplan-visor_fsi check-cells \
-  check-routed clock-report scan-shift scan-shift-top flat-timing mode-switch check-views timing-model-derate \
-  power-breakdown power-breakdown-case
+  check-routed clock-report scan-shift scan-shift-top flat-timing mode-switch mode-switch-sweep-grades check-views \
+  timing-model-derate power-breakdown power-breakdown-case
 
 signoff:
 	$(call need,$(call final_def,visor_lane))
@@ -454,6 +454,15 @@ mode-switch-sweep:
 	  [ "$$verdict" = "MODE SWEEP PASS" ] || failed=1; \
 	done; \
 	echo "mode-switch-sweep: both runs took $$((SECONDS - start)) s"; \
+	exit $$failed
+
+# The sweep at both grades, one after the other
+.PHONY: mode-switch-sweep-grades
+mode-switch-sweep-grades:
+	@failed=0; \
+	for grade in 1000 1100; do \
+	  $(MAKE) --no-print-directory mode-switch-sweep GRADE=$$grade || failed=1; \
+	done; \
 	exit $$failed
 
 # Edit one netlist so that its mux makes short pulses, and see the sweep fail on them at SS.
