@@ -183,29 +183,61 @@ check-placed: $(LANE_PLACED) scripts/check_placed.tcl
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
+# Sign-off runs that the own timing checks read, those of the grade unless named. Each check writes to a
+# folder of its grade, such as build/flat_timing/1000.
+grade_suffix = $(if $(filter 1100,$(GRADE)),_1100)
+other_suffix = $(if $(filter 1100,$(GRADE)),,_1100)
+SIGNOFF_RUNS ?= build/signoff
+FLAT_LANE ?= $(SIGNOFF_RUNS)/visor_lane$(grade_suffix)
+FLAT_TOP ?= $(SIGNOFF_RUNS)/visor_fsi$(grade_suffix)
+# runs of the other grade, which each grade's failing case must refuse
+OTHER_GRADE_LANE ?= $(SIGNOFF_RUNS)/visor_lane$(other_suffix)
+OTHER_GRADE_TOP ?= $(SIGNOFF_RUNS)/visor_fsi$(other_suffix)
+other_grade_fault = FAIL .*report.json was judged with LCLKA at
+
+# A check given no grade, or one that is not 1000 or 1100, must stop and say so: $(1) the command, $(2) the
+# start of its logs' names
+define grade_case
+	@for grade in unset 900; do \
+	  if [ $$grade = unset ]; then run="env -u VISOR_GRADE"; else run="env VISOR_GRADE=$$grade"; fi; \
+	  if $$run $(1) > $(2)_$$grade.log 2>&1; then \
+	    echo "$@: the check passed with VISOR_GRADE $$grade"; exit 1; \
+	  elif ! grep -m 1 "FAIL VISOR_GRADE is" $(2)_$$grade.log; then \
+	    echo "$@: with VISOR_GRADE $$grade the check failed without naming the grade"; tail -n 3 $(2)_$$grade.log; exit 1; \
+	  fi; \
+	done
+endef
+
 # Flat timing of both routed levels from their sign-off runs
-FLAT_LANE ?= build/signoff/visor_lane
-FLAT_TOP ?= $(SIGNOFF_TOP)
+flat_timing = build/flat_timing/$(GRADE)
 
 .PHONY: flat-timing flat-timing-case
-flat-timing: scripts/flat_timing.sh scripts/flat_timing.tcl $(wildcard constraints/visor_flat_*.sdc)
-	bash scripts/flat_timing.sh $(FLAT_LANE) $(FLAT_TOP) build/flat_timing
+flat-timing: scripts/flat_timing.sh scripts/flat_timing.tcl scripts/speed_grade.py scripts/speed_grade.tcl $(wildcard constraints/visor_flat_*.sdc)
+	bash scripts/flat_timing.sh $(FLAT_LANE) $(FLAT_TOP) $(flat_timing)
 
-# The flat run must fail on a lane without parasitics and on a line clock tightened to 600 ps
+# The flat run must fail on a lane without parasitics, on a line clock tightened to 600 ps, on the sign-off
+# runs of the other grade and with no grade
 flat-timing-case: scripts/flat_timing.sh scripts/flat_timing.tcl tests/cases/flat_timing_tight_clock.sdc
-	@rm -rf build/flat_timing/case_spef && mkdir -p build/flat_timing/case_spef/lane
-	@ln -s $(abspath $(FLAT_LANE))/layout $(abspath $(FLAT_LANE))/report.json build/flat_timing/case_spef/lane/
-	@if bash scripts/flat_timing.sh build/flat_timing/case_spef/lane $(FLAT_TOP) build/flat_timing/case_spef > build/flat_timing/case_spef.log 2>&1; then \
+	@rm -rf $(flat_timing)/case_spef && mkdir -p $(flat_timing)/case_spef/lane
+	@ln -s $(abspath $(FLAT_LANE))/layout $(abspath $(FLAT_LANE))/report.json $(abspath $(FLAT_LANE))/timing $(flat_timing)/case_spef/lane/
+	@if bash scripts/flat_timing.sh $(flat_timing)/case_spef/lane $(FLAT_TOP) $(flat_timing)/case_spef > $(flat_timing)/case_spef.log 2>&1; then \
 	  echo "flat-timing-case: the run passed a lane without parasitics"; exit 1; \
-	elif ! grep -q "FAIL missing input .*parasitics" build/flat_timing/case_spef.log; then \
+	elif ! grep -q "FAIL missing input .*parasitics" $(flat_timing)/case_spef.log; then \
 	  echo "flat-timing-case: the run failed without naming the missing parasitics"; exit 1; \
-	else grep -m 1 "FAIL missing input" build/flat_timing/case_spef.log; fi
+	else grep -m 1 "FAIL missing input" $(flat_timing)/case_spef.log; fi
 	@if MODES=func_a CORNERS=SS FLAT_SDC=tests/cases/flat_timing_tight_clock.sdc \
-	    bash scripts/flat_timing.sh $(FLAT_LANE) $(FLAT_TOP) build/flat_timing/case_clock > build/flat_timing/case_clock.log 2>&1; then \
+	    bash scripts/flat_timing.sh $(FLAT_LANE) $(FLAT_TOP) $(flat_timing)/case_clock > $(flat_timing)/case_clock.log 2>&1; then \
 	  echo "flat-timing-case: the run passed a line clock of 600 ps"; exit 1; \
-	elif ! grep -q "FAIL setup slack is negative" build/flat_timing/case_clock.log; then \
-	  echo "flat-timing-case: the run failed without reporting the negative setup slack"; exit 1; \
-	else grep -m 1 "FAIL setup slack is negative" build/flat_timing/case_clock.log; fi
+	elif ! grep -q "FAIL clock LCLKA has a period of 600.0 ps" $(flat_timing)/case_clock.log \
+	    || ! grep -q "FAIL setup slack is negative" $(flat_timing)/case_clock.log; then \
+	  echo "flat-timing-case: the run failed without reporting the 600 ps clock and the negative setup slack"; exit 1; \
+	else grep -m 1 "FAIL clock LCLKA has a period" $(flat_timing)/case_clock.log; grep -m 1 "FAIL setup slack is negative" $(flat_timing)/case_clock.log; fi
+	@if bash scripts/flat_timing.sh $(OTHER_GRADE_LANE) $(OTHER_GRADE_TOP) $(flat_timing)/case_grade > $(flat_timing)/case_grade.log 2>&1; then \
+	  echo "flat-timing-case: the run passed sign-off runs of the other grade"; exit 1; \
+	elif ! grep -q "$(other_grade_fault)" $(flat_timing)/case_grade.log; then \
+	  echo "flat-timing-case: the run of the other grade failed without naming its period"; tail -n 3 $(flat_timing)/case_grade.log; exit 1; \
+	else grep -m 1 "$(other_grade_fault)" $(flat_timing)/case_grade.log; fi
+	$(call grade_case,bash scripts/flat_timing.sh $(FLAT_LANE) $(FLAT_TOP) $(flat_timing)/case_no_grade,$(flat_timing)/case_no_grade)
 
 # Liberty views of both levels against the flat timing of the routed netlists
 VIEWS_LANE ?= build/visor_lane/views

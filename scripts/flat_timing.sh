@@ -12,7 +12,7 @@ mkdir -p "$out"
 
 fail() {
   echo "flat_timing: FAIL $1"
-  echo "FLAT TIMING FAIL"
+  echo "FLAT TIMING FAIL${grade_name:+ at $grade_name}"
   exit 1
 }
 
@@ -20,6 +20,16 @@ command -v "$timer" > /dev/null || fail "no timer '$timer' on the path"
 for folder in "$lane" "$top"; do
   [ -f "$folder/report.json" ] || fail "no sign-off report at $folder/report.json"
 done
+
+# Check the grade and that both sign-off runs were judged at it
+grade_name=""
+chosen=$(python3 scripts/speed_grade.py grade) || { echo "$chosen"; fail "no speed grade chosen"; }
+grade_name=$chosen
+periods=$(python3 scripts/speed_grade.py periods visor_fsi) || { echo "$periods"; fail "no clock periods of the grade"; }
+echo "flat_timing: $grade_name grade, periods in ps: $periods"
+echo "flat_timing: lane run $lane, top run $top, output in $out"
+python3 scripts/speed_grade.py run visor_lane "$lane" || fail "the lane run is not of the $grade_name grade"
+python3 scripts/speed_grade.py run visor_fsi "$top" || fail "the top run is not of the $grade_name grade"
 
 # Run each mode's corners side by side, one corner loaded in each session
 failed=0
@@ -29,7 +39,7 @@ for mode in $modes; do
     session=${mode}_$corner
     rm -f "$out/$session.result" "$out/$session.log"
     echo "flat_timing: $session started"
-    LANE_DIR=$lane TOP_DIR=$top MODE=$mode CORNER=$corner OUT=$out \
+    LANE_DIR=$lane TOP_DIR=$top MODE=$mode CORNER=$corner OUT=$out GRADE_PERIODS="$periods" \
       "$timer" -no_splash -exit scripts/flat_timing.tcl > "$out/$session.log" 2>&1 &
     pids+=($!)
   done
@@ -51,16 +61,16 @@ python3 - "$lane" "$top" "$out" "$modes" "$corners" <<'EOF' || failed=1
 import json
 import re
 import sys
-import tomllib
+
+sys.path.insert(0, "scripts")
+import speed_grade
 
 lane, top, out, modes, corners = sys.argv[1:]
 levels = {name: json.load(open(f"{folder}/report.json"))["figures"] for name, folder in (("lane", lane), ("top", top))}
 status = 0
 
-# Clock uncertainties of each session against the top's limits, in ps
-limits = []
-for file in ("signoff/visor_fsi.limits.toml", "signoff/visor_fsi.toml"):
-    limits += tomllib.load(open(file, "rb")).get("timing", {}).get("clock", [])
+# Clock uncertainties of each session against the top's limits of the grade, in ps
+limits = speed_grade.clock_limits("visor_fsi", speed_grade.grade())
 for mode in modes.split():
     for corner in corners.split():
         try:
@@ -107,6 +117,7 @@ def level(name, key):
     return 1000 * value
 
 print()
+print(f"flat_timing: {speed_grade.megahertz(speed_grade.grade())} grade, flat worst slack against each level's own sign-off slack")
 print(f"{'mode':8} {'check':7} {'corner':6} {'flat ps':>9} {'TNS ps':>9} {'endpoints':>9} {'lane ps':>9} {'top ps':>9} {'difference':>10} {'run s':>6}")
 for mode in modes.split():
     for check, corner in (("setup", "SS"), ("hold", "FF")):
@@ -151,7 +162,7 @@ EOF
 
 echo
 if [ $failed -ne 0 ]; then
-  echo "FLAT TIMING FAIL"
+  echo "FLAT TIMING FAIL at $grade_name"
   exit 1
 fi
-echo "FLAT TIMING PASS"
+echo "FLAT TIMING PASS at $grade_name"

@@ -190,6 +190,13 @@ say "constraints read, clocks [lmap clock [all_clocks] {get_name $clock}]"
 set_cmd_units -time ps
 write_sdc -no_timestamp $out/$session.sdc
 
+# Check the periods against the speed grade
+source scripts/speed_grade.tcl
+foreach problem [grade_period_faults] {
+  fault $problem
+}
+say "periods: [join [lmap clock [all_clocks] {format "%s %.1f ps" [get_name $clock] [get_property $clock period]}] {, }]"
+
 # The top's bounds to the lane link pins are replaced in the flat constraints, so only their
 # warnings are expected.
 set replaced [lmap pin [expr {[info exists lane_link_pins] ? $lane_link_pins : {}}] {get_full_name $pin}]
