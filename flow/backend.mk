@@ -32,15 +32,7 @@ eco-lane: build/visor_lane/6_final.odb flow/eco.tcl
 	  $(PYTHON) flow/merge_gds.py visor_lane > build/visor_lane/6_gds.log 2>&1 || { tail -n 20 build/visor_lane/6_gds.log; exit 1; }; \
 	fi
 
-# Clock insertion and skew of the routed lane in each functional mode
-.PHONY: clock-report scan-shift
-clock-report: build/visor_lane/6_final.odb scripts/clock_report.tcl
-	@failed=0; \
-	for mode in func_a func_b; do \
-	  LEVEL=visor_lane MODE=$$mode $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) $(PNR) scripts/clock_report.tcl > build/visor_lane/clock_report_$$mode.log 2>&1 || failed=1; \
-	  grep -h "^clock_report: \|^CLOCK REPORT" build/visor_lane/clock_report_$$mode.log; \
-	done; \
-	[ $$failed -eq 0 ]
+.PHONY: scan-shift
 
 # Scan shift through every chain of the final netlist
 scan-shift: build/visor_lane/6_final.v scripts/scan_shift.sh tb/visor_scan_shift_tb.sv
