@@ -275,24 +275,27 @@ clock-report-case: scripts/clock_report.sh scripts/clock_report.tcl tests/cases/
 # Liberty views of both levels against the flat timing of the routed netlists
 VIEWS_LANE ?= build/visor_lane/views
 VIEWS_TOP ?= $(top_folder)/views
-check_views_files = scripts/check_views.sh scripts/check_views.tcl scripts/check_views.py constraints/visor_views_check.sdc
+check_views = build/check_views/$(GRADE)
+check_views_files = scripts/check_views.sh scripts/check_views.tcl scripts/check_views.py constraints/visor_views_check.sdc \
+  scripts/speed_grade.py scripts/speed_grade.tcl
 
 .PHONY: check-views check-views-case
 check-views: $(check_views_files)
-	TIMER="$(PNR)" bash scripts/check_views.sh $(VIEWS_LANE) $(VIEWS_TOP) $(FLAT_LANE) $(FLAT_TOP) build/check_views
+	TIMER="$(PNR)" bash scripts/check_views.sh $(VIEWS_LANE) $(VIEWS_TOP) $(FLAT_LANE) $(FLAT_TOP) $(check_views)
 
 # The check must fail on a lane view with one input's setup and hold arcs removed, with them moved by 300 ps,
-# and with no view at all, and name that input where the unedited view keeps it within the margin.
-# No view is a prerequisite here, so that the target never starts a layout.
-case_views = build/check_views/case
+# with no view at all, on the sign-off runs of the other grade and with no grade, and name that input where
+# the unedited view keeps it within the margin. No view is a prerequisite here, so that the target never
+# starts a layout.
+case_views = $(check_views)/case
 check_views_case_run = LEVELS=visor_lane MODES=func_a CORNERS=SS TIMER="$(PNR)" bash scripts/check_views.sh \
-  $(case_views)/$(1) $(VIEWS_TOP) $(FLAT_LANE) $(FLAT_TOP) $(case_views)/$(1)/out > $(case_views)/$(1).log 2>&1
+  $(case_views)/$(1) $(VIEWS_TOP) $(2) $(3) $(case_views)/$(1)/out > $(case_views)/$(1).log 2>&1
 
 define check_views_case
 	@rm -rf $(case_views)/$(1) && mkdir -p $(case_views)/$(1)
 	@ln -s $(abspath $(VIEWS_LANE))/visor_lane.v $(case_views)/$(1)/
 	$(2)
-	@if $(call check_views_case_run,$(1)); then \
+	@if $(call check_views_case_run,$(1),$(or $(4),$(FLAT_LANE)),$(or $(5),$(FLAT_TOP))); then \
 	  echo "check-views-case: the check passed case $(1)"; exit 1; \
 	elif ! grep -m 1 -E "$(3)" $(case_views)/$(1).log; then \
 	  echo "check-views-case: case $(1) failed without '$(3)'"; tail -n 5 $(case_views)/$(1).log; exit 1; \
@@ -302,7 +305,7 @@ endef
 check-views-case: $(check_views_files)
 	@rm -rf $(case_views)/unedited && mkdir -p $(case_views)/unedited
 	@ln -s $(abspath $(VIEWS_LANE))/visor_lane.v $(abspath $(VIEWS_LANE))/visor_lane_SS.lib $(case_views)/unedited/
-	@$(call check_views_case_run,unedited) || true
+	@$(call check_views_case_run,unedited,$(FLAT_LANE),$(FLAT_TOP)) || true
 	@grep -E "^s_cmd_valid in (setup|hold) .* within$$" $(case_views)/unedited/out/visor_lane/func_a_SS.compare | grep -c . | grep -qx 2 \
 	  || { echo "check-views-case: s_cmd_valid is not timed within the margin in the unedited view"; exit 1; }
 	@echo "check-views-case: unedited view, s_cmd_valid setup and hold within the margin"
@@ -311,6 +314,9 @@ check-views-case: $(check_views_files)
 	$(call check_views_case,moved,python3 scripts/check_views.py edit-lib $(VIEWS_LANE)/visor_lane_SS.lib \
 	  $(case_views)/moved/visor_lane_SS.lib s_cmd_valid 300,FAIL setup of s_cmd_valid over the margin)
 	$(call check_views_case,absent,@true,FAIL missing input .*visor_lane_SS.lib)
+	$(call check_views_case,grade,@ln -s $(abspath $(VIEWS_LANE))/visor_lane_SS.lib $(case_views)/grade/,$(other_grade_fault),$(OTHER_GRADE_LANE),$(OTHER_GRADE_TOP))
+	$(call grade_case,LEVELS=visor_lane MODES=func_a CORNERS=SS TIMER="$(PNR)" bash scripts/check_views.sh \
+	  $(VIEWS_LANE) $(VIEWS_TOP) $(FLAT_LANE) $(FLAT_TOP) $(case_views)/no_grade,$(case_views)/no_grade)
 
 # The timing model must fold a derate into its setup and hold arcs and leave its clock-to-output and clock
 # tree arcs as they are, because the views' derates and the integration notes rest on it. The comparison

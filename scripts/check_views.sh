@@ -17,7 +17,7 @@ mkdir -p "$out"
 
 fail() {
   echo "check_views: FAIL $1"
-  echo "CHECK VIEWS FAIL"
+  echo "CHECK VIEWS FAIL${grade_name:+ at $grade_name}"
   exit 1
 }
 
@@ -25,6 +25,14 @@ fail() {
 for folder in "$flat_lane" "$flat_top"; do
   [ -f "$folder/report.json" ] || fail "missing input $folder/report.json, the sign-off run of a level"
 done
+
+# Check the grade and that both sign-off runs were judged at it
+grade_name=""
+chosen=$(python3 scripts/speed_grade.py grade) || { echo "$chosen"; fail "no speed grade chosen"; }
+grade_name=$chosen
+echo "check_views: $grade_name grade, lane run $flat_lane, top run $flat_top, output in $out"
+python3 scripts/speed_grade.py run visor_lane "$flat_lane" || fail "the lane run is not of the $grade_name grade"
+python3 scripts/speed_grade.py run visor_fsi "$flat_top" || fail "the top run is not of the $grade_name grade"
 for level in $levels; do
   views=$([ "$level" = visor_lane ] && echo "$views_lane" || echo "$views_top")
   [ -f "$views/$level.v" ] || fail "missing input $views/$level.v"
@@ -46,7 +54,7 @@ session() {
   shift
   env "$@" $TIMER scripts/check_views.tcl > "$log" 2>&1
   local status=$?
-  grep -h "^check_views: " "$log" | grep -v "^check_views: .*: linked\|constraints read"
+  grep -h "^check_views: " "$log" | grep -v "^check_views: .*: linked\|constraints read\|: periods: "
   if [ $status -ne 0 ] || ! grep -qx "CHECK VIEWS SESSION PASS" "$log"; then
     grep -q "FAIL" "$log" || tail -n 5 "$log"
     return 1
@@ -57,7 +65,8 @@ failed=0
 : > "$out/results.txt"
 for level in $levels; do
   views=$([ "$level" = visor_lane ] && echo "$views_lane" || echo "$views_top")
-  limits="signoff/$level.limits.toml signoff/$level.toml"
+  limits=$(python3 scripts/speed_grade.py files "$level") || { echo "$limits"; fail "no limits of $level at the grade"; }
+  periods=$(python3 scripts/speed_grade.py periods "$level") || { echo "$periods"; fail "no clock periods of $level at the grade"; }
   folder=$out/$level
   mkdir -p "$folder"
   python3 scripts/check_views.py wrapper "$views/$level.v" "$level" "$folder/${level}_chip.v" || fail "no wrapper of $level"
@@ -67,7 +76,7 @@ for level in $levels; do
       name=$folder/${mode}_$corner
       rm -f "$name".*
       echo "check_views: $level $mode $corner"
-      common=(LEVEL=$level MODE=$mode CORNER=$corner LIBERTY_DIR=$out/liberty/$corner)
+      common=(LEVEL=$level MODE=$mode CORNER=$corner LIBERTY_DIR=$out/liberty/$corner "GRADE_PERIODS=$periods")
 
       # Time the view with the constraints as written, then with the view's insertion under the port delays
       session "$name.raw.log" "${common[@]}" SIDE=view OUT="$name.raw" VIEW_LIB="$views/${level}_$corner.lib" \
@@ -95,7 +104,7 @@ done
 
 # Print the largest difference of each level, mode and corner
 echo
-echo "check_views: view slack minus flat slack, largest of the ports with a port delay and of the bounded ports,"
+echo "check_views: $grade_name grade, view slack minus flat slack, largest of the ports with a port delay and of the bounded ports,"
 echo "check_views: with the view's insertion under the port delays (and with the constraints as written)"
 printf '%-11s %-7s %-6s %-34s %-34s %-24s %7s %4s %5s %4s\n' level mode corner setup hold bounded missing held extra over
 for level in $levels; do
@@ -122,7 +131,7 @@ done
 
 echo
 if [ $failed -ne 0 ]; then
-  echo "CHECK VIEWS FAIL"
+  echo "CHECK VIEWS FAIL at $grade_name"
   exit 1
 fi
-echo "CHECK VIEWS PASS"
+echo "CHECK VIEWS PASS at $grade_name"

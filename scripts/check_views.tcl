@@ -181,6 +181,14 @@ set_cmd_units -time ps
 write_sdc -no_timestamp $cv::out.sdc
 say "constraints read, clocks [lmap clock [all_clocks] {get_name $clock}]"
 
+# Check the periods against the speed grade
+source scripts/speed_grade.tcl
+set cv::period_faults [grade_period_faults]
+if {[llength $cv::period_faults]} {
+  stop [join $cv::period_faults "; "]
+}
+say "periods: [join [lmap clock [all_clocks] {format "%s %.1f ps" [get_name $clock] [get_property $clock period]}] {, }]"
+
 # Record the slew at the view's clock pins, which sets its insertion
 if {$cv::side eq "view"} {
   set channel [open $cv::out.slews w]
