@@ -320,14 +320,16 @@ check-views-case: $(check_views_files)
 
 # The timing model must fold a derate into its setup and hold arcs and leave its clock-to-output and clock
 # tree arcs as they are, because the views' derates and the integration notes rest on it. The comparison
-# must fail on a model written without the derate.
-model_derate = build/timing_model_derate
+# must fail on a model written without the derate, and the model must not be written with no grade.
+model_derate = build/timing_model_derate/$(GRADE)
 .PHONY: timing-model-derate timing-model-derate-case
-timing-model-derate: scripts/timing_model_derate.tcl tests/cases/timing_model_derate.v scripts/check_views.py
+timing-model-derate: scripts/timing_model_derate.tcl tests/cases/timing_model_derate.v scripts/check_views.py constraints/visor_grade.sdc
 	@mkdir -p $(model_derate)
 	OUT=$(model_derate) $(PNR) scripts/timing_model_derate.tcl > $(model_derate)/model.log 2>&1 \
 	  || { tail -n 20 $(model_derate)/model.log; exit 1; }
+	@grep -h "^timing_model_derate: " $(model_derate)/model.log
 	python3 scripts/check_views.py derate-arcs $(model_derate)/plain.lib $(model_derate)/derated.lib
+	@echo "timing-model-derate: pass at the $(GRADE) MHz grade"
 
 timing-model-derate-case: timing-model-derate
 	@if python3 scripts/check_views.py derate-arcs $(model_derate)/plain.lib $(model_derate)/plain.lib \
@@ -336,6 +338,7 @@ timing-model-derate-case: timing-model-derate
 	elif ! grep -m 1 "FAIL .* did not grow" $(model_derate)/case.log; then \
 	  echo "timing-model-derate-case: the comparison failed without naming an arc"; tail -n 3 $(model_derate)/case.log; exit 1; \
 	fi
+	$(call grade_case,OUT=$(model_derate)/case_no_grade $(PNR) scripts/timing_model_derate.tcl,$(model_derate)/case_no_grade)
 
 # placed lane against the floorplan and scan targets
 check-floorplan: check-floorplan-visor_lane
