@@ -340,6 +340,32 @@ timing-model-derate-case: timing-model-derate
 	fi
 	$(call grade_case,OUT=$(model_derate)/case_no_grade $(PNR) scripts/timing_model_derate.tcl,$(model_derate)/case_no_grade)
 
+# Each own timing check and its failing case at both grades, one after the other. Each grade gives its
+# verdict, and the target fails where either fails. Runs named on the command line (FLAT_LANE and the
+# like) hold for both grades.
+GRADES := 1000 1100
+grade_checks := flat-timing clock-report check-views timing-model-derate
+
+define grades_rule
+.PHONY: $(1)-grades
+$(1)-grades:
+	@mkdir -p build/grades
+	@failed=0; verdicts=(); \
+	for grade in $(GRADES); do \
+	  echo "$(1)-grades: $$$$grade MHz grade, log in build/grades/$(1)_$$$$grade.log"; \
+	  start=$$$$SECONDS; \
+	  $$(MAKE) --no-print-directory $(1) GRADE=$$$$grade 2>&1 | tee build/grades/$(1)_$$$$grade.log; \
+	  status=$$$${PIPESTATUS[0]}; \
+	  verdict=$$$$([ $$$$status -eq 0 ] && echo pass || echo FAIL); \
+	  verdicts+=("$(1)-grades: $$$$grade MHz $$$$verdict after $$$$((SECONDS - start)) s"); \
+	  [ $$$$status -eq 0 ] || failed=1; \
+	done; \
+	echo; printf '%s\n' "$$$${verdicts[@]}"; \
+	exit $$$$failed
+endef
+$(foreach check,$(grade_checks),$(eval $(call grades_rule,$(check))))
+$(foreach check,$(grade_checks),$(eval $(call grades_rule,$(check)-case)))
+
 # placed lane against the floorplan and scan targets
 check-floorplan: check-floorplan-visor_lane
 
