@@ -247,8 +247,9 @@ clock_report = build/clock_report/$(GRADE)
 clock-report: scripts/clock_report.sh scripts/clock_report.tcl scripts/speed_grade.py scripts/speed_grade.tcl
 	TIMER="$(PNR)" bash scripts/clock_report.sh $(FLAT_LANE) $(FLAT_TOP) $(clock_report)
 
-# The report must fail on lanes whose clock leaf buffers are the kit's weakest buffer, on a top without
-# parasitics, on the sign-off runs of the other grade and with no grade. The weak leaves are judged by their
+# The report must fail on lanes whose clock leaf buffers are the kit's weakest buffer, on a lane without the
+# wires of one clock leaf net, on a top without parasitics, on the sign-off runs of the other grade and with
+# no grade. The weak leaves are judged by their
 # skew, because the unedited layout may miss the slew limit already. $(1) is the case, $(2) its settings,
 # $(3) and $(4) the lane and top runs, and $(5) the faults that it must report.
 clock_report_case = $(clock_report)/case
@@ -262,12 +263,18 @@ define clock_report_case_run
 	  || { echo "clock-report-case: case $(1) failed without '$(5)'"; tail -n 3 $(clock_report_case)/$(1).log; exit 1; }
 endef
 
-clock-report-case: scripts/clock_report.sh scripts/clock_report.tcl tests/cases/clock_report_weak_leaf.sed
-	@rm -rf $(clock_report_case) && mkdir -p $(clock_report_case)/weak_leaf/layout $(clock_report_case)/no_spef
+clock-report-case: scripts/clock_report.sh scripts/clock_report.tcl tests/cases/clock_report_weak_leaf.sed \
+    tests/cases/clock_report_cut_spef.awk
+	@rm -rf $(clock_report_case) && mkdir -p $(clock_report_case)/weak_leaf/layout $(clock_report_case)/cut_spef/parasitics \
+	  $(clock_report_case)/no_spef
 	@ln -s $(abspath $(FLAT_LANE))/parasitics $(abspath $(FLAT_LANE))/report.json $(abspath $(FLAT_LANE))/timing $(clock_report_case)/weak_leaf/
 	@sed -f tests/cases/clock_report_weak_leaf.sed $(FLAT_LANE)/layout/final.v > $(clock_report_case)/weak_leaf/layout/final.v
+	@ln -s $(abspath $(FLAT_LANE))/layout $(abspath $(FLAT_LANE))/report.json $(abspath $(FLAT_LANE))/timing $(clock_report_case)/cut_spef/
+	@awk -v net=clknet_leaf_0_lclka -f tests/cases/clock_report_cut_spef.awk $(FLAT_LANE)/parasitics/SS.spef \
+	  > $(clock_report_case)/cut_spef/parasitics/SS.spef
 	@ln -s $(abspath $(FLAT_TOP))/layout $(abspath $(FLAT_TOP))/report.json $(abspath $(FLAT_TOP))/timing $(clock_report_case)/no_spef/
 	$(call clock_report_case_run,weak_leaf,MODES=func_a CORNERS=SS,$(clock_report_case)/weak_leaf,$(FLAT_TOP),FAIL LCLKA skew)
+	$(call clock_report_case_run,cut_spef,MODES=func_a CORNERS=SS,$(clock_report_case)/cut_spef,$(FLAT_TOP),FAIL .*drivers of loaded nets without parasitics)
 	$(call clock_report_case_run,no_spef,MODES=func_a CORNERS=SS,$(FLAT_LANE),$(clock_report_case)/no_spef,FAIL missing input .*parasitics)
 	$(call clock_report_case_run,grade,,$(OTHER_GRADE_LANE),$(OTHER_GRADE_TOP),$(other_grade_fault))
 	$(call grade_case,TIMER="$(PNR)" bash scripts/clock_report.sh $(FLAT_LANE) $(FLAT_TOP) $(clock_report_case)/no_grade,$(clock_report_case)/no_grade)

@@ -148,6 +148,8 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
   }
   if {[llength $bare]} {
     fault "[llength $bare] drivers of loaded nets without parasitics, as [lrange $bare 0 4]"
+  } else {
+    say "parasitics read, every driver of a loaded net annotated"
   }
 }
 
