@@ -41,6 +41,8 @@ R20   lane    GDS, SIGNOFF PASS      +37.0 ps    0          +11.8 ps  0         
 R20   top     GDS, SIGNOFF PASS      +49.9 ps    0          +15.2 ps  0          0          3,893
 R21   lane    release, SIGNOFF PASS  +37.0 ps    0          +11.8 ps  0          0          3,991
 R21   top     release, SIGNOFF PASS  +49.9 ps    0          +15.2 ps  0          0          3,893
+G1    lane    timing at 1,100 MHz    -54.0 ps    -8.03 ns   +11.8 ps  -          -          3,991
+G1    top     timing at 1,100 MHz    -25.1 ps    -114.2 ps  +15.2 ps  -          -          3,893
 R22   lane    trials at 1,100 MHz    +26.5 ps    0          +11.4 ps  0          -          -
 R22   top     trials at 1,100 MHz    +34.1 ps    0          +12.1 ps  0          -          -
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
@@ -128,6 +130,10 @@ Records:
 - ``mode_switch_sweep_r13.rst``: the mode switch at 32 phases each way, at
   both speed grades with SS and FF delays, on the netlists of R20, and the
   sweep's two failing cases.
+- ``own_timing_checks_grades.rst``: flat timing, the clock report, the views
+  check and the derate case with their failing cases at both speed grades on
+  R20's layouts, with partial timing runs at 1,100 MHz (G1); the clock report
+  through both levels misses the 60 ps slew at SS.
 
 RTL freeze
 ----------
