@@ -249,9 +249,9 @@ clock-report: scripts/clock_report.sh scripts/clock_report.tcl scripts/speed_gra
 
 # The report must fail on lanes whose clock leaf buffers are the kit's weakest buffer, on a lane without the
 # wires of one clock leaf net, on a top without parasitics, on the sign-off runs of the other grade and with
-# no grade. The weak leaves are judged by their
-# skew, because the unedited layout may miss the slew limit already. $(1) is the case, $(2) its settings,
-# $(3) and $(4) the lane and top runs, and $(5) the faults that it must report.
+# no grade. The weak leaves are judged by their skew at SS and by their slew at TT, where the limit holds.
+# $(1) is the case, $(2) its settings, $(3) and $(4) the lane and top runs, and $(5) the faults that it must
+# report.
 clock_report_case = $(clock_report)/case
 define clock_report_case_run
 	@if $(2) TIMER="$(PNR)" bash scripts/clock_report.sh $(3) $(4) $(clock_report_case)/$(1)/out \
@@ -274,6 +274,7 @@ clock-report-case: scripts/clock_report.sh scripts/clock_report.tcl tests/cases/
 	  > $(clock_report_case)/cut_spef/parasitics/SS.spef
 	@ln -s $(abspath $(FLAT_TOP))/layout $(abspath $(FLAT_TOP))/report.json $(abspath $(FLAT_TOP))/timing $(clock_report_case)/no_spef/
 	$(call clock_report_case_run,weak_leaf,MODES=func_a CORNERS=SS,$(clock_report_case)/weak_leaf,$(FLAT_TOP),FAIL LCLKA skew)
+	$(call clock_report_case_run,weak_leaf_typical,MODES=func_a CORNERS=TT,$(clock_report_case)/weak_leaf,$(FLAT_TOP),FAIL .*tree pins over)
 	$(call clock_report_case_run,cut_spef,MODES=func_a CORNERS=SS,$(clock_report_case)/cut_spef,$(FLAT_TOP),FAIL .*drivers of loaded nets without parasitics)
 	$(call clock_report_case_run,no_spef,MODES=func_a CORNERS=SS,$(FLAT_LANE),$(clock_report_case)/no_spef,FAIL missing input .*parasitics)
 	$(call clock_report_case_run,grade,,$(OTHER_GRADE_LANE),$(OTHER_GRADE_TOP),$(other_grade_fault))
@@ -384,8 +385,8 @@ test:
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 # The own checks run one after another and each gives its verdict, so that one miss hides no other.
 OWN_CHECKS := views fourstate proof-report formal check-floorplan-visor_lane check-floorplan-visor_fsi check-cells \
-  check-routed clock-report scan-shift scan-shift-top flat-timing mode-switch mode-switch-sweep-grades check-views \
-  timing-model-derate power-breakdown power-breakdown-case
+  check-routed clock-report-grades scan-shift scan-shift-top flat-timing-grades mode-switch mode-switch-sweep-grades \
+  check-views-grades timing-model-derate-grades power-breakdown power-breakdown-case
 
 signoff:
 	$(call need,$(call final_def,visor_lane))

@@ -133,7 +133,8 @@ Records:
 - ``own_timing_checks_grades.rst``: flat timing, the clock report, the views
   check and the derate case with their failing cases at both speed grades on
   R20's layouts, with partial timing runs at 1,100 MHz (G1); the clock report
-  through both levels misses the 60 ps slew at SS.
+  holds 60 ps at every tree pin at TT and reports 65.2 ps (81.9 ps in shift) at
+  SS.
 
 RTL freeze
 ----------

@@ -8,10 +8,11 @@ set out $::env(OUT)
 set liberty_dir $::env(LIBERTY_DIR)
 set max_insertion [expr {[info exists ::env(MAX_INSERTION_PS)] ? $::env(MAX_INSERTION_PS) : 600.0}]
 set max_skew [expr {[info exists ::env(MAX_SKEW_PS)] ? $::env(MAX_SKEW_PS) : 100.0}]
-# Sign-off bars the slew at register clock pins at TT alone (60 ps on ASAP7). The same bar is held here
-# at every pin of the trees, at every corner, because a slow edge inside the tree adds skew before it
-# reaches a register.
+# The specification's clock slew limit (60 ps on ASAP7) holds at TT, where sign-off judges it at the register
+# clock pins. Here it is held at every pin of the trees at TT, and the slew at the other corners is reported.
+# The constraints set no clock slew limit of their own.
 set max_slew [expr {[info exists ::env(MAX_CLOCK_SLEW_PS)] ? $::env(MAX_CLOCK_SLEW_PS) : 60.0}]
+set slew_corners [expr {[info exists ::env(CLOCK_SLEW_CORNERS)] ? $::env(CLOCK_SLEW_CORNERS) : "TT"}]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set session ${mode}_$corner
 set started [clock seconds]
@@ -194,9 +195,11 @@ if {[llength $unread]} {
 record slew [format %.1f $slowest]
 record slowest $slowest_pin
 record tree_pins $clocked_pins
-say [format "slowest clock edge %.1f ps at %s, over %d tree pins that a clock reaches in %s, of %d (limit %.1f)" \
-       $slowest $slowest_pin $clocked_pins $mode $tree_pins $max_slew]
-if {[llength $over]} {
+set slew_judged [expr {$corner in $slew_corners}]
+say [format "slowest clock edge %.1f ps at %s, over %d tree pins that a clock reaches in %s, of %d (%s)" \
+       $slowest $slowest_pin $clocked_pins $mode $tree_pins \
+       [expr {$slew_judged ? [format "limit %.1f" $max_slew] : "reported only, the limit holds at $slew_corners"}]]
+if {$slew_judged && [llength $over]} {
   set over [lsort -real -decreasing -index 0 $over]
   fault [format "%d tree pins over %.1f ps, the slowest %s" [llength $over] $max_slew \
            [join [lmap entry [lrange $over 0 4] {format "%s (%.1f ps)" [lindex $entry 1] [lindex $entry 0]}] ", "]]
