@@ -402,11 +402,11 @@ signoff:
 	STEPS_OUT=build/own_checks bash scripts/run_steps.sh $(OWN_CHECKS)
 
 # The locked state, which the leaf runs in: the lane's whole run in the workload's locked window, then the
-# top's power, drop and goals in that window at each grade, with each lane at its locked power
+# top's power, drop and goals in that window with each lane at its locked power. The 1,100 MHz grade has no
+# locked run, because its power needs a workload at 909 ps that the testbench cannot run (signoff/pending).
 signoff-locked:
 	signoff run signoff/visor_lane-locked.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/visor_fsi-locked.toml --only power,ir,goals -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/visor_fsi_1100-locked.toml --only power,ir,goals -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # the release bars on both levels at both grades, after make signoff: nothing may be open, and extra
 # benches do not count
