@@ -408,13 +408,15 @@ signoff-locked:
 	signoff run signoff/visor_lane-locked.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/visor_fsi-locked.toml --only power,ir,goals -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# the release bars on both levels at both grades, after make signoff: nothing may be open, and extra
-# benches do not count
+# The release bars on both levels at both grades, after make signoff: nothing may be open, and extra
+# benches do not count. Each run gives its verdict, the 1,000 MHz grade first.
 release:
-	signoff run $(config_visor_lane) --release -j $(SIGNOFF_CORES)
-	signoff run signoff/visor_lane_1100.toml --release -j $(SIGNOFF_CORES)
-	signoff run $(config_visor_fsi) --release -j $(SIGNOFF_CORES)
-	signoff run signoff/visor_fsi_1100.toml --release -j $(SIGNOFF_CORES)
+	@failed=0; \
+	for config in visor_lane visor_fsi visor_lane_1100 visor_fsi_1100; do \
+	  echo "signoff run signoff/$$config.toml --release -j $(SIGNOFF_CORES)"; \
+	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_CORES) || failed=1; \
+	done; \
+	exit $$failed
 
 # Power of both routed levels in both states by group and by unit, from each sign-off run's table of
 # instances, with its total beside the run's power_mw
