@@ -232,6 +232,10 @@ agree with the flat timing.
 Clocks
 ------
 
+The block is signed off on one layout at two speed grades, 1,000 MHz and
+1,100 MHz, which differ only in their periods, port budgets and the power
+assumed for the macros. Figures of the 1,100 MHz grade stand in parentheses.
+
 .. list-table:: Clock ports
    :header-rows: 1
 
@@ -240,15 +244,15 @@ Clocks
      - source
      - use
    * - ``lclka``
-     - 1.0 GHz
+     - 1.0 GHz (1.1 GHz)
      - PLL divider A
-     - line clock in mode A (4 GBd subcarriers)
+     - line clock in mode A (4 GBd subcarriers, 4.4 GBd at 1.1 GHz)
    * - ``lclkb``
-     - 750 MHz
+     - 750 MHz (825 MHz)
      - PLL divider B
-     - line clock in mode B (3 GBd subcarriers)
+     - line clock in mode B (3 GBd subcarriers, 3.3 GBd at 825 MHz)
    * - ``fclk``
-     - 1.0 GHz
+     - 1.0 GHz (1.1 GHz)
      - the FEC's PLL
      - FIFO read side and FEC bus, asynchronous to both line clocks
    * - ``sclk``
@@ -312,18 +316,18 @@ Port timing
    * - ``fe_data``, ``fe_valid``, ``fe_ctrl``
      - ``func_a``
      - LCLKA
-     - 400 ps, 0
-     - 570 ps
+     - 400 ps (364 ps), 0
+     - 570 ps (515 ps)
    * - ``fe_data``, ``fe_valid``, ``fe_ctrl``
      - ``func_b``
      - LCLKB
-     - 530 ps, 0
-     - 763 ps
+     - 530 ps (482 ps), 0
+     - 763 ps (690 ps)
    * - ``fec_data``, ``fec_valid``, ``fec_sof``, ``fec_lock``, ``fec_id``
      - ``func_a``, ``func_b``
      - FCLK
-     - 500 ps, 0
-     - 470 ps
+     - 500 ps (455 ps), 0
+     - 470 ps (424 ps)
    * - ``scan_in``, ``scan_out``
      - ``shift``
      - SCLK
@@ -340,8 +344,8 @@ Port timing
      - static within a mode
      - 
 
-The time left inside is the period less the outside delay and the setup
-uncertainty. A minimum delay of 0 means that hold is met inside the block with
+Figures in parentheses hold at the 1,100 MHz grade. The time left inside is
+the period less the outside delay and the setup uncertainty. A minimum delay of 0 means that hold is met inside the block with
 no delay outside it. The sample bus and the FEC bus carry nothing in
 ``shift``, and the scan ports nothing in the functional modes. Their
 constraints there only keep them timed.
