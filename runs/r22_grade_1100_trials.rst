@@ -101,6 +101,12 @@ and the partial sign-off runs passed at both grades: setup +34.1 ps at
 1,100 MHz and +125.1 ps at 1,000 MHz, hold +12.1 ps. The top placed at
 52.9%, against 52.5% in T3.
 
+T4's stages from placement on were run by hand, outside make, and its clock
+tree was built without the router's own clock-tree options, which make passes
+to that stage (``PNR_OPTIONS``, tools/). R23 builds the same placement (an
+equal placed DEF) with them, so its top differs from T4's from the clock tree
+on, and R23's figures are the ones released.
+
 Nothing was done at the clock tree, in the Vt mix beyond synthesis, or in
 the RTL: no path class missed after the placement fix.
 
