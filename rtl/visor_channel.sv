@@ -153,19 +153,28 @@ module visor_channel
   );
 
   // assertions
-  write_is_sample: assert property (@(posedge clk) disable iff (line_rst)
+
+  // The checks below wait for the first line reset, because the capture
+  // flags hold power-up values until then. Simulators also run pass actions
+  // on vacuous successes, so the action tests the reset.
+  bit reset_seen = 1'b0;
+
+  reset_clears_capture: assert property (@(posedge clk) line_rst |=> !cap_valid && !cap_ctrl && !cap_sample)
+    if ($sampled(line_rst)) reset_seen = 1'b1;
+
+  write_is_sample: assert property (@(posedge clk) disable iff (line_rst || !reset_seen)
     (even_we || odd_we) |-> $past(lane_valid && !lane_ctrl));
 
-  write_is_lane_word: assert property (@(posedge clk) disable iff (line_rst)
+  write_is_lane_word: assert property (@(posedge clk) disable iff (line_rst || !reset_seen)
     (even_we || odd_we) |-> (cap_cnt == $past(lane_cnt)) && (cap_data == $past(lane_data)));
 
-  sample_is_written: assert property (@(posedge clk) disable iff (line_rst)
+  sample_is_written: assert property (@(posedge clk) disable iff (line_rst || !reset_seen)
     $past(lane_valid && !lane_ctrl && !flush && !line_rst) && !flush |-> (even_we || odd_we));
 
-  read_other_macro: assert property (@(posedge clk) disable iff (line_rst)
+  read_other_macro: assert property (@(posedge clk) disable iff (line_rst || !reset_seen)
     write_go |-> (cap_read_cnt[0] != cap_cnt[0]) && !(even_we && odd_we));
 
-  read_distance: assert property (@(posedge clk) disable iff (line_rst)
+  read_distance: assert property (@(posedge clk) disable iff (line_rst || !reset_seen)
     write_go |-> (COUNT_BITS'(cap_read_cnt + READ_BEHIND) == cap_cnt));
 
 endmodule

@@ -187,14 +187,23 @@ module visor_deframer
   end
 
   // assertions
-  sof_has_valid: assert property (@(posedge clk) disable iff (line_rst) out_sof |-> out_valid);
+
+  // The checks below wait for the first line reset, because the frame state
+  // holds power-up values until then. Simulators also run pass actions on
+  // vacuous successes, so the action tests the reset.
+  bit reset_seen = 1'b0;
+
+  reset_clears_frame: assert property (@(posedge clk) line_rst |=> !out_valid && !out_sof && !pending_valid && !frame_active)
+    if ($sampled(line_rst)) reset_seen = 1'b1;
+
+  sof_has_valid: assert property (@(posedge clk) disable iff (line_rst || !reset_seen) out_sof |-> out_valid);
 
   // Word 0 follows every settings change and is never emitted, so the
   // realign and swap selects have two cycles to settle.
-  select_settles: assert property (@(posedge clk) disable iff (line_rst)
+  select_settles: assert property (@(posedge clk) disable iff (line_rst || !reset_seen)
     !$stable(frame_shift) || !$stable(frame_swap) |-> !payload);
 
-  quiet_after_fifo_reset: assert property (@(posedge clk) disable iff (line_rst)
+  quiet_after_fifo_reset: assert property (@(posedge clk) disable iff (line_rst || !reset_seen)
     $past(!fifo_arst_line_n) && !fifo_arst_line_n |=> !out_valid);
 
 endmodule

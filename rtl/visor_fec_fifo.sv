@@ -149,14 +149,30 @@ module visor_fec_fifo
     fec_data <= read_data;
   end
 
-  // assertions, the first for the word that a full FIFO would drop
-  never_full: assert property (@(posedge clk) disable iff (!fifo_arst_line_n) !(wr_valid && full));
+  // assertions
+
+  // Each side's checks wait for that side's first reset, because its pointers
+  // hold power-up values until then. Simulators also run pass actions on
+  // vacuous successes, so each action tests the reset. The reset checks look
+  // one edge later, since a simulator applies an asynchronous reset that is
+  // low from the start only at the next clock edge.
+  bit write_reset_seen = 1'b0;
+  bit read_reset_seen = 1'b0;
+
+  write_reset_clears: assert property (@(posedge clk) !fifo_arst_line_n |=> write_bin == '0 && write_gray == '0 && !full)
+    if (!$sampled(fifo_arst_line_n)) write_reset_seen = 1'b1;
+
+  read_reset_clears: assert property (@(posedge fclk) !fifo_arst_fclk_n |=> read_bin == '0 && read_gray == '0)
+    if (!$sampled(fifo_arst_fclk_n)) read_reset_seen = 1'b1;
+
+  // the word that a full FIFO would drop
+  never_full: assert property (@(posedge clk) disable iff (!fifo_arst_line_n || !write_reset_seen) !(wr_valid && full));
 
   // Both checks start one cycle after the reset, so a start state from before it is never compared.
-  write_gray_steps: assert property (@(posedge clk) disable iff (!fifo_arst_line_n)
+  write_gray_steps: assert property (@(posedge clk) disable iff (!fifo_arst_line_n || !write_reset_seen)
     $past(fifo_arst_line_n) |-> $onehot0(write_gray ^ $past(write_gray)));
 
-  read_gray_steps: assert property (@(posedge fclk) disable iff (!fifo_arst_fclk_n)
+  read_gray_steps: assert property (@(posedge fclk) disable iff (!fifo_arst_fclk_n || !read_reset_seen)
     $past(fifo_arst_fclk_n) |-> $onehot0(read_gray ^ $past(read_gray)));
 
 endmodule

@@ -506,6 +506,13 @@ module visor_fsi (
     end
   end
 
+  // The line clock checks wait for a line reset at the pin, because every
+  // register that they read holds its power-up value until then. The mux
+  // checks at the end raise this flag while the line clock is stopped in the
+  // reset. Simulators also run pass actions on vacuous successes, so each
+  // action tests lrst_n.
+  bit line_reset_seen = 1'b0;
+
   // Check that every sample word at the pins is written into its lookahead
   // macro on the fourth edge after its pin cycle. The check runs at that
   // edge and looks back three edges to the pins. Reset and flush are taken
@@ -515,7 +522,7 @@ module visor_fsi (
   property pin_to_write(logic [127:0] sample, logic [8:0] count,
                         logic even_enable, logic even_write, logic [7:0] even_address, logic [127:0] even_data,
                         logic odd_enable, logic odd_write, logic [7:0] odd_address, logic [127:0] odd_data);
-    @(posedge line_clk)
+    @(posedge line_clk) disable iff (!line_reset_seen)
     ($past(fe_valid && !fe_ctrl, 3)
      && !line_rst && !$past(line_rst, 1) && !$past(line_rst, 2) && !$past(line_rst, 3)
      && !flush && !$past(flush, 1) && !$past(flush, 2) && !$past(flush, 3)
@@ -560,7 +567,7 @@ module visor_fsi (
   // synchronizer's first stage is still low, for s_rst, and the edges at
   // which line_rst is high, for s_flush, whose clear a reset then covers.
   for (genvar k = 0; k < 4; k++) begin : g_lane_clear
-    lane_clear_quiet : assert property (@(posedge line_clk)
+    lane_clear_quiet : assert property (@(posedge line_clk) disable iff (!line_reset_seen)
       ($past(lane_reset, 1) && u_line_reset_sync.stage[0]) || ($past(flush, 3) && !line_rst)
       |-> !lane_valid[k] && !pk_valid[k] && !cmd_ready[k] && !chk_ready[k]);
   end
@@ -571,9 +578,9 @@ module visor_fsi (
   // must stay idle for four cycles after the flush falls. The flush check
   // leaves out edges whose history reaches back into a line reset.
   for (genvar k = 0; k < 4; k++) begin : g_lane_restart
-    lane_reset_quiet : assert property (@(posedge line_clk)
+    lane_reset_quiet : assert property (@(posedge line_clk) disable iff (!line_reset_seen)
       $past(line_rst, 1) && !line_rst |-> !pk_valid[k]);
-    lane_flush_quiet : assert property (@(posedge line_clk)
+    lane_flush_quiet : assert property (@(posedge line_clk) disable iff (!line_reset_seen)
       !line_rst && !$past(line_rst, 4) && !flush
       && ($past(flush, 1) || $past(flush, 2) || $past(flush, 3) || $past(flush, 4))
       |-> !pk_valid[k]);
@@ -588,9 +595,11 @@ module visor_fsi (
   // them in reset already.
   mux_reset_a : assert property (@(posedge lclka)
     !lrst_n |=> !top_a_on && !lane_clock_state[0][0] && !lane_clock_state[1][0]
-                && !lane_clock_state[2][0] && !lane_clock_state[3][0]);
+                && !lane_clock_state[2][0] && !lane_clock_state[3][0])
+    if (!$sampled(lrst_n)) line_reset_seen = 1'b1;
   mux_reset_b : assert property (@(posedge lclkb)
     !lrst_n |=> !top_b_on && !lane_clock_state[0][1] && !lane_clock_state[1][1]
-                && !lane_clock_state[2][1] && !lane_clock_state[3][1]);
+                && !lane_clock_state[2][1] && !lane_clock_state[3][1])
+    if (!$sampled(lrst_n)) line_reset_seen = 1'b1;
 
 endmodule

@@ -97,7 +97,14 @@ module visor_lag_slot
     close_last <= last_next;
   end
 
+  // The check below waits for the first clear, because busy holds its power-up value until then.
+  // Simulators also run pass actions on vacuous successes, so the action tests clear.
+  bit clear_seen = 1'b0;
+
+  clear_stops_slot: assert property (@(posedge word_clk) clear |=> !busy)
+    if ($sampled(clear)) clear_seen = 1'b1;
+
   // no start inside a running step
-  assert property (@(posedge word_clk) disable iff (clear !== 1'b0) !start || !busy || (&word && &window));
+  assert property (@(posedge word_clk) disable iff (clear !== 1'b0 || !clear_seen) !start || !busy || (&word && &window));
 
 endmodule

@@ -191,10 +191,17 @@ module visor_lane_schedule
   assign report_phase = entry_origin[head] + {best_window, 6'(best_slot)};
   assign report_swap = best_swap;
 
+  // The checks below wait for the first clear, because the queue holds power-up values until
+  // then. Simulators also run pass actions on vacuous successes, so the action tests clear.
+  bit clear_seen = 1'b0;
+
+  clear_empties_queue: assert property (@(posedge clk) clear |=> entry_valid == '0 && entry_started == '0 && !launch_on)
+    if ($sampled(clear)) clear_seen = 1'b1;
+
   // pending never starts before current
-  assert property (@(posedge clk) disable iff (clear !== 1'b0) !entry_started[~head] || entry_started[head]);
+  assert property (@(posedge clk) disable iff (clear !== 1'b0 || !clear_seen) !entry_started[~head] || entry_started[head]);
 
   // launches never overlap
-  assert property (@(posedge clk) disable iff (clear !== 1'b0) !start || !launch_on);
+  assert property (@(posedge clk) disable iff (clear !== 1'b0 || !clear_seen) !start || !launch_on);
 
 endmodule

@@ -121,6 +121,14 @@ module visor_lane_step_best
   assign best_metric = best_rank.metric;
   assign best_slot = ~best_rank.slot_order;
 
+  // The close check waits for the first clear, because the slots' close flags hold power-up
+  // values until then. Simulators also run pass actions on vacuous successes, so the action
+  // tests clear.
+  bit clear_seen = 1'b0;
+
+  clear_drops_closes: assert property (@(posedge clk) clear |=> close == '0 && !done)
+    if ($sampled(clear)) clear_seen = 1'b1;
+
   // one close per class and cycle
   for (genvar c = 0; c < 4; c++) begin : g_check_class
     logic [LAGS-1:0] class_close;
@@ -132,7 +140,7 @@ module visor_lane_step_best
       end
     end
 
-    assert property (@(posedge clk) disable iff (clear !== 1'b0) (class_close & (class_close - 1'b1)) == '0);
+    assert property (@(posedge clk) disable iff (clear !== 1'b0 || !clear_seen) (class_close & (class_close - 1'b1)) == '0);
   end
 
 endmodule

@@ -43,10 +43,18 @@ module visor_report_queue #(
     end
   end
 
+  // The overflow check waits for the first clear, because the queue holds
+  // power-up values until then. Simulators also run pass actions on vacuous
+  // successes, so the action tests clear.
+  bit clear_seen = 1'b0;
+
+  clear_empties_queue : assert property (@(posedge clk) clear |=> !head_valid && !tail_valid)
+    if ($sampled(clear)) clear_seen = 1'b1;
+
   // A lane sends at most one check and one search report a frame, and the
   // queues drain in a few cycles, so a push never meets a full queue.
   report_queue_no_overflow : assert property (
-    @(posedge clk) disable iff (clear !== 1'b0)
+    @(posedge clk) disable iff (clear !== 1'b0 || !clear_seen)
     (push && tail_valid) |-> pop
   );
 
