@@ -556,8 +556,10 @@ or test that covers it.
        unchanged (``read_gate``), and the same proof fails with the gate's
        test pin held high. The ``set_valid`` term stays, so that the reader
        meets the specification's ``set_valid`` deadline at any decision
-       latency up to 43 cycles, and a mutant that drops it is neither caught
-       nor proved (README, open items).
+       latency up to 43 cycles. A mutant that drops it is proved to change
+       no word that the FIFO takes while settings arrive before the cycle
+       that reads their start word (``read_request``), which an RTL
+       assertion checks in every bench run.
      - the workload run, sign-off's mutant check in R20, ``make formal``
        and ``make formal-case``
    * - MG-3

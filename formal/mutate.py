@@ -52,6 +52,13 @@ MUTANTS = {
         "visor_regfile_64x64",
         [("    .ren_in   (ren),\n", "    .ren_in   (1'b1),\n")],
     ),
+    # The deframer's lookahead read request without its set_valid term.
+    "set_valid_term": (
+        "rtl/visor_deframer.sv",
+        "visor_deframer",
+        [("  assign take_reads = set_valid | pending_valid | frame_active;\n",
+          "  assign take_reads = pending_valid | frame_active;\n")],
+    ),
 }
 
 

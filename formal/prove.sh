@@ -17,6 +17,7 @@ jobs=(
   "report_link check_metric STALLS=1"
   "slot_window window_bit EVERY_CYCLE=1"
   "read_gate read_enable TEST_EN=1"
+  "read_request set_valid_term LATE_SETTINGS=1"
 )
 
 failed=0

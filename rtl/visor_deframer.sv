@@ -206,4 +206,10 @@ module visor_deframer
   quiet_after_fifo_reset: assert property (@(posedge clk) disable iff (line_rst || !reset_seen)
     $past(!fifo_arst_line_n) && !fifo_arst_line_n |=> !out_valid);
 
+  // Active settings arrive before the read of their start word, so the
+  // set_valid term of take_reads never decides whether that word is read.
+  // The read request proof of the mutant without the term assumes this.
+  settings_before_start: assert property (@(posedge clk) disable iff (line_rst || !reset_seen)
+    set_valid && set_active |=> !apply);
+
 endmodule

@@ -351,3 +351,114 @@ the design holds.
 ``make formal`` and ``make formal-case`` ran at commit ``2bf5239``, after
 R20, whose own checks ran the six proofs before this one.
 
+
+Release 1.4: the read request's ``set_valid`` term
+--------------------------------------------------
+
+The deframer asks for lookahead reads with ``take_reads = set_valid |
+pending_valid | frame_active``. The mutant that drops ``set_valid``
+(``formal/mutate.py set_valid_term``, in the sign-off command's terms
+``set_valid`` stuck at 0 in that expression, in the logic of ``take_reads``)
+was not in R20's draws and had been left neither caught nor proved. It does
+change the read request: in the cycle in which settings reach an idle
+deframer (no pending settings, no open frame), the mutant does not read the
+other macro. What the argument needs is that the skipped word never reaches
+the FIFO. The deframer applies new settings when the reader reaches their start
+word, and the unchanged design reads every word from the settings' first cycle
+on, so the two differ only when settings arrive in the very cycle whose read is
+their start word. The mutant then applies them with the macro's held output as
+word 0, and the frame's first output word is wrong.
+
+The proof ``read_request`` shows that, with that cycle excluded, every word
+that the mutant's deframer passes on with ``out_valid`` was read under the
+mutant's own request. Both designs write the same words, and the unchanged
+design reads at least wherever the mutant reads, so such a word is the one
+that the unchanged design delivers. The view (``formal/read_request_view.sv``)
+holds the mutant's deframer with its clock gate and the kit's gate model, and
+builds the channel's read path around it as ``visor_channel`` does
+(``write_go``, ``read_valid``, ``read_cnt``). Every input comes from a
+register on the line clock, both clock phases are free (SBY ``multiclock
+on``), and the registers start from any values with the line reset high for
+the first two edges. Instead of data, each word carries a mark in bits 0 and
+127 when the mutant did not read it. An output word takes bits 127 to
+``32*s`` of the previous word and, for a shift ``s`` above 0, bits ``32*s-1``
+to 0 of the current one, and only moves bits, so it carries a mark exactly
+when it took any bit of an unread word. The assertion is that no word with
+``out_valid`` carries a mark.
+
+The proof assumes that settings with ``set_active`` high never arrive in the
+cycle whose read is their start word, word ``((p + 64) mod 2048) div 4`` for
+phase ``p`` as the specification gives it. The top's sequencer sends such settings
+only on a confirmed lock or a swap change, both from a check report, at the
+decision latency of 10 to 17 cycles, which leaves at least 49 reads before the
+start word (specification, Lookahead reader). The new RTL assertion
+``settings_before_start`` in the deframer checks the same condition in every
+bench run, as "settings with ``set_active`` high are never followed by an
+apply in the next cycle". Settings with ``set_active`` low are left free in
+the proof and change nothing that the FIFO takes.
+
+The bad case (``LATE_SETTINGS=1``) drops the assumption and fails. Its trace
+sends settings for phase 208 in the cycle that reads word 68, their start word,
+and the first output word of the frame carries the mark.
+
+A cover of ``out_valid`` under the assumption, run once by hand with SMT
+BMC, was reached at step 11, so words do reach the FIFO in the proof and its
+assertion is not met vacuously.
+
+.. code-block:: text
+
+   $ bash formal/prove.sh            (the command of make formal)
+   proof swap_lane: TIMEOUT in 900 s, see build/formal/swap_lane.log
+   proof swap_sequencer: PASS in 21 s, see build/formal/swap_sequencer.log
+   proof last_slot_load: PASS in 0 s, see build/formal/last_slot_load.log
+   proof schedule_entries: PASS in 0 s, see build/formal/schedule_entries.log
+   proof report_link: PASS in 2 s, see build/formal/report_link.log
+   proof slot_window: PASS in 43 s, see build/formal/slot_window.log
+   proof read_gate: PASS in 175 s, see build/formal/read_gate.log
+   proof read_request: PASS in 14 s, see build/formal/read_request.log
+   proofs: 1 of 8 did not end as expected (prove)
+   $ bash formal/prove.sh case       (the command of make formal-case)
+   proof swap_lane_case: FAIL in 4 s, see build/formal/swap_lane_case.log
+   proof swap_sequencer_case: FAIL in 9 s, see build/formal/swap_sequencer_case.log
+   proof last_slot_load_case: FAIL in 1 s, see build/formal/last_slot_load_case.log
+   proof schedule_entries_case: FAIL in 1 s, see build/formal/schedule_entries_case.log
+   proof report_link_case: FAIL in 1 s, see build/formal/report_link_case.log
+   proof slot_window_case: FAIL in 1 s, see build/formal/slot_window_case.log
+   proof read_gate_case: FAIL in 14 s, see build/formal/read_gate_case.log
+   proof read_request_case: FAIL in 1 s, see build/formal/read_request_case.log
+   proofs: all 8 ended as expected (case)
+
+   read_request_case: failed assertion read_request_view.read_by_mutant at step 11
+
+``read_request`` passed in 14 s and 17 s in two runs of ``make formal``.
+``make formal`` as a whole failed in the run above, because ``swap_lane``
+reached the 15-minute limit (PDR at frame 283). Its model is the same AIG,
+byte for byte, as before this release's assertion changes, which that proof
+reads without its assertions, and an earlier run of ``make formal`` on the
+same sources passed it in 291 s (128 to 261 s in the records above). ABC's
+PDR, as SBY runs it, sets an output aside when it takes too long and retries
+it in a later pass (``Timing out on output 0 in frame 4 (retrying in next
+anytime pass)`` in this run's log), so its course can change from run to run
+with the load of the machine. Run again alone
+right after, with the same command as ``prove.sh`` gives it, ``swap_lane``
+passed in 107 s. The failed ``make formal`` is still a miss of this run.
+
+What this leaves open
+~~~~~~~~~~~~~~~~~~~~~
+
+The proof runs the mutant's deframer alone. That the unchanged deframer has
+the same registers and outputs but ``take_reads`` rests on the RTL: the
+mutation edits only the assignment of that output, and no register of the
+deframer reads it. That the FIFO takes ``wr_data`` only with ``wr_valid`` and
+``wr_id`` only at a start-of-frame word rests on ``visor_fec_fifo``.
+Comparisons of both deframers, with shared read words and full data and with
+marks in every bit, were stopped unfinished after 4 to 10 minutes with PDR
+past frame 130, which is why the proof runs the mutant alone with two marked
+bits.
+
+The assumption holds for the RTL's decision latency, not for every latency
+that the specification allows: with settings exactly at the specification's
+deadline of ``c_e + 66``, the unchanged design still delivers the confirming
+frame and the mutant does not. The mutant checks of the sign-off command were
+not run again, so if a draw picks this mutant it will be counted as a
+survivor, as the proved survivors above are.

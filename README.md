@@ -99,11 +99,15 @@ Each own check named in the last column is seen to fail on a bad input by its
   alone, so the limits' goals on throughput and die area, which the top's
   whole run judges, show there as not measured; they stand under the same
   open row.
-- A mutant that drops the `set_valid` term of the deframer's read request is
-  neither caught nor proved. At the RTL's decision latency (10 to 17 cycles)
-  `set_valid` comes at least 49 cycles before the start word's read, so no
-  bench run reaches the case; the term keeps the reader within the
-  specification's deadline at any latency up to 43 cycles.
+- A mutant that drops the `set_valid` term of the deframer's read request
+  skips one read when settings reach an idle deframer, and no bench run can
+  catch it. `make formal` proves (`read_request`) that every word that it
+  passes to the FIFO was still read, provided that settings never arrive in
+  the cycle that reads their start word. The RTL's decision latency (10 to 17
+  cycles) keeps them at least 49 reads ahead, and the deframer's assertion
+  `settings_before_start` checks it in every bench run. Settings right at the
+  specification's deadline would need the term, so it stays, and the mutant
+  checks still count the mutant as a survivor if they draw it.
 - Five mutants survive the sign-off draws of R20. In the lane the buffered
   check report's send condition held at 0 and slot 6's `last_slot` load
   value, at the top the FIFO read gate's enable held high at the macro, and
