@@ -67,7 +67,8 @@ Records:
 - ``mutant_proofs.rst``: two bench tests that catch surviving mutants of R08,
   and proofs that two others change nothing at the top's ports. For R10's
   three survivors, the test ``fec_hold`` and the proofs ``report_link`` and
-  ``slot_window``.
+  ``slot_window``. Later the proofs ``read_gate`` (release 1.3) and
+  ``read_request`` (the read request's ``set_valid`` term, release 1.4).
 - ``r09_fixed_outline_even_chains.rst``: both outlines and all pins fixed in
   the settings (same DEF outline and pins as R07 and R08), and the top's chains
   even at 1,007 flops with one lock-up latch; partial sign-off of the top.
@@ -135,6 +136,10 @@ Records:
   R20's layouts, with partial timing runs at 1,100 MHz (G1); the clock report
   holds 60 ps at every tree pin at TT and reports 65.2 ps (81.9 ps in shift) at
   SS.
+- ``fifo_resets_seeds.rst``: seeds 1 to 8 of ``fifo_resets`` from random start
+  values before and after the design's assertions were made to wait for their
+  resets, with the unchanged netlists and the bench checks after the change.
+  No layout was built.
 
 RTL freeze
 ----------

@@ -133,10 +133,16 @@ Each own check named in the last column is seen to fail on a bad input by its
   writes reach, not an arbitrary one, because the bench never sets the
   block's flops. In the sign-off runs the flops start from random values only
   on the netlists.
-- With the simulator's random initial values, the design's own assertions can
-  fire in the first cycles of a run, before the reset sequence has cleared the
-  registers they read (5 of 8 seeds of `+test=fifo_resets` on RTL). The seeds
-  that sign-off uses (1 to 3 and all ones) pass.
+- From random start values, 3 of 40 seeds of `+test=fifo_resets` in the
+  simulator's two-state mode and 1 of 40 in Verilator miss the bench's first
+  lock. The mode controller's `clk_sel` holds a power-up 1 until the first
+  line clock edge when its reset synchronizer's output is low from the start,
+  because a simulator applies an asynchronous reset only on a falling edge or
+  a clock edge, so the block leaves reset on LCLKB and loses the first
+  configuration packet. Hardware resets on the
+  level. The design's assertions now wait for the reset that clears the
+  registers they read, and none fired in these 80 runs
+  (`runs/fifo_resets_seeds.rst`).
 - THRESH's reset value of 10,368 holds for a training amplitude of 48 at the
   lane input. At another amplitude THRESH must be written to `216*A` (R12).
 - The memories' power is an estimate: their Liberty gives the clock-pin and
