@@ -108,6 +108,11 @@ Each own check named in the last column is seen to fail on a bad input by its
   `settings_before_start` checks it in every bench run. Settings right at the
   specification's deadline would need the term, so it stays, and the mutant
   checks still count the mutant as a survivor if they draw it.
+- The proof `swap_lane` reached its 15-minute limit once in release 1.4's
+  runs of `make formal` and passed in 107 s and 291 s in others, on the same
+  model. Its solver sets slow properties aside by time, so its run time varies
+  with the machine's load, and `make formal` can fail on it
+  (`runs/mutant_proofs.rst`).
 - Five mutants survive the sign-off draws of R20. In the lane the buffered
   check report's send condition held at 0 and slot 6's `last_slot` load
   value, at the top the FIFO read gate's enable held high at the macro, and
