@@ -586,3 +586,66 @@ or test that covers it.
        counts and the power table come from the release 1.3 runs.
      - the specification (Lookahead reader, FIFO, Resets, Clock structure,
        Power), R20
+
+Release 1.3 review
+------------------
+
+Release 1.3 (R20, R21) was reviewed with its README, configurations, run
+records and benches before the 1,100 MHz grade was built. Each row gives a
+finding, the fix and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - The locked-state configurations repeated 177 and 179 lines of the
+       main configurations to change a power window and a goal, which two
+       speed grades would have made six copies.
+     - low
+     - Each level's settings stand once in ``signoff/visor_lane.common.toml``
+       and ``visor_fsi.common.toml``. Each grade and state configuration
+       includes its locked limits and that file and holds only its grade,
+       layout, power window, lane run and goals (9 to 22 lines). The lane's
+       port budgets are shares of the period, so they serve both grades.
+     - ``signoff validate`` and every sign-off run of R23
+   * - RR-2
+     - The mode switch's seeds change the data but not the phase of the
+       select change against the clocks, so the three seeds of R20 were one
+       case (490 ps each).
+     - medium
+     - A new bench (``tests/mode_sweep``) places each switch, A to B and B
+       to A, at 32 phases across both clocks' periods by delaying the idle
+       clock, at either grade's clocks, and reports the shortest pulse at
+       every mux output for each phase against 450 ps and 409 ps. It fails
+       on both bad netlist edits of the locked mode-switch check, which keeps
+       running as before.
+     - ``make mode-switch-sweep-grades`` at SS and FF in R23,
+       ``make mode-switch-sweep-case``
+   * - RR-3
+     - The design's own assertions fired before the reset sequence had
+       cleared the registers they read, in 5 of 8 RTL seeds of
+       ``+test=fifo_resets`` with random start values.
+     - low
+     - Each module's assertions wait for a flag that a reset check on the
+       same clock raises, and the top's for ``lrst_n`` seen low at the pin.
+       Only assertion code changed, and the synthesized netlists of both
+       levels are byte for byte the same as before.
+     - seeds 1 to 8 of ``fifo_resets`` before and after
+       (runs/fifo_resets_seeds.rst), the bench and design checks
+   * - RR-4
+     - The mutant that drops the deframer's ``set_valid`` term from the read
+       request was neither caught nor proved.
+     - low
+     - ``make formal`` proves (``read_request``) that without the term every
+       word that the deframer passes on was still read, provided settings
+       never arrive in the cycle that reads their own start word. A new RTL
+       assertion (``settings_before_start``) checks that condition in every
+       bench run, and the proof fails without it. The term stays, since at
+       the latest arrival that the specification allows it would matter.
+     - ``make formal``, ``make formal-case`` (runs/mutant_proofs.rst)
