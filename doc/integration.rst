@@ -10,12 +10,26 @@ contains the four hardened lanes (``visor_lane``) and the 16 memory macros, so
 you handle neither separately. The interface specification gives what the
 block does at its ports, and the specification gives the design. These notes
 give what you need to place, connect, time and test the block. Figures name the
-run that produced them (runs/). R20 is release 1.3, the rebuild of both levels
+run that produced them (runs/). R23 is release 1.4, the rebuild of both levels
 from an empty build folder with the outline, pins and scan chains described
-here, and R21 its release run.
+here, and R24 its release run.
 
 Changes
 -------
+
+Release 1.4 is one layout for two speed grades, 1,000 MHz and 1,100 MHz (LCLKA
+and FCLK 909 ps, LCLKB 1,212 ps), with the same RTL, outline, pins and scan
+chains as release 1.3. The layout is closed at the 1,100 MHz constraints, and
+every 1,100 MHz bound is at least as tight as its 1,000 MHz one, so the same
+GDS serves both. The lane is synthesized at high effort with a late derate of
+1.10, and the top's FEC output registers stand in the rows under their ports
+(R22). At 1,000 MHz both levels are signed off (R23). At 1,100 MHz every
+timing, layout and function check passes, and the power and drop stay open,
+because the testbench cannot run a workload at 909 ps; computed from the
+1,000 MHz runs, the block takes 173.8 mW searching and 175.0 mW locked at
+1,100 MHz. The hand-off views replace release 1.3's. Its Liberty views hold at
+both grades, and its SDC views are written at the grade that the build names
+(1,100 MHz unless you give ``GRADE=1000``).
 
 Release 1.3 lowers the block's power in the search state, which start-up,
 every mode switch and an ID of ID_MASK that is not on the line keep the lanes
@@ -283,17 +297,17 @@ and late arrival.
      - skew (limit 100 ps)
      - run
    * - LCLKA, ``func_a``
-     - 413.1 ps
-     - 83.0 ps
-     - R20
+     - 412.0 ps
+     - 89.2 ps
+     - R23
    * - LCLKB, ``func_b``
-     - 423.2 ps
-     - 80.8 ps
-     - R20
+     - 415.0 ps
+     - 83.8 ps
+     - R23
    * - FCLK, ``func_a`` and ``func_b``
-     - 290.8 ps
-     - 51.3 ps
-     - R20
+     - 312.6 ps
+     - 48.8 ps
+     - R23
 
 At the top's port registers, the sign-off clock check of R20 reads a mean
 arrival of 262.4 ps for FCLK at SS (194.8 ps at TT and 156.4 ps at FF) over
@@ -419,20 +433,45 @@ under 450 ps and asks for lock within one full search after the return.
      - shortest pulse (limit 450 ps)
      - run
    * - SS, seeds 1 to 3
-     - 490 ps
-     - R20
+     - 488 ps
+     - R23
    * - TT, seed 1
-     - 490 ps
-     - R20
+     - 493 ps
+     - R23
    * - FF, seeds 1 to 3
      - 492 ps
-     - R20
+     - R23
 
 The relock is judged in the run with zero-delay cells that precedes each
 delayed run, on the same netlists. The longest relock after the
 return was 5.04 us against the 82.26 us of one full search in
-mode A (R20). Each seed switches once in each direction, and the seed changes
-the data and not the phase of the switch.
+mode A (R23). Each seed switches once in each direction, and the seed changes
+the data and not the phase of the switch. These runs use the 1,000 MHz
+grade's clocks.
+
+The phase sweep (``make mode-switch-sweep-grades``) switches at 32 phases in
+each direction, by delaying the idle clock before each switch, at either
+grade's clocks, with SS and FF delays, and reads every mux output. It checks
+the pulses and that the switch ends, not the outputs or the relock.
+
+.. list-table:: Shortest mux output pulse over 32 phases each way (R23)
+   :header-rows: 1
+
+   * - grade
+     - SS
+     - FF
+     - limit
+   * - 1,000 MHz
+     - 487 ps
+     - 491 ps
+     - 450 ps
+   * - 1,100 MHz
+     - 442 ps
+     - 446 ps
+     - 409 ps
+
+At every phase the shortest pulse is the line clock's own low phase, trimmed
+by the tree ahead of the lanes' scan muxes.
 
 Scan
 ----
