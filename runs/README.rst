@@ -45,6 +45,14 @@ G1    lane    timing at 1,100 MHz    -54.0 ps    -8.03 ns   +11.8 ps  -         
 G1    top     timing at 1,100 MHz    -25.1 ps    -114.2 ps  +15.2 ps  -          -          3,893
 R22   lane    trials at 1,100 MHz    +26.5 ps    0          +11.4 ps  0          -          -
 R22   top     trials at 1,100 MHz    +34.1 ps    0          +12.1 ps  0          -          -
+R23   lane    GDS, SIGNOFF PASS      +78.0 ps    0          +11.4 ps  0          0          3,901
+R23   top     GDS, SIGNOFF PASS      +111.8 ps   0          +14.2 ps  0          0          3,991
+R23   lane    1,100 MHz, OPEN        +26.5 ps    0          +11.4 ps  0          0          3,901
+R23   top     1,100 MHz, OPEN        +20.8 ps    0          +14.2 ps  0          0          3,991
+R24   lane    release, SIGNOFF PASS  +78.0 ps    0          +11.4 ps  0          0          3,901
+R24   top     release, SIGNOFF PASS  +111.8 ps   0          +14.2 ps  0          0          3,991
+R24   lane    1,100 MHz, FAIL        +26.5 ps    0          +11.4 ps  0          0          3,901
+R24   top     1,100 MHz, FAIL        +20.8 ps    0          +14.2 ps  0          0          3,991
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -131,6 +139,10 @@ Records:
 - ``mode_switch_sweep_r13.rst``: the mode switch at 32 phases each way, at
   both speed grades with SS and FF delays, on the netlists of R20, and the
   sweep's two failing cases.
+- ``r23_release_1_4_rebuild.rst``: release 1.4 built from a clean clone and
+  judged at both grades, its own checks, and its power at 1,000 MHz and
+  computed at 1,100 MHz.
+- ``r24_release_1_4.rst``: the release bars at both grades on R23's layouts.
 - ``own_timing_checks_grades.rst``: flat timing, the clock report, the views
   check and the derate case with their failing cases at both speed grades on
   R20's layouts, with partial timing runs at 1,100 MHz (G1); the clock report
