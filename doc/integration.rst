@@ -23,8 +23,10 @@ chains as release 1.3. The layout is closed at the 1,100 MHz constraints, and
 every 1,100 MHz bound is at least as tight as its 1,000 MHz one, so the same
 GDS serves both. The lane is synthesized at high effort with a late derate of
 1.10, and the top's FEC output registers stand in the rows under their ports
-(R22). At 1,000 MHz both levels are signed off (R23). At 1,100 MHz every
-timing, layout and function check passes, and the power and drop stay open,
+(R22). At 1,000 MHz both levels pass sign-off and its release bars (R23,
+R24). One FIFO macro's write clock pin misses the block's own clock slew bar
+at both grades (Known limitations). At 1,100 MHz every timing, layout and
+function check passes, and the power and drop stay open,
 because the testbench cannot run a workload at 909 ps; computed from the
 1,000 MHz runs, the block takes 173.8 mW searching and 175.0 mW locked at
 1,100 MHz. The hand-off views replace release 1.3's. Its Liberty views hold at
@@ -120,7 +122,7 @@ south edge.
 The signal pins stand at a pitch of 0.192 um, so each FEC group takes 25.9 um
 and the front-end group 98.7 um. The top has 1,103 signal pins and each lane
 351. Both pin tables were written from the routed layouts of R07 and R08, and
-R13 and R20 have every pin in the same place. The LEF view gives the shape and layer of
+R13, R20 and R23 have every pin in the same place. The LEF view gives the shape and layer of
 every pin, and you should take pin positions from it.
 
 Hand-off views
@@ -185,13 +187,14 @@ the same names with ``visor_lane``.
 You need the lane's views only to time or simulate the block flat. For the
 chip's own timing the top's Liberty views stand for the whole block.
 
-``make check-views`` times each level's Liberty views at SS, TT and FF in
-``func_a`` and ``func_b`` with the level's port constraints, and compares
-every port path with the flat timing of the routed netlists. On the layouts of
-R20, with the views written as Derates in the views describes, every port with
-a port delay is within the check's margin at both levels. The largest difference is
-+48.7 ps at the top and +26.3 ps at the lane, both in setup at SS in mode A,
-against 80 ps (R20).
+``make check-views-grades`` times each level's Liberty views at SS, TT and FF
+in ``func_a`` and ``func_b`` with the level's port constraints at each grade,
+and compares every port path with the flat timing of the routed netlists. On
+the layouts of R23, with the views written as Derates in the views describes,
+every port with a port delay is within the check's margin at both levels and
+both grades. The largest difference is +48.3 ps at the top (``scan_in[16]``)
+and +27.8 ps at the lane, in setup at SS, against 80 ps at 1,000 MHz and
+75.5 ps at 1,100 MHz (R23).
 
 Ports that carry only a bound (``lrst_n``, ``frst_n`` and ``mode_sel`` at the
 top) are not carried by the views. Such a bound ends at the view's setup arc,
@@ -309,11 +312,11 @@ and late arrival.
      - 48.8 ps
      - R23
 
-At the top's port registers, the sign-off clock check of R20 reads a mean
-arrival of 262.4 ps for FCLK at SS (194.8 ps at TT and 156.4 ps at FF) over
-the 541 FEC output registers, and 415.6 ps for SCLK in ``shift``. The skew
-among those registers is at most 7.2 ps in the functional modes and 8.2 ps in
-``shift``, against 50 ps and 250 ps allowed. The sample bus's port registers
+At the top's port registers, the sign-off clock check of R23 reads a mean
+arrival of 288.8 ps for FCLK at SS (212.0 ps at TT and 168.4 ps at FF) over
+the FEC output registers, and 450.8 ps for SCLK in ``shift``. The largest
+spread of the port registers around their mean is 28.3 ps, against 5% of the
+period (45 ps at 1,100 MHz). The sample bus's port registers
 sit in the lanes, and their arrival is not reported apart from the others.
 
 Port timing
@@ -487,7 +490,7 @@ The scan flops are SDFH cells, which have only an inverted output, and no
 inverter stands between them. A chain with an even number of flops therefore
 returns its data true, and one with an odd number inverted.
 
-.. list-table:: Scan chains of the routed netlists (R20)
+.. list-table:: Scan chains of the routed netlists (R23)
    :header-rows: 1
 
    * - chains
@@ -547,24 +550,25 @@ searches from 545.5 to 2,593.6 ns, and then delivers frames with every lane
 locked from 20,019.5 to 23,091.5 ns. Both windows are timed at TT in
 ``func_a``, on the routed netlists with the workload's activity.
 
-The figures below are release 1.3's (R20), at TT in ``func_a``. Use the
-search state for the supply's worst case and the locked state for the leaf's
-running power. The memories' share is an estimate: their Liberty gives the
-clock-pin and pin energies of the kit's memory models, and the limits add 4 mW
-for each lookahead macro and 2 mW for each FIFO macro at every instance.
+The figures below are release 1.4's (R23), at TT in ``func_a`` at 1,000 MHz.
+Use the search state for the supply's worst case and the locked state for the
+leaf's running power. The memories' share is an estimate: their Liberty gives
+the clock-pin and pin energies of the kit's memory models, and the limits add
+4 mW for each lookahead macro and 2 mW for each FIFO macro at every instance
+(4.4 mW and 2.2 mW at 1,100 MHz).
 
-.. list-table:: Power budget by state
+.. list-table:: Power budget by state at 1,000 MHz
    :header-rows: 1
 
    * - part
      - searching
      - locked
-   * - four lanes (16.26 mW and 4.85 mW each)
-     - 65.0 mW
-     - 19.4 mW
+   * - four lanes (15.94 mW and 4.78 mW each)
+     - 63.7 mW
+     - 19.1 mW
    * - eight lookahead macros, Liberty
      - 12.0 mW
-     - 22.8 mW
+     - 22.9 mW
    * - eight FIFO macros, Liberty
      - 22.6 mW
      - 44.2 mW
@@ -576,30 +580,36 @@ for each lookahead macro and 2 mW for each FIFO macro at every instance.
      - 6.3 mW
    * - top registers, logic, repair and hold buffers
      - 7.9 mW
-     - 18.3 mW
+     - 18.8 mW
    * - block
-     - 159.5 mW
-     - 158.9 mW
+     - 158.2 mW
+     - 159.3 mW
 
-.. list-table:: Static IR drop by state (VDD / VSS)
+.. list-table:: Static IR drop by state at 1,000 MHz (VDD / VSS, R23)
    :header-rows: 1
 
    * - state
      - lane (share 1.0%)
      - top (share 2.0%)
    * - searching
-     - 0.335% / 0.317%
-     - 1.503% / 1.609%
+     - 0.350% / 0.338%
+     - 1.473% / 1.577%
    * - locked
-     - 0.321% / 0.316%
-     - 1.347% / 1.178%
+     - 0.329% / 0.338%
+     - 1.347% / 1.446%
+
+At 1,100 MHz the power and the drop are not signed off, because the testbench
+cannot run its workload with LCLKA at 909 ps while its FCLK stays at 998 ps.
+Scaled with the clock from the 1,000 MHz runs (R23), the block takes 173.8 mW
+searching and 175.0 mW locked, and the top's drop would be about 1.73% and
+1.59%, under its 2.0%.
 
 The memories draw their clock energy on every edge, so each lookahead macro's
 clock and each FIFO macro's read clock is gated to its accesses. In the search
 state no lookahead word is read and no FIFO word is written or read, which
-saves 32.4 mW against release 1.2's layout built the same way (191.7 mW). In
-the locked state every lookahead macro is accessed in every cycle and each
-FIFO port in 97% of them, so the block takes about what it did (158.2 mW).
+saved 32.4 mW against release 1.2's layout built the same way (191.7 mW, R18,
+R20). In the locked state every lookahead macro is accessed in every cycle and
+each FIFO port in 97% of them, so the block takes about what it did (158.2 mW).
 The FIFO macros' write clocks run ungated. ``make power-breakdown`` gives each
 level's power by group and by unit in both states.
 
@@ -637,20 +647,28 @@ Known limitations
 - The DRC check ran the deck on 107 of the top's 532 windows and 36 of the
   lane's 85, as the sign-off command draws them, and the kit has no antenna
   rules.
-- The mode switch runs one switch each way per seed, with seeds 1 to 3 at SS
-  and FF and seed 1 at TT.
-- Two of the lane's 30 mutants survive its check in R20: the buffered check
+- The mode switch with traffic runs one switch each way per seed, with seeds 1
+  to 3 at SS and FF and seed 1 at TT, at the 1,000 MHz grade's clocks. The
+  phase sweep runs at both grades, and checks the pulses and the switch but
+  not the outputs or the relock.
+- Two of the lane's 30 mutants survive its check in R20 and R23: the buffered check
   report's send condition held at 0 (``visor_lane_report``) and slot 6's
   ``last_slot`` load value. At the top one of 30 mutants survives (the FIFO
   read gate's enable held high at the macro), and two of 20 control mutants
   (the lane's ``best_swap`` condition and a lag slot's ``window[4]``
   inverted). Each of the five is proved to change nothing at the ports
   (``make formal``), and the mutant checks still count them as survivors.
-- The lane's own testbench reaches every line of the lane (R20), but it runs
+- The lane's own testbench reaches every line of the lane (R20, R23), but it runs
   as an extra bench, which a release does not count. The top's testbench
   alone reaches 96.7% of the lane's lines. The lane's power is judged on the
   block's workload, which only the top's testbench runs, so the top's
   testbench is the lane's design bench.
-- The block's locked-state power (158.9 mW) misses release 1.3's goal of 10%
+- The block's locked-state power (159.3 mW) misses release 1.3's goal of 10%
   below the baseline (142.4 mW), because the memories are accessed in nearly
   every cycle in that state (Power and supply).
+- At 1,100 MHz the power and drop are not signed off, and the gate-level runs
+  of the testbench exercise the netlists at 1,000 MHz only (Power and supply).
+- The write clock pin of one FIFO macro (``u_channel3.u_fifo.u_regfile_low``)
+  has a 74.3 ps edge at TT, over the 60 ps that the block holds at every pin
+  of its clock trees. Sign-off's clock check at the register clock pins passes
+  (32.6 ps).
