@@ -56,7 +56,7 @@ views_of = $(addprefix $(layout_folder_$(1))/views/$(1),.gds .lef .v _SS.spef _T
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 # steps of the continuous-integration run, in order, and the top's bench beside them
-TEST_STEPS := proof-report proof-report-case bench-lane synth-lane place-lane check-placed equiv-lane synth-top early-lane early-top check-floorplan
+TEST_STEPS := proof-report proof-report-case bench-lane bench-grade synth-lane place-lane check-placed equiv-lane synth-top early-lane early-top check-floorplan
 TEST_SIDE_STEPS := bench-top
 
 # Stop with a plain message where no rule builds a stage yet, then build it.
@@ -68,7 +68,7 @@ define need
 endef
 
 .PHONY: signoff-locked power-breakdown power-breakdown-case
-.PHONY: help synth synth-lane synth-top place-lane check-placed equiv-lane check-floorplan early early-lane early-top bench bench-lane bench-top \
+.PHONY: help synth synth-lane synth-top place-lane check-placed equiv-lane check-floorplan early early-lane early-top bench bench-lane bench-top bench-grade grade-bench-case \
         sim fourstate proof-report proof-report-case formal formal-case test signoff release views versions clean
 
 help:
@@ -138,6 +138,31 @@ bench-lane:
 
 bench-top:
 	signoff run $(config_visor_fsi) --only $(BENCH_CHECKS) --out build/signoff/visor_fsi.bench -j $(SIGNOFF_CORES)
+
+# The 1,100 MHz grade's bench: the locked bench with LCLKB's and FCLK's periods scaled to the grade, and
+# the grade's design files, all written by scripts/grade_bench.py. The check fails when a committed file
+# differs from what the script writes, and the case edits the locked bench's FCLK to see it fail.
+bench-grade: grade-bench-case
+	python3 scripts/grade_bench.py --check
+	signoff run signoff/visor_fsi_1100.toml --only lock,design,bench --out build/signoff/visor_fsi_1100.bench -j $(SIGNOFF_CORES)
+
+grade-bench-case:
+	@rm -rf build/grade_bench_case && mkdir -p build/grade_bench_case/tb build/grade_bench_case/designs
+	@sed 's/FCLK_HALF = 0.499;/FCLK_HALF = 0.500;/' tb/visor_fsi_tb.sv > build/grade_bench_case/tb/visor_fsi_tb.sv
+	@cp design.json build/grade_bench_case/ && cp designs/visor_lane.json build/grade_bench_case/designs/
+	@if (cd build/grade_bench_case && python3 $(abspath scripts/grade_bench.py)) > build/grade_bench_case/edited.log 2>&1; then \
+	  echo "grade-bench-case: the script took a locked bench with FCLK edited"; exit 1; \
+	fi
+	@grep -h "FAIL 'localparam real FCLK_HALF = 0.499;' found 0 times" build/grade_bench_case/edited.log
+	@cp tests/grade_1100/visor_fsi_tb.sv build/grade_bench_case/committed.sv && echo "// edited" >> build/grade_bench_case/committed.sv
+	@mkdir -p build/grade_bench_case/stale/tb build/grade_bench_case/stale/tests/grade_1100 build/grade_bench_case/stale/designs
+	@cp tb/visor_fsi_tb.sv build/grade_bench_case/stale/tb/ && cp design.json build/grade_bench_case/stale/
+	@cp designs/*.json build/grade_bench_case/stale/designs/ && cp build/grade_bench_case/committed.sv build/grade_bench_case/stale/tests/grade_1100/visor_fsi_tb.sv
+	@if (cd build/grade_bench_case/stale && python3 $(abspath scripts/grade_bench.py) --check) > build/grade_bench_case/stale.log 2>&1; then \
+	  echo "grade-bench-case: --check passed an edited grade bench"; exit 1; \
+	fi
+	@grep -h "FAIL tests/grade_1100/visor_fsi_tb.sv differs" build/grade_bench_case/stale.log
+	@echo "grade-bench-case: both edits fail"
 
 # the bench in the simulator, every run
 sim:

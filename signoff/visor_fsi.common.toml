@@ -1,8 +1,9 @@
 # Settings of visor_fsi common to both speed grades and both power states. Each configuration that
 # includes this file gives the grade's locked limits, its goals and [vars]: grade (1000 or 1100, the
-# constraints' VISOR_GRADE), layout, the power window power_from and power_to, and lane_run, the lane's
-# sign-off run of the same grade and state, whose report the levels check and the power read.
-design = "design.json"
+# constraints' VISOR_GRADE), design (the grade's design file, whose bench runs the grade's clocks), layout,
+# the power window power_from and power_to, and lane_run, the lane's sign-off run of the same grade and
+# state, whose report the levels check and the power read.
+design = "$design"
 
 [files]
 synth = "build/visor_fsi/1_synth.v"

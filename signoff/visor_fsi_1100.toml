@@ -1,10 +1,12 @@
 # visor_fsi at the 1,100 MHz grade, power in the search state, on the same layout as the 1,000 MHz grade.
-# The bench's clocks run at 1,000 MHz, so the power and the drop here rest on 1,000 MHz activity; the
-# run records give them scaled to 1,100 MHz beside.
+# The grade's design file names the grade's bench (tests/grade_1100, written by scripts/grade_bench.py from
+# the locked bench), whose clocks run at the grade's periods, so the power and the drop rest on 1,100 MHz
+# activity. The overlap runs of the extra bench stay the locked bench's.
 include = ["signoff/visor_fsi_1100.limits.toml", "signoff/visor_fsi.common.toml"]
 
 [vars]
 grade = "1100"
+design = "designs/visor_fsi_1100.json"
 layout = "build/visor_fsi/6_final"
 power_from = "search_start_ns"
 power_to = "search_end_ns"

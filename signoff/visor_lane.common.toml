@@ -1,7 +1,8 @@
 # Settings of visor_lane common to both speed grades and both power states. Each configuration that
 # includes this file gives the grade's locked limits and [vars]: grade (1000 or 1100, the constraints'
-# VISOR_GRADE), layout, and the power window power_from and power_to.
-design = "designs/visor_lane.json"
+# VISOR_GRADE), design (the grade's design file, whose bench runs the grade's clocks), layout, and the
+# power window power_from and power_to.
+design = "$design"
 
 [files]
 synth = "build/visor_lane/1_synth.v"

@@ -1,9 +1,11 @@
 # visor_lane at the 1,100 MHz grade, power in the search state, on the same layout as the 1,000 MHz grade.
-# The bench's clocks run at 1,000 MHz, so the power here rests on 1,000 MHz activity.
+# The grade's design file names the grade's bench (tests/grade_1100, written by scripts/grade_bench.py from
+# the locked bench), whose clocks run at the grade's periods, so the power rests on 1,100 MHz activity.
 include = ["signoff/visor_lane_1100.limits.toml", "signoff/visor_lane.common.toml"]
 
 [vars]
 grade = "1100"
+design = "designs/visor_lane_1100.json"
 layout = "build/visor_lane/6_final"
 power_from = "search_start_ns"
 power_to = "search_end_ns"
