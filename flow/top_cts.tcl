@@ -106,6 +106,46 @@ foreach name $latches {
   puts "cts: [$latch getName] moved to [$leaf getName], the leaf of [$upstream getName]"
 }
 
+# Move the drivers of the channel clock pins to their channel's south end
+# flow/visor_fsi.cfg.tcl says why. The channel lies between the pin's macro and the other macro of its pair.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach pin_name $channel_clock_pins {
+  regexp {^(.*)/([^/]+)$} $pin_name -> macro_name term
+  set macro [$block findInst $macro_name]
+  set partner [$block findInst [string map {_low. _high. _high. _low.} $macro_name]]
+  if {$macro eq "NULL" || $partner eq "NULL" || $partner eq $macro} {
+    puts "cts: no macro pair for $pin_name"
+    exit 1
+  }
+  set net [[$macro findITerm $term] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] != 2
+      || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    puts "cts: $pin_name is not the only load of a buffer"
+    exit 1
+  }
+  set buffer [$driver getInst]
+  set a [$macro getBBox]
+  set b [$partner getBBox]
+  set west [expr {min([$a xMax], [$b xMax])}]
+  set east [expr {max([$a xMin], [$b xMin])}]
+  set south [expr {min([$a yMin], [$b yMin])}]
+  set x [expr {($west + $east - [[$buffer getMaster] getWidth]) / 2}]
+  $buffer setLocation $x [expr {$south - $row_height}]
+  puts [format "cts: %s driven from %.2f %.2f um by %s, below the channel %.2f to %.2f um" $pin_name \
+    [expr {$x / double($dbu)}] [expr {($south - $row_height) / double($dbu)}] [$buffer getName] \
+    [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
+}
+if {[llength $channel_clock_pins]} {
+  detailed_placement
+  foreach pin_name $channel_clock_pins {
+    regexp {^(.*)/([^/]+)$} $pin_name -> macro_name term
+    set buffer [[[[[$block findInst $macro_name] findITerm $term] getNet] getFirstOutput] getInst]
+    lassign [$buffer getLocation] x y
+    puts [format "cts: %s legalized at %.2f %.2f um" [$buffer getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
 # Time the ports again from the built tree
 set ::clock_tree_built 1
 read_sdc constraints/${level}_$mode.sdc

@@ -45,6 +45,14 @@ set macro_places {
   u_channel3.u_fifo.u_regfile_high.u_macro {270.336 69.120 R0}
 }
 
+# Both macros of a FIFO pair have their pins in the pair's 2.2 um inner channel. In run R23 the leaf buffer
+# of channel 3's low write clock stood west of the pair, and its wire went round the pair on M6 and M7 (83 um,
+# a 74.3 ps edge at TT against 60 ps), since M6 over the macro's upper part was full with the FIFO's own
+# nets. The lowest pair's channel opens south onto rows, so the clock tree stage moves the driver of each
+# pin listed here, a buffer with that pin as its only load, to the rows at the channel's south end, and its
+# wire climbs the channel. The other pairs' channels end on the next pair, with no rows between.
+set channel_clock_pins {u_channel3.u_fifo.u_regfile_low.u_macro/wclk}
+
 # The cells must fill at most the planned utilization of the rows and one point more at placement. They
 # grow 1.63 times on the way, as measured in run R08 (2,215 um2 synthesized, 3,605 um2 placed with taps),
 # mostly by the scan swap of 4,026 flops and the buffers at 1,103 ports, 514 of them for the lanes.
