@@ -426,12 +426,13 @@ signoff:
 	$(MAKE) --no-print-directory signoff-locked
 	STEPS_OUT=build/own_checks bash scripts/run_steps.sh $(OWN_CHECKS)
 
-# The locked state, which the leaf runs in: the lane's whole run in the workload's locked window, then the
-# top's power, drop and goals in that window with each lane at its locked power. The 1,100 MHz grade has no
-# locked run, because its power needs a workload at 909 ps that the testbench cannot run (signoff/pending).
+# The locked state, which the leaf runs in, at each grade: the lane's whole run in the workload's locked
+# window, then the top's power, drop and goals in that window with each lane at its locked power.
 signoff-locked:
 	signoff run signoff/visor_lane-locked.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/visor_fsi-locked.toml --only power,ir,goals -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/visor_lane_1100-locked.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/visor_fsi_1100-locked.toml --only power,ir,goals -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The release bars on both levels at both grades, after make signoff: nothing may be open, and extra
 # benches do not count. Each run gives its verdict, the 1,000 MHz grade first.
