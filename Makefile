@@ -168,6 +168,27 @@ grade-bench-case:
 sim:
 	SIM="$(SIM)" bash scripts/run_bench.sh $(design_visor_fsi) build/sim
 
+# Line reset with LCLKA stopped in test mode, then a switch to LCLKB, which ends only when the reset
+# has cleared every mux's LCLKA side
+.PHONY: line-reset-test line-reset-test-case
+line-reset-test:
+	SIM="$(SIM)" bash scripts/line_reset_test.sh rtl build/line_reset/rtl
+
+# The test must fail on lanes whose mux never resets its LCLKA reset synchronizer (u_clock_mux.u_rst_a),
+# with no lock in every run
+line-reset-test-case:
+	@mkdir -p build/line_reset
+	@if SIM="$(SIM)" bash scripts/line_reset_test.sh mutant build/line_reset/mutant > build/line_reset/mutant.log 2>&1; then \
+	  echo "line-reset-test-case: the test passed lanes whose LCLKA reset synchronizer is never reset"; exit 1; \
+	fi
+	@runs=$$(ls build/line_reset/mutant/run*.log 2>/dev/null | wc -l); \
+	unlocked=$$(grep -l "BENCH FAIL: subcarrier 0 not locked" build/line_reset/mutant/run*.log 2>/dev/null | wc -l); \
+	if [ $$runs -eq 0 ] || [ $$unlocked -ne $$runs ] || ! grep -qx "0 passed, $$runs failed" build/line_reset/mutant.log; then \
+	  echo "line-reset-test-case: the mutant failed other than by a missing lock in every run"; tail -n 5 build/line_reset/mutant.log; exit 1; \
+	fi; \
+	grep -h -m 1 "BENCH FAIL: subcarrier 0 not locked" build/line_reset/mutant/run*.log | sed "s/^.*BENCH FAIL: /  /" | head -n 1; \
+	echo "line-reset-test-case: all $$runs runs fail without a lock, as they must"
+
 # equivalence proofs of mutants that change nothing at the ports, and their bad cases
 formal:
 	bash formal/prove.sh
@@ -647,5 +668,5 @@ versions:
 
 # Remove only what this Makefile writes, since build/ may be shared.
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) signoff sim fourstate test)
+	rm -rf $(addprefix build/,$(LEVELS) signoff sim fourstate test line_reset)
 
