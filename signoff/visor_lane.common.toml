@@ -155,6 +155,15 @@ top = "visor_lane_tb"
 files = ["tb/visor_tb_pkg.sv", "tb/visor_lane_tb.sv"]
 plusargs = ["+test=groups", "+test=swap", "+test=held", "+test=groups +seed=2", "+test=check", "+test=check +seed=3", "+test=check_held", "+test=flush", "+test=modeb", "+test=testmode"]
 
+# line reset with LCLKA stopped in test mode, then a switch to LCLKB, on the top's ports
+[[extra_bench]]
+top = "visor_line_reset_tb"
+files = ["rtl/visor_report_queue.sv", "rtl/visor_lane_sequencer.sv", "rtl/visor_sequencer.sv", "rtl/visor_cfg_parser.sv",
+         "rtl/visor_mode_ctrl.sv", "rtl/visor_sram_256x128.sv", "rtl/visor_regfile_64x64.sv", "rtl/visor_fec_fifo.sv",
+         "rtl/visor_deframer.sv", "rtl/visor_channel.sv", "rtl/visor_fsi.sv", "tb/visor_tb_pkg.sv",
+         "tests/line_reset/visor_line_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # macros of the top, for the bench around the lane
 [[macro]]
 name = "fakeram_256x128"
