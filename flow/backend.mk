@@ -87,12 +87,19 @@ build/visor_fsi/6_1_fill.odb: build/visor_fsi/5_route.odb flow/finish.tcl
 	LEVEL=visor_fsi FINAL_NAME=6_1_fill $(PNR) flow/finish.tcl > build/visor_fsi/6_finish.log 2>&1 \
 	  || { tail -n 30 build/visor_fsi/6_finish.log; exit 1; }
 
+# Route the macro clock nets again that went the long way round
+build/visor_fsi/6_2_clock_pins.odb: build/visor_fsi/6_1_fill.odb flow/clock_pins.tcl
+	@echo "6_2_clock_pins of visor_fsi"
+	LEVEL=visor_fsi $(PNR) flow/clock_pins.tcl > build/visor_fsi/6_2_clock_pins.log 2>&1 \
+	  || { grep "^clock_pins: " build/visor_fsi/6_2_clock_pins.log; tail -n 30 build/visor_fsi/6_2_clock_pins.log; exit 1; }
+	@grep "^clock_pins: .*detour\|^clock_pins: .*again" build/visor_fsi/6_2_clock_pins.log
+
 # Repair the slew of the scan enable tree, which the routing stage's timer does not see, then what mode B's
 # trees leave, since the stages before time mode A alone
 build/visor_fsi/6_final.odb build/visor_fsi/6_final.def build/visor_fsi/6_final.v build/visor_fsi/6_final.gds &: \
-    build/visor_fsi/6_1_fill.odb flow/eco.tcl flow/merge_gds.py build/visor_lane/6_final.gds
+    build/visor_fsi/6_2_clock_pins.odb flow/eco.tcl flow/merge_gds.py build/visor_lane/6_final.gds
 	@echo "6_eco of visor_fsi"
-	LEVEL=visor_fsi ECO_INPUT=6_1_fill.odb $(PNR) flow/eco.tcl > build/visor_fsi/6_eco.log 2>&1 \
+	LEVEL=visor_fsi ECO_INPUT=6_2_clock_pins.odb $(PNR) flow/eco.tcl > build/visor_fsi/6_eco.log 2>&1 \
 	  || { tail -n 30 build/visor_fsi/6_eco.log; exit 1; }
 	@grep "^eco: " build/visor_fsi/6_eco.log
 	@echo "6_eco of visor_fsi in func_b"
