@@ -1,8 +1,8 @@
 # Settings of visor_fsi common to both speed grades and both power states. Each configuration that
 # includes this file gives the grade's locked limits, its goals and [vars]: grade (1000 or 1100, the
-# constraints' VISOR_GRADE), design (the grade's design file, whose bench runs the grade's clocks), layout,
-# the power window power_from and power_to, and lane_run, the lane's sign-off run of the same grade and
-# state, whose report the levels check and the power read.
+# constraints' VISOR_GRADE), design (the grade's design file, whose bench runs the grade's clocks) and
+# bench (that bench's file), layout, the power window power_from and power_to, and lane_run, the lane's
+# sign-off run of the same grade and state, whose report the levels check and the power read.
 design = "$design"
 
 [files]
@@ -64,10 +64,10 @@ modes = ["shift"]
 output_ns = [0.0, 2.5]
 
 # The overlap tests at three more seeds, beside the bench's runs at seeds 1 and 2, since the bench
-# takes twelve runs at most
+# takes twelve runs at most, on the grade's bench (bench in [vars])
 [[extra_bench]]
 top = "visor_fsi_tb"
-files = ["tb/visor_tb_pkg.sv", "tb/visor_fsi_tb.sv"]
+files = ["tb/visor_tb_pkg.sv", "$bench"]
 plusargs = ["+test=cross_ids,cross_pairs +seed=3", "+test=cross_ids,cross_pairs +seed=4", "+test=cross_ids,cross_pairs +seed=5"]
 
 # macros

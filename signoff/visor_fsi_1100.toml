@@ -1,12 +1,13 @@
 # visor_fsi at the 1,100 MHz grade, power in the search state, on the same layout as the 1,000 MHz grade.
 # The grade's design file names the grade's bench (tests/grade_1100, written by scripts/grade_bench.py from
 # the locked bench), whose clocks run at the grade's periods, so the power and the drop rest on 1,100 MHz
-# activity. The overlap runs of the extra bench stay the locked bench's.
+# activity. The overlap runs of the extra bench run on the same bench.
 include = ["signoff/visor_fsi_1100.limits.toml", "signoff/visor_fsi.common.toml"]
 
 [vars]
 grade = "1100"
 design = "designs/visor_fsi_1100.json"
+bench = "tests/grade_1100/visor_fsi_tb.sv"
 layout = "build/visor_fsi/6_final"
 power_from = "search_start_ns"
 power_to = "search_end_ns"
