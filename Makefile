@@ -448,12 +448,14 @@ signoff:
 	STEPS_OUT=build/own_checks bash scripts/run_steps.sh $(OWN_CHECKS)
 
 # The locked state, which the leaf runs in, at each grade: the lane's whole run in the workload's locked
-# window, then the top's power, drop and goals in that window with each lane at its locked power.
+# window, then the top's power and drop in that window with each lane at its locked power. At 1,000 MHz
+# the top's goals run too, for release 1.3's power goal; the limits' goals on throughput and die area
+# need the whole run, which visor_fsi.toml and visor_fsi_1100.toml judge.
 signoff-locked:
 	signoff run signoff/visor_lane-locked.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/visor_fsi-locked.toml --only power,ir,goals -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/visor_lane_1100-locked.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/visor_fsi_1100-locked.toml --only power,ir,goals -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/visor_fsi_1100-locked.toml --only power,ir -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The release bars on both levels at both grades, after make signoff: nothing may be open, and extra
 # benches do not count. Each run gives its verdict, the 1,000 MHz grade first.

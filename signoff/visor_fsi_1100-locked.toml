@@ -1,5 +1,5 @@
 # visor_fsi at the 1,100 MHz grade, power in the locked state, on the grade's bench as in visor_fsi_1100.toml.
-# make signoff-locked runs only power, drop and goals here, with each lane at the power of the lane's whole
+# make signoff-locked runs only power and drop here, with each lane at the power of the lane's whole
 # 1,100 MHz locked run.
 include = ["signoff/visor_fsi_1100.limits.toml", "signoff/visor_fsi.common.toml"]
 
