@@ -53,6 +53,10 @@ R24   lane    release, SIGNOFF PASS  +78.0 ps    0          +11.4 ps  0         
 R24   top     release, SIGNOFF PASS  +111.8 ps   0          +14.2 ps  0          0          3,991
 R24   lane    1,100 MHz, FAIL        +26.5 ps    0          +11.4 ps  0          0          3,901
 R24   top     1,100 MHz, FAIL        +20.8 ps    0          +14.2 ps  0          0          3,991
+R25   lane    GDS, SIGNOFF PASS      +78.0 ps    0          +11.4 ps  0          0          3,901
+R25   top     GDS, SIGNOFF PASS      +128.8 ps   0          +12.8 ps  0          0          3,951
+R25   lane    1,100 MHz, PASS        +26.5 ps    0          +11.4 ps  0          0          3,901
+R25   top     1,100 MHz, PASS        +37.8 ps    0          +12.8 ps  0          0          3,951
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -143,6 +147,11 @@ Records:
   judged at both grades, its own checks, and its power at 1,000 MHz and
   computed at 1,100 MHz.
 - ``r24_release_1_4.rst``: the release bars at both grades on R23's layouts.
+- ``r25_release_1_4_signoff.rst``: release 1.4 built from a clean clone with
+  the macro clock nets kept short, the whole sign-off runs of both levels at
+  both grades on the 1,100 MHz grade's own bench, the locked-state runs at both
+  grades, every own check, and the line reset test that catches the lane's
+  mux reset mutant.
 - ``own_timing_checks_grades.rst``: flat timing, the clock report, the views
   check and the derate case with their failing cases at both speed grades on
   R20's layouts, with partial timing runs at 1,100 MHz (G1); the clock report
