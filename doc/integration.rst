@@ -10,9 +10,9 @@ contains the four hardened lanes (``visor_lane``) and the 16 memory macros, so
 you handle neither separately. The interface specification gives what the
 block does at its ports, and the specification gives the design. These notes
 give what you need to place, connect, time and test the block. Figures name the
-run that produced them (runs/). R23 is release 1.4, the rebuild of both levels
+run that produced them (runs/). R25 is release 1.4, the rebuild of both levels
 from an empty build folder with the outline, pins and scan chains described
-here, and R24 its release run.
+here, and R26 its release run.
 
 Changes
 -------
@@ -23,13 +23,13 @@ chains as release 1.3. The layout is closed at the 1,100 MHz constraints, and
 every 1,100 MHz bound is at least as tight as its 1,000 MHz one, so the same
 GDS serves both. The lane is synthesized at high effort with a late derate of
 1.10, and the top's FEC output registers stand in the rows under their ports
-(R22). At 1,000 MHz both levels pass sign-off and its release bars (R23,
-R24). One FIFO macro's write clock pin misses the block's own clock slew bar
-at both grades (Known limitations). At 1,100 MHz every timing, layout and
-function check passes, and the power and drop stay open,
-because the testbench cannot run a workload at 909 ps; computed from the
-1,000 MHz runs, the block takes 173.8 mW searching and 175.0 mW locked at
-1,100 MHz. The hand-off views replace release 1.3's. Its Liberty views hold at
+(R22). The FIFO macros' clock nets are kept short, by a driver at the end of
+one pair's channel and by routing again any macro clock net that went the long
+way round (R25). Both levels pass sign-off and its release bars at both grades
+(R25, R26), with the 1,100 MHz grade's power and drop taken on a bench whose
+clocks run at that grade. The block takes 158.3 mW searching and 159.1 mW
+locked at 1,000 MHz, and 173.8 mW and 174.7 mW at 1,100 MHz. The hand-off
+views replace release 1.3's. Its Liberty views hold at
 both grades, and its SDC views are written at the grade that the build names
 (1,100 MHz unless you give ``GRADE=1000``).
 
@@ -122,7 +122,7 @@ south edge.
 The signal pins stand at a pitch of 0.192 um, so each FEC group takes 25.9 um
 and the front-end group 98.7 um. The top has 1,103 signal pins and each lane
 351. Both pin tables were written from the routed layouts of R07 and R08, and
-R13, R20 and R23 have every pin in the same place. The LEF view gives the shape and layer of
+R13, R20, R23 and R25 have every pin in the same place. The LEF view gives the shape and layer of
 every pin, and you should take pin positions from it.
 
 Hand-off views
@@ -190,11 +190,11 @@ chip's own timing the top's Liberty views stand for the whole block.
 ``make check-views-grades`` times each level's Liberty views at SS, TT and FF
 in ``func_a`` and ``func_b`` with the level's port constraints at each grade,
 and compares every port path with the flat timing of the routed netlists. On
-the layouts of R23, with the views written as Derates in the views describes,
+the layouts of R25, with the views written as Derates in the views describes,
 every port with a port delay is within the check's margin at both levels and
-both grades. The largest difference is +48.3 ps at the top (``scan_in[16]``)
+both grades. The largest difference is +49.5 ps at the top (``scan_in[18]``)
 and +27.8 ps at the lane, in setup at SS, against 80 ps at 1,000 MHz and
-75.5 ps at 1,100 MHz (R23).
+75.5 ps at 1,100 MHz (R25).
 
 Ports that carry only a bound (``lrst_n``, ``frst_n`` and ``mode_sel`` at the
 top) are not carried by the views. Such a bound ends at the view's setup arc,
@@ -300,22 +300,22 @@ and late arrival.
      - skew (limit 100 ps)
      - run
    * - LCLKA, ``func_a``
-     - 412.0 ps
-     - 89.2 ps
-     - R23
+     - 409.7 ps
+     - 86.7 ps
+     - R25
    * - LCLKB, ``func_b``
-     - 415.0 ps
-     - 83.8 ps
-     - R23
+     - 418.1 ps
+     - 84.6 ps
+     - R25
    * - FCLK, ``func_a`` and ``func_b``
-     - 312.6 ps
-     - 48.8 ps
-     - R23
+     - 311.2 ps
+     - 48.9 ps
+     - R25
 
-At the top's port registers, the sign-off clock check of R23 reads a mean
-arrival of 288.8 ps for FCLK at SS (212.0 ps at TT and 168.4 ps at FF) over
-the FEC output registers, and 450.8 ps for SCLK in ``shift``. The largest
-spread of the port registers around their mean is 28.3 ps, against 5% of the
+At the top's port registers, the sign-off clock check of R25 reads a mean
+arrival of 287.7 ps for FCLK at SS (211.2 ps at TT and 167.7 ps at FF) over
+the FEC output registers, and 451.6 ps for SCLK in ``shift``. The largest
+spread of the port registers around their mean is 28.0 ps, against 5% of the
 period (45 ps at 1,100 MHz). The sample bus's port registers
 sit in the lanes, and their arrival is not reported apart from the others.
 
@@ -436,19 +436,19 @@ under 450 ps and asks for lock within one full search after the return.
      - shortest pulse (limit 450 ps)
      - run
    * - SS, seeds 1 to 3
-     - 488 ps
-     - R23
+     - 487 ps
+     - R25
    * - TT, seed 1
-     - 493 ps
-     - R23
+     - 492 ps
+     - R25
    * - FF, seeds 1 to 3
      - 492 ps
-     - R23
+     - R25
 
 The relock is judged in the run with zero-delay cells that precedes each
 delayed run, on the same netlists. The longest relock after the
 return was 5.04 us against the 82.26 us of one full search in
-mode A (R23). Each seed switches once in each direction, and the seed changes
+mode A (R25). Each seed switches once in each direction, and the seed changes
 the data and not the phase of the switch. These runs use the 1,000 MHz
 grade's clocks.
 
@@ -457,7 +457,7 @@ each direction, by delaying the idle clock before each switch, at either
 grade's clocks, with SS and FF delays, and reads every mux output. It checks
 the pulses and that the switch ends, not the outputs or the relock.
 
-.. list-table:: Shortest mux output pulse over 32 phases each way (R23)
+.. list-table:: Shortest mux output pulse over 32 phases each way (R25)
    :header-rows: 1
 
    * - grade
@@ -465,11 +465,11 @@ the pulses and that the switch ends, not the outputs or the relock.
      - FF
      - limit
    * - 1,000 MHz
-     - 487 ps
+     - 486 ps
      - 491 ps
      - 450 ps
    * - 1,100 MHz
-     - 442 ps
+     - 441 ps
      - 446 ps
      - 409 ps
 
@@ -490,7 +490,7 @@ The scan flops are SDFH cells, which have only an inverted output, and no
 inverter stands between them. A chain with an even number of flops therefore
 returns its data true, and one with an odd number inverted.
 
-.. list-table:: Scan chains of the routed netlists (R23)
+.. list-table:: Scan chains of the routed netlists (R25)
    :header-rows: 1
 
    * - chains
@@ -547,17 +547,19 @@ every mode switch, and a lane goes on searching for as long as an ID of
 ID_MASK is not on the line, which is normal operation. The bench's workload
 run first names four IDs in ID_MASK that no subcarrier carries, so every lane
 searches from 545.5 to 2,593.6 ns, and then delivers frames with every lane
-locked from 20,019.5 to 23,091.5 ns. Both windows are timed at TT in
-``func_a``, on the routed netlists with the workload's activity.
+locked from 20,019.5 to 23,091.5 ns. At 1,100 MHz the grade's bench runs the
+same workload on clocks 10% faster (497.4 to 2,361.0 ns and 18,218.7 to
+21,014.2 ns). Both windows are timed at TT in ``func_a``, on the routed
+netlists with the workload's activity.
 
-The figures below are release 1.4's (R23), at TT in ``func_a`` at 1,000 MHz.
-Use the search state for the supply's worst case and the locked state for the
-leaf's running power. The memories' share is an estimate: their Liberty gives
-the clock-pin and pin energies of the kit's memory models, and the limits add
-4 mW for each lookahead macro and 2 mW for each FIFO macro at every instance
-(4.4 mW and 2.2 mW at 1,100 MHz).
+The figures below are release 1.4's (R25), at TT in ``func_a``. Use the search
+state for the supply's worst case and the locked state for the leaf's running
+power. The memories' share is an estimate: their Liberty gives the clock-pin
+and pin energies of the kit's memory models, and the limits add 4 mW for each
+lookahead macro and 2 mW for each FIFO macro at every instance (4.4 mW and
+2.2 mW at 1,100 MHz).
 
-.. list-table:: Power budget by state at 1,000 MHz
+.. list-table:: Power budget by state at 1,000 MHz (``make power-breakdown``)
    :header-rows: 1
 
    * - part
@@ -566,12 +568,9 @@ the clock-pin and pin energies of the kit's memory models, and the limits add
    * - four lanes (15.94 mW and 4.78 mW each)
      - 63.7 mW
      - 19.1 mW
-   * - eight lookahead macros, Liberty
-     - 12.0 mW
-     - 22.9 mW
-   * - eight FIFO macros, Liberty
-     - 22.6 mW
-     - 44.2 mW
+   * - sixteen macros, Liberty
+     - 34.5 mW
+     - 67.1 mW
    * - sixteen macros, assumed by the limits
      - 48.0 mW
      - 48.0 mW
@@ -579,30 +578,33 @@ the clock-pin and pin energies of the kit's memory models, and the limits add
      - 4.0 mW
      - 6.3 mW
    * - top registers, logic, repair and hold buffers
-     - 7.9 mW
-     - 18.8 mW
+     - 8.0 mW
+     - 18.7 mW
    * - block
-     - 158.2 mW
-     - 159.3 mW
+     - 158.3 mW
+     - 159.1 mW
 
-.. list-table:: Static IR drop by state at 1,000 MHz (VDD / VSS, R23)
+At 1,100 MHz each lane takes 17.51 mW searching and 5.25 mW locked, and the
+block 173.8 mW and 174.7 mW, with 52.8 mW assumed for the macros.
+
+.. list-table:: Static IR drop by state (VDD / VSS, R25)
    :header-rows: 1
 
-   * - state
+   * - grade and state
      - lane (share 1.0%)
      - top (share 2.0%)
-   * - searching
+   * - 1,000 MHz, searching
      - 0.350% / 0.338%
      - 1.473% / 1.577%
-   * - locked
+   * - 1,000 MHz, locked
      - 0.329% / 0.338%
-     - 1.347% / 1.446%
-
-At 1,100 MHz the power and the drop are not signed off, because the testbench
-cannot run its workload with LCLKA at 909 ps while its FCLK stays at 998 ps.
-Scaled with the clock from the 1,000 MHz runs (R23), the block takes 173.8 mW
-searching and 175.0 mW locked, and the top's drop would be about 1.73% and
-1.59%, under its 2.0%.
+     - 1.346% / 1.523%
+   * - 1,100 MHz, searching
+     - 0.385% / 0.371%
+     - 1.619% / 1.732%
+   * - 1,100 MHz, locked
+     - 0.362% / 0.372%
+     - 1.477% / 1.673%
 
 The memories draw their clock energy on every edge, so each lookahead macro's
 clock and each FIFO macro's read clock is gated to its accesses. In the search
@@ -651,24 +653,27 @@ Known limitations
   to 3 at SS and FF and seed 1 at TT, at the 1,000 MHz grade's clocks. The
   phase sweep runs at both grades, and checks the pulses and the switch but
   not the outputs or the relock.
-- Two of the lane's 30 mutants survive its check in R20 and R23: the buffered check
+- Two of the lane's 30 mutants survive its check in R20, R23 and R25: the buffered check
   report's send condition held at 0 (``visor_lane_report``) and slot 6's
   ``last_slot`` load value. At the top one of 30 mutants survives (the FIFO
   read gate's enable held high at the macro), and two of 20 control mutants
   (the lane's ``best_swap`` condition and a lag slot's ``window[4]``
   inverted). Each of the five is proved to change nothing at the ports
   (``make formal``), and the mutant checks still count them as survivors.
-- The lane's own testbench reaches every line of the lane (R20, R23), but it runs
+  A third lane mutant, the A-side reset synchronizer of the lane's clock mux
+  never reset, shows at no port while LCLKA runs. The line reset test
+  (``make line-reset-test``) stops LCLKA in test mode before a line reset and
+  catches it, but it runs as an extra bench, so a release counts the mutant
+  as a survivor.
+- The lane's own testbench reaches every line of the lane (R20, R23, R25), but it runs
   as an extra bench, which a release does not count. The top's testbench
   alone reaches 96.7% of the lane's lines. The lane's power is judged on the
   block's workload, which only the top's testbench runs, so the top's
   testbench is the lane's design bench.
-- The block's locked-state power (159.3 mW) misses release 1.3's goal of 10%
+- The block's locked-state power (159.1 mW) misses release 1.3's goal of 10%
   below the baseline (142.4 mW), because the memories are accessed in nearly
   every cycle in that state (Power and supply).
-- At 1,100 MHz the power and drop are not signed off, and the gate-level runs
-  of the testbench exercise the netlists at 1,000 MHz only (Power and supply).
-- The write clock pin of one FIFO macro (``u_channel3.u_fifo.u_regfile_low``)
-  has a 74.3 ps edge at TT, over the 60 ps that the block holds at every pin
-  of its clock trees. Sign-off's clock check at the register clock pins passes
-  (32.6 ps).
+- The 1,100 MHz grade's power, drop and gate-level runs use the locked
+  testbench with its LCLKB and FCLK scaled to the grade. Its scoreboard counts
+  FCLK edges as 1 ns in the lock delay that it allows, which is looser at
+  909 ps.

@@ -57,6 +57,12 @@ R25   lane    GDS, SIGNOFF PASS      +78.0 ps    0          +11.4 ps  0         
 R25   top     GDS, SIGNOFF PASS      +128.8 ps   0          +12.8 ps  0          0          3,951
 R25   lane    1,100 MHz, PASS        +26.5 ps    0          +11.4 ps  0          0          3,901
 R25   top     1,100 MHz, PASS        +37.8 ps    0          +12.8 ps  0          0          3,951
+R26   lane    release, SIGNOFF PASS  +78.0 ps    0          +11.4 ps  0          0          3,901
+R26   top     release, SIGNOFF PASS  +128.8 ps   0          +12.8 ps  0          0          3,951
+R26   lane    1,100 MHz release,     +26.5 ps    0          +11.4 ps  0          0          3,901
+              SIGNOFF PASS
+R26   top     1,100 MHz release,     +37.8 ps    0          +12.8 ps  0          0          3,951
+              SIGNOFF PASS
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -152,6 +158,8 @@ Records:
   both grades on the 1,100 MHz grade's own bench, the locked-state runs at both
   grades, every own check, and the line reset test that catches the lane's
   mux reset mutant.
+- ``r26_release_1_4.rst``: the release bars at both grades on R25's layouts,
+  all four runs SIGNOFF PASS.
 - ``own_timing_checks_grades.rst``: flat timing, the clock report, the views
   check and the derate case with their failing cases at both speed grades on
   R20's layouts, with partial timing runs at 1,100 MHz (G1); the clock report

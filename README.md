@@ -16,68 +16,66 @@ the 1,100 MHz grade at 1.1 GHz and 825 MHz.
 
 ![The routed top: four lanes at the west, lookahead macros and the FIFO column at the east](doc/images/visor_fsi_final_small.png)
 
-**Release 1.4 passes sign-off at 1,000 MHz at both levels, with the 1,100 MHz
-grade's power and drop and one own clock check open, so it is not yet signed
-off.** From a clean clone
-with an empty build folder, `make signoff` (run R23, from commit `0eacfed` to
-`47755c5`, which add the sweep to the own checks and the open rows) built one
-layout, closed at the 1,100 MHz constraints. At 1,000 MHz the lane and the top
-end SIGNOFF PASS, and `make release` (run R24) ends SIGNOFF PASS on both with
-the release bars. At 1,100 MHz every timing, layout and function check passes
-at both levels, and both runs end SIGNOFF OPEN (SIGNOFF FAIL with the release
-bars) on power and drop, and the top also on its levels check, which reads
-the lane's open run: sign-off takes the power on a workload with
-LCLKA at 909 ps, and the locked testbench, which keeps FCLK at 998 ps,
-overflows its FIFOs there (`signoff/pending`). The own clock report fails at
-both grades on one FIFO macro's write clock pin, whose edge is 74.3 ps at TT
-against 60 ps; every other own check passes at both grades.
+**Release 1.4 is signed off at both speed grades.** From a clean clone with an
+empty build folder, `make signoff` built one layout, closed at the 1,100 MHz
+constraints (run R25, from commit `65f5e60` to `7a25edd`; the record gives the
+steps that ran by hand). The lane and the top end SIGNOFF PASS at 1,000 MHz and
+at 1,100 MHz, every own check passes at both grades, and `make release` (run
+R26) ends SIGNOFF PASS on both levels at both grades with the release bars.
+At 1,100 MHz sign-off takes power and drop on the grade's own bench, which is
+the locked testbench with its LCLKB and FCLK scaled to the grade
+(`tests/grade_1100`, written by `scripts/grade_bench.py`). The only open row
+is release 1.3's locked-state power goal (`signoff/pending`).
 
 Release 1.4 takes release 1.3's RTL and outline. The lane is synthesized at
 high effort with a late derate of 1.10, and the top's FEC output registers are
-held under their ports at placement (R22). Nothing changes at the ports. The
-integrator's guide is `doc/integration.rst`, whose first section gives what
-changed.
+held under their ports at placement (R22). Two steps keep the FIFO macros'
+clock nets short: the clock-tree stage drives channel 3's low write clock from
+the south end of its pair's channel, and a stage on the routed top routes
+again any macro clock net that went the long way round (R25). Nothing changes
+at the ports. The integrator's guide is `doc/integration.rst`, whose first
+section gives what changed.
 
 ## Targets
 
-Figures come from the runs named, recorded in `runs/`: R23 is release 1.4's
-`make signoff`, R24 its `make release`, R20 release 1.3's `make signoff`.
+Figures come from the runs named, recorded in `runs/`: R25 is release 1.4's
+`make signoff`, R26 its `make release`, R20 release 1.3's `make signoff`.
 Setup is at SS with the 5% derates, hold at FF, both on the parasitics that
 sign-off extracted. Power is at TT in func_a, on the routed netlists with the
-workload's activity, whose clocks run at 1,000 MHz. One layout serves both
-grades, so the layout figures hold at both.
+workload's activity at each grade's clocks. One layout serves both grades, so
+the layout figures hold at both.
 
 | target (specification) | limit, 1,000 MHz (1,100 MHz) | 1,000 MHz grade | 1,100 MHz grade | run |
 |---|---|---|---|---|
-| throughput | 1 word a cycle | 1.0 words per cycle | 1.0 words per cycle, with the bench's clocks at 1,000 MHz | R23, bench `+test=workload` |
-| pin to lookahead write | at most 7 cycles | 4 cycles, asserted in every bench run | the same | RTL assertion in `visor_fsi` |
+| throughput | 1 word a cycle | 1.0 words per cycle | 1.0 words per cycle | R25, bench `+test=workload` |
+| pin to lookahead write | at most 7 cycles | 4 cycles, asserted in every run of `make sim` | the same | RTL assertion in `visor_fsi` |
 | accumulate loop | one cycle | one adder and one select | the same | RTL, `visor_correlator` |
-| setup, lane | 0 at SS, all modes | +78.0 ps func_a, +232.3 ps func_b and shift | +26.5 ps func_a, +230.6 ps func_b, +232.3 ps shift | R23 |
-| hold, lane | 0 at FF | +11.4 ps | +11.4 ps | R23 |
-| setup, top | 0 at SS, all modes | +111.8 ps func_a and func_b, +267.2 ps shift | +20.8 ps func_a and func_b, +238.8 ps shift | R23 |
-| hold, top | 0 at FF | +15.1 ps func_a and func_b, +14.2 ps shift | the same | R23 |
-| setup, flat through both levels | 0 at SS | +111.8 ps func_a and func_b, +240.7 ps shift | +20.8 ps func_a and func_b, +238.8 ps shift | R23, `make flat-timing-grades` |
-| hold, flat through both levels | 0 at FF | +11.4 ps | +11.4 ps | R23, `make flat-timing-grades` |
-| front-end input delay | 400 ps (364 ps) in A, 530 ps (482 ps) in B | in the constraints, met | in the constraints, met | R23 |
-| FEC output delay | 500 ps (455 ps) | in the constraints, met | in the constraints, met | R23 |
-| clock insertion through both levels | at most 600 ps at SS | LCLKA 411.9 ps, LCLKB 414.9 ps, FCLK 312.3 ps | the same | R23, `make clock-report-grades` |
-| clock skew through both levels | at most 100 ps at SS | LCLKA 89.2 ps, LCLKB 83.6 ps, FCLK 48.5 ps | the same | R23, `make clock-report-grades` |
-| clock slew | 60 ps at TT | registers: lane 33.0 ps, top 32.6 ps; every tree pin: 74.3 ps at one FIFO macro's `wclk`, **missed** | the same | R23, sign-off and `make clock-report-grades` |
-| SLVT share | at most 35% at each level and overall | lane 11.3%, top 4.0%, overall 9.7% | the same | R23, `make check-cells` |
-| utilization at placement | lane 58%, top 52% | 57.4%, 52.9% | the same | R23, `make check-floorplan-visor_*` |
-| outline | lane at most 6,897 um2, top at most 52,218 um2 | 6,896.7 um2 and 52,217.6 um2, as frozen | the same | R23 |
-| plain channels between lanes | at most 12 um | 2.19 um | the same | R23, `make check-routed` |
-| routing layers | lane M6, top M7 | lane M6, top M7 | the same | R23 |
-| power, search state (goal) | at most 164.30 mW, 3% over R20 | lane 15.94 mW, block 158.23 mW | 163.0 mW with the grade's macro power on 1,000 MHz activity, 173.8 mW scaled (not signed off) | R23 |
-| power, locked state (goal) | at most 163.70 mW, 3% over R20; release 1.3's 142.42 mW open | lane 4.78 mW, block 159.27 mW (release 1.3's goal **missed, open**) | 164.1 mW and 175.0 mW scaled (not signed off) | R23 |
-| static IR drop | lane 1.0%, top 2.0%, macros at 4 and 2 mW (4.4 and 2.2 mW) | searching: lane 0.350%, top 1.577%; locked: lane 0.338%, top 1.446% | not measured, **open** (no workload at 909 ps) | R23 |
-| scan | 20 chains, every chain returns its pattern | all 20 returned | the same | R23, `make scan-shift-top` |
-| mode switch, shortest mux output pulse | 450 ps (409 ps), relock within one full search | 488 ps at SS, 493 ps at TT, 492 ps at FF (locked bench, seeds 1 to 3); 487 ps at SS and 491 ps at FF over 32 phases each way; relock 5.04 us against 82.26 us | 442 ps at SS and 446 ps at FF over 32 phases each way | R23, `make mode-switch`, `make mode-switch-sweep-grades` |
-| control outputs after reset | never unknown | 0 unknown | the same | R23, `make fourstate` |
-| coverage | 90% of lines and branches | lane 100%, 100%; top 98.4%, 97.7% | the same | R23 |
-| mutants | 85%, control 70% | lane 93.3%, 100%; top 96.7%, 90.0% | the same | R23 |
-| Liberty views against flat timing | within the margin | no arc missing, at most +48.3 ps at the top and +27.8 ps at the lane against 80 ps | the same against 75.5 ps | R23, `make check-views-grades` |
-| hold cells and repair buffers at the top | not to push placement past 52% | 5,290 hold cells, 7,373 rebuffers (R20: 4,345 hold cells) | the same | R23, `make cell-areas-visor_fsi` |
+| setup, lane | 0 at SS, all modes | +78.0 ps func_a, +232.3 ps func_b and shift | +26.5 ps func_a, +230.6 ps func_b, +232.3 ps shift | R25 |
+| hold, lane | 0 at FF | +11.4 ps | +11.4 ps | R25 |
+| setup, top | 0 at SS, all modes | +128.8 ps func_a, +154.2 ps func_b, +282.2 ps shift | +37.8 ps func_a, +84.2 ps func_b, +213.4 ps shift | R25 |
+| hold, top | 0 at FF | +15.3 ps func_a and func_b, +12.8 ps shift | the same | R25 |
+| setup, flat through both levels | 0 at SS | +117.5 ps func_a, +174.2 ps func_b, +240.7 ps shift | +26.5 ps func_a, +83.2 ps func_b, +213.4 ps shift | R25, `make flat-timing-grades` |
+| hold, flat through both levels | 0 at FF | +11.4 ps | +11.4 ps | R25, `make flat-timing-grades` |
+| front-end input delay | 400 ps (364 ps) in A, 530 ps (482 ps) in B | in the constraints, met | in the constraints, met | R25 |
+| FEC output delay | 500 ps (455 ps) | in the constraints, met | in the constraints, met | R25 |
+| clock insertion through both levels | at most 600 ps at SS | LCLKA 409.7 ps, LCLKB 418.1 ps, FCLK 311.2 ps | the same | R25, `make flat-timing-grades` |
+| clock skew through both levels | at most 100 ps at SS | LCLKA 86.7 ps, LCLKB 84.6 ps, FCLK 48.9 ps | the same | R25, `make flat-timing-grades` |
+| clock slew | 60 ps at TT | registers: lane 33.0 ps, top 27.3 ps; every tree pin: at most 57.8 ps | the same | R25, sign-off and `make clock-report-grades` |
+| SLVT share | at most 35% at each level and overall | lane 11.3%, top 4.6%, overall 9.9% | the same | R25, `make check-cells` |
+| utilization at placement | lane 58%, top 52% | 57.4%, 52.9% | the same | R25, `make check-floorplan-visor_*` |
+| outline | lane at most 6,897 um2, top at most 52,218 um2 | 6,896.7 um2 and 52,217.6 um2, as frozen | the same | R25 |
+| plain channels between lanes | at most 12 um | 2.19 um | the same | R25, `make check-routed` |
+| routing layers | lane M6, top M7 | lane M6, top M7 | the same | R25 |
+| power, search state | goal at 1,000 MHz: at most 164.30 mW, 3% over R20 | lane 15.94 mW, block 158.27 mW | lane 17.51 mW, block 173.76 mW | R25 |
+| power, locked state | goal at 1,000 MHz: at most 163.70 mW, 3% over R20; release 1.3's 142.42 mW open | lane 4.78 mW, block 159.11 mW (release 1.3's goal **missed, open**) | lane 5.25 mW, block 174.67 mW | R25 |
+| static IR drop, worse rail | lane 1.0%, top 2.0%, macros at 4 and 2 mW (4.4 and 2.2 mW) | searching: lane 0.350%, top 1.577%; locked: lane 0.338%, top 1.523% | searching: lane 0.385%, top 1.732%; locked: lane 0.372%, top 1.673% | R25 |
+| scan | 20 chains, every chain returns its pattern | all 20 returned | the same | R25, `make scan-shift-top` |
+| mode switch, shortest mux output pulse | 450 ps (409 ps), relock within one full search | 487 ps at SS, 492 ps at TT, 492 ps at FF (locked bench, seeds 1 to 3); 486 ps at SS and 491 ps at FF over 32 phases each way; relock 5.04 us against 82.26 us | 441 ps at SS and 446 ps at FF over 32 phases each way | R25, `make mode-switch`, `make mode-switch-sweep-grades` |
+| control outputs after reset | never unknown | 0 unknown | the same | R25, `make fourstate` |
+| coverage | 90% of lines and branches | lane 100%, 100%; top 98.4%, 97.8% | the same, on the grade's bench | R25 |
+| mutants | 85%, control 70% | lane 90.0%, 100%; top 96.7%, 90.0% | the same, on the grade's bench | R25 |
+| Liberty views against flat timing | within the margin | no arc missing, at most +49.5 ps at the top and +27.8 ps at the lane | the same | R25, `make check-views-grades` |
+| hold cells and repair buffers at the top | not to push placement past 52% | 5,411 hold cells, 6,913 rebuffers (R20: 4,345 hold cells) | the same | R25, `make cell-areas-visor_fsi` |
 
 Each own check named in the last column is seen to fail on a bad input by its
 `-case` target, at both grades where it takes one (`make flat-timing-case-grades`,
@@ -85,56 +83,47 @@ Each own check named in the last column is seen to fail on a bad input by its
 `timing-model-derate-case-grades`, `check-cells-case`, `check-routed-case`,
 `mode-switch-case`, `mode-switch-sweep-case`, `scan-shift-top-case`,
 `check-floorplan-case`, `timing-view-case`, `formal-case`,
-`proof-report-case`, `power-breakdown-case`).
+`proof-report-case`, `power-breakdown-case`, `grade-bench-case`,
+`line-reset-test-case`).
 
 ## Open items and known limitations
 
-- **The 1,100 MHz grade's power and drop are not signed off**
-  (`signoff/pending`). Sign-off takes power on the workload with LCLKA at the
-  constraints' 909 ps and refuses the bench's 1,000 ps. The locked testbench
-  takes only LCLKA's period as a plusarg and keeps FCLK at 998 ps, so with
-  LCLKA at 909 ps its FIFOs fill and the workload fails. Both 1,100 MHz runs
-  therefore end SIGNOFF OPEN on power and drop, and the top's on its levels
-  check, which reads the lane's open run. Computed from the 1,000 MHz runs,
-  the block takes 163.0 mW searching and 164.1 mW locked with the grade's
-  macro power on 1,000 MHz activity, and 173.8 mW and 175.0 mW scaled to
-  1,100 MHz; the drop scaled alike stays under its limits (R23). The
-  gate-level runs of the testbench, in sign-off and in the own checks, run
-  the netlists at 1,000 MHz only.
-- **One FIFO macro's write clock pin misses the clock slew limit**
-  (`signoff/pending`): 74.3 ps at TT against 60 ps at
-  `u_channel3.u_fifo.u_regfile_low.u_macro/wclk`, at both grades. Its leaf
-  buffer stands west of the macro and drives 83 um of wire into the pair's
-  inner channel. Sign-off's clocks check, which judges the register clock
-  pins, passes (32.6 ps). The pin is also the latest of the line clock's
-  macro pins (415 ps at SS), so a buffer in front of it would cost skew; the
-  fix is to place its driver at the end of the channel or to route the net
-  on the upper layers.
 - **The locked-state power goal of release 1.3 is missed** (`signoff/pending`):
-  159.27 mW in R23 (158.93 mW in R20) against at most 142.42 mW, 10% below
+  159.11 mW in R25 (158.93 mW in R20) against at most 142.42 mW, 10% below
   R18's 158.24 mW. In the locked state every lookahead macro is written or
   read in every cycle and each FIFO port is used for 496 of every 512 words,
   so the gates save little there. The limits' 48 mW for the macros, the
-  memories' 67.1 mW of Liberty power and the lanes' 19.1 mW leave 25.1 mW to
+  memories' 67.1 mW of Liberty power and the lanes' 19.1 mW leave 24.9 mW to
   the top's own logic, which would have to fall by two thirds. The three attempts
   of R19 each came within 0.7 mW of the baseline. The 1,000 MHz grade's own
-  goals, at most 3% over release 1.3 in each state, are met (158.23 mW and
-  159.27 mW).
+  goals, at most 3% over release 1.3 in each state, are met (158.27 mW and
+  159.11 mW).
+- The 1,100 MHz grade's bench is the locked testbench with three clock
+  constants changed, so its checks are those of the locked bench at the
+  grade's clocks. The lock delay that the bench's scoreboard allows counts
+  FCLK edges as 1 ns, which is looser at 909 ps. Sign-off's gate-level runs
+  exercise the netlists at each grade's clocks, the locked bench at
+  1,000 MHz and the grade's bench at 1,100 MHz. The locked mode-switch bench
+  (`make mode-switch`) runs at 1,000 MHz only; the phase sweep runs at both
+  grades.
+- The design's assertions are checked in the simulator's runs of the bench
+  (`make sim`, `make fourstate`), not in sign-off's bench runs, which are
+  built without assertions.
 - The FIFO macros' write clocks stay ungated. With gates there, the eight
   gates in the north-east corner set the line clock's tree latency and its
   skew through both levels came out at 102.5 ps (R19). They drew 21.5 mW of
   the baseline's search state.
-- The locked run (`make signoff-locked`) takes the top's power, drop and goals
-  alone, so the limits' goals on throughput and die area, which the top's
-  whole run judges, show there as not measured; they stand under the same
-  open row.
+- The locked runs (`make signoff-locked`) take the top's power and drop
+  alone, with its goals at 1,000 MHz, so the limits' goals on throughput and
+  die area, which the top's whole runs judge, show there as not measured;
+  at 1,000 MHz they stand under the same open row.
 - A mutant that drops the `set_valid` term of the deframer's read request
   skips one read when settings reach an idle deframer, and no bench run can
   catch it. `make formal` proves (`read_request`) that every word that it
   passes to the FIFO was still read, provided that settings never arrive in
   the cycle that reads their start word. The RTL's decision latency (10 to 17
   cycles) keeps them at least 49 reads ahead, and the deframer's assertion
-  `settings_before_start` checks it in every bench run. Settings right at the
+  `settings_before_start` checks it in every run of `make sim`. Settings right at the
   specification's deadline would need the term, so it stays, and the mutant
   checks still count the mutant as a survivor if they draw it.
 - The proof `swap_lane` reached its 15-minute limit once in release 1.4's
@@ -142,12 +131,14 @@ Each own check named in the last column is seen to fail on a bad input by its
   model. Its solver sets slow properties aside by time, so its run time varies
   with the machine's load, and `make formal` can fail on it
   (`runs/mutant_proofs.rst`).
-- In R24's release draw, which counts the lane's design bench alone, a new
-  survivor stands beside R21's six: the lane's mux reset synchronizer
-  (`u_clock_mux.u_rst_a.stage`) never reset. The RTL's assertions changed
-  since R21 to wait for their resets, and no bench test catches the mutant
-  yet. The lane keeps its bars (86.7% and 85.0%).
-- The same five mutants survive the sign-off draws of R20 and R23. In the lane the buffered
+- The lane's mutant "`u_clock_mux.u_rst_a.stage` is never reset" survives
+  the design bench: while LCLKA runs no port shows it. The line reset test
+  (`tests/line_reset`, `make line-reset-test`) stops LCLKA in test mode,
+  resets the line and switches to LCLKB, and fails on the mutant. It runs
+  as an extra bench of the lane, so sign-off's draw catches the mutant (28 of
+  30 in a run of the lane's bench and mutant checks, R25), but a release
+  counts the design bench alone, where it stays a survivor (R24, R26).
+- The same five mutants survive the sign-off draws of R20, R23 and R25. In the lane the buffered
   check report's send condition held at 0 and slot 6's `last_slot` load
   value, at the top the FIFO read gate's enable held high at the macro, and
   the control mutants of the lane's `best_swap` condition and a lag slot's
@@ -206,13 +197,16 @@ test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the proof of the lane's report link, the bench, design and lock checks
-with coverage and mutants at both levels, the lane through global placement at
+It runs the proof of the lane's report link, the line reset test and its
+failing case, the bench, design and lock checks with coverage and mutants at
+both levels, the 1,100 MHz grade's bench (`make bench-grade`, which also checks
+that its files are what `scripts/grade_bench.py` writes), the lane through
+global placement at
 the 1,100 MHz constraints and its equivalence proof, the lane through routing to
 its timing views, the early sign-off of both levels at both grades and the
-floorplan check, with the top's bench beside them. It took 20 minutes on this
-15-core machine at commit `47755c5`, with an empty HOME and build folder and
-release 1.4's sign-off runs beside it. The top's bench step, with its mutants
+floorplan check, with the top's bench beside them. It took 18 minutes on this
+15-core machine at commit `2031ec3`, with an empty HOME and build folder and
+release 1.4's release run beside it. The top's bench step, with its mutants
 and the overlap tests' extra bench, takes most of it.
 
 The constraints take the speed grade from `VISOR_GRADE` (1000 or 1100), which
@@ -222,7 +216,7 @@ a clean checkout with the hand-off views, runs the sign-off command on the lane
 and the top at 1,000 MHz (`signoff/visor_lane.toml`, `visor_fsi.toml`) and at
 1,100 MHz (`visor_lane_1100.toml`, `visor_fsi_1100.toml`), then the
 locked-state runs (`make signoff-locked`: the lane's whole run and the top's
-power, drop and goals in the workload's locked window), then the project's own
+power and drop in the workload's locked window, at both grades), then the project's own
 checks, each of which reports its own verdict. The timing checks run at both
 grades (`make flat-timing-grades`, `clock-report-grades`,
 `check-views-grades`, `timing-model-derate-grades`, `mode-switch-sweep-grades`;
@@ -238,7 +232,11 @@ and Liberty per corner), `make sim` runs the bench in the simulator, `make
 fourstate` the four-state reset check and `make formal` the equivalence proofs
 of the mutants that no test can catch.
 
-Release 1.3 is rebuilt from its own commit with
+Release 1.4 is rebuilt, as R25 and R26 ran, with
+
+    make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 PNR_THREADS=8 SYNTH_THREADS=8 && make release SIGNOFF_CORES=8
+
+and release 1.3 from its own commit with
 
     git checkout 9308f08 && make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 PNR_THREADS=8 && make release
 
@@ -255,6 +253,9 @@ The history of the releases is in the integration notes
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the block and lane testbenches, macro and cell models, scan shift, mode switch and four-state benches |
 | `tests/mode_sweep/` | the mode-switch phase sweep bench |
+| `tests/line_reset/` | the line reset bench with LCLKA stopped |
+| `tests/grade_1100/` | the 1,100 MHz grade's bench, written by `scripts/grade_bench.py` |
+| `designs/` | the lane's design file, and both levels' 1,100 MHz design files, which `scripts/grade_bench.py` writes |
 | `model/` | the reference model and the search coverage proof |
 | `formal/` | formal proofs: surviving mutants and the lane schedule's entry order |
 | `constraints/` | SDC for each level and mode |
