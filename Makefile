@@ -139,30 +139,38 @@ bench-lane:
 bench-top:
 	signoff run $(config_visor_fsi) --only $(BENCH_CHECKS) --out build/signoff/visor_fsi.bench -j $(SIGNOFF_CORES)
 
-# The 1,100 MHz grade's bench: the locked bench with LCLKB's and FCLK's periods scaled to the grade, and
+# The 1,100 MHz grade's bench: the locked bench and classes with FCLK and LCLKB scaled to the grade, and
 # the grade's design files, all written by scripts/grade_bench.py. The check fails when a committed file
-# differs from what the script writes, and the case edits the locked bench's FCLK to see it fail.
+# differs from what the script writes, or gives the grade's bench the locked lock delay.
 bench-grade: grade-bench-case
 	python3 scripts/grade_bench.py --check
 	signoff run signoff/visor_fsi_1100.toml --only lock,design,bench --out build/signoff/visor_fsi_1100.bench -j $(SIGNOFF_CORES)
 
+# Each case edits a copy of the script's inputs and outputs, and the script or its check must fail on it
+# with the message given: $(1) the case, $(2) the edit, $(3) the script's option, $(4) the message.
+grade_case_folder := build/grade_bench_case
+grade_case_files := tb/visor_fsi_tb.sv tb/visor_tb_pkg.sv design.json designs tests/grade_1100 \
+  signoff/visor_fsi_1100.toml signoff/visor_fsi_1100-locked.toml
+
+define grade_bench_case
+	@rm -rf $(grade_case_folder)/$(1) && mkdir -p $(grade_case_folder)/$(1)
+	@cp -r --parents $(grade_case_files) $(grade_case_folder)/$(1)/
+	@cd $(grade_case_folder)/$(1) && $(2)
+	@if (cd $(grade_case_folder)/$(1) && python3 $(abspath scripts/grade_bench.py) $(3)) > $(grade_case_folder)/$(1).log 2>&1; then \
+	  echo "grade-bench-case: the script passed the case $(1)"; exit 1; \
+	elif ! grep -h "$(4)" $(grade_case_folder)/$(1).log; then \
+	  echo "grade-bench-case: the case $(1) failed without naming its fault"; tail -n 2 $(grade_case_folder)/$(1).log; exit 1; \
+	fi
+endef
+
 grade-bench-case:
-	@rm -rf build/grade_bench_case && mkdir -p build/grade_bench_case/tb build/grade_bench_case/designs
-	@sed 's/FCLK_HALF = 0.499;/FCLK_HALF = 0.500;/' tb/visor_fsi_tb.sv > build/grade_bench_case/tb/visor_fsi_tb.sv
-	@cp design.json build/grade_bench_case/ && cp designs/visor_lane.json build/grade_bench_case/designs/
-	@if (cd build/grade_bench_case && python3 $(abspath scripts/grade_bench.py)) > build/grade_bench_case/edited.log 2>&1; then \
-	  echo "grade-bench-case: the script took a locked bench with FCLK edited"; exit 1; \
-	fi
-	@grep -h "FAIL 'localparam real FCLK_HALF = 0.499;' found 0 times" build/grade_bench_case/edited.log
-	@cp tests/grade_1100/visor_fsi_tb.sv build/grade_bench_case/committed.sv && echo "// edited" >> build/grade_bench_case/committed.sv
-	@mkdir -p build/grade_bench_case/stale/tb build/grade_bench_case/stale/tests/grade_1100 build/grade_bench_case/stale/designs
-	@cp tb/visor_fsi_tb.sv build/grade_bench_case/stale/tb/ && cp design.json build/grade_bench_case/stale/
-	@cp designs/*.json build/grade_bench_case/stale/designs/ && cp build/grade_bench_case/committed.sv build/grade_bench_case/stale/tests/grade_1100/visor_fsi_tb.sv
-	@if (cd build/grade_bench_case/stale && python3 $(abspath scripts/grade_bench.py) --check) > build/grade_bench_case/stale.log 2>&1; then \
-	  echo "grade-bench-case: --check passed an edited grade bench"; exit 1; \
-	fi
-	@grep -h "FAIL tests/grade_1100/visor_fsi_tb.sv differs" build/grade_bench_case/stale.log
-	@echo "grade-bench-case: both edits fail"
+	$(call grade_bench_case,locked_fclk,sed -i 's/FCLK_HALF = 0.499;/FCLK_HALF = 0.500;/' tb/visor_fsi_tb.sv,,FAIL 'localparam real FCLK_HALF = 0.499;' found 0 times)
+	$(call grade_bench_case,locked_lock_delay,sed -i 's/LOCK_FCLK_EDGES + 1.0;/LOCK_FCLK_EDGES + 2.0;/' tb/visor_tb_pkg.sv,,FAIL the lock delay .* found 0 times)
+	$(call grade_bench_case,edited_bench,echo "// edited" >> tests/grade_1100/visor_fsi_tb.sv,--check,FAIL tests/grade_1100/visor_fsi_tb.sv differs)
+	$(call grade_bench_case,old_lock_delay,cp tb/visor_tb_pkg.sv tests/grade_1100/visor_tb_pkg.sv,--check,FAIL tests/grade_1100/visor_tb_pkg.sv counts FCLK edges as 1 ns)
+	$(call grade_bench_case,design_locked_classes,sed -i 's|tests/grade_1100/visor_tb_pkg.sv|tb/visor_tb_pkg.sv|' designs/visor_fsi_1100.json,--check,FAIL designs/visor_fsi_1100.json compiles tb/visor_tb_pkg.sv)
+	$(call grade_bench_case,config_locked_classes,sed -i 's|^bench_package = .*|bench_package = "tb/visor_tb_pkg.sv"|' signoff/visor_fsi_1100-locked.toml,--check,FAIL signoff/visor_fsi_1100-locked.toml gives its extra benches tb/visor_tb_pkg.sv)
+	@echo "grade-bench-case: all six cases fail"
 
 # the bench in the simulator, every run
 sim:

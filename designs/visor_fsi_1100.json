@@ -69,7 +69,7 @@
   "bench": {
     "top": "visor_fsi_tb",
     "files": [
-      "tb/visor_tb_pkg.sv",
+      "tests/grade_1100/visor_tb_pkg.sv",
       "tests/grade_1100/visor_fsi_tb.sv"
     ],
     "inc": [],

@@ -65,7 +65,7 @@
       "rtl/visor_deframer.sv",
       "rtl/visor_channel.sv",
       "rtl/visor_fsi.sv",
-      "tb/visor_tb_pkg.sv",
+      "tests/grade_1100/visor_tb_pkg.sv",
       "tests/grade_1100/visor_fsi_tb.sv"
     ],
     "inc": [],

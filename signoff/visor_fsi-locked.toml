@@ -5,6 +5,7 @@ include = ["signoff/visor_fsi.limits.toml", "signoff/visor_fsi.common.toml"]
 grade = "1000"
 design = "design.json"
 bench = "tb/visor_fsi_tb.sv"
+bench_package = "tb/visor_tb_pkg.sv"
 layout = "build/visor_fsi/6_final"
 # This run takes the power in the locked state from the workload's locked window, with each lane counted at
 # the power of the lane's whole locked run. Every other check is the same as in visor_fsi.toml, and make

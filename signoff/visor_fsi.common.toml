@@ -64,10 +64,10 @@ modes = ["shift"]
 output_ns = [0.0, 2.5]
 
 # The overlap tests at three more seeds, beside the bench's runs at seeds 1 and 2, since the bench
-# takes twelve runs at most, on the grade's bench (bench in [vars])
+# takes twelve runs at most, on the grade's bench and classes (bench and bench_package in [vars])
 [[extra_bench]]
 top = "visor_fsi_tb"
-files = ["tb/visor_tb_pkg.sv", "$bench"]
+files = ["$bench_package", "$bench"]
 plusargs = ["+test=cross_ids,cross_pairs +seed=3", "+test=cross_ids,cross_pairs +seed=4", "+test=cross_ids,cross_pairs +seed=5"]
 
 # macros

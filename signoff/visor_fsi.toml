@@ -6,6 +6,7 @@ include = ["signoff/visor_fsi.limits.toml", "signoff/visor_fsi.common.toml"]
 grade = "1000"
 design = "design.json"
 bench = "tb/visor_fsi_tb.sv"
+bench_package = "tb/visor_tb_pkg.sv"
 layout = "build/visor_fsi/6_final"
 # The power window is the search state, the worse one. visor_fsi-locked.toml takes the locked state. A lane
 # run of selected checks (--only) gives the top no lane power, and each lane then counts with its Liberty

@@ -7,6 +7,7 @@ include = ["signoff/visor_fsi_1100.limits.toml", "signoff/visor_fsi.common.toml"
 grade = "1100"
 design = "designs/visor_fsi_1100.json"
 bench = "tests/grade_1100/visor_fsi_tb.sv"
+bench_package = "tests/grade_1100/visor_tb_pkg.sv"
 layout = "build/visor_fsi/6_final"
 power_from = "locked_start_ns"
 power_to = "locked_end_ns"

@@ -1,6 +1,7 @@
 # visor_lane at the 1,100 MHz grade, power in the search state, on the same layout as the 1,000 MHz grade.
-# The grade's design file names the grade's bench (tests/grade_1100, written by scripts/grade_bench.py from
-# the locked bench), whose clocks run at the grade's periods, so the power rests on 1,100 MHz activity.
+# The grade's design file names the grade's bench and classes (tests/grade_1100, written by
+# scripts/grade_bench.py from the locked ones). Their clocks run at the grade's periods, so the power rests
+# on 1,100 MHz activity, and their lock delay counts each FCLK edge at the grade's period.
 include = ["signoff/visor_lane_1100.limits.toml", "signoff/visor_lane.common.toml"]
 
 [vars]
