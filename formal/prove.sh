@@ -6,6 +6,7 @@ set -uo pipefail
 out=build/formal
 limit=${FORMAL_LIMIT_S:-900}
 mode=${1:-prove}
+only=${2:-}
 mkdir -p "$out"
 
 # job, mutant that mutate.py writes, top parameter of the bad case
@@ -21,8 +22,15 @@ jobs=(
 )
 
 failed=0
+ran=0
 for entry in "${jobs[@]}"; do
   read -r job mutant bad <<< "$entry"
+
+  # run one job alone when one is named
+  if [ -n "$only" ] && [ "$job" != "$only" ]; then
+    continue
+  fi
+  ran=$((ran + 1))
 
   # write the mutant copy
   if [ "$mutant" != "-" ]; then
@@ -54,8 +62,12 @@ for entry in "${jobs[@]}"; do
   fi
 done
 
-if [ $failed -gt 0 ]; then
-  echo "proofs: $failed of ${#jobs[@]} did not end as expected ($mode)"
+if [ $ran -eq 0 ]; then
+  echo "proofs: no job named '$only'"
   exit 1
 fi
-echo "proofs: all ${#jobs[@]} ended as expected ($mode)"
+if [ $failed -gt 0 ]; then
+  echo "proofs: $failed of $ran did not end as expected ($mode)"
+  exit 1
+fi
+echo "proofs: all $ran ended as expected ($mode)"
