@@ -674,6 +674,6 @@ Known limitations
   below the baseline (142.4 mW), because the memories are accessed in nearly
   every cycle in that state (Power and supply).
 - The 1,100 MHz grade's power, drop and gate-level runs use the locked
-  testbench with its LCLKB and FCLK scaled to the grade. Its scoreboard counts
-  FCLK edges as 1 ns in the lock delay that it allows, which is looser at
-  909 ps.
+  testbench with its LCLKB and FCLK scaled to the grade, and with the lock
+  delay that its scoreboard allows counting each FCLK edge as 0.909 ns instead
+  of 1 ns.

@@ -169,6 +169,10 @@ Records:
   values before and after the design's assertions were made to wait for their
   resets, with the unchanged netlists and the bench checks after the change.
   No layout was built.
+- ``grade_bench_lock_delay.rst``: the 1,100 MHz grade's bench classes with
+  the lock delay's FCLK edges scaled to the grade (44.541 ns in mode A, from
+  44.996 ns), the generator's failing cases and the grade's bench, design and
+  coverage checks on the RTL. No layout was built.
 
 RTL freeze
 ----------

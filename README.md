@@ -99,13 +99,19 @@ Each own check named in the last column is seen to fail on a bad input by its
   goals, at most 3% over release 1.3 in each state, are met (158.27 mW and
   159.11 mW).
 - The 1,100 MHz grade's bench is the locked testbench with three clock
-  constants changed, so its checks are those of the locked bench at the
-  grade's clocks. The lock delay that the bench's scoreboard allows counts
-  FCLK edges as 1 ns, which is looser at 909 ps. Sign-off's gate-level runs
+  constants changed, and its classes with the lock delay's FCLK edges at
+  0.909 ns instead of 1 ns, so its checks are those of the locked bench at the
+  grade's clocks (`runs/grade_bench_lock_delay.rst`). Sign-off's gate-level runs
   exercise the netlists at each grade's clocks, the locked bench at
   1,000 MHz and the grade's bench at 1,100 MHz. The locked mode-switch bench
   (`make mode-switch`) runs at 1,000 MHz only; the phase sweep runs at both
   grades.
+- In the simulator of `make sim`, the grade's run
+  `+test=resets,check_clear,fifo_resets` fails: after a line and FCLK reset in
+  the first synchronizer stage cycle, lane 0 does not lock within the 3,084
+  cycles that the bench allows. Sign-off's runs of the same bench pass, all twelve runs pass in that
+  simulator at 1,000 MHz, and the cause is not known. No make target runs the
+  grade's bench in that simulator.
 - The design's assertions are checked in the simulator's runs of the bench
   (`make sim`, `make fourstate`), not in sign-off's bench runs, which are
   built without assertions.
@@ -254,7 +260,7 @@ The history of the releases is in the integration notes
 | `tb/` | the block and lane testbenches, macro and cell models, scan shift, mode switch and four-state benches |
 | `tests/mode_sweep/` | the mode-switch phase sweep bench |
 | `tests/line_reset/` | the line reset bench with LCLKA stopped |
-| `tests/grade_1100/` | the 1,100 MHz grade's bench, written by `scripts/grade_bench.py` |
+| `tests/grade_1100/` | the 1,100 MHz grade's bench and its classes, written by `scripts/grade_bench.py` |
 | `designs/` | the lane's design file, and both levels' 1,100 MHz design files, which `scripts/grade_bench.py` writes |
 | `model/` | the reference model and the search coverage proof |
 | `formal/` | formal proofs: surviving mutants and the lane schedule's entry order |
