@@ -173,6 +173,9 @@ Records:
   the lock delay's FCLK edges scaled to the grade (44.541 ns in mode A, from
   44.996 ns), the generator's failing cases and the grade's bench, design and
   coverage checks on the RTL. No layout was built.
+- ``formal_swap_lane_times.rst``: the ``swap_lane`` proof by signal
+  correspondence before PDR, five runs under load at 3.76 to 4.62 s each
+  (213 s with PDR alone), and its bad case.
 
 RTL freeze
 ----------

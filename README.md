@@ -132,11 +132,6 @@ Each own check named in the last column is seen to fail on a bad input by its
   `settings_before_start` checks it in every run of `make sim`. Settings right at the
   specification's deadline would need the term, so it stays, and the mutant
   checks still count the mutant as a survivor if they draw it.
-- The proof `swap_lane` reached its 15-minute limit once in release 1.4's
-  runs of `make formal` and passed in 107 s and 291 s in others, on the same
-  model. Its solver sets slow properties aside by time, so its run time varies
-  with the machine's load, and `make formal` can fail on it
-  (`runs/mutant_proofs.rst`).
 - The lane's mutant "`u_clock_mux.u_rst_a.stage` is never reset" survives
   the design bench: while LCLKA runs no port shows it. The line reset test
   (`tests/line_reset`, `make line-reset-test`) stops LCLKA in test mode,
