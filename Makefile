@@ -547,6 +547,11 @@ check-routed-case: $(routed_def_visor_lane) scripts/check_floorplan.tcl tests/ca
 	fi
 	grep "signal nets above M5" build/targets/check_routed_case.log
 
+# Control cells of each level by spare kind, from its synthesized netlist
+.PHONY: spare-mix
+spare-mix: scripts/spare_mix.py scripts/spare_targets.txt
+	python3 scripts/spare_mix.py build --out doc/spare_mix.rst
+
 # Mode switch on the routed netlists of both levels, with the parasitics from sign-off, at every corner, with
 # three seeds at SS and FF. The runs go side by side, each in a folder of its own.
 MODE_SWITCH_TOP ?= $(LAYOUT_TOP).v
