@@ -547,6 +547,42 @@ check-routed-case: $(routed_def_visor_lane) scripts/check_floorplan.tcl tests/ca
 	fi
 	grep "signal nets above M5" build/targets/check_routed_case.log
 
+# Spare cells of each level on one stage's layout, the final one unless SPARE_STAGE names another
+# (make check-spares-visor_lane SPARE_STAGE=3_place). The placed layouts are those of build/LEVEL.
+SPARE_STAGE ?= 6_final
+spare_layout = $(if $(filter 6_final,$(SPARE_STAGE)),$(layout_folder_$(1)),build/$(1))/$(SPARE_STAGE).odb
+
+.PHONY: check-spares check-spares-case
+check-spares:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory check-spares-$$level || failed=1; \
+	done; \
+	exit $$failed
+
+define spares_rule
+.PHONY: check-spares-$(1) check-spares-placed-$(1)
+check-spares-$(1): scripts/check_spares.tcl scripts/spare_targets.txt
+	@mkdir -p build/spares
+	@LEVEL=$(1) LAYOUT_DB=$$(call spare_layout,$(1)) $$(PNR) scripts/check_spares.tcl > build/spares/$(1)_$$(SPARE_STAGE).log 2>&1; \
+	  status=$$$$?; grep "^check_spares: \(PASS\|FAIL\|unit\|spares\|$(1)\)\|^CHECK SPARES\|^Error" build/spares/$(1)_$$(SPARE_STAGE).log; \
+	  [ $$$$status -eq 0 ]
+
+check-spares-placed-$(1):
+	@$$(MAKE) --no-print-directory check-spares-$(1) SPARE_STAGE=3_place
+endef
+$(foreach level,$(LEVELS),$(eval $(call spares_rule,$(level))))
+
+# The check must fail on copies of each level's layout with a cluster removed, a kind missing, a cell moved
+# away, a spare output on a net, an input open, a flop clock on the tree or no spare at all, on targets with
+# a unit that has no register, a minimum over the count or a line that it cannot read, and with no layout.
+check-spares-case: scripts/check_spares.tcl scripts/check_spares_case.sh scripts/spare_targets.txt tests/cases/spare_edit.tcl
+	@PNR="$(PNR)" bash scripts/check_spares_case.sh visor_lane $(call spare_layout,visor_lane) build/spares/case/visor_lane; \
+	  lane=$$?; \
+	  PNR="$(PNR)" bash scripts/check_spares_case.sh visor_fsi $(call spare_layout,visor_fsi) build/spares/case/visor_fsi; \
+	  top=$$?; \
+	  [ $$lane -eq 0 ] && [ $$top -eq 0 ]
+
 # Control cells of each level by spare kind, from its synthesized netlist
 .PHONY: spare-mix
 spare-mix: scripts/spare_mix.py scripts/spare_targets.txt
