@@ -73,7 +73,8 @@ endef
 
 help:
 	@echo "targets: synth LEVEL=visor_lane|visor_fsi, synth-lane, synth-top, place-lane, check-placed, equiv-lane,"
-	@echo "         early, bench, sim, fourstate, proof-report, formal, formal-case, test, signoff, views, versions, clean"
+	@echo "         early, bench, sim, fourstate, proof-report, formal, formal-case, check-spares, spare-mix,"
+	@echo "         test, signoff, views, versions, clean"
 
 # synthesis
 synth: build/$(LEVEL)/1_synth.v
@@ -439,8 +440,8 @@ test:
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 # The own checks run one after another and each gives its verdict, so that one miss hides no other.
 OWN_CHECKS := views fourstate proof-report formal check-floorplan-visor_lane check-floorplan-visor_fsi check-cells \
-  check-routed clock-report-grades scan-shift scan-shift-top flat-timing-grades mode-switch mode-switch-sweep-grades \
-  check-views-grades timing-model-derate-grades power-breakdown power-breakdown-case
+  check-routed check-spares check-spares-case clock-report-grades scan-shift scan-shift-top flat-timing-grades \
+  mode-switch mode-switch-sweep-grades check-views-grades timing-model-derate-grades power-breakdown power-breakdown-case
 
 signoff:
 	$(call need,$(call final_def,visor_lane))
