@@ -56,7 +56,8 @@ views_of = $(addprefix $(layout_folder_$(1))/views/$(1),.gds .lef .v _SS.spef _T
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 # steps of the continuous-integration run, in order, and the top's bench beside them
-TEST_STEPS := proof-report proof-report-case line-reset-test line-reset-test-case bench-lane bench-grade synth-lane place-lane check-placed equiv-lane synth-top early-lane early-top check-floorplan
+TEST_STEPS := proof-report proof-report-case line-reset-test line-reset-test-case bench-lane bench-grade synth-lane place-lane check-placed \
+  check-spares-placed-visor_lane equiv-lane synth-top early-lane early-top check-floorplan
 TEST_SIDE_STEPS := bench-top
 
 # Stop with a plain message where no rule builds a stage yet, then build it.
