@@ -203,7 +203,8 @@ failing case, the bench, design and lock checks with coverage and mutants at
 both levels, the 1,100 MHz grade's bench (`make bench-grade`, which also checks
 that its files are what `scripts/grade_bench.py` writes), the lane through
 global placement at
-the 1,100 MHz constraints and its equivalence proof, the lane through routing to
+the 1,100 MHz constraints with the spare check of the placed lane and its
+equivalence proof, the lane through routing to
 its timing views, the early sign-off of both levels at both grades and the
 floorplan check, with the top's bench beside them. It took 18 minutes on this
 15-core machine at commit `2031ec3`, with an empty HOME and build folder and
@@ -232,6 +233,19 @@ the hand-off views (GDS, LEF, netlist, SDC per mode at the build's grade, SPEF
 and Liberty per corner), `make sim` runs the bench in the simulator, `make
 fourstate` the four-state reset check and `make formal` the equivalence proofs
 of the mutants that no test can catch.
+
+`make check-spares` holds the spare cells of each level's final layout to the
+targets in `scripts/spare_targets.txt`, and `make check-spares-visor_lane
+SPARE_STAGE=3_place` does so for another stage. It counts the spares by kind
+against the level's minimums and checks that every cluster holds every kind
+within the given span, that every spare input is on its own cluster's tie net
+(flop clocks included) and that no spare output drives another pin. It then
+traces the fan-in cones of the control units' registers and reports how many
+of their cells lie within the cover distance of a complete cluster, with the
+worst distance and its cell. `make check-spares-case` sees the check fail on
+edited copies of both layouts and targets. `make spare-mix` writes the control
+units' cells by spare kind, counted on the synthesized netlists, to
+`doc/spare_mix.rst`.
 
 Release 1.4 is rebuilt, as R25 and R26 ran, with
 
@@ -262,7 +276,7 @@ The history of the releases is in the integration notes
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the layout scripts, one per stage, and their make rules |
 | `tools/` | the tool layer: make variables, synthesis script, equivalence jobs |
-| `scripts/` | own checks (floorplan, cells, clocks, flat timing, scan shift, mode switch, power breakdown) |
+| `scripts/` | own checks (floorplan, cells, spares, clocks, flat timing, scan shift, mode switch, power breakdown) |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and records |
