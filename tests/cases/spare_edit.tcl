@@ -5,6 +5,18 @@ set block [ord::get_db_block]
 set edit $::env(EDIT)
 set cluster $::env(CLUSTER)
 
+# Release the spares and their nets, which the layout may hold as dont_touch.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # find one spare of the cluster or stop
 proc spare {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -88,6 +100,7 @@ if {$edit eq "remove_cluster"} {
   set done 0
   foreach net [$block getNets] {
     if {[regexp {^_[0-9]+_$} [$net getName]] && [llength [$net getITerms]] >= 2} {
+      $net setDoNotTouch 0
       $output disconnect
       $output connect $net
       puts "spare_edit: spare_${cluster}_nand2_0/Y now on net [$net getName]"
@@ -108,6 +121,7 @@ if {$edit eq "remove_cluster"} {
   foreach inst [$block getInsts] {
     set pin [$inst findITerm CLK]
     if {$pin ne "NULL" && [$pin getNet] ne "NULL" && ![string match spare_* [$inst getName]]} {
+      [$pin getNet] setDoNotTouch 0
       $clock disconnect
       $clock connect [$pin getNet]
       puts "spare_edit: spare_${cluster}_dff_0/CLK now on net [[$pin getNet] getName]"
