@@ -567,7 +567,7 @@ define spares_rule
 check-spares-$(1): scripts/check_spares.tcl scripts/spare_targets.txt
 	@mkdir -p build/spares
 	@LEVEL=$(1) LAYOUT_DB=$$(call spare_layout,$(1)) $$(PNR) scripts/check_spares.tcl > build/spares/$(1)_$$(SPARE_STAGE).log 2>&1; \
-	  status=$$$$?; grep "^check_spares: \(PASS\|FAIL\|unit\|spares\|$(1)\)\|^CHECK SPARES\|^Error" build/spares/$(1)_$$(SPARE_STAGE).log; \
+	  status=$$$$?; grep "^check_spares: \(PASS\|FAIL\|unit\|spares\|with\|$(1)\)\|^CHECK SPARES\|^Error" build/spares/$(1)_$$(SPARE_STAGE).log; \
 	  [ $$$$status -eq 0 ]
 
 check-spares-placed-$(1):

@@ -422,10 +422,20 @@ set uncovered {}
 foreach cluster $complete {
   set alone($cluster) 0
 }
+set any_worst -1
+set any_covered 0
 foreach inst $control {
   set box [$inst getBBox]
   set x [expr {[$box xCenter] / double($micron)}]
   set y [expr {[$box yCenter] / double($micron)}]
+  set any_nearest Inf
+  foreach cluster $clusters {
+    set any_nearest [expr {min($any_nearest, [box_distance $x $y $cluster_box($cluster)])}]
+  }
+  set any_worst [expr {max($any_worst, $any_nearest)}]
+  if {$any_nearest <= $cover_distance} {
+    incr any_covered
+  }
   set nearest Inf
   set near {}
   foreach cluster $complete {
@@ -448,6 +458,10 @@ foreach inst $control {
 }
 foreach cluster $complete {
   puts "check_spares: cluster $cluster alone covers $alone($cluster) control cells"
+}
+if {[llength $complete] < [llength $clusters]} {
+  puts [format "check_spares: with every cluster counted, complete or not, %d of %d control cells within %s um, worst %.2f um" \
+    $any_covered [llength $control] $cover_distance $any_worst]
 }
 set covered [expr {[llength $control] - [llength $uncovered]}]
 if {![llength $control]} {
