@@ -64,7 +64,7 @@ if [ -n "$cluster" ] && edit remove_cluster remove_cluster "$cluster"; then
 fi
 kind=$(awk -v level="$level" '$1 == "kind" && index(" " $0 " ", " " level " ") { last = $2 } END { print last }' "$targets")
 if KIND=$kind edit remove_kind remove_kind 0; then
-  expect remove_kind "$out/remove_kind.odb" "$targets" "cluster 0 lacks $kind"
+  expect remove_kind "$out/remove_kind.odb" "$targets" "cluster 0 lacks (.*, )?$kind(,|$)"
 fi
 if edit move_cell move_cell 0; then
   expect move_cell "$out/move_cell.odb" "$targets" "cluster 0 spans .* um, over"
