@@ -240,10 +240,8 @@ foreach cluster $clusters {
   puts [format "check_spares: cluster %s, %d cells in %.2f by %.2f um at (%.2f, %.2f)" $cluster \
     [llength $members($cluster)] $width $height $x_min $y_min]
 }
-if {[llength $clusters]} {
-  if {[llength $complete] == [llength $clusters]} {
-    puts "check_spares: PASS every kind in each of the [llength $clusters] clusters"
-  }
+if {[llength $clusters] && [llength $complete] == [llength $clusters]} {
+  puts "check_spares: PASS every kind in each of the [llength $clusters] clusters"
 }
 
 # inputs on the cluster's tie nets, outputs open, supplies connected
