@@ -63,6 +63,7 @@ R26   lane    1,100 MHz release,     +26.5 ps    0          +11.4 ps  0         
               SIGNOFF PASS
 R26   top     1,100 MHz release,     +37.8 ps    0          +12.8 ps  0          0          3,951
               SIGNOFF PASS
+R27   top     R25's layout, classes  see record  -          -         -          -          -
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -160,6 +161,9 @@ Records:
   mux reset mutant.
 - ``r26_release_1_4.rst``: the release bars at both grades on R25's layouts,
   all four runs SIGNOFF PASS.
+- ``r27_hold_and_repair_classes.rst``: R25's top hold cells and repair
+  buffers by class and by the stage that added them, the hold ends before the
+  routing stage's repair with their clock arrivals, and the cause of the count.
 - ``own_timing_checks_grades.rst``: flat timing, the clock report, the views
   check and the derate case with their failing cases at both speed grades on
   R20's layouts, with partial timing runs at 1,100 MHz (G1); the clock report
