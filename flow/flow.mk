@@ -20,8 +20,11 @@ build/$(1)/2_2_scan.odb: build/$(1)/2_1_floorplan.odb flow/scan_swap.tcl
 build/$(1)/2_floorplan.odb build/$(1)/2_floorplan.def &: build/$(1)/2_2_scan.odb flow/pdn.tcl
 	$$(call run_stage,$(1),2_3_pdn,pdn.tcl)
 
-build/$(1)/3_place.odb: build/$(1)/2_floorplan.odb flow/place.tcl
+build/$(1)/3_1_place.odb: build/$(1)/2_floorplan.odb flow/place.tcl
 	$$(call run_stage,$(1),3_place,place.tcl)
+
+build/$(1)/3_place.odb: build/$(1)/3_1_place.odb flow/spares.tcl
+	$$(call run_stage,$(1),3_2_spares,spares.tcl)
 
 build/$(1)/%.png: build/$(1)/%.def flow/picture.tcl
 	LEVEL=$(1) STAGE=$$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/$(1)/$$*_picture.log 2>&1 \
@@ -98,7 +101,7 @@ lane-views: build/visor_lane/views/visor_lane.lef $(foreach corner,SS TT FF,buil
 # The top's synthesis times the paths through the lane's pins on the routed lane's slow-corner view
 build/visor_fsi/1_synth.v: build/visor_lane/views/visor_lane_SS.lib
 build/visor_fsi/2_1_floorplan.odb: build/visor_lane/views/visor_lane.lef
-build/visor_fsi/3_place.odb: build/visor_lane/views/visor_lane_SS.lib
+build/visor_fsi/3_1_place.odb: build/visor_lane/views/visor_lane_SS.lib
 
 build/visor_fsi/3_place.def build/visor_fsi/3_place.v &: build/visor_fsi/3_place.odb scripts/export_layout.tcl
 	LAYOUT_DB=build/visor_fsi/3_place.odb LAYOUT_DEF=build/visor_fsi/3_place.def LAYOUT_NETLIST=build/visor_fsi/3_place.v \

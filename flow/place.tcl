@@ -137,7 +137,17 @@ if {[info exists fec_output_ports] && [llength [get_ports -quiet $fec_output_por
 }
 
 # Place for timing
+# The scan enable stays out of the placer's buffering, which treated it as a timed net and built it as
+# chains at a fanout of about 10 (447 buffers, 47.8 um2). It is static in every mode, so the repair of
+# slew and load below builds its tree alone (188 buffers, 18.0 um2 on the same floorplan).
+set static_nets [get_nets -quiet -of_objects [get_ports -quiet $static_enable_ports]]
+if {[llength $static_nets]} {
+  set_dont_touch $static_nets
+}
 global_placement -timing_driven -density $place_density
+if {[llength $static_nets]} {
+  unset_dont_touch $static_nets
+}
 foreach {bterm inst} $lane_input_buffers {
   $inst setPlacementStatus PLACED
 }
@@ -285,8 +295,17 @@ foreach inst [$block getInsts] {
 }
 
 # Buffer the ports
+# The FEC outputs go without. The inverter behind each FEC output register stands under its port and drives
+# it alone, so a port buffer added only a stage and 41 um2 (R25).
 estimate_parasitics -placement
+set unbuffered_nets [get_nets -quiet -of_objects [get_ports -quiet $unbuffered_outputs]]
+if {[llength $unbuffered_nets]} {
+  set_dont_touch $unbuffered_nets
+}
 buffer_ports -inputs -outputs
+if {[llength $unbuffered_nets]} {
+  unset_dont_touch $unbuffered_nets
+}
 
 # Keep the buffers of the named inputs, which timing repair would strip again
 foreach port [get_ports -quiet $held_port_buffers] {
@@ -376,4 +395,4 @@ report_design_area
 set routable [check_routability -allow_congestion -report_file $build/3_place_congestion.rpt]
 puts "place: [expr {$routable ? "routes clean" : "congested, see 3_place_congestion.rpt"}]"
 
-write_db $build/3_place.odb
+write_db $build/3_1_place.odb

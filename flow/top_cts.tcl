@@ -48,7 +48,7 @@ create_clock -name SCLK -period 5000 [get_ports sclk]
 set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set memory_gates 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ICGx2_ASAP7_75t_R"} {
+  if {[[$inst getMaster] getName] ne "ICGx2_ASAP7_75t_R" || [[$inst findITerm GCLK] getNet] eq "NULL"} {
     continue
   }
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {

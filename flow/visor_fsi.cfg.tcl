@@ -83,6 +83,37 @@ set lane_fed_inputs {fe_data* fe_valid fe_ctrl}
 set lane_input_buffer BUFx6f_ASAP7_75t_SL
 # Timing repair removes the buffers of frst_n and mode_sel, whose only loads are their synchronizers
 set held_port_buffers {frst_n mode_sel}
+# static test inputs, which the placer does not buffer
+set static_enable_ports {scan_en}
 # outputs whose registers are held under their ports while the cells are placed
 set fec_output_ports {fec_*}
+# outputs that get no port buffer
+set unbuffered_outputs {fec_*}
 set place_density 0.55
+
+# Spare cells
+# Clusters stand within reach of every cell of the control units, found by their registers' names. The mix
+# is derived in the plan. Each entry is a kind, its cell, its count in a cluster and the inputs tied high.
+set spare_units {u_sequencer.* u_cfg_parser.* u_channel*.u_deframer.* u_channel*.u_fifo.* u_mode_ctrl.*}
+set spare_mix {
+  dffr  DFFASRHQNx1_ASAP7_75t_R 1 {SETN RESETN}
+  dff   SDFHx1_ASAP7_75t_R      1 {}
+  icg   ICGx2_ASAP7_75t_R       1 {}
+  nand2 NAND2x1_ASAP7_75t_R     1 {}
+  nor2  NOR2x1_ASAP7_75t_R      1 {}
+  aoi21 AOI21x1_ASAP7_75t_R     1 {}
+  oai21 OAI21x1_ASAP7_75t_R     1 {}
+  oai22 OAI22x1_ASAP7_75t_R     1 {}
+  ao32  AO32x1_ASAP7_75t_R      1 {}
+  xor2  XOR2x1_ASAP7_75t_R      1 {}
+  inv   INVx2_ASAP7_75t_R       1 {}
+  buf   BUFx2_ASAP7_75t_R       1 {}
+}
+set spare_min_flops 16
+set spare_min_gates 64
+# A cluster stands within reach of the cells it serves, on a grid of places whose rows are at most
+# this full, and spreads over at most the span
+set spare_reach 28.0
+set spare_grid 3.0
+set spare_density 0.6
+set spare_span 6.0

@@ -41,4 +41,33 @@ set lane_masters {}
 set lane_fed_inputs {}
 set lane_input_buffer {}
 set held_port_buffers {}
+# static test inputs, which the placer does not buffer (the lane leaves its scan enable to the placer)
+set static_enable_ports {}
+set unbuffered_outputs {}
 set place_density 0.62
+
+# Spare cells
+# Clusters stand within reach of every cell of the lane's control, found by its registers' names. The mix
+# is derived in the plan. Each entry is a kind, its cell, its count in a cluster and the inputs tied high.
+set spare_units {u_schedule.* u_report.* u_clock_mux.*}
+set spare_mix {
+  dffr  DFFASRHQNx1_ASAP7_75t_R 1 {SETN RESETN}
+  dff   SDFHx1_ASAP7_75t_R      1 {}
+  nand2 NAND2x1_ASAP7_75t_R     1 {}
+  nor2  NOR2x1_ASAP7_75t_R      1 {}
+  aoi21 AOI21x1_ASAP7_75t_R     1 {}
+  oai21 OAI21x1_ASAP7_75t_R     1 {}
+  oai22 OAI22x1_ASAP7_75t_R     1 {}
+  ao32  AO32x1_ASAP7_75t_R      1 {}
+  xor2  XOR2x1_ASAP7_75t_R      1 {}
+  inv   INVx2_ASAP7_75t_R       1 {}
+  buf   BUFx2_ASAP7_75t_R       1 {}
+}
+set spare_min_flops 4
+set spare_min_gates 24
+# A cluster stands within reach of the cells it serves, on a grid of places whose rows are at most
+# this full, and spreads over at most the span
+set spare_reach 28.0
+set spare_grid 3.0
+set spare_density 0.6
+set spare_span 6.0

@@ -578,8 +578,11 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
 }
 set scan_flops 0
 set off_chain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [string match SDF* [[$inst getMaster] getName]]
+  } elseif {[string match SDF* [[$inst getMaster] getName]]} {
     incr scan_flops
     if {![dict exists $on_chain $inst]} {
       incr off_chain
@@ -589,7 +592,7 @@ foreach inst [$block getInsts] {
 if {$off_chain} {
   fail "$off_chain of $scan_flops scan flops are on no chain"
 } elseif {!$broken} {
-  pass "all $scan_flops scan flops on [dict get $target chains] chains"
+  pass "all $scan_flops scan flops on [dict get $target chains] chains, $spare_flops spare scan flops on none"
 }
 
 # Check the routing layers: no signal pin and no signal wire above the top layer

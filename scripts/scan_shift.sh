@@ -85,9 +85,10 @@ if [ -n "${TOP_EDIT:-}" ]; then
 fi
 
 # Count the scan flops that the chains must hold
-flops=$(grep -c "^ *SDF[HL]x[0-9]_ASAP7_75t_" "$lane_netlist")
+# Spare flops stand on no chain.
+flops=$(grep "^ *SDF[HL]x[0-9]_ASAP7_75t_" "$lane_netlist" | grep -vc " spare_")
 if [ -n "$top_netlist" ]; then
-  top_flops=$(grep -c "^ *SDF[HL]x[0-9]_ASAP7_75t_" "$top_netlist")
+  top_flops=$(grep "^ *SDF[HL]x[0-9]_ASAP7_75t_" "$top_netlist" | grep -vc " spare_")
   echo "scan_shift: $top_flops scan flops in the top and $flops in each of four lanes"
   flops=$((top_flops + 4 * flops))
   printf '%s\n' +define+SCAN_SHIFT_BLOCK "$out/cells.v" tb/cells/ICGx2_ASAP7_75t_R.sv tb/cells/ICGx4_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv \
