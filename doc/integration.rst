@@ -638,42 +638,125 @@ macros are black boxes to the crossing check.
 Known limitations
 -----------------
 
+Power and the memories
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The block takes 159.11 mW in the locked state at 1,000 MHz (R25, 158.93 mW
+  in R20). Release 1.3's goal of at most 142.42 mW, 10% below the baseline's
+  158.24 mW (R18), is missed and stays open in ``signoff/pending``. In the
+  locked state every lookahead macro is written or read in every cycle and
+  each FIFO port carries 496 of every 512 words, so the clock gates save
+  little there (Power and supply). The limits' 48 mW for the macros, the
+  memories' 67.1 mW of Liberty power and the lanes' 19.1 mW leave 24.9 mW to
+  the top's own logic, which would have to fall by two thirds to meet the
+  goal. The three attempts of R19 each came within 0.7 mW of the baseline. The
+  1,000 MHz grade's own goals, at most 3% over release 1.3 in each state, are
+  met (158.27 mW searching and 159.11 mW locked).
+- The FIFO macros' write clocks are not gated. With gates there, the eight
+  gates in the north-east corner set the line clock's tree latency, and its
+  skew through both levels came out at 102.5 ps (R19). Those write clocks drew
+  21.5 mW of the baseline's search state.
+- The memory macros are empty cells in the GDS and have typical timing views
+  only (Memory models). Their power is an estimate: their Liberty gives the
+  clock-pin and pin energies of the kit's memory models, and the limits add
+  4 mW for each lookahead macro and 2 mW for each FIFO macro.
+- The locked runs (``make signoff-locked``) take the top's power and drop
+  alone, with its goals at 1,000 MHz. The limits' goals on throughput and die
+  area, which the top's whole runs judge, therefore show there as not
+  measured, and at 1,000 MHz they stand under the same open row.
+
+Views and layout checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
 - The Liberty views do not carry the bounds of ``lrst_n``, ``frst_n`` and
   ``mode_sel`` (Hand-off views). Their clock-to-output arcs would not carry
-  the memory macros' 10% derate, should a port path ever pass a macro
-  (Derates in the views).
-- The three SPEF files of a level come from one extraction with the kit's one
-  set of rules, so they do not differ between corners.
-- The memory macros are empty cells in the GDS and have typical timing views
-  only (Memory models).
+  the memory macros' 10% derate, should a port path ever pass a macro (Derates
+  in the views). The three SPEF files of a level come from one extraction with
+  the kit's one set of rules, so they do not differ between corners.
 - The DRC check ran the deck on 107 of the top's 532 windows and 36 of the
   lane's 85, as the sign-off command draws them, and the kit has no antenna
   rules.
-- The mode switch with traffic runs one switch each way per seed, with seeds 1
-  to 3 at SS and FF and seed 1 at TT, at the 1,000 MHz grade's clocks. The
-  phase sweep runs at both grades, and checks the pulses and the switch but
-  not the outputs or the relock.
-- Two of the lane's 30 mutants survive its check in R20, R23 and R25: the buffered check
-  report's send condition held at 0 (``visor_lane_report``) and slot 6's
-  ``last_slot`` load value. At the top one of 30 mutants survives (the FIFO
-  read gate's enable held high at the macro), and two of 20 control mutants
-  (the lane's ``best_swap`` condition and a lag slot's ``window[4]``
-  inverted). Each of the five is proved to change nothing at the ports
-  (``make formal``), and the mutant checks still count them as survivors.
-  A third lane mutant, the A-side reset synchronizer of the lane's clock mux
-  never reset, shows at no port while LCLKA runs. The line reset test
-  (``make line-reset-test``) stops LCLKA in test mode before a line reset and
-  catches it, but it runs as an extra bench, so a release counts the mutant
-  as a survivor.
-- The lane's own testbench reaches every line of the lane (R20, R23, R25), but it runs
-  as an extra bench, which a release does not count. The top's testbench
-  alone reaches 96.7% of the lane's lines. The lane's power is judged on the
-  block's workload, which only the top's testbench runs, so the top's
-  testbench is the lane's design bench.
-- The block's locked-state power (159.1 mW) misses release 1.3's goal of 10%
-  below the baseline (142.4 mW), because the memories are accessed in nearly
-  every cycle in that state (Power and supply).
-- The 1,100 MHz grade's power, drop and gate-level runs use the locked
-  testbench with its LCLKB and FCLK scaled to the grade, and with the lock
-  delay that its scoreboard allows counting each FCLK edge as 0.909 ns instead
-  of 1 ns.
+- The four lane instances in ``visor_fsi.sv`` are written out one by one, and
+  the lane's and the top's clock-tree and routing scripts repeat some steps.
+
+Benches and simulation
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The 1,100 MHz grade's bench is the locked testbench with three clock
+  constants changed (LCLKB and FCLK scaled to the grade), and its classes
+  count each FCLK edge of the lock delay that the scoreboard allows as
+  0.909 ns instead of 1 ns (run record "Lock delay of the 1,100 MHz grade's bench").
+  Its checks are therefore those of the locked bench at the grade's clocks.
+  The grade's power, drop and gate-level runs use it, so sign-off exercises
+  the netlists with the locked bench at 1,000 MHz and with the grade's bench
+  at 1,100 MHz. In the simulator of ``make sim``, the grade's run
+  ``+test=resets,check_clear,fifo_resets`` fails. After a line and FCLK reset
+  in the first synchronizer stage cycle, lane 0 does not lock within the 3,084
+  cycles that the bench allows. Sign-off's runs of the same bench pass, all
+  twelve runs pass in that simulator at 1,000 MHz, and the cause is not known.
+  No make target runs the grade's bench in that simulator.
+- The design's assertions are checked in the simulator's runs of the bench
+  (``make sim``, ``make fourstate``). Sign-off builds its bench runs without
+  assertions.
+- The mode switch with traffic (``make mode-switch``) runs on the locked bench
+  at the 1,000 MHz grade's clocks only, with seeds 1 to 3 at SS and FF and
+  seed 1 at TT. Each seed switches once each way, and the seed changes the
+  data, not the phase of the switch, so the three seeds at SS and FF gave the
+  same shortest pulse. The phase sweep (``make mode-switch-sweep GRADE=1000``
+  or ``GRADE=1100``) switches at 32 phases each way with SS and FF delays at
+  either grade. It checks the pulses and that the switch ends, but not the
+  outputs or the relock. On release 1.3's netlists no pulse came under the
+  limit at either grade (run record "Mode switch at every phase on release
+  1.3's netlists").
+- ``+test=fifo_resets`` meets each reset in a random state that traffic and
+  register writes reach, not in an arbitrary one, because the bench never sets
+  the block's flops. In the sign-off runs the flops start from random values
+  only on the netlists. From random start values, 3 of 40 seeds in the
+  simulator's two-state mode and 1 of 40 in Verilator miss the bench's first
+  lock. When the output of the mode controller's reset synchronizer is low
+  from the start, its ``clk_sel`` holds a power-up 1 until the first line
+  clock edge, because a simulator applies an asynchronous reset only on a
+  falling reset edge or a clock edge. The block then leaves reset on LCLKB and
+  loses the first configuration packet. Hardware resets on the level. The
+  design's assertions wait for the reset that clears the registers they read,
+  and none fired in these 80 runs (run record "fifo_resets from random start
+  values").
+- THRESH's reset value of 10,368 holds for a training amplitude of 48 at the
+  lane input. At another amplitude THRESH must be written to ``216*A`` (R12).
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+- The same five mutants survive the sign-off draws of R20, R23 and R25. Two of
+  the lane's 30 mutants survive, the buffered check report's send condition
+  held at 0 (``visor_lane_report``) and slot 6's ``last_slot`` load value. At
+  the top one of 30 mutants survives (the FIFO read gate's enable held high at
+  the macro), and two of 20 control mutants (the lane's ``best_swap``
+  condition and a lag slot's ``window[4]`` inverted). ``make formal`` proves
+  each of the five to change nothing at the block's ports (run record
+  "Surviving mutants: new tests and equivalence proofs"; the read gate's proof
+  was added after R20), and the mutant checks still count them as survivors.
+- The lane's mutant in which ``u_clock_mux.u_rst_a.stage`` is never reset
+  shows at no port while LCLKA runs, so it survives the design bench. The line
+  reset test (``tests/line_reset``, ``make line-reset-test``) stops LCLKA in
+  test mode, resets the line, switches to LCLKB and fails on the mutant. It
+  runs as an extra bench of the lane, so sign-off's draw catches the mutant
+  (28 of 30 in a run of the lane's bench and mutant checks, R25), but a
+  release counts the design bench alone, where it stays a survivor (R24, R26).
+- A mutant that drops the ``set_valid`` term of the deframer's read request
+  skips one read when settings reach an idle deframer, and no bench run can
+  catch it. ``make formal`` proves (``read_request``) that every word that the
+  deframer passes to the FIFO was still read, provided that settings never
+  arrive in the cycle that reads their start word. The RTL's decision latency
+  (10 to 17 cycles) keeps them at least 49 reads ahead, and the deframer's
+  assertion ``settings_before_start`` checks it in every run of ``make sim``.
+  Settings right at the specification's deadline would need the term, so it
+  stays, and the mutant checks count the mutant as a survivor if they draw it.
+- The lane testbench (``tb/visor_lane_tb.sv``) reaches every line of the lane
+  (R20, R23, R25), but it runs as an extra bench, so it does not count at a
+  release and does not run on the lane's netlists. The top's testbench alone
+  reaches 96.7% of the lane's lines. The lane testbench cannot be the lane's
+  design bench, because the lane's power is judged on the block's workload,
+  which only the top's testbench runs, and a design has one bench. The overlap
+  tests at seeds 3 to 5 also run as an extra bench of the top, since the
+  design's bench takes twelve runs at most.
