@@ -12,6 +12,9 @@ MACROS = ("fakeram_256x128", "fakeregfile_64x64")
 KIT_CELL = re.compile(r"^\w+_ASAP7_75t_(SL|L|R)$")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+SPARE_CELL = re.compile(r"^spare_(\d+)_([a-z][a-z0-9]*)_(\d+)$")
+SPARE_TIE = re.compile(r"^spare_(\d+)_tie(lo|hi)$")
+SPARE_COUNTS = ("spare_flop", "spare_gate", "spare_tie")
 NETLIST_KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
 INSTANCE = re.compile(r"^([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
 
@@ -45,6 +48,36 @@ def kind_of(master, path):
     if KIT_CELL.match(master):
         return "cell"
     raise CountError("%s: master %s is neither a kit cell, the lane nor a known macro" % (path, master))
+
+
+def spare_kinds(path):
+    # Take each level's spare kinds and their class (flop or gate) from the targets
+    kinds = {LANE: {}, TOP: {}}
+    for number, line in enumerate(read_text(path).splitlines(), start=1):
+        words = line.split()
+        if not words or words[0] != "kind":
+            continue
+        if len(words) < 5 or words[3] not in ("flop", "gate") or not set(words[4:]) <= set(kinds):
+            raise CountError("%s line %d: unparsed kind line '%s'" % (path, number, " ".join(words)))
+        for level in words[4:]:
+            kinds[level][words[1]] = words[3]
+    for level, held in kinds.items():
+        if not held:
+            raise CountError("%s lists no spare kind for %s" % (path, level))
+    return kinds
+
+
+def spare_count(name, kinds, path):
+    # Name the count that a spare instance falls in, or None for any other instance
+    if not name.startswith("spare"):
+        return None
+    if SPARE_TIE.match(name):
+        return "spare_tie"
+    match = SPARE_CELL.match(name)
+    if match and match.group(2) in kinds:
+        return "spare_" + kinds[match.group(2)]
+    raise CountError("%s: spare %s is neither spare_<cluster>_<kind>_<n> with a kind of this level "
+                     "nor spare_<cluster>_tielo or _tiehi" % (path, name))
 
 
 def netlist_masters(path, module):
@@ -151,18 +184,25 @@ def hold_before_macros(path, text, components):
     return sum(1 for name in holds if reaches(name, frozenset()))
 
 
-def count_layout(path, design):
+def count_layout(path, design, kinds):
     text, components = def_components(path, design)
     counts = {"cell": 0, "hold": 0, "tap": 0, "fill": 0, "macro": 0, "lane": 0}
+    counts.update(dict.fromkeys(SPARE_COUNTS, 0))
     for name, master in components.items():
         kind = kind_of(master, path)
+        spare = spare_count(name, kinds, path)
+        if spare:
+            if kind != "cell":
+                raise CountError("%s: spare %s is a %s (%s)" % (path, name, kind, master))
+            counts[spare] += 1
+            continue
         counts[kind] += 1
         if kind == "cell" and HOLD_NAME.search(name):
             counts["hold"] += 1
     return text, components, counts
 
 
-def count_level(build, level):
+def count_level(build, level, kinds):
     folder = os.path.join(build, level)
     say("%s: reading %s" % (level, os.path.join(folder, "1_synth.v")))
     synth = {"cell": 0, "macro": 0, "lane": 0}
@@ -174,27 +214,37 @@ def count_level(build, level):
 
     path = os.path.join(folder, "3_place.def")
     say("%s: reading %s" % (level, path))
-    _, _, placed = count_layout(path, level)
+    _, _, placed = count_layout(path, level, kinds)
 
     path = os.path.join(folder, "6_final.def")
     say("%s: reading %s" % (level, path))
-    text, components, routed = count_layout(path, level)
+    text, components, routed = count_layout(path, level, kinds)
     routed["hold_macro"] = hold_before_macros(path, text, components) if routed["hold"] else 0
 
     if synth["macro"] != routed["macro"] or synth["lane"] != routed["lane"]:
         raise CountError("%s: the netlist holds %d macros and %d lanes, the routed layout %d and %d" % (
             level, synth["macro"], synth["lane"], routed["macro"], routed["lane"]))
+    # Spares are placed once, so the placed and routed layouts must hold as many of each
+    placed_spares = [placed[key] for key in SPARE_COUNTS]
+    routed_spares = [routed[key] for key in SPARE_COUNTS]
+    if placed_spares != routed_spares:
+        raise CountError("%s: the placed layout holds %d spare flops, %d gates and %d tie cells, the routed %d, %d and %d"
+                         % tuple([level] + placed_spares + routed_spares))
     say("%s: %d cells synthesized, %d placed, %d routed with %d hold cells" % (
         level, synth["cell"], placed["cell"], routed["cell"], routed["hold"]))
-    return {"synth": synth["cell"], "placed": placed["cell"], "routed": routed["cell"], "hold": routed["hold"],
-            "hold_macro": routed["hold_macro"], "tap": routed["tap"], "macro": routed["macro"], "lanes": routed["lane"]}
+    say("%s: %d spare flops, %d spare gates and %d spare tie cells, apart from the placed and routed cells" % (
+        level, routed["spare_flop"], routed["spare_gate"], routed["spare_tie"]))
+    figures = {"synth": synth["cell"], "placed": placed["cell"], "routed": routed["cell"], "hold": routed["hold"],
+               "hold_macro": routed["hold_macro"], "tap": routed["tap"], "macro": routed["macro"], "lanes": routed["lane"]}
+    figures.update({key: routed[key] for key in SPARE_COUNTS})
+    return figures
 
 
 def table_rows(lane, top, lane_run, top_run):
     copies = top["lanes"]
     if copies == 0:
         raise CountError("the top's routed layout holds no lane")
-    summed = ("synth", "placed", "routed", "hold", "hold_macro", "tap", "macro")
+    summed = ("synth", "placed", "routed", "hold", "hold_macro") + SPARE_COUNTS + ("tap", "macro")
     block = {key: top[key] + copies * lane[key] for key in summed}
     both = lane_run if lane_run == top_run else "%s, %s" % (lane_run, top_run)
     return [
@@ -212,6 +262,9 @@ COLUMNS = [
     ("routed cells", "routed"),
     ("hold cells", "hold"),
     ("hold cells before macros", "hold_macro"),
+    ("spare flops", "spare_flop"),
+    ("spare gates", "spare_gate"),
+    ("spare tie cells", "spare_tie"),
     ("taps", "tap"),
     ("macros", "macro"),
     ("run", None),
@@ -241,16 +294,22 @@ def print_rst(rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description=__doc__,
+        epilog="Spare cells and their tie cells are counted in columns of their own and left out of the "
+               "placed and routed cells.")
     parser.add_argument("--build", default="build", help="build folder holding visor_lane/ and visor_fsi/")
+    parser.add_argument("--spare-targets", default="scripts/spare_targets.txt",
+                        help="spare targets whose kind lines name each level's spare kinds")
     parser.add_argument("--lane-run", default="this build", help="run name to print for the lane's figures")
     parser.add_argument("--top-run", default="this build", help="run name to print for the top's figures")
     parser.add_argument("--rst", action="store_true", help="print the table as reStructuredText")
     options = parser.parse_args()
 
     try:
-        lane = count_level(options.build, LANE)
-        top = count_level(options.build, TOP)
+        kinds = spare_kinds(options.spare_targets)
+        lane = count_level(options.build, LANE, kinds[LANE])
+        top = count_level(options.build, TOP, kinds[TOP])
         if lane["lanes"] or lane["macro"]:
             raise CountError("the lane's layout holds blocks or macros")
         rows = table_rows(lane, top, options.lane_run, options.top_run)
