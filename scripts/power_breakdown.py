@@ -12,7 +12,7 @@ import sys
 import tomllib
 
 GROUPS = ["clock network", "registers", "combinational logic", "repair buffers", "hold buffers",
-          "macros (Liberty)", "macros (assumed)", "lanes"]
+          "spare cells", "macros (Liberty)", "macros (assumed)", "lanes"]
 KINDS = ["internal", "switching", "leakage"]
 
 
@@ -152,6 +152,11 @@ def is_physical(cell):
     return re.match(r"(FILLER|TAPCELL|DECAP|TIE)", cell) is not None
 
 
+# spare cells and their clusters' tie cells, held for a metal-only ECO
+def is_spare(name):
+    return name.startswith("spare_")
+
+
 # unit of an instance from its hierarchical name, or None for a flattened cell
 def unit_of(level, name, cell):
     if level == "visor_lane":
@@ -168,6 +173,8 @@ def unit_of(level, name, cell):
                  (r"^u_sequencer\.", "sequencer"), (r"^u_cfg_parser\.", "parser"),
                  (r"^u_(mode_ctrl|clock_mux|fclk_mux|line_reset|fclk_reset|fifo_line|fifo_fclk|lock_sync)", "clock, mode and reset"),
                  (r"^(fe|fec|lock|cfg)", "port and bus buffers"), (r"^(input|output)\d+$", "port and bus buffers")]
+    if is_spare(name):
+        return "spare cells"
     for pattern, unit in rules:
         if re.match(pattern, name):
             return unit
@@ -228,11 +235,15 @@ def main():
     power_of = {}
     clock_pin_total = 0.0
     missing_energy = set()
+    spare_count = 0
     for name, cell, internal, switching, leakage in rows:
-        if is_physical(cell):
+        if is_physical(cell) and not is_spare(name):
             continue
         values = [internal, switching, leakage]
-        if "fakeram" in cell or "fakeregfile" in cell:
+        if is_spare(name):
+            group = "spare cells"
+            spare_count += 1
+        elif "fakeram" in cell or "fakeregfile" in cell:
             group = "macros (Liberty)"
         elif name in clock_drivers or cell.startswith("ICG"):
             group = "clock network"
@@ -322,6 +333,10 @@ def main():
         lines.append(f"{unit:<28}{values[0]:>14.3f}{values[1]:>14.3f}{values[2]:>14.3f}{sum(values):>12.3f}{100 * sum(values) / total:>7.1f}%")
     lines.append("")
     lines.append(f"register clock pins (in the clock network, estimated from the Liberty): {clock_pin_total * 1e3:.3f} mW")
+    spare_mw = [value * 1e3 for value in group_power.get("spare cells", [0.0, 0.0, 0.0])]
+    lanes_note = ", the lanes' own spares within the lanes' power" if args.level == "visor_fsi" else ""
+    lines.append(f"spare cells: {spare_count} instances with their tie cells, leakage {spare_mw[2] * 1e6:.3f} nW, "
+                 f"internal and switching {(spare_mw[0] + spare_mw[1]) * 1e6:.3f} nW{lanes_note}")
     if args.level == "visor_fsi":
         lines.append(f"lanes: {counts['visor_lane']} times the power_mw of {args.lane_run}, {lane_mw:.3f} mW")
     lines.append(f"macros: {sum(counts[m] for m in counts if 'fakeram' in m or 'fakeregfile' in m)} instances, Liberty "

@@ -107,7 +107,7 @@ Verilator and Python 3 with NumPy.
 | `make views` | the hand-off views: GDS, LEF, netlist, SDC per mode at the build's grade, SPEF and Liberty per corner |
 | `make sim`, `make fourstate` | the bench in the simulator, and the four-state reset check |
 | `make formal` | the equivalence proofs of the mutants that no test can catch |
-| `make power-breakdown` | each level's power in both states by group and by unit, from the sign-off runs' instance tables |
+| `make power-breakdown` | each level's power in both states by group and by unit, with the spare cells apart, from the sign-off runs' instance tables |
 | `make check-spares` | holds the spare cells of each level's final layout to `scripts/spare_targets.txt` (another stage with `make check-spares-visor_lane SPARE_STAGE=3_place`). It counts the spares by kind against the level's minimums, checks that every cluster holds every kind within the given span, that every spare input is on its own cluster's tie net (flop clocks included) and that no spare output drives another pin, and reports how many cells of the control units' fan-in cones lie within the cover distance of a complete cluster, with the worst distance and its cell. `make check-spares-case` sees it fail on edited copies of both layouts and targets |
 | `make spare-mix` | the control units' cells by spare kind, counted on the synthesized netlists, into `doc/spare_mix.rst` |
 
