@@ -79,7 +79,7 @@ build/visor_fsi/4_cts.odb: build/visor_fsi/4_1_cts.odb flow/top_shift.tcl $(top_
 	LEVEL=visor_fsi MODE=shift $(PNR) flow/top_shift.tcl > build/visor_fsi/4_2_shift.log 2>&1 \
 	  || { tail -n 30 build/visor_fsi/4_2_shift.log; exit 1; }
 
-build/visor_fsi/5_route.odb: build/visor_fsi/4_cts.odb flow/top_route.tcl $(top_backend_common)
+build/visor_fsi/5_route.odb: build/visor_fsi/4_cts.odb flow/top_route.tcl flow/hold_trim.tcl $(top_backend_common)
 	$(call run_stage,visor_fsi,5_route,top_route.tcl)
 
 build/visor_fsi/6_1_fill.odb: build/visor_fsi/5_route.odb flow/finish.tcl

@@ -53,7 +53,10 @@ proc write_final {} {
   write_def $build/6_final.def
   write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
 }
-if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0} {
+# Repair setup within a margin of the clock, since sign-off's extraction read the top's worst port path
+# 6 ps below this stage's, and hold only where it misses.
+set setup_margin 10
+if {$setup_slack * 1e12 >= $setup_margin && $hold_slack >= 0 && $limit_violations == 0} {
   puts "eco: nothing to repair"
   if {$stage_input ne "6_final.odb"} {
     write_final
@@ -67,14 +70,72 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair design rules with the test pins free, then timing with them held
+# Size up the drivers of the nets over a limit, with the test pins free
+# A whole repair of design rules here also buffered 412 long wires that met every limit (933 buffers) to
+# mend one net of the scan enable tree, and the top then missed setup once routed again. The buffers of
+# the nets over a limit take the next drive of their kind, a round at a time, and a whole repair follows
+# only for what that leaves.
+proc limit_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+set drives {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 remove_fillers
 global_route -start_incremental
 unset_case_analysis $static_ports
-repair_design
+for {set round 1} {$round <= 6} {incr round} {
+  set drivers [limit_drivers]
+  if {![llength $drivers]} {
+    break
+  }
+  set sized 0
+  foreach inst $drivers {
+    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[RLS]+)$} [[$inst getMaster] getName] -> drive vt]} {
+      puts "eco: [$inst getName] drives a net over a limit and is no buffer"
+      continue
+    }
+    set next [lindex $drives [expr {[lsearch -exact $drives $drive] + 1}]]
+    if {$next ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster ${next}_$vt]
+      incr sized
+    }
+  }
+  puts "eco: round $round sized up $sized of [llength $drivers] drivers of nets over a limit"
+  if {!$sized} {
+    break
+  }
+}
+if {[llength [limit_drivers]]} {
+  puts "eco: nets over a limit are left after sizing, repairing design rules"
+  repair_design
+}
 hold_static_ports
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+
+# Repair setup with the test pins held, and hold where it misses
+set_opt_config -close_reachable 0
+if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {[sta::worst_slack_cmd min] < 0} {
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin 15
+  set_dont_use $hold_delay_cells
+}
 detailed_placement
 
 # Unroute every net on a new, resized or moved cell

@@ -160,8 +160,13 @@ report_tns -min
 # Repair slew and load, then setup at SS and hold at FF
 # Hold into the macros (50 ps at every corner) is met by delay cells at their inputs.
 repair_design
+# Keep what setup repair closes where an end stays out of its reach. Without this a single port path into a
+# lane that it could not close (scan_in[3] into lane 0) had the repair take back every change.
+set_opt_config -close_reachable 1
 repair_timing -setup -setup_margin 10
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 15
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 

@@ -27,8 +27,13 @@ report_tns -max
 report_worst_slack -min
 # Repair setup and hold only. A repair of slew and load here buffered 7,300 nets over the lanes and
 # macros (8,171 buffers), and global routing then overflowed by 9,749 tracks.
+# Keep what setup repair closes where an end stays out of its reach. Without this a single port path into a
+# lane that it could not close (scan_in[3] into lane 0) had the repair take back every change.
+set_opt_config -close_reachable 1
 repair_timing -setup -setup_margin 5
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 15
+set_dont_use $hold_delay_cells
 
 # Legalize the repairs and route them again
 global_route -start_incremental
@@ -36,6 +41,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion.rpt
 estimate_parasitics -global_routing
 puts "route: on global routes after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Take out the hold cells that the routes show are not needed
+source flow/hold_trim.tcl
+global_route -start_incremental
+puts "route: [trim_hold_cells 15] hold cells taken out"
+global_route -end_incremental -congestion_report_file $build/5_route_congestion.rpt
+estimate_parasitics -global_routing
+puts "route: on global routes after the hold cells were trimmed"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -18,7 +18,9 @@ repair_timing -setup -setup_margin 10
 # Repair hold on the scan clock
 # In shift SCLK clocks both sides of the FIFO pointer and lock synchronizers, whose hold the functional
 # modes leave untimed, so these paths get their delay cells here. Their functional bound is 800 ps.
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 15
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 

@@ -5,6 +5,9 @@ set macro_masters {}
 set block_views {}
 set block_timing {}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+# Delay cells for hold repair alone. The list above bars them with the other xp cells, and at FF one gives
+# up to 36 ps (HB3xp67) where a BUFx2 gives 12 to 18.
+set hold_delay_cells {HB*xp67_ASAP7_75t_R}
 
 # Floorplan
 # The outline is fixed at RTL freeze: 155 rows, with the core inset by 0.54 um and by 1.08 um on the east
