@@ -218,13 +218,15 @@ global_connect
 detailed_placement
 check_placement
 
-# Keep repair away from the spare gates and their ties
-# A spare flop stays free, since the clock tree builder stops on a flop that it may not touch.
+# Keep repair away from the spare gates and their ties, and every spare in its place
+# A spare flop stays free of dont-touch, since the clock tree builder stops on a flop that it may not
+# touch. Left placed, the lane's clusters moved up to 11 um in the clock tree stage's legalization.
 foreach inst $spares {
   set master [[$inst getMaster] getName]
   if {![string match *DFF* $master] && ![string match SDF* $master]} {
     $inst setDoNotTouch 1
   }
+  $inst setPlacementStatus FIRM
 }
 
 # Report the spares and how far each cluster spread

@@ -107,9 +107,9 @@ set spare_mix {
   aoi21 AOI21x1_ASAP7_75t_R     1 {}
   oai21 OAI21x1_ASAP7_75t_R     1 {}
   oai22 OAI22x1_ASAP7_75t_R     1 {}
-  ao32  AO32x1_ASAP7_75t_R      1 {}
+  ao32  AO32x1_ASAP7_75t_R      2 {}
   xor2  XOR2x1_ASAP7_75t_R      1 {}
-  inv   INVx2_ASAP7_75t_R       1 {}
+  inv   INVx2_ASAP7_75t_R       2 {}
   buf   BUFx2_ASAP7_75t_R       1 {}
 }
 set spare_min_flops 16

@@ -55,22 +55,23 @@ set place_density 0.62
 set spare_units {u_schedule.* u_report.* u_clock_mux.*}
 set spare_mix {
   dffr  DFFASRHQNx1_ASAP7_75t_R 1 {SETN RESETN}
-  dff   SDFHx1_ASAP7_75t_R      1 {}
+  dff   SDFHx1_ASAP7_75t_R      2 {}
   nand2 NAND2x1_ASAP7_75t_R     1 {}
   nor2  NOR2x1_ASAP7_75t_R      1 {}
   aoi21 AOI21x1_ASAP7_75t_R     1 {}
   oai21 OAI21x1_ASAP7_75t_R     1 {}
   oai22 OAI22x1_ASAP7_75t_R     1 {}
-  ao32  AO32x1_ASAP7_75t_R      1 {}
+  ao32  AO32x1_ASAP7_75t_R      3 {}
   xor2  XOR2x1_ASAP7_75t_R      1 {}
-  inv   INVx2_ASAP7_75t_R       1 {}
+  inv   INVx2_ASAP7_75t_R       6 {}
   buf   BUFx2_ASAP7_75t_R       1 {}
 }
 set spare_min_flops 4
 set spare_min_gates 24
 # A cluster stands within reach of the cells it serves, on a grid of places whose rows are at most
-# this full, and spreads over at most the span
-set spare_reach 28.0
+# this full, and spreads over at most the span. The lane's reach leaves 5 um for repair to move a control
+# cell (one of the report path's moved 3.7 um at the clock tree).
+set spare_reach 25.0
 set spare_grid 3.0
 set spare_density 0.6
 set spare_span 6.0
