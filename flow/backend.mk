@@ -88,18 +88,28 @@ build/visor_fsi/6_1_fill.odb: build/visor_fsi/5_route.odb flow/finish.tcl
 	  || { tail -n 30 build/visor_fsi/6_finish.log; exit 1; }
 
 # Route the macro clock nets again that went the long way round
-build/visor_fsi/6_2_clock_pins.odb: build/visor_fsi/6_1_fill.odb flow/clock_pins.tcl
+build/visor_fsi/6_2_clock_pins.odb build/visor_fsi/6_2_clock_pins.def &: build/visor_fsi/6_1_fill.odb flow/clock_pins.tcl
 	@echo "6_2_clock_pins of visor_fsi"
 	LEVEL=visor_fsi $(PNR) flow/clock_pins.tcl > build/visor_fsi/6_2_clock_pins.log 2>&1 \
 	  || { grep "^clock_pins: " build/visor_fsi/6_2_clock_pins.log; tail -n 30 build/visor_fsi/6_2_clock_pins.log; exit 1; }
 	@grep "^clock_pins: .*detour\|^clock_pins: .*again" build/visor_fsi/6_2_clock_pins.log
 
+# Extract the routed top in OpenROAD as sign-off does, for the ECO. The router's own extraction read a lane
+# input pin's slew at 257 ps where sign-off read 335 ps against the limit of 320.
+build/visor_fsi/eco_parasitics/visor_fsi_SS.spef build/visor_fsi/eco_parasitics/visor_fsi_FF.spef &: \
+    build/visor_fsi/6_2_clock_pins.odb flow/parasitics.tcl
+	@echo "parasitics of visor_fsi for the ECO"
+	LEVEL=visor_fsi DEF=6_2_clock_pins.def VIEWS_DIR=build/visor_fsi/eco_parasitics openroad -no_splash -exit \
+	  flow/parasitics.tcl > build/visor_fsi/eco_parasitics.log 2>&1 || { tail -n 30 build/visor_fsi/eco_parasitics.log; exit 1; }
+
 # Repair the slew of the scan enable tree, which the routing stage's timer does not see, then what mode B's
 # trees leave, since the stages before time mode A alone
 build/visor_fsi/6_final.odb build/visor_fsi/6_final.def build/visor_fsi/6_final.v build/visor_fsi/6_final.gds &: \
-    build/visor_fsi/6_2_clock_pins.odb flow/eco.tcl flow/merge_gds.py build/visor_lane/6_final.gds
+    build/visor_fsi/6_2_clock_pins.odb build/visor_fsi/eco_parasitics/visor_fsi_SS.spef flow/eco.tcl flow/merge_gds.py \
+    build/visor_lane/6_final.gds
 	@echo "6_eco of visor_fsi"
-	LEVEL=visor_fsi ECO_INPUT=6_2_clock_pins.odb $(PNR) flow/eco.tcl > build/visor_fsi/6_eco.log 2>&1 \
+	LEVEL=visor_fsi ECO_INPUT=6_2_clock_pins.odb ECO_SPEF=build/visor_fsi/eco_parasitics/visor_fsi_CORNER.spef \
+	  $(PNR) flow/eco.tcl > build/visor_fsi/6_eco.log 2>&1 \
 	  || { tail -n 30 build/visor_fsi/6_eco.log; exit 1; }
 	@grep "^eco: " build/visor_fsi/6_eco.log
 	@echo "6_eco of visor_fsi in func_b"

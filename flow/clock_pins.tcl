@@ -80,3 +80,4 @@ if {$left} {
   exit 1
 }
 write_db $build/6_2_clock_pins.odb
+write_def $build/6_2_clock_pins.def

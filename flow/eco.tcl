@@ -5,17 +5,19 @@ set clock_tree_built 1
 source flow/corners.tcl
 set block [ord::get_db_block]
 
-# Read sign-off's extracted wires of each corner, or extract them here
-if {[info exists ::env(SIGNOFF_OUT)]} {
-  set parasitics $::env(SIGNOFF_OUT)/parasitics
+# Read sign-off's extracted wires of each corner, or the files that ECO_SPEF names with CORNER in their
+# name, or extract them here
+if {[info exists ::env(SIGNOFF_OUT)] || [info exists ::env(ECO_SPEF)]} {
+  set pattern [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env(SIGNOFF_OUT)/parasitics/CORNER.spef"}]
   foreach {corner kit_corner} {slow SS fast FF} {
-    if {![file exists $parasitics/$kit_corner.spef]} {
-      puts "eco: no parasitics at $parasitics/$kit_corner.spef"
+    set spef [string map [list CORNER $kit_corner] $pattern]
+    if {![file exists $spef]} {
+      puts "eco: no parasitics at $spef"
       exit 1
     }
-    read_spef -corner $corner $parasitics/$kit_corner.spef
+    read_spef -corner $corner $spef
   }
-  puts "eco: on sign-off's parasitics in $mode"
+  puts "eco: on the parasitics of $pattern in $mode"
 } else {
   set_extraction_rules_file $platform/rcx_patterns.rules
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -111,7 +113,11 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     set next [lindex $drives [expr {[lsearch -exact $drives $drive] + 1}]]
     if {$next ne ""} {
+      # a lane input buffer is dont-touch against repair, and keeps that mark at its new size
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $inst swapMaster [[ord::get_db] findMaster ${next}_$vt]
+      $inst setDoNotTouch $held
       incr sized
     }
   }

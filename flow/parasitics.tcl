@@ -23,7 +23,8 @@ foreach master $macro_masters {
 foreach view $block_views {
   read_lef $view
 }
-read_def $build/6_final.def
+# DEF names another routed layout of the folder, such as the one before the final ECO
+read_def $build/[expr {[info exists ::env(DEF)] ? $::env(DEF) : "6_final.def"}]
 
 # Set the cut resistances up to the top signal layer
 # The rules carry no via resistance and the kit's LEF none either, so the kit's setRC.tcl puts it into the

@@ -91,6 +91,8 @@ if {$edit eq "remove_cluster"} {
   lassign [$inst getLocation] x y
   set step [expr {20 * [$block getDbUnitsPerMicron]}]
   set x [expr {$x > ([$die xMin] + [$die xMax]) / 2 ? $x - $step : $x + $step}]
+  # the stage holds its spares FIRM, which a move must undo first
+  $inst setPlacementStatus PLACED
   $inst setLocation $x $y
   puts "spare_edit: spare_${cluster}_inv_0 moved 20 um along x"
 
