@@ -10,9 +10,25 @@ build/visor_lane/4_cts.odb: build/visor_lane/3_place.odb flow/cts.tcl $(PNR_OPTI
 build/visor_lane/5_route.odb: build/visor_lane/4_cts.odb flow/route.tcl $(lane_backend_common)
 	$(call run_stage,visor_lane,5_route,route.tcl)
 
+build/visor_lane/6_1_fill.odb build/visor_lane/6_1_fill.def &: build/visor_lane/5_route.odb flow/finish.tcl
+	@echo "6_finish of visor_lane"
+	LEVEL=visor_lane FINAL_NAME=6_1_fill $(PNR) flow/finish.tcl > build/visor_lane/6_finish.log 2>&1 \
+	  || { tail -n 30 build/visor_lane/6_finish.log; exit 1; }
+
+# Extract the routed lane in OpenROAD as sign-off does, and mend on those wires what is over a limit or short
+# of the clock. The router's own extraction left a net at 355 ps of slew against 320.
+build/visor_lane/eco_parasitics/visor_lane_SS.spef build/visor_lane/eco_parasitics/visor_lane_FF.spef &: \
+    build/visor_lane/6_1_fill.odb flow/parasitics.tcl
+	@echo "parasitics of visor_lane for the ECO"
+	LEVEL=visor_lane DEF=6_1_fill.def VIEWS_DIR=build/visor_lane/eco_parasitics openroad -no_splash -exit \
+	  flow/parasitics.tcl > build/visor_lane/eco_parasitics.log 2>&1 || { tail -n 30 build/visor_lane/eco_parasitics.log; exit 1; }
+
 build/visor_lane/6_final.odb build/visor_lane/6_final.def build/visor_lane/6_final.v build/visor_lane/6_final.gds &: \
-    build/visor_lane/5_route.odb flow/finish.tcl flow/merge_gds.py
-	$(call run_stage,visor_lane,6_finish,finish.tcl)
+    build/visor_lane/6_1_fill.odb build/visor_lane/eco_parasitics/visor_lane_SS.spef flow/eco.tcl flow/merge_gds.py
+	@echo "6_eco of visor_lane"
+	LEVEL=visor_lane ECO_INPUT=6_1_fill.odb ECO_SPEF=build/visor_lane/eco_parasitics/visor_lane_CORNER.spef \
+	  $(PNR) flow/eco.tcl > build/visor_lane/6_eco.log 2>&1 || { tail -n 30 build/visor_lane/6_eco.log; exit 1; }
+	@grep "^eco: " build/visor_lane/6_eco.log
 	@echo "GDS of visor_lane"
 	$(PYTHON) flow/merge_gds.py visor_lane > build/visor_lane/6_gds.log 2>&1 || { tail -n 20 build/visor_lane/6_gds.log; exit 1; }
 
