@@ -22,15 +22,15 @@ Where the cells are added
 
 ``make cell-areas-visor_fsi`` on each stage of R25's top:
 
-==========================  ==========  =============  ===============
-stage                       hold cells  rebuffers      note
-==========================  ==========  =============  ===============
-placement (``3_place``)     0           8,661 (806 um2)  placed at 52.9%
+==========================  ==========  ================  ===============
+stage                       hold cells  rebuffers         note
+==========================  ==========  ================  ===============
+placement (``3_place``)     0           8,661 (806 um2)   placed at 52.9%
 clock tree (``4_1_cts``)    757         7,091
 shift repair (``4_cts``)    958         6,913
 routing (``5_route``)       4,599       6,913
-final (``6_final``)         5,411       6,913          ECO added 812
-==========================  ==========  =============  ===============
+final (``6_final``)         5,411       6,913             ECO added 812
+==========================  ==========  ================  ===============
 
 Two thirds of the hold cells come from the routing stage. On global routes,
 before its repair, that stage read -464.8 ps of setup and -56.7 ps of hold.
@@ -46,21 +46,21 @@ repair. Launch and capture are the clock arrivals of each class's worst path,
 at the launching pin (a lane's clock pin, whose view then adds the lane's own
 tree and clock-to-output) and at the capturing pin.
 
-==============================  ====  ========  =========  =========  ==============================================
+==============================  ====  ========  =========  ==========  ==============================================
 class                           ends  worst ps  launch ps  capture ps  worst end
-==============================  ====  ========  =========  =========  ==============================================
-lane -> channel                 191   -0.0      49.7       254.5      ``u_channel2.cap_cnt[8]``
-lane -> sequencer               68    +6.2      51.1       252.3      ``u_sequencer.g_queue[3].u_queue.tail_data[19]``
-deframer -> FIFO macro          55    -8.9      216.8      349.4      ``u_channel1.u_fifo.u_regfile_low`` ``wdata_in[51]``
-deframer -> scan input          36    +4.0      217.9      268.1      ``u_channel1.read_valid`` SI
-channel -> macro                14    +8.3      219.3      252.6      ``u_channel0.u_sram_even`` ``wd_in[72]``
-sequencer -> scan input         8     +12.7     217.9      255.2      ``u_channel0.u_deframer.word_data[36]`` SI
-channel -> scan input           5     +11.0     217.1      254.9      ``u_channel2.u_deframer.word_data[6]`` SI
-FIFO -> scan input              3     +5.1      219.7      264.6      ``u_channel0.u_fifo.sof_flag[19]`` SI
-FIFO -> macro                   2     +0.4      233.3      349.4      ``u_channel1.u_fifo.u_regfile_low`` ``waddr_in[0]``
-lane -> synchronizer            2     +2.3      49.7       250.9      ``u_mode_ctrl.u_state_sync.stage[0][6]``
-synchronizer -> synchronizer    2     +12.4     211.5      254.6      ``u_channel2.u_fifo.u_read_ptr_sync.stage[1][4]``
-==============================  ====  ========  =========  =========  ==============================================
+==============================  ====  ========  =========  ==========  ==============================================
+lane -> channel                 191   -0.0      49.7       254.5       ``u_channel2.cap_cnt[8]``
+lane -> sequencer               68    +6.2      51.1       252.3       ``u_sequencer.g_queue[3].u_queue.tail_data[19]``
+deframer -> FIFO macro          55    -8.9      216.8      349.4       ``u_channel1.u_fifo.u_regfile_low`` ``wdata_in[51]``
+deframer -> scan input          36    +4.0      217.9      268.1       ``u_channel1.read_valid`` SI
+channel -> macro                14    +8.3      219.3      252.6       ``u_channel0.u_sram_even`` ``wd_in[72]``
+sequencer -> scan input         8     +12.7     217.9      255.2       ``u_channel0.u_deframer.word_data[36]`` SI
+channel -> scan input           5     +11.0     217.1      254.9       ``u_channel2.u_deframer.word_data[6]`` SI
+FIFO -> scan input              3     +5.1      219.7      264.6       ``u_channel0.u_fifo.sof_flag[19]`` SI
+FIFO -> macro                   2     +0.4      233.3      349.4       ``u_channel1.u_fifo.u_regfile_low`` ``waddr_in[0]``
+lane -> synchronizer            2     +2.3      49.7       250.9       ``u_mode_ctrl.u_state_sync.stage[0][6]``
+synchronizer -> synchronizer    2     +12.4     211.5      254.6       ``u_channel2.u_fifo.u_read_ptr_sync.stage[1][4]``
+==============================  ====  ========  =========  ==========  ==============================================
 
 Only two ends missed hold (the worst -8.9 ps, a FIFO macro's write data, whose
 view asks 50 ps of hold). The other 385 met it by less than the margin. The
