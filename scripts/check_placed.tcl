@@ -49,10 +49,16 @@ foreach line [split $setup "\n"] {
 foreach finding $findings {
   lassign $finding count what names
   set untimed {}
+  set tied 0
   foreach name $names {
     set pins [get_pins -quiet $name]
     if {![llength $pins]} {
       set pins [get_ports -quiet $name]
+    }
+    # A spare flop's clock pin is tied, so it is unclocked by intent
+    if {[string match "unclocked*" $what] && [llength $pins] && [sta::pin_sim_logic_value $pins] in {0 1}} {
+      incr tied
+      continue
     }
     sta::redirect_string_begin
     report_checks -to $pins -format end
@@ -66,7 +72,7 @@ foreach finding $findings {
   } elseif {[llength $untimed]} {
     fault "[llength $untimed] of $count $what have no timed path: [lrange $untimed 0 4]"
   } else {
-    puts "check_placed: $count $what, each timed by a path delay"
+    puts "check_placed: $count $what, $tied of them tied to a constant and the rest timed by a path delay"
   }
 }
 
