@@ -27,7 +27,8 @@ build/$(1)/3_place.odb: build/$(1)/3_1_place.odb flow/spares.tcl
 	$$(call run_stage,$(1),3_2_spares,spares.tcl)
 
 build/$(1)/%.png: build/$(1)/%.def flow/picture.tcl
-	LEVEL=$(1) STAGE=$$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/$(1)/$$*_picture.log 2>&1 \
+	LEVEL=$(1) STAGE=$$* $(if $(SPARES),SPARES=1) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	  > build/$(1)/$$*_picture.log 2>&1 \
 	  || { tail -n 20 build/$(1)/$$*_picture.log; exit 1; }
 
 # Timing of the placed level in one mode: make build/LEVEL/3_place_MODE.rpt
