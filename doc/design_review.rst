@@ -649,3 +649,76 @@ finding, the fix and the run or check that covers it.
        bench run, and the proof fails without it. The term stays, since at
        the latest arrival that the specification allows it would matter.
      - ``make formal``, ``make formal-case`` (runs/mutant_proofs.rst)
+
+Release 1.4 review
+------------------
+
+Release 1.4 (R25, R26) was reviewed with its README, flow, run records and
+own checks before release 1.5's spare cells were added. Each row gives a
+finding, the fix and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - R25 is not one run of ``make signoff``: it was stopped in the top's
+       first run, a stage was added, and the rest ran by hand in the same
+       clone, while the README said release 1.4 was signed off from it.
+     - medium
+     - Release 1.5 is to be signed off by one uninterrupted ``make signoff``
+       on a clean clone at the release commit with an empty build folder,
+       and the README is to name that commit. A failure in that run is fixed
+       and the whole run repeated.
+     - open: the trial builds of R28 and R29's build in a clean clone with
+       its whole runs at 1,000 MHz prepared it; the uninterrupted run has
+       not been made
+   * - R4-2
+     - The stage ``6_2_clock_pins`` routes FIFO clock nets again without the
+       tree's double-spacing rule, which mends the symptom and gives up the
+       nets' shielding.
+     - low
+     - No attempt at the cause (M6 full over each FIFO pair) was made. In
+       every build of R28 and in R29 the stage found no macro clock net that
+       went round and routed none again, so every clock net keeps its rule in
+       those layouts. The stage stays, and still stops the flow if a net it
+       routes again goes round.
+     - ``clock_pins: 0 detours`` in each build of R28 and R29
+   * - R4-3
+     - The README had 268 lines, against the short one that the statement of
+       work asks for.
+     - low
+     - The README keeps the design, the picture, the status, the target
+       table with a column per grade and the build commands, with one line
+       for each open item. The detail moved to the integration notes (Known
+       limitations).
+     - the README (127 lines)
+   * - R4-4
+     - The plan's cell-count table was from R13.
+     - low
+     - ``scripts/size_table.py`` counts the spares and their tie cells in
+       columns of their own, and stops on a spare name that it cannot read.
+       The table was made again from R29's build.
+     - the specification (Sizes), R29
+   * - R4-5
+     - The 1,100 MHz grade's bench counted FCLK edges as 1 ns in the lock
+       delay that its scoreboard allows.
+     - low
+     - ``scripts/grade_bench.py`` also writes the grade's copy of the bench
+       classes, with each FCLK edge of the lock delay at 0.909 ns (44.541 ns
+       in mode A, from 44.996 ns). Its check fails on the old bound.
+     - ``make bench-grade``, ``make grade-bench-case`` (run record "Lock delay
+       of the 1,100 MHz grade's bench")
+   * - R4-6
+     - ``make formal`` could fail on the ``swap_lane`` proof's 15-minute
+       time-out, as its run time varies with the load.
+     - low
+     - The proof merges the two copies' equal registers by signal
+       correspondence before PDR, and ends in 3.8 to 4.6 s under load (213 s
+       with PDR alone). Its bad case still fails.
+     - ``make formal`` (run record "Run times of the swap_lane proof")

@@ -17,6 +17,17 @@ here, and R26 its release run.
 Changes
 -------
 
+Release 1.5 is in progress and not yet signed off, so the hand-off views of
+release 1.4 stay the ones to use. It keeps release 1.4's RTL, outline, pins,
+constraints and scan chains, and adds spare cells to both levels for a later
+functional change in the metal layers alone (Spare cells). The top's hold cells
+fall from 5,411 to 1,919 (R27, R29), because the routing stage takes out the
+hold cells that the globally routed wires show are not needed. The top's FEC
+output ports no longer have port buffers: the inverter behind each FEC output
+register stands under its port and drives it. Both levels end with an ECO on
+OpenROAD's extraction of the routed layout, as sign-off extracts it, which
+sizes the drivers of nets over a slew or load limit.
+
 Release 1.4 is one layout for two speed grades, 1,000 MHz and 1,100 MHz (LCLKA
 and FCLK 909 ps, LCLKB 1,212 ps), with the same RTL, outline, pins and scan
 chains as release 1.3. The layout is closed at the 1,100 MHz constraints, and
@@ -513,9 +524,9 @@ The chains hold 17,506 flops in all, 3,370 in each lane and 4,026 at the top.
 The longest chain has 1,007 flops, so one load takes 1,007 SCLK cycles
 (5.04 us at 200 MHz). The chains are stitched again with every layout run, so
 take their lengths from the scan shift log of the netlist that you receive.
-The clock mux flops on the raw clocks, the first stage of every synchronizer
-and every flop with an asynchronous reset (the FIFO pointers among them) are on
-no chain.
+The clock mux flops on the raw clocks, the first stage of every synchronizer,
+every flop with an asynchronous reset (the FIFO pointers among them) and the
+spare flops (Spare cells) are on no chain.
 
 The top's chains do not keep to one clock domain, because every flop runs on
 SCLK in shift. The top's flops are stitched as one order, line flops first and
@@ -527,6 +538,47 @@ step does not depend on the skew between the two branches. The latch does not
 invert, and its clock pin hangs on the leaf of the flop before it. In the
 functional modes ``scan_in[19]`` feeds line flops and is timed on the line
 clock, and ``scan_out[19]`` on FCLK.
+
+Spare cells
+-----------
+
+From release 1.5 both levels carry spare cells for a functional change in the
+metal layers alone. They stand in clusters after placement, each cluster
+within 30 um of every cell of the control units that it serves: 20 clusters at
+the top (sequencer, configuration parser, deframers, FIFO control and mode
+controller) and 2 in each lane (search schedule, report path and clock mux),
+R29.
+
+.. list-table:: Spare cells of each level (R29)
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - flops (SDFHx1, DFFASRHQNx1)
+     - gates
+     - of them
+   * - top
+     - 20
+     - 20, 20
+     - 240
+     - ICGx2, NAND2, NOR2, AOI21, OAI21, OAI22, XOR2, BUFx2 20 each, AO32
+       and INVx2 40 each
+   * - lane (each of four)
+     - 2
+     - 4, 2
+     - 32
+     - NAND2, NOR2, AOI21, OAI21, OAI22, XOR2, BUFx2 2 each, AO32 6, INVx2 12
+
+A spare is named ``spare_<cluster>_<kind>_<n>``, and its cluster's tie cells
+``spare_<cluster>_tielo`` and ``spare_<cluster>_tiehi``. Every input is tied
+through the cluster's own tie cells (the DFFASRHQN's set and reset high, every
+other input low, flop clocks included), and every output is open. The spares
+are FIRM in the layout database and, but for the flops, marked dont-touch. A
+change that uses one reconnects its pins in the metal layers and leaves its
+place, so the sign-off command's frozen check with the base layers kept can
+judge it. An SDFH spare joins a scan chain only if the change also moves the
+next flop's scan input onto it, and the chain then grows by one flop. The
+spares' leakage is reported apart by ``make power-breakdown``.
 
 Power and supply
 ----------------

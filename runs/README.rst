@@ -64,6 +64,9 @@ R26   lane    1,100 MHz release,     +26.5 ps    0          +11.4 ps  0         
 R26   top     1,100 MHz release,     +37.8 ps    0          +12.8 ps  0          0          3,951
               SIGNOFF PASS
 R27   top     R25's layout, classes  see record  -          -         -          -          -
+R28   both    trials, partial        see record  -          -         -          -          -
+R29   lane    GDS, SIGNOFF PASS      +95.4 ps    0          +12.2 ps  0          0          3,922
+R29   top     GDS, all but record    +129.2 ps   0          +14.0 ps  0          0          3,592
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -164,6 +167,12 @@ Records:
 - ``r27_hold_and_repair_classes.rst``: R25's top hold cells and repair
   buffers by class and by the stage that added them, the hold ends before the
   routing stage's repair with their clock arrivals, and the cause of the count.
+- ``r28_release_1_5_trials.rst``: the trial builds of release 1.5, from
+  spare cells and the hold trim to the final ECO on OpenROAD's extraction,
+  each judged with partial sign-off runs at both grades.
+- ``r29_release_1_5_build.rst``: release 1.5 built in a clean clone, with the
+  whole sign-off runs of both levels at 1,000 MHz and some own checks. It is
+  not the release run.
 - ``own_timing_checks_grades.rst``: flat timing, the clock report, the views
   check and the derate case with their failing cases at both speed grades on
   R20's layouts, with partial timing runs at 1,100 MHz (G1); the clock report

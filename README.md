@@ -25,6 +25,25 @@ only open row is release 1.3's locked-state power goal (`signoff/pending`). Rele
 release 1.3's RTL, outline and pins, and the integration notes (Changes) give each release's
 changes.
 
+### Release 1.5, in progress
+
+Release 1.5 adds spare cells to both levels for a later metal-only functional change, and cuts the
+top's hold cells and placement buffers at their cause. The RTL, outline, pins, constraints and
+testbench are release 1.4's.
+
+- Spares: 20 clusters at the top and 2 in each lane, within 30 um of every cell of the control
+  units, with their inputs tied in the cluster and their outputs open (`flow/spares.tcl`,
+  `make check-spares`). The specification (Spare cells) derives their mix.
+- Hold cells at the top: 1,919 in release 1.5's build (R29), against 5,411 in R25. R27 sorts
+  R25's hold cells and repair buffers by class and finds their cause.
+- Both levels end with an ECO on OpenROAD's extraction of the routed layout, as sign-off extracts.
+- The trial builds (R28) pass timing and electrical at both grades. R29 builds release 1.5 in a
+  clean clone with `make`, and its whole sign-off runs at 1,000 MHz pass every check of the
+  design at both levels: the lane ends SIGNOFF PASS, and the top fails only the record check,
+  which compares its cell area and wire length with R25's. The release run, one uninterrupted `make signoff` on a clean clone at
+  the release commit followed by `make release`, has not been made. Until it has, release 1.4
+  stays the signed-off release, and the targets below are its figures.
+
 ## Targets
 
 The figures are release 1.4's, from R25 (`make signoff`) unless a row names another run. Setup
