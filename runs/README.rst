@@ -67,6 +67,7 @@ R27   top     R25's layout, classes  see record  -          -         -         
 R28   both    trials, partial        see record  -          -         -          -          -
 R29   lane    GDS, SIGNOFF PASS      +95.4 ps    0          +12.2 ps  0          0          3,922
 R29   top     GDS, all but record    +129.2 ps   0          +14.0 ps  0          0          3,592
+R29   lane    1,100 MHz, PASS        +17.0 ps    0          +12.2 ps  0          0          3,922
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -171,7 +172,7 @@ Records:
   spare cells and the hold trim to the final ECO on OpenROAD's extraction,
   each judged with partial sign-off runs at both grades.
 - ``r29_release_1_5_build.rst``: release 1.5 built in a clean clone, with the
-  whole sign-off runs of both levels at 1,000 MHz and some own checks. It is
+  whole sign-off runs of both levels at both grades and some own checks. It is
   not the release run.
 - ``own_timing_checks_grades.rst``: flat timing, the clock report, the views
   check and the derate case with their failing cases at both speed grades on

@@ -5,8 +5,9 @@ Release 1.5's flow built both levels in a clean clone of commit ``e9e3060``
 (the flow of ``d1fcaaf``, whose later change touches only the placed-lane
 check), with an empty build folder, by
 ``make final-lane lane-views final-top PNR_THREADS=8 SYNTH_THREADS=8``. The
-whole sign-off runs of both levels at 1,000 MHz followed by hand in that clone
-(``signoff run signoff/visor_lane.toml -j 8``, then ``signoff/visor_fsi.toml``).
+whole sign-off runs of both levels followed by hand in that clone, each
+``signoff run CONFIG -j 8``: the lane and the top at 1,000 MHz, then the top and
+the lane at 1,100 MHz.
 This is not the release run: that is one uninterrupted ``make signoff`` on a
 clean clone at the release commit, followed by ``make release``, and neither
 has been made.
@@ -77,6 +78,20 @@ hold +14.0 ps, and the block takes 158.2 mW in the search state (R25:
 +128.8 ps, +15.3 ps, 158.27 mW), under the goal of 1% over R25. The mutant
 run's score is 96.7% (90.0% on control), as in R26.
 
+Sign-off at 1,100 MHz
+---------------------
+
+The lane's whole run at 1,100 MHz ends SIGNOFF PASS (28 passed), with setup
++17.0 ps (R25: +26.5 ps), hold +12.2 ps and 17.64 mW in the search state
+(R25: 17.51 mW).
+
+The top's whole run at 1,100 MHz (``signoff/visor_fsi_1100.toml``) ran before
+the lane's at that grade, against the order of ``make signoff``, so its power,
+drop and levels checks stopped for want of the lane's report. Every other
+check of the design passed: setup +38.2 ps (R25: +37.8 ps) and hold +14.0 ps,
+with electrical, equivalence, crossings, gate-level simulation, drc, lvs and
+mutants. Its record check failed as at 1,000 MHz.
+
 Own checks run
 --------------
 
@@ -89,6 +104,7 @@ integration passed 16 of 16 steps at ``d1fcaaf`` in 18.9 minutes.
 Not run
 -------
 
-The locked-state runs, flat timing, the clock report, the views check, the
-mode switch and its sweep, and the power breakdown were not run on this build,
-so the spares' leakage has not been reported apart yet.
+The top's power and drop at 1,100 MHz, the locked-state runs, flat timing, the
+clock report, the views check, the mode switch and its sweep, and the power
+breakdown were not run on this build, so the spares' leakage has not been
+reported apart yet.

@@ -40,7 +40,8 @@ testbench are release 1.4's.
 - The trial builds (R28) pass timing and electrical at both grades. R29 builds release 1.5 in a
   clean clone with `make`, and its whole sign-off runs at 1,000 MHz pass every check of the
   design at both levels: the lane ends SIGNOFF PASS, and the top fails only the record check,
-  which compares its cell area and wire length with R25's. The release run, one uninterrupted `make signoff` on a clean clone at
+  which compares its cell area and wire length with R25's. At 1,100 MHz the lane ends SIGNOFF
+  PASS and the top passes every check that ran. The release run, one uninterrupted `make signoff` on a clean clone at
   the release commit followed by `make release`, has not been made. Until it has, release 1.4
   stays the signed-off release, and the targets below are its figures.
 
