@@ -377,10 +377,16 @@ foreach finding $findings {
   lassign $finding count what names
   # The timer lists ends that a set_max_delay times too, so count only those without a timed path.
   set untimed {}
+  set tied 0
   foreach name $names {
     set pins [get_pins -quiet $name]
     if {![llength $pins]} {
       set pins [get_ports -quiet $name]
+    }
+    # A spare flop's clock pin is tied, so it is unclocked by intent
+    if {[string match "unclocked*" $what] && [llength $pins] && [sta::pin_sim_logic_value $pins] in {0 1}} {
+      incr tied
+      continue
     }
     if {![llength [sta::find_timing_paths -to $pins -path_delay max -group_path_count 1]]} {
       lappend untimed $name
@@ -392,7 +398,7 @@ foreach finding $findings {
     fault "[llength $untimed] of $count $what have no timed path: [lrange $untimed 0 4]"
     incr unconstrained [llength $untimed]
   } else {
-    say "$count $what, each timed by a path delay"
+    say "$count $what, $tied of them tied to a constant and the rest timed by a path delay"
   }
 }
 record unconstrained $unconstrained
