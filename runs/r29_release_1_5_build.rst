@@ -98,13 +98,28 @@ Own checks run
 In the clone: ``make check-spares`` and ``make check-spares-case`` (both levels
 pass, and every edited copy fails with its cause), ``make check-cells``,
 ``make check-floorplan-visor_lane`` and ``-visor_fsi``, and
-``make scan-shift-top`` (all 20 chains return their patterns). Continuous
+``make scan-shift-top`` (all 20 chains return their patterns). Flat timing at
+1,000 MHz (``make flat-timing-grades``, its 1,000 MHz part, with the script of
+``7f6be26``, which takes the spare flops' tied clock pins apart) passed every
+session:
+
+=======  =====================  ==============  ===========================
+mode     setup at SS            hold at FF      insertion and skew at SS
+=======  =====================  ==============  ===========================
+func_a   +108.0 ps              +12.6 ps        LCLKA 413.6 / 87.1 ps,
+                                                FCLK 292.5 / 50.5 ps
+func_b   +205.4 ps              +12.6 ps        LCLKB 416.4 / 82.5 ps
+shift    +240.7 ps              +12.6 ps        -
+=======  =====================  ==============  ===========================
+
+The first flat run, with the script before that change, stopped on the 64
+spare flops as unclocked registers. Continuous
 integration passed 16 of 16 steps at ``d1fcaaf`` in 18.9 minutes.
 
 Not run
 -------
 
-The top's power and drop at 1,100 MHz, the locked-state runs, flat timing, the
-clock report, the views check, the mode switch and its sweep, and the power
+The top's power and drop at 1,100 MHz, the locked-state runs, flat timing at
+1,100 MHz, the clock report, the views check, the mode switch and its sweep, and the power
 breakdown were not run on this build, so the spares' leakage has not been
 reported apart yet.
