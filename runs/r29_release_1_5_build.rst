@@ -112,14 +112,17 @@ func_b   +205.4 ps              +12.6 ps        LCLKB 416.4 / 82.5 ps
 shift    +240.7 ps              +12.6 ps        -
 =======  =====================  ==============  ===========================
 
-The first flat run, with the script before that change, stopped on the 64
-spare flops as unclocked registers. Continuous
+At 1,100 MHz the func_a and func_b sessions passed too: setup +17.0 ps and
++114.4 ps at SS, hold +12.6 ps at FF. The shift sessions at 1,100 MHz and the
+clock report had not ended when the session stopped. The first flat run, with
+the script before that change, stopped on the 64 spare flops as unclocked
+registers. Continuous
 integration passed 16 of 16 steps at ``d1fcaaf`` in 18.9 minutes.
 
 Not run
 -------
 
-The top's power and drop at 1,100 MHz, the locked-state runs, flat timing at
-1,100 MHz, the clock report, the views check, the mode switch and its sweep, and the power
+The top's power and drop at 1,100 MHz, the locked-state runs, flat timing in
+shift at 1,100 MHz, the clock report, the views check, the mode switch and its sweep, and the power
 breakdown were not run on this build, so the spares' leakage has not been
 reported apart yet.
