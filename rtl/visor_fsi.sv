@@ -498,7 +498,9 @@ module visor_fsi (
     .q    (lock_seen)
   );
 
-  always_ff @(posedge fec_clk or negedge fifo_arst_fclk_n) begin
+  // Clear on the clock like the FIFOs' outputs, so that the FEC bus changes
+  // only on FCLK edges.
+  always_ff @(posedge fec_clk) begin
     if (!fifo_arst_fclk_n) begin
       fec_lock <= '0;
     end else begin

@@ -275,7 +275,7 @@ module visor_lane_sequencer
     end else if (deactivate) begin
       set_valid <= 1'b1;
       set_active <= 1'b0;
-    end else if (confirm_hit || swap_change) begin
+    end else if ((confirm_hit && !switch_off) || swap_change) begin
       set_valid <= 1'b1;
       set_active <= 1'b1;
       set_swap <= report_swap;
