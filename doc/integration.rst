@@ -419,9 +419,13 @@ at any time. To switch the modem from one subcarrier plan to the other:
 
 #. Keep both line clocks running.
 #. Change ``mode_sel`` when the front end changes its plan. Words on the sample
-   bus from the cycle of the change until the switch ends are dropped.
+   bus up to the cycle of the change are taken, or up to the next cycle when
+   the change meets the setup window of the mode synchronizer. Later words are
+   dropped.
 #. The switch ends 30.7 to 33.0 ns (A to B) or 34.7 to 37.0 ns (B to A) after
-   the change, and the block takes words again from then on.
+   the change. The lanes' clear ends three cycles of the new clock later, so
+   the block takes words again from 34.7 to 37.0 ns (A to B) or 37.7 to
+   40.0 ns (B to A) after the change.
 #. Leave ``mode_sel`` stable until the switch has ended. A change during a
    switch is taken up after it, which starts a second switch.
 

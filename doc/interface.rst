@@ -150,12 +150,14 @@ one meets the pointer synchronizer's setup window).
 ``fec_id[4k +: 4]`` is loaded with the frame's ID at the word with ``fec_sof``
 high and holds until the next such word. It is 0 after either reset.
 ``fec_lock[k]`` is lane ``k``'s LOCKED state, registered on the line clock and
-passed through a two-stage synchronizer and an output register on FCLK. It
-follows the lock decision by one line edge and three FCLK edges (four when the
-change meets the synchronizer's setup window), so it rises before the frame's
-first word. It falls the same way at the decision that drops the lock, at a
-mode switch and at once when either reset is asserted. Words of a frame that
-had started are still delivered after it falls.
+passed through a two-stage synchronizer and an output register on FCLK. The
+lock decision is the line edge at which ``set_valid`` rises, two edges after
+the top takes the report (Sequencer behaviour). ``fec_lock`` follows it by one
+line edge and three FCLK edges (four when the change meets the synchronizer's
+setup window), so it rises before the frame's first word. It falls the same way
+at the decision that drops the lock, at a mode switch and at once when either
+reset is asserted. Words of a frame that had started are still delivered after
+it falls.
 
 Configuration
 -------------
@@ -387,7 +389,11 @@ Lane links
 
 A sender on a valid/ready link holds valid and its payload unchanged until it
 sees ready in the same cycle, and a transfer takes place in every cycle in
-which both are high. Valid never waits for ready.
+which both are high. On the check and report links valid never waits for
+ready. On the search-command link the sequencer raises ``s_cmd_valid`` only in
+the cycle after it sees ``s_cmd_ready`` high, and drops it after each transfer.
+This link cannot deadlock, because ``s_cmd_ready`` never waits for
+``s_cmd_valid``.
 
 The forward link has no handshake. Stage 1 captures the pin word one edge after
 its pin cycle and stage 2 one edge later, with ``m_smp_valid`` and
@@ -429,9 +435,11 @@ The lane has one buffer for each kind of report behind its link register. A
 check report goes to the link before a search report, and a buffered report
 goes before a new one of its kind. A report on the link is held until it is
 taken and is never replaced by another. A report that finds the buffer of its
-kind still full is dropped. Neither kind reports in two cycles in a row, so
-while the top takes every report no report waits more than two cycles and
-none is dropped. Only ``m_pk_kind`` of the payload is reset.
+kind still full is dropped, but one made at the edge at which the buffered
+report of its kind moves to the link takes the buffer. Neither kind reports in
+two cycles in a row, so while the top takes every report no report waits more
+than two cycles and none is dropped. Only ``m_pk_kind`` of the payload is
+reset, to 0.
 
 Between two clears the lane answers every accepted search command with exactly
 one search report, in the order in which the commands were accepted, and with
@@ -462,19 +470,24 @@ Sequencer behaviour
 -------------------
 
 The top takes every report (``m_pk_ready`` is high except in reset and flush)
-into a two-entry queue for each lane, and decides one report per cycle, from
-the lowest-numbered lane that has one queued.
+into a two-entry queue for each lane, and selects one report per cycle, from
+the lowest-numbered lane that has one queued. A report is selected in the cycle
+that begins with the edge at which the top takes it, one cycle later for each
+report decided ahead of it, and is decided in the cycle after that.
 
-After a reset or a mode switch, the sequencer sends every lane in LANE_EN its
-first search command as soon as the lane's ``s_cmd_ready`` is high, and keeps a
-command pending from then on. A command is taken two edges after
-``s_cmd_ready`` rises. A lane's search pointer starts at its warm ID in the
-current mode, or at ID 0 when it has none, and at group 0. It takes groups 0 to
-``GROUPS-1`` of an ID, then the next ID in ID_MASK in rising order with wrap.
-The pointer is checked against ID_MASK at each command, and an ID that is not
-in the mask is passed over for the next one that is, starting at group 0. The
-warm ID of a lane and mode is the last ID the lane locked in that mode. Warm IDs
-are kept through a mode switch and cleared by a line reset.
+After a reset or a mode switch, the sequencer sends every lane in LANE_EN a
+search command whenever the lane's ``s_cmd_ready`` is high, by the rule of the
+search-command link (Lane links). A command is taken two edges after
+``s_cmd_ready`` rises. The sequencer ignores ``s_cmd_ready`` in the cycle that
+begins with the edge at which a packet is committed, whatever registers it
+writes, so a command due then is taken one edge later. A lane's search pointer
+starts at its warm ID in the current mode, or at ID 0 when it has none, and at
+group 0. It takes groups 0 to ``GROUPS-1`` of an ID, then the next ID in
+ID_MASK in rising order with wrap. The pointer is checked against ID_MASK at
+each command, and an ID that is not in the mask is passed over for the next one
+that is, starting at group 0. The warm ID of a lane and mode is the last ID the
+lane locked in that mode. Warm IDs are kept through a mode switch and cleared
+by a line reset.
 
 A search report is used only while its lane is in SEARCH and only when its ID
 is in ID_MASK. A search report whose metric is at or above THRESH makes its ID
@@ -521,11 +534,12 @@ Resets
      - the FIFOs are emptied, ``fec_valid``, ``fec_sof``, ``fec_id`` and
        ``fec_lock`` are low until the line side locks and delivers again
    * - ``frst_n`` alone
-     - search and locks carry on, the deframers write nothing until the
-       next payload start after the FIFO write side leaves reset
-     - the FIFOs are emptied, outputs are low during the reset, output
-       resumes at the next frame start with ``fec_sof``, and ``fec_lock``
-       shows the locks again a few cycles after the release
+     - search and locks carry on, and the first frame delivered is the first
+       whose payload start word is read from the lookahead buffer at or after
+       the line edge at which the FIFO write side leaves reset
+     - the FIFOs are emptied, outputs are low during the reset, output resumes
+       with that frame's first word and ``fec_sof``, and ``fec_lock`` shows the
+       locks again a few cycles after the release
    * - both
      - as ``lrst_n`` alone
      - as ``lrst_n`` alone
@@ -539,9 +553,9 @@ window of the muxes' reset synchronizers, it is the tenth. A sample or
 configuration word in that cycle is taken like any other, and words before it
 are ignored. After a line reset the block runs on LCLKA, and a high
 ``mode_sel`` starts a mode switch at once, so with ``mode_sel`` high at the
-release the words are dropped until that switch ends (Mode switch). An FCLK
-reset alone does not touch the line side, so the sample bus takes words as
-always.
+release the words are dropped until the lanes' clear after that switch ends
+(Mode switch). An FCLK reset alone does not touch the line side, so the sample
+bus takes words as always.
 
 Inside the block, the lanes' ready outputs are registers on the line clock,
 which stops while ``lrst_n`` is low. A check or search command that the top
@@ -565,16 +579,21 @@ Mode switch
 
 A change of ``mode_sel`` flushes the top and every lane. ``mode_sel`` is
 asynchronous, and a change during a switch is handled after the switch ends.
-Sample and configuration words from the cycle of the change until the switch
-ends are dropped and not counted, and a packet that is cut by the flush
-writes nothing. The flush clears every lane's stages, sample count, report,
-current and pending commands, step state and check arming, and it stops the
-deframers at once. Words already in the FIFOs are still delivered, so the FEC
-can see a frame shorter than 496 words, and the next word it sees starts a
-frame with ``fec_sof``. Locks are dropped, and after the flush every lane
-searches from its warm ID of the new mode. After a return to a mode in which a
-lane had locked, that lane relocks within one full search. The sequence and its
-duration are given in the specification (Mode switch).
+Words up to the cycle of the change are taken (up to the next cycle when the
+change meets the setup window of the mode synchronizer), and a packet whose
+last word is among them is committed. Later words are dropped and not counted
+until the lanes' clear ends, three cycles of the new clock after the flush
+falls, and a packet cut there writes nothing. The flush clears every lane's
+stages, sample count, report, current and pending commands, step state and
+check arming, and it stops the deframers at once. The sequencer's lane states
+are reset at the edge after the flush rises, which drops every lock. A lock
+that takes effect at or before the edge at which the flush rises makes its ID
+the lane's warm ID in the old mode, and no later lock is taken. Words already
+in the FIFOs are still delivered, so the FEC can see a frame shorter than 496
+words, and the next word it sees starts a frame with ``fec_sof``. After the
+flush every lane searches from its warm ID of the new mode. After a return to a
+mode in which a lane had locked, that lane relocks within one full search. The
+sequence and its duration are given in the specification (Mode switch).
 
 Collisions
 ----------
@@ -585,23 +604,28 @@ Collisions
    * - case
      - outcome
    * - THRESH written while reports arrive
-     - each report is compared with the value that THRESH holds in the cycle
-       before the report is decided
+     - each report is compared with THRESH as it stands in the cycle in which
+       the report is selected (Sequencer behaviour)
    * - MISS_LIMIT written under lock
-     - the next miss is compared with the new value, so a lane whose count
-       already reaches it drops its lock at that miss, not at the write
+     - a miss is compared with MISS_LIMIT as it stands in the cycle in which
+       the report is decided, so a lane whose count already reaches a new value
+       drops its lock at its next miss, not at the write
    * - LANE_EN clears a lane's bit
-     - the lane is turned off at once. A candidate is dropped and the check
-       slot disarmed, a lock is dropped and the deframer stops at the next
-       payload start (a frame being delivered is finished), and commands
-       already sent still run and their reports are discarded
+     - the lane is turned off at the edge after the register changes (edge
+       ``c+5`` for a packet whose last word is on the pins in cycle ``c``). A
+       candidate is dropped and the check slot disarmed, a lock is dropped and
+       the deframer stops at the next payload start (a frame being delivered is
+       finished), and commands already sent still run and their reports are
+       discarded
    * - LANE_EN sets a lane's bit
-     - the lane starts searching from its warm ID at once
+     - the lane searches from its warm ID and takes its first search command at
+       edge ``c+8`` (``c`` as in the row above), or two edges after
+       ``s_cmd_ready`` rises when that is later
    * - ID_MASK written while lanes search
      - a lane moves off an ID that left the mask at its next command, commands
-       already sent run out, and their reports for IDs outside the mask are
-       discarded, while a candidate or lock on such an ID is kept. Commands
-       are held back for one cycle after the write
+       already sent run out, and a search report is discarded when its ID is
+       outside ID_MASK as it stands in the cycle in which the report is
+       selected. A candidate or lock on such an ID is kept
    * - two lanes report one ID at or above THRESH
      - the first report decided makes the candidate. A later search report for
        that ID from another lane displaces it with a strictly greater metric,
