@@ -406,10 +406,20 @@ configuration registers to their reset values, so send your configuration
 packets again after it. With ``mode_sel`` high at the release, the block starts
 in mode A and switches to B at once (Mode switch). An FCLK reset alone leaves
 the search and the locks running, and the FEC sees its next word at the next
-frame start, with ``fec_sof``. Either reset empties the FIFOs and clears
-``fec_lock`` at once. The FIFOs' read side leaves reset two FCLK edges after
-both resets have been released through their synchronizers, so nothing reaches
-the FEC bus until ``lrst_n`` and ``frst_n`` are both high.
+frame start, with ``fec_sof``. Either reset empties the FIFOs at once, because
+their pointers and synchronizers reset asynchronously. ``fec_valid``,
+``fec_sof``, ``fec_id`` and ``fec_lock`` are cleared on FCLK instead. They are
+low from the first FCLK rising edge after either reset falls at its pin (the
+second at the latest, because the fall takes a few hundred picoseconds to reach
+the output registers) until the FIFOs' read side leaves reset, and they hold
+their values while FCLK is stopped. The read side leaves reset two FCLK edges
+after both resets have been released through their synchronizers, so nothing
+reaches the FEC bus until ``lrst_n`` and ``frst_n`` are both high.
+
+The fall of either reset reaches these four output registers without a
+synchronizer on FCLK, so a fall within their setup window of an FCLK edge can
+leave an output metastable at that edge. Ignore the FEC bus in the FCLK cycle in which either reset falls, or
+hold your own input stage in reset with the same reset.
 
 Mode switch
 -----------

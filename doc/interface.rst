@@ -155,9 +155,15 @@ lock decision is the line edge at which ``set_valid`` rises, two edges after
 the top takes the report (Sequencer behaviour). ``fec_lock`` follows it by one
 line edge and three FCLK edges (four when the change meets the synchronizer's
 setup window), so it rises before the frame's first word. It falls the same way
-at the decision that drops the lock, at a mode switch and at once when either
-reset is asserted. Words of a frame that had started are still delivered after
-it falls.
+at the decision that drops the lock and at a mode switch. Words of a frame that
+had started are still delivered after it falls.
+
+Either reset clears ``fec_valid``, ``fec_sof``, ``fec_id`` and ``fec_lock`` on
+FCLK, so the whole FEC bus changes only on FCLK rising edges. They are low from
+the first FCLK rising edge after ``lrst_n`` or ``frst_n`` falls at its pin (the
+second at the latest, because the fall takes a few hundred picoseconds to reach
+the output registers) until the FIFOs' read side leaves reset. While FCLK is
+stopped they hold their values.
 
 Configuration
 -------------
@@ -531,13 +537,14 @@ Resets
      - every line clock stops and restarts on LCLKA, configuration registers
        and warm IDs return to reset values, locks and all lane and sequencer
        state are cleared, sample counts restart
-     - the FIFOs are emptied, ``fec_valid``, ``fec_sof``, ``fec_id`` and
-       ``fec_lock`` are low until the line side locks and delivers again
+     - the FIFOs are emptied, and ``fec_valid``, ``fec_sof``, ``fec_id`` and
+       ``fec_lock`` are low (FEC bus) until the line side locks and delivers
+       again
    * - ``frst_n`` alone
      - search and locks carry on, and the first frame delivered is the first
        whose payload start word is read from the lookahead buffer at or after
        the line edge at which the FIFO write side leaves reset
-     - the FIFOs are emptied, outputs are low during the reset, output resumes
+     - the FIFOs are emptied, the outputs are low (FEC bus), output resumes
        with that frame's first word and ``fec_sof``, and ``fec_lock`` shows the
        locks again a few cycles after the release
    * - both
@@ -613,10 +620,11 @@ Collisions
    * - LANE_EN clears a lane's bit
      - the lane is turned off at the edge after the register changes (edge
        ``c+5`` for a packet whose last word is on the pins in cycle ``c``). A
-       candidate is dropped and the check slot disarmed, a lock is dropped and
-       the deframer stops at the next payload start (a frame being delivered is
-       finished), and commands already sent still run and their reports are
-       discarded
+       candidate is dropped and the check slot disarmed, and a confirming
+       report decided in cycle ``c+4``, in which the register changes, does not
+       lock the lane or set its warm ID. A lock is dropped and the deframer
+       stops at the next payload start (a frame being delivered is finished),
+       and commands already sent still run and their reports are discarded
    * - LANE_EN sets a lane's bit
      - the lane searches from its warm ID and takes its first search command at
        edge ``c+8`` (``c`` as in the row above), or two edges after
