@@ -418,8 +418,9 @@ reaches the FEC bus until ``lrst_n`` and ``frst_n`` are both high.
 
 The fall of either reset reaches these four output registers without a
 synchronizer on FCLK, so a fall within their setup window of an FCLK edge can
-leave an output metastable at that edge. Ignore the FEC bus in the FCLK cycle in which either reset falls, or
-hold your own input stage in reset with the same reset.
+leave an output metastable at that edge. Ignore the FEC bus in the FCLK cycle
+in which either reset falls, or hold your own input stage in reset with the
+same reset.
 
 Mode switch
 -----------
