@@ -199,6 +199,36 @@ line-reset-test-case:
 	grep -h -m 1 "BENCH FAIL: subcarrier 0 not locked" build/line_reset/mutant/run*.log | sed "s/^.*BENCH FAIL: /  /" | head -n 1; \
 	echo "line-reset-test-case: all $$runs runs fail without a lock, as they must"
 
+# LANE_EN = 0xE written so that it changes in each cycle around lane 0's lock decision, at the design's
+# LAGS and at 11, two seeds each
+.PHONY: lane-en-lock-test lane-en-lock-test-case
+lane-en-lock-test:
+	SIM="$(SIM)" bash scripts/lane_en_lock_test.sh rtl build/lane_en_lock/rtl
+
+# The test must fail on a sequencer that loads the deframer on every confirming hit, in every run at
+# offset 0 alone, by the words that subcarrier 0 still delivers
+lane_en_lock_fault := BENCH FAIL: offset 0: subcarrier 0 delivered [1-9]
+
+lane-en-lock-test-case:
+	@mkdir -p build/lane_en_lock
+	@if SIM="$(SIM)" bash scripts/lane_en_lock_test.sh unfixed build/lane_en_lock/unfixed > build/lane_en_lock/unfixed.log 2>&1; then \
+	  echo "lane-en-lock-test-case: the test passed a sequencer that loads settings as LANE_EN clears the lane"; exit 1; \
+	fi
+	@runs=0; \
+	for log in build/lane_en_lock/unfixed/lags*.log; do \
+	  [ -f $$log ] || continue; \
+	  runs=$$((runs + 1)); \
+	  others=$$(grep -h "BENCH FAIL: \|lane_en_lock: offset .*: FAIL" $$log | grep -v "$(lane_en_lock_fault)\|lane_en_lock: offset 0: FAIL"); \
+	  if ! grep -q "$(lane_en_lock_fault)" $$log || [ -n "$$others" ] || ! grep -q "^lane_en_lock: [0-9]* offsets," $$log; then \
+	    echo "lane-en-lock-test-case: $$log fails other than by words delivered at offset 0"; echo "$$others" | head -n 3; exit 1; \
+	  fi; \
+	done; \
+	if [ $$runs -eq 0 ] || ! grep -qx "0 passed, $$runs failed" build/lane_en_lock/unfixed.log; then \
+	  echo "lane-en-lock-test-case: the runs did not all fail"; tail -n 5 build/lane_en_lock/unfixed.log; exit 1; \
+	fi; \
+	grep "^run \|$(lane_en_lock_fault)" build/lane_en_lock/unfixed.log | sed "s/^ *\[[0-9. ]*ns\] BENCH FAIL: /    /"; \
+	echo "lane-en-lock-test-case: all $$runs runs fail at offset 0 alone, as they must"
+
 # equivalence proofs of mutants that change nothing at the ports, and their bad cases
 formal:
 	bash formal/prove.sh
