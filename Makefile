@@ -229,6 +229,35 @@ lane-en-lock-test-case:
 	grep "^run \|$(lane_en_lock_fault)" build/lane_en_lock/unfixed.log | sed "s/^ *\[[0-9. ]*ns\] BENCH FAIL: /    /"; \
 	echo "lane-en-lock-test-case: all $$runs runs fail at offset 0 alone, as they must"
 
+# lrst_n alone and frst_n alone, each falling at 20 points of an FCLK period with every lane delivering
+.PHONY: fec-reset-test fec-reset-test-case
+fec-reset-test:
+	SIM="$(SIM)" bash scripts/fec_reset_test.sh rtl build/fec_reset/rtl
+
+# The test must fail on a fec_lock register that either reset clears asynchronously, at every reset of
+# both runs and by that alone
+fec-reset-test-case:
+	@mkdir -p build/fec_reset
+	@if SIM="$(SIM)" bash scripts/fec_reset_test.sh unfixed build/fec_reset/unfixed > build/fec_reset/unfixed.log 2>&1; then \
+	  echo "fec-reset-test-case: the test passed a fec_lock that resets between FCLK edges"; exit 1; \
+	fi
+	@runs=0; \
+	for log in build/fec_reset/unfixed/line.log build/fec_reset/unfixed/fclk.log; do \
+	  runs=$$((runs + 1)); \
+	  resets=$$(grep -c "fec_reset: reset [0-9]*, .*: FAIL$$" $$log); \
+	  faults=$$(grep -c "BENCH FAIL: .*: fec_lock (to [01]*) changed at .* after the latest FCLK rise" $$log); \
+	  others=$$(grep -h "BENCH FAIL: " $$log | grep -vc "BENCH FAIL: .*: fec_lock (to [01]*) changed at .* after the latest FCLK rise"); \
+	  if [ $$resets -eq 0 ] || [ $$faults -ne $$resets ] || [ $$others -ne 0 ] \
+	      || [ $$(grep -c "fec_reset: reset [0-9]*, " $$log) -ne $$resets ]; then \
+	    echo "fec-reset-test-case: $$log fails other than by one fec_lock change off FCLK at every reset"; tail -n 3 $$log; exit 1; \
+	  fi; \
+	  grep -m 1 "BENCH FAIL: " $$log | sed "s/^.*BENCH FAIL: /  /"; \
+	  echo "  $$faults of $$resets resets fail by that alone"; \
+	done; \
+	grep -qx "0 passed, $$runs failed" build/fec_reset/unfixed.log \
+	  || { echo "fec-reset-test-case: the runs did not all fail"; tail -n 5 build/fec_reset/unfixed.log; exit 1; }; \
+	echo "fec-reset-test-case: both runs fail at every reset, as they must"
+
 # equivalence proofs of mutants that change nothing at the ports, and their bad cases
 formal:
 	bash formal/prove.sh
