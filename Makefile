@@ -56,7 +56,8 @@ views_of = $(addprefix $(layout_folder_$(1))/views/$(1),.gds .lef .v _SS.spef _T
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 # steps of the continuous-integration run, in order, and the top's bench beside them
-TEST_STEPS := proof-report proof-report-case line-reset-test line-reset-test-case bench-lane bench-grade synth-lane place-lane check-placed \
+TEST_STEPS := proof-report proof-report-case line-reset-test line-reset-test-case lane-en-lock-test lane-en-lock-test-case \
+  fec-reset-test fec-reset-test-case bench-lane bench-grade synth-lane place-lane check-placed \
   check-spares-placed-visor_lane equiv-lane synth-top early-lane early-top check-floorplan
 TEST_SIDE_STEPS := bench-top
 
@@ -75,6 +76,7 @@ endef
 help:
 	@echo "targets: synth LEVEL=visor_lane|visor_fsi, synth-lane, synth-top, place-lane, check-placed, equiv-lane,"
 	@echo "         early, bench, sim, fourstate, proof-report, formal, formal-case, check-spares, spare-mix,"
+	@echo "         line-reset-test, lane-en-lock-test, fec-reset-test and their -case targets,"
 	@echo "         test, signoff, views, versions, clean"
 
 # synthesis
@@ -780,5 +782,5 @@ versions:
 
 # Remove only what this Makefile writes, since build/ may be shared.
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) signoff sim fourstate test line_reset)
+	rm -rf $(addprefix build/,$(LEVELS) signoff sim fourstate test line_reset lane_en_lock fec_reset)
 
