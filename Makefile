@@ -58,7 +58,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 # steps of the continuous-integration run, in order, and the top's bench beside them
 TEST_STEPS := proof-report proof-report-case line-reset-test line-reset-test-case lane-en-lock-test lane-en-lock-test-case \
   fec-reset-test fec-reset-test-case bench-lane bench-grade synth-lane place-lane check-placed \
-  check-spares-placed-visor_lane equiv-lane synth-top early-lane early-top check-floorplan
+  check-placed-case check-spares-placed-visor_lane equiv-lane synth-top early-lane early-top check-floorplan
 TEST_SIDE_STEPS := bench-top
 
 # Stop with a plain message where no rule builds a stage yet, then build it.
@@ -70,11 +70,12 @@ define need
 endef
 
 .PHONY: signoff-locked power-breakdown power-breakdown-case
-.PHONY: help synth synth-lane synth-top place-lane check-placed equiv-lane check-floorplan early early-lane early-top bench bench-lane bench-top bench-grade grade-bench-case \
+.PHONY: help synth synth-lane synth-top place-lane check-placed check-placed-case equiv-lane check-floorplan early early-lane early-top bench bench-lane bench-top bench-grade grade-bench-case \
         sim fourstate proof-report proof-report-case formal formal-case test signoff release views versions clean
 
 help:
-	@echo "targets: synth LEVEL=visor_lane|visor_fsi, synth-lane, synth-top, place-lane, check-placed, equiv-lane,"
+	@echo "targets: synth LEVEL=visor_lane|visor_fsi, synth-lane, synth-top, place-lane, check-placed,"
+	@echo "         check-placed-case, equiv-lane,"
 	@echo "         early, bench, sim, fourstate, proof-report, formal, formal-case, check-spares, spare-mix,"
 	@echo "         line-reset-test, lane-en-lock-test, fec-reset-test and their -case targets,"
 	@echo "         test, signoff, views, versions, clean"
@@ -293,12 +294,19 @@ proof-report-case: model/formal/lane_report_order.sby model/formal/lane_report_o
 	else grep -m 1 "failed assertion" build/formal/stalls.log; fi
 
 # placed lane: constraints, endpoints, macros and supplies in every mode
-check-placed: $(LANE_PLACED) scripts/check_placed.tcl
+check-placed: $(LANE_PLACED) scripts/check_placed.tcl scripts/spare_clock.tcl
 	@for mode in func_a func_b shift; do \
 	  LEVEL=visor_lane MODE=$$mode $(PNR) scripts/check_placed.tcl > build/visor_lane/check_placed_$$mode.log 2>&1; \
 	  status=$$?; grep -h "^check_placed: \|^CHECK PLACED" build/visor_lane/check_placed_$$mode.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# The check must fail, naming the clock pin, on copies of the placed lane with a spare flop's clock on
+# another cluster's tie net and with a functional flop's clock on a tie net, and on the lane's mode A
+# constraints with the check gate held off
+check-placed-case: $(LANE_PLACED) scripts/check_placed.tcl scripts/check_placed_case.sh scripts/spare_clock.tcl \
+    tests/cases/spare_edit.tcl tests/cases/check_placed_stopped_gate.sdc
+	@PNR="$(PNR)" bash scripts/check_placed_case.sh $(LANE_PLACED) build/visor_lane/check_placed_case
 
 # Sign-off runs that the own timing checks read, those of the grade unless named. Each check writes to a
 # folder of its grade, such as build/flat_timing/1000.

@@ -2,6 +2,8 @@
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func_a"}]
 set stage_input [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place.odb"}]
+# EXTRA_SDC names constraints read after the mode's own, for the failing cases
+set extra_constraints [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : ""}]
 set faults 0
 
 proc fault {message} {
@@ -12,7 +14,12 @@ proc fault {message} {
 
 # Load the stage and its constraints, keeping what the timer warns of.
 sta::redirect_string_begin
-set load_error [catch {source flow/load.tcl} load_message]
+set load_error [catch {
+  source flow/load.tcl
+  if {$extra_constraints ne ""} {
+    read_sdc $extra_constraints
+  }
+} load_message]
 set loaded [sta::redirect_string_end]
 puts $loaded
 if {$load_error} {
@@ -20,7 +27,7 @@ if {$load_error} {
   puts "CHECK PLACED FAIL"
   exit 1
 }
-puts "check_placed: $level, $stage_input, mode $mode"
+puts "check_placed: $level, $build/$stage_input, mode $mode[expr {$extra_constraints ne "" ? ", with $extra_constraints" : ""}]"
 set block [ord::get_db_block]
 
 # constraints that match nothing
@@ -30,7 +37,7 @@ foreach line $unmatched {
 }
 
 # unconstrained endpoints and unclocked registers
-set report build/$level/check_placed_$mode.setup
+set report $build/check_placed_$mode.setup
 check_setup -verbose -unconstrained_endpoints -no_clock > $report
 set channel [open $report]
 set setup [read $channel]
@@ -45,20 +52,46 @@ foreach line [split $setup "\n"] {
   }
 }
 
-# The timer lists ends that only a set_max_delay times too, so count those with no timed path.
+# Only a spare flop may be unclocked, with its clock pin on its own cluster's tie net. Any other register
+# whose clock is held, by a tie net or by case analysis, is a fault. The timer lists ends that only a
+# set_max_delay times too, so count those with no timed path.
+source scripts/spare_clock.tcl
 foreach finding $findings {
   lassign $finding count what names
+  if {![llength $names]} {
+    fault "$count $what, which the report does not name"
+    continue
+  }
+
+  # Exempt the spare flops' clock pins
+  if {[string match "unclocked*" $what]} {
+    set spares 0
+    set strays {}
+    foreach name $names {
+      set pins [get_pins -quiet $name]
+      set reason [expr {[llength $pins] == 1 ? [spare_clock_fault $pins] : "is not found in the design"}]
+      if {$reason eq ""} {
+        incr spares
+      } else {
+        lappend strays "$name $reason"
+      }
+    }
+    puts "check_placed: $count $what, $spares of them spare flop clock pins on their own cluster's tie net, exempted"
+    foreach stray [lrange $strays 0 4] {
+      fault "unclocked register clock pin $stray"
+    }
+    if {[llength $strays] > 5} {
+      fault "[llength $strays] unclocked register clock pins in all are no spare's"
+    }
+    continue
+  }
+
+  # Look for a timed path to each end
   set untimed {}
-  set tied 0
   foreach name $names {
     set pins [get_pins -quiet $name]
     if {![llength $pins]} {
       set pins [get_ports -quiet $name]
-    }
-    # A spare flop's clock pin is tied, so it is unclocked by intent
-    if {[string match "unclocked*" $what] && [llength $pins] && [sta::pin_sim_logic_value $pins] in {0 1}} {
-      incr tied
-      continue
     }
     sta::redirect_string_begin
     report_checks -to $pins -format end
@@ -67,12 +100,10 @@ foreach finding $findings {
       lappend untimed $name
     }
   }
-  if {![llength $names]} {
-    fault "$count $what, which the report does not name"
-  } elseif {[llength $untimed]} {
+  if {[llength $untimed]} {
     fault "[llength $untimed] of $count $what have no timed path: [lrange $untimed 0 4]"
   } else {
-    puts "check_placed: $count $what, $tied of them tied to a constant and the rest timed by a path delay"
+    puts "check_placed: $count $what, each timed by a path delay"
   }
 }
 

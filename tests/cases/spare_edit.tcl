@@ -1,4 +1,4 @@
-# Spare cluster edits for the check's failing cases
+# Spare cluster edits for the checks' failing cases
 
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
@@ -127,6 +127,41 @@ if {$edit eq "remove_cluster"} {
       $clock disconnect
       $clock connect [$pin getNet]
       puts "spare_edit: spare_${cluster}_dff_0/CLK now on net [[$pin getNet] getName]"
+      set done 1
+      break
+    }
+  }
+
+} elseif {$edit eq "register_on_tie"} {
+  # Move the clock of the first placed flop that is no spare onto the cluster's low tie net.
+  set net [$block findNet spare_${cluster}_lo]
+  if {$net eq "NULL"} {
+    puts "spare_edit: the layout has no net spare_${cluster}_lo"
+    exit 1
+  }
+  set done 0
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+        && ![string match spare_* [$inst getName]]} {
+      [$pin getNet] setDoNotTouch 0
+      $pin disconnect
+      $pin connect $net
+      puts "spare_edit: [$inst getName]/CLK now on net spare_${cluster}_lo"
+      set done 1
+      break
+    }
+  }
+
+} elseif {$edit eq "clock_on_other_tie"} {
+  # Move a spare flop's clock onto the low tie net of another cluster.
+  set clock [[spare spare_${cluster}_dff_0] findITerm CLK]
+  set done 0
+  foreach net [$block getNets] {
+    if {[regexp {^spare_([0-9]+)_lo$} [$net getName] -> other] && $other != $cluster} {
+      $clock disconnect
+      $clock connect $net
+      puts "spare_edit: spare_${cluster}_dff_0/CLK now on net [$net getName]"
       set done 1
       break
     }

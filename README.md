@@ -87,8 +87,8 @@ take one: `make flat-timing-case-grades`, `clock-report-case-grades`, `check-vie
 `timing-model-derate-case-grades`, `check-cells-case`, `check-routed-case`, `mode-switch-case`,
 `mode-switch-sweep-case`, `scan-shift-top-case`, `check-floorplan-case`, `timing-view-case`,
 `formal-case`, `proof-report-case`, `power-breakdown-case`, `grade-bench-case`,
-`line-reset-test-case` and `check-spares-case`. The cell count (`make cell-areas-visor_fsi`) has no
-failing case.
+`line-reset-test-case`, `check-placed-case` and `check-spares-case`. The cell count
+(`make cell-areas-visor_fsi`) has no failing case.
 
 ## Open items and known limitations
 
