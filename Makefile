@@ -337,12 +337,45 @@ endef
 flat_timing = build/flat_timing/$(GRADE)
 
 .PHONY: flat-timing flat-timing-case
-flat-timing: scripts/flat_timing.sh scripts/flat_timing.tcl scripts/speed_grade.py scripts/speed_grade.tcl $(wildcard constraints/visor_flat_*.sdc)
+flat-timing: scripts/flat_timing.sh scripts/flat_timing.tcl scripts/spare_clock.tcl scripts/speed_grade.py scripts/speed_grade.tcl $(wildcard constraints/visor_flat_*.sdc)
 	bash scripts/flat_timing.sh $(FLAT_LANE) $(FLAT_TOP) $(flat_timing)
 
-# The flat run must fail on a lane without parasitics, on a line clock tightened to 600 ps, on the sign-off
-# runs of the other grade and with no grade
-flat-timing-case: scripts/flat_timing.sh scripts/flat_timing.tcl tests/cases/flat_timing_tight_clock.sdc
+# A flat run on copies of the lane's netlist and slow parasitics with the clock pins of two instances swapped
+# must fail with a fault that names a clock pin, and with no fault but those that the case may also give. $(1)
+# is the case, $(2) and $(3) the instances as the timer names them, $(4) the fault and $(5) the others.
+define flat_swap_case
+	@rm -rf $(flat_timing)/$(1) && mkdir -p $(flat_timing)/$(1)/lane/layout $(flat_timing)/$(1)/lane/parasitics
+	@ln -s $(abspath $(FLAT_LANE))/report.json $(abspath $(FLAT_LANE))/timing $(flat_timing)/$(1)/lane/
+	@for file in layout/final.v parasitics/SS.spef; do \
+	  awk -v first='$(2)' -v second='$(3)' -f tests/cases/flat_timing_swap_clocks.awk \
+	    $(FLAT_LANE)/$$file $(FLAT_LANE)/$$file > $(flat_timing)/$(1)/lane/$$file || exit 1; \
+	done
+	@if MODES=func_a CORNERS=SS bash scripts/flat_timing.sh $(flat_timing)/$(1)/lane $(FLAT_TOP) $(flat_timing)/$(1) \
+	    > $(flat_timing)/$(1).log 2>&1; then \
+	  echo "flat-timing-case: the run passed case $(1)"; exit 1; \
+	elif ! grep -m 1 -E "$(4)" $(flat_timing)/$(1).log; then \
+	  echo "flat-timing-case: case $(1) failed without '$(4)'"; grep -m 3 "FAIL" $(flat_timing)/$(1).log; exit 1; \
+	elif grep "FAIL" $(flat_timing)/$(1).log | grep -v -E "$(4)|$(5)|^FLAT TIMING (SESSION )?FAIL" | grep -m 3 .; then \
+	  echo "flat-timing-case: case $(1) failed for another reason too"; exit 1; \
+	fi
+endef
+
+# A spare flop clocked from another cluster's tie net leaves nothing else untimed. A functional flop on a tie
+# net also leaves untimed the ends that only it fed, and the spare flop that takes its clock net captures a
+# constant.
+flat_tie_fault = FAIL unclocked register clock pin u_lane0/spare_0_dff_0/CLK is on net u_lane0/spare_1_lo, not on its own
+flat_tie_others = FAIL unclocked register clock pin u_lane[0-3]/spare_[01]_dff_0/CLK is on net u_lane[0-3]/spare_[01]_lo, \
+  not on its own|FAIL 8 unclocked register clock pins in all are no spare's
+flat_register_fault = FAIL unclocked register clock pin u_lane0/u_check\.close[^ ]*/CLK belongs to u_lane0/u_check\.close[^ ]*, \
+  which is no spare cell
+flat_register_others = FAIL unclocked register clock pin u_lane[0-3]/u_check\.close[^ ]*/CLK belongs to|FAIL [0-9]+ of \
+  [0-9]+ unconstrained endpoints? have no timed path
+
+# The flat run must fail on a lane without parasitics, on a line clock tightened to 600 ps, on a lane with two
+# spare flops clocked from each other's cluster's tie net, on a lane with a functional flop clocked from a tie
+# net, on the sign-off runs of the other grade and with no grade
+flat-timing-case: scripts/flat_timing.sh scripts/flat_timing.tcl scripts/spare_clock.tcl tests/cases/flat_timing_tight_clock.sdc \
+    tests/cases/flat_timing_swap_clocks.awk
 	@rm -rf $(flat_timing)/case_spef && mkdir -p $(flat_timing)/case_spef/lane
 	@ln -s $(abspath $(FLAT_LANE))/layout $(abspath $(FLAT_LANE))/report.json $(abspath $(FLAT_LANE))/timing $(flat_timing)/case_spef/lane/
 	@if bash scripts/flat_timing.sh $(flat_timing)/case_spef/lane $(FLAT_TOP) $(flat_timing)/case_spef > $(flat_timing)/case_spef.log 2>&1; then \
@@ -357,6 +390,8 @@ flat-timing-case: scripts/flat_timing.sh scripts/flat_timing.tcl tests/cases/fla
 	    || ! grep -q "FAIL setup slack is negative" $(flat_timing)/case_clock.log; then \
 	  echo "flat-timing-case: the run failed without reporting the 600 ps clock and the negative setup slack"; exit 1; \
 	else grep -m 1 "FAIL clock LCLKA has a period" $(flat_timing)/case_clock.log; grep -m 1 "FAIL setup slack is negative" $(flat_timing)/case_clock.log; fi
+	$(call flat_swap_case,case_spare_tie,spare_0_dff_0,spare_1_dff_0,$(flat_tie_fault),$(flat_tie_others))
+	$(call flat_swap_case,case_register_tie,u_check.close$$_SDFF_PP0_,spare_0_dff_1,$(flat_register_fault),$(flat_register_others))
 	@if bash scripts/flat_timing.sh $(OTHER_GRADE_LANE) $(OTHER_GRADE_TOP) $(flat_timing)/case_grade > $(flat_timing)/case_grade.log 2>&1; then \
 	  echo "flat-timing-case: the run passed sign-off runs of the other grade"; exit 1; \
 	elif ! grep -q "$(other_grade_fault)" $(flat_timing)/case_grade.log; then \

@@ -372,33 +372,59 @@ foreach line [split $setup_text \n] {
     fault "unread line of check_setup: $line"
   }
 }
+
+# Only a spare flop may be unclocked, with its clock pin on its own cluster's tie net, and any other register
+# that the timer lists as unclocked is a fault, a constant one too. The timer does not list registers whose
+# clock case analysis stops at a gate or mux, but the ends that only they feed are left untimed.
+source scripts/spare_clock.tcl
 set unconstrained 0
 foreach finding $findings {
   lassign $finding count what names
+  if {[llength $names] != $count} {
+    fault "$count $what, of which the report names [llength $names]"
+    continue
+  }
+
+  # Exempt the spare flops' clock pins
+  if {[string match "unclocked*" $what]} {
+    set spares 0
+    set strays {}
+    foreach name $names {
+      set pins [get_pins -quiet $name]
+      set reason [expr {[llength $pins] == 1 ? [spare_clock_fault $pins] : "is not found in the design"}]
+      if {$reason eq ""} {
+        incr spares
+      } else {
+        lappend strays "$name $reason"
+      }
+    }
+    say "$count $what, $spares of them spare flop clock pins on their own cluster's tie net, exempted"
+    foreach stray [lrange $strays 0 4] {
+      fault "unclocked register clock pin $stray"
+    }
+    if {[llength $strays] > 5} {
+      fault "[llength $strays] unclocked register clock pins in all are no spare's"
+    }
+    incr unconstrained [llength $strays]
+    continue
+  }
+
   # The timer lists ends that a set_max_delay times too, so count only those without a timed path.
   set untimed {}
-  set tied 0
   foreach name $names {
     set pins [get_pins -quiet $name]
     if {![llength $pins]} {
       set pins [get_ports -quiet $name]
     }
-    # A spare flop's clock pin is tied, so it is unclocked by intent
-    if {[string match "unclocked*" $what] && [llength $pins] && [sta::pin_sim_logic_value $pins] in {0 1}} {
-      incr tied
-      continue
-    }
     if {![llength [sta::find_timing_paths -to $pins -path_delay max -group_path_count 1]]} {
       lappend untimed $name
     }
   }
-  if {[llength $names] != $count} {
-    fault "$count $what, of which the report names [llength $names]"
-  } elseif {[llength $untimed]} {
+  if {[llength $untimed]} {
     fault "[llength $untimed] of $count $what have no timed path: [lrange $untimed 0 4]"
     incr unconstrained [llength $untimed]
   } else {
-    say "$count $what, $tied of them tied to a constant and the rest timed by a path delay"
+    say "$count $what, each timed by a path delay"
   }
 }
 record unconstrained $unconstrained
