@@ -68,6 +68,16 @@ R28   both    trials, partial        see record  -          -         -         
 R29   lane    GDS, SIGNOFF PASS      +95.4 ps    0          +12.2 ps  0          0          3,922
 R29   top     GDS, all but record    +129.2 ps   0          +14.0 ps  0          0          3,592
 R29   lane    1,100 MHz, PASS        +17.0 ps    0          +12.2 ps  0          0          3,922
+R30   lane    GDS, SIGNOFF PASS      +95.4 ps    0          +12.2 ps  0          0          3,922
+R30   top     GDS, SIGNOFF PASS      +133.2 ps   0          +0.8 ps   0          0          3,573
+R30   lane    1,100 MHz, PASS        +17.0 ps    0          +12.2 ps  0          0          3,922
+R30   top     1,100 MHz, PASS        +42.2 ps    0          +0.8 ps   0          0          3,573
+R31   lane    release, SIGNOFF PASS  +95.4 ps    0          +12.2 ps  0          0          3,922
+R31   top     release, SIGNOFF PASS  +133.2 ps   0          +0.8 ps   0          0          3,573
+R31   lane    1,100 MHz release,     +17.0 ps    0          +12.2 ps  0          0          3,922
+              SIGNOFF PASS
+R31   top     1,100 MHz release,     +42.2 ps    0          +0.8 ps   0          0          3,573
+              SIGNOFF PASS
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -174,6 +184,11 @@ Records:
 - ``r29_release_1_5_build.rst``: release 1.5 built in a clean clone, with the
   whole sign-off runs of both levels at both grades and some own checks. It is
   not the release run.
+- ``r30_release_1_5_signoff.rst``: release 1.5, with the LANE_EN lock mend
+  and ``fec_lock`` cleared on FCLK, signed off by one ``make signoff`` in a
+  clean clone: both levels at both grades, the locked state and every own
+  check, with the tests of both mends.
+- ``r31_release_1_5.rst``: the release bars at both grades on R30's layouts.
 - ``own_timing_checks_grades.rst``: flat timing, the clock report, the views
   check and the derate case with their failing cases at both speed grades on
   R20's layouts, with partial timing runs at 1,100 MHz (G1); the clock report
