@@ -675,9 +675,9 @@ finding, the fix and the run or check that covers it.
        on a clean clone at the release commit with an empty build folder,
        and the README is to name that commit. A failure in that run is fixed
        and the whole run repeated.
-     - open: the trial builds of R28 and R29's build in a clean clone with
-       its whole runs at 1,000 MHz prepared it; the uninterrupted run has
-       not been made
+     - covered: R30 is one uninterrupted ``make signoff`` in a clean clone
+       at ``53a2225``, after the lane had been built by make in the same
+       clone, and R31 its release run; the README names the commit
    * - R4-2
      - The stage ``6_2_clock_pins`` routes FIFO clock nets again without the
        tree's double-spacing rule, which mends the symptom and gives up the

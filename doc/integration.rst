@@ -10,23 +10,31 @@ contains the four hardened lanes (``visor_lane``) and the 16 memory macros, so
 you handle neither separately. The interface specification gives what the
 block does at its ports, and the specification gives the design. These notes
 give what you need to place, connect, time and test the block. Figures name the
-run that produced them (runs/). R25 is release 1.4, the rebuild of both levels
-from an empty build folder with the outline, pins and scan chains described
-here, and R26 its release run.
+run that produced them (runs/). R30 is release 1.5, built and signed off by
+one ``make signoff`` in a clean clone with the outline, pins and scan chains
+described here, and R31 its release run.
 
 Changes
 -------
 
-Release 1.5 is in progress and not yet signed off, so the hand-off views of
-release 1.4 stay the ones to use. It keeps release 1.4's RTL, outline, pins,
-constraints and scan chains, and adds spare cells to both levels for a later
-functional change in the metal layers alone (Spare cells). The top's hold cells
-fall from 5,411 to 1,919 (R27, R29), because the routing stage takes out the
-hold cells that the globally routed wires show are not needed. The top's FEC
-output ports no longer have port buffers: the inverter behind each FEC output
-register stands under its port and drives it. Both levels end with an ECO on
-OpenROAD's extraction of the routed layout, as sign-off extracts it, which
-sizes the drivers of nets over a slew or load limit.
+Release 1.5 adds spare cells to both levels for a later functional change in
+the metal layers alone (Spare cells), and mends two faults of the top's RTL. A
+LANE_EN write that changed the register in the cycle in which a lane's
+confirming check report was decided turned the lane off but still loaded its
+deframer, which then delivered every frame at that phase. The lock is now not
+taken (Interface specification, Collisions). ``fec_lock`` was cleared
+asynchronously by either reset, and it is now cleared on an FCLK edge like
+``fec_valid``, ``fec_sof`` and ``fec_id`` (Resets). The outline, pins, scan
+chains and constraints are release 1.4's. The top's hold cells fall from 5,411
+to 1,330 (R27, R30), because the routing stage takes out the hold cells that
+the globally routed wires show are not needed. The FEC output ports no longer
+have port buffers: the inverter behind each FEC output register stands under
+its port and drives it. Both levels end with an ECO on OpenROAD's extraction of
+the routed layout, as sign-off extracts it, which sizes the drivers of nets
+over a slew or load limit. Both levels pass sign-off and its release bars at
+both grades (R30, R31). The block takes 158.0 mW searching and 157.3 mW
+locked at 1,000 MHz, and 173.5 mW and 172.7 mW at 1,100 MHz. The hand-off views
+replace release 1.4's.
 
 Release 1.4 is one layout for two speed grades, 1,000 MHz and 1,100 MHz (LCLKA
 and FCLK 909 ps, LCLKB 1,212 ps), with the same RTL, outline, pins and scan
@@ -38,11 +46,9 @@ GDS serves both. The lane is synthesized at high effort with a late derate of
 one pair's channel and by routing again any macro clock net that went the long
 way round (R25). Both levels pass sign-off and its release bars at both grades
 (R25, R26), with the 1,100 MHz grade's power and drop taken on a bench whose
-clocks run at that grade. The block takes 158.3 mW searching and 159.1 mW
-locked at 1,000 MHz, and 173.8 mW and 174.7 mW at 1,100 MHz. The hand-off
-views replace release 1.3's. Its Liberty views hold at
-both grades, and its SDC views are written at the grade that the build names
-(1,100 MHz unless you give ``GRADE=1000``).
+clocks run at that grade. Its Liberty views hold at both grades, and its SDC
+views are written at the grade that the build names (1,100 MHz unless you give
+``GRADE=1000``).
 
 Release 1.3 lowers the block's power in the search state, which start-up,
 every mode switch and an ID of ID_MASK that is not on the line keep the lanes
@@ -133,7 +139,7 @@ south edge.
 The signal pins stand at a pitch of 0.192 um, so each FEC group takes 25.9 um
 and the front-end group 98.7 um. The top has 1,103 signal pins and each lane
 351. Both pin tables were written from the routed layouts of R07 and R08, and
-R13, R20, R23 and R25 have every pin in the same place. The LEF view gives the shape and layer of
+R13, R20, R23, R25 and R30 have every pin in the same place. The LEF view gives the shape and layer of
 every pin, and you should take pin positions from it.
 
 Hand-off views
@@ -201,11 +207,11 @@ chip's own timing the top's Liberty views stand for the whole block.
 ``make check-views-grades`` times each level's Liberty views at SS, TT and FF
 in ``func_a`` and ``func_b`` with the level's port constraints at each grade,
 and compares every port path with the flat timing of the routed netlists. On
-the layouts of R25, with the views written as Derates in the views describes,
+the layouts of R30, with the views written as Derates in the views describes,
 every port with a port delay is within the check's margin at both levels and
-both grades. The largest difference is +49.5 ps at the top (``scan_in[18]``)
-and +27.8 ps at the lane, in setup at SS, against 80 ps at 1,000 MHz and
-75.5 ps at 1,100 MHz (R25).
+both grades. The largest difference is +46.2 ps at the top (``scan_in[16]``,
+``func_b``) and +25.0 ps at the lane (``s_chk_valid``), in setup at SS,
+against 106.7 ps at 1,000 MHz and 100.6 ps at 1,100 MHz (R30).
 
 Ports that carry only a bound (``lrst_n``, ``frst_n`` and ``mode_sel`` at the
 top) are not carried by the views. Such a bound ends at the view's setup arc,
@@ -311,23 +317,23 @@ and late arrival.
      - skew (limit 100 ps)
      - run
    * - LCLKA, ``func_a``
-     - 409.7 ps
-     - 86.7 ps
-     - R25
+     - 413.4 ps
+     - 83.9 ps
+     - R30
    * - LCLKB, ``func_b``
-     - 418.1 ps
-     - 84.6 ps
-     - R25
+     - 409.4 ps
+     - 81.2 ps
+     - R30
    * - FCLK, ``func_a`` and ``func_b``
      - 311.2 ps
-     - 48.9 ps
-     - R25
+     - 54.8 ps
+     - R30
 
-At the top's port registers, the sign-off clock check of R25 reads a mean
-arrival of 287.7 ps for FCLK at SS (211.2 ps at TT and 167.7 ps at FF) over
-the FEC output registers, and 451.6 ps for SCLK in ``shift``. The largest
-spread of the port registers around their mean is 28.0 ps, against 5% of the
-period (45 ps at 1,100 MHz). The sample bus's port registers
+At the top's port registers, the sign-off clock check of R30 reads a mean
+arrival of 283.7 ps for FCLK at SS (210.4 ps at TT and 168.8 ps at FF) over
+the FEC output registers, and 455.8 ps for SCLK in ``shift``. The largest
+spread of the port registers around their mean is 12.1 ps (SCLK at FF),
+against 5% of the period (45 ps at 1,100 MHz). The sample bus's port registers
 sit in the lanes, and their arrival is not reported apart from the others.
 
 Port timing
@@ -410,8 +416,8 @@ frame start, with ``fec_sof``. Either reset empties the FIFOs at once, because
 their pointers and synchronizers reset asynchronously. ``fec_valid``,
 ``fec_sof``, ``fec_id`` and ``fec_lock`` are cleared on FCLK instead. They are
 low from the first FCLK rising edge after either reset falls at its pin (the
-second at the latest, because the fall takes a few hundred picoseconds to reach
-the output registers) until the FIFOs' read side leaves reset, and they hold
+second at the latest, when the fall reaches the output registers too late for
+the first) until the FIFOs' read side leaves reset, and they hold
 their values while FCLK is stopped. The read side leaves reset two FCLK edges
 after both resets have been released through their synchronizers, so nothing
 reaches the FEC bus until ``lrst_n`` and ``frst_n`` are both high.
@@ -462,19 +468,19 @@ under 450 ps and asks for lock within one full search after the return.
      - shortest pulse (limit 450 ps)
      - run
    * - SS, seeds 1 to 3
-     - 487 ps
-     - R25
+     - 484 ps
+     - R30
    * - TT, seed 1
-     - 492 ps
-     - R25
+     - 489 ps
+     - R30
    * - FF, seeds 1 to 3
-     - 492 ps
-     - R25
+     - 493 ps
+     - R30
 
 The relock is judged in the run with zero-delay cells that precedes each
 delayed run, on the same netlists. The longest relock after the
 return was 5.04 us against the 82.26 us of one full search in
-mode A (R25). Each seed switches once in each direction, and the seed changes
+mode A (R30). Each seed switches once in each direction, and the seed changes
 the data and not the phase of the switch. These runs use the 1,000 MHz
 grade's clocks.
 
@@ -483,7 +489,7 @@ each direction, by delaying the idle clock before each switch, at either
 grade's clocks, with SS and FF delays, and reads every mux output. It checks
 the pulses and that the switch ends, not the outputs or the relock.
 
-.. list-table:: Shortest mux output pulse over 32 phases each way (R25)
+.. list-table:: Shortest mux output pulse over 32 phases each way (R30)
    :header-rows: 1
 
    * - grade
@@ -491,12 +497,12 @@ the pulses and that the switch ends, not the outputs or the relock.
      - FF
      - limit
    * - 1,000 MHz
-     - 486 ps
-     - 491 ps
+     - 483 ps
+     - 492 ps
      - 450 ps
    * - 1,100 MHz
-     - 441 ps
-     - 446 ps
+     - 438 ps
+     - 447 ps
      - 409 ps
 
 At every phase the shortest pulse is the line clock's own low phase, trimmed
@@ -516,7 +522,7 @@ The scan flops are SDFH cells, which have only an inverted output, and no
 inverter stands between them. A chain with an even number of flops therefore
 returns its data true, and one with an odd number inverted.
 
-.. list-table:: Scan chains of the routed netlists (R25)
+.. list-table:: Scan chains of the routed netlists (R30)
    :header-rows: 1
 
    * - chains
@@ -529,14 +535,14 @@ returns its data true, and one with an odd number inverted.
      - 843
      - inverted
    * - 16, 17, 18
-     - 1,007
-     - inverted
+     - 1,008
+     - true
    * - 19
-     - 1,005 (461 line flops, the lock-up latch, 544 FCLK flops)
-     - inverted
+     - 1,006 (line flops, the lock-up latch, then the FCLK flops)
+     - true
 
-The chains hold 17,506 flops in all, 3,370 in each lane and 4,026 at the top.
-The longest chain has 1,007 flops, so one load takes 1,007 SCLK cycles
+The chains hold 17,510 flops in all, 3,370 in each lane and 4,030 at the top.
+The longest chain has 1,008 flops, so one load takes 1,008 SCLK cycles
 (5.04 us at 200 MHz). The chains are stitched again with every layout run, so
 take their lengths from the scan shift log of the netlist that you receive.
 The clock mux flops on the raw clocks, the first stage of every synchronizer,
@@ -559,12 +565,13 @@ Spare cells
 
 From release 1.5 both levels carry spare cells for a functional change in the
 metal layers alone. They stand in clusters after placement, each cluster
-within 30 um of every cell of the control units that it serves: 20 clusters at
+within 30 um of every cell of the control units that it serves: 21 clusters at
 the top (sequencer, configuration parser, deframers, FIFO control and mode
 controller) and 2 in each lane (search schedule, report path and clock mux),
-R29.
+R30. The farthest control cell lies 25.19 um from a complete cluster at the top
+and 24.85 um in the lane.
 
-.. list-table:: Spare cells of each level (R29)
+.. list-table:: Spare cells of each level (R30)
    :header-rows: 1
 
    * - level
@@ -573,11 +580,11 @@ R29.
      - gates
      - of them
    * - top
-     - 20
-     - 20, 20
-     - 240
-     - ICGx2, NAND2, NOR2, AOI21, OAI21, OAI22, XOR2, BUFx2 20 each, AO32
-       and INVx2 40 each
+     - 21
+     - 21, 21
+     - 252
+     - ICGx2, NAND2, NOR2, AOI21, OAI21, OAI22, XOR2, BUFx2 21 each, AO32
+       and INVx2 42 each
    * - lane (each of four)
      - 2
      - 4, 2
@@ -593,7 +600,8 @@ change that uses one reconnects its pins in the metal layers and leaves its
 place, so the sign-off command's frozen check with the base layers kept can
 judge it. An SDFH spare joins a scan chain only if the change also moves the
 next flop's scan input onto it, and the chain then grows by one flop. The
-spares' leakage is reported apart by ``make power-breakdown``.
+spares' leakage, which ``make power-breakdown`` reports apart, is 44.9 nW at
+the top and 5.2 nW in each lane (R30).
 
 Power and supply
 ----------------
@@ -619,7 +627,7 @@ same workload on clocks 10% faster (497.4 to 2,361.0 ns and 18,218.7 to
 21,014.2 ns). Both windows are timed at TT in ``func_a``, on the routed
 netlists with the workload's activity.
 
-The figures below are release 1.4's (R25), at TT in ``func_a``. Use the search
+The figures below are release 1.5's (R30), at TT in ``func_a``. Use the search
 state for the supply's worst case and the locked state for the leaf's running
 power. The memories' share is an estimate: their Liberty gives the clock-pin
 and pin energies of the kit's memory models, and the limits add 4 mW for each
@@ -632,46 +640,46 @@ lookahead macro and 2 mW for each FIFO macro at every instance (4.4 mW and
    * - part
      - searching
      - locked
-   * - four lanes (15.94 mW and 4.78 mW each)
-     - 63.7 mW
-     - 19.1 mW
+   * - four lanes (16.05 mW and 4.84 mW each)
+     - 64.2 mW
+     - 19.3 mW
    * - sixteen macros, Liberty
      - 34.5 mW
-     - 67.1 mW
+     - 67.2 mW
    * - sixteen macros, assumed by the limits
      - 48.0 mW
      - 48.0 mW
    * - top clock network, with the register clock pins
-     - 4.0 mW
-     - 6.3 mW
+     - 3.8 mW
+     - 6.1 mW
    * - top registers, logic, repair and hold buffers
-     - 8.0 mW
-     - 18.7 mW
+     - 7.5 mW
+     - 16.6 mW
    * - block
-     - 158.3 mW
-     - 159.1 mW
+     - 158.0 mW
+     - 157.3 mW
 
-At 1,100 MHz each lane takes 17.51 mW searching and 5.25 mW locked, and the
-block 173.8 mW and 174.7 mW, with 52.8 mW assumed for the macros.
+At 1,100 MHz each lane takes 17.64 mW searching and 5.31 mW locked, and the
+block 173.5 mW and 172.7 mW, with 52.8 mW assumed for the macros.
 
-.. list-table:: Static IR drop by state (VDD / VSS, R25)
+.. list-table:: Static IR drop by state (VDD / VSS, R30)
    :header-rows: 1
 
    * - grade and state
      - lane (share 1.0%)
      - top (share 2.0%)
    * - 1,000 MHz, searching
-     - 0.350% / 0.338%
-     - 1.473% / 1.577%
+     - 0.322% / 0.353%
+     - 1.484% / 1.588%
    * - 1,000 MHz, locked
-     - 0.329% / 0.338%
-     - 1.346% / 1.523%
+     - 0.316% / 0.353%
+     - 1.348% / 1.504%
    * - 1,100 MHz, searching
-     - 0.385% / 0.371%
-     - 1.619% / 1.732%
+     - 0.354% / 0.388%
+     - 1.631% / 1.745%
    * - 1,100 MHz, locked
-     - 0.362% / 0.372%
-     - 1.477% / 1.673%
+     - 0.347% / 0.388%
+     - 1.479% / 1.652%
 
 The memories draw their clock energy on every edge, so each lookahead macro's
 clock and each FIFO macro's read clock is gated to its accesses. In the search
@@ -708,17 +716,17 @@ Known limitations
 Power and the memories
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The block takes 159.11 mW in the locked state at 1,000 MHz (R25, 158.93 mW
-  in R20). Release 1.3's goal of at most 142.42 mW, 10% below the baseline's
+- The block takes 157.31 mW in the locked state at 1,000 MHz (R30, 159.11 mW
+  in R25). Release 1.3's goal of at most 142.42 mW, 10% below the baseline's
   158.24 mW (R18), is missed and stays open in ``signoff/pending``. In the
   locked state every lookahead macro is written or read in every cycle and
   each FIFO port carries 496 of every 512 words, so the clock gates save
   little there (Power and supply). The limits' 48 mW for the macros, the
-  memories' 67.1 mW of Liberty power and the lanes' 19.1 mW leave 24.9 mW to
-  the top's own logic, which would have to fall by two thirds to meet the
+  memories' 67.2 mW of Liberty power and the lanes' 19.3 mW leave 22.7 mW to
+  the top's own logic (R30), which would have to fall by two thirds to meet the
   goal. The three attempts of R19 each came within 0.7 mW of the baseline. The
   1,000 MHz grade's own goals, at most 3% over release 1.3 in each state, are
-  met (158.27 mW searching and 159.11 mW locked).
+  met (158.04 mW searching and 157.31 mW locked, R30).
 - The FIFO macros' write clocks are not gated. With gates there, the eight
   gates in the north-east corner set the line clock's tree latency, and its
   skew through both levels came out at 102.5 ps (R19). Those write clocks drew
@@ -794,12 +802,13 @@ Benches and simulation
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-- The same five mutants survive the sign-off draws of R20, R23 and R25. Two of
-  the lane's 30 mutants survive, the buffered check report's send condition
-  held at 0 (``visor_lane_report``) and slot 6's ``last_slot`` load value. At
-  the top one of 30 mutants survives (the FIFO read gate's enable held high at
-  the macro), and two of 20 control mutants (the lane's ``best_swap``
-  condition and a lag slot's ``window[4]`` inverted). ``make formal`` proves
+- The same five mutants survive the sign-off draws of R20, R23 and R25, and
+  four of them survive R30's, which did not draw the fifth. Two of the lane's
+  30 mutants survive, the buffered check report's send condition held at 0
+  (``visor_lane_report``) and slot 6's ``last_slot`` load value. At the top one
+  of 30 mutants survives (the FIFO read gate's enable held high at the macro),
+  and one or two of 20 control mutants (the lane's ``best_swap`` condition,
+  and in R20 to R25 a lag slot's ``window[4]`` inverted). ``make formal`` proves
   each of the five to change nothing at the block's ports (run record
   "Surviving mutants: new tests and equivalence proofs"; the read gate's proof
   was added after R20), and the mutant checks still count them as survivors.

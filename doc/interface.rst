@@ -161,8 +161,8 @@ had started are still delivered after it falls.
 Either reset clears ``fec_valid``, ``fec_sof``, ``fec_id`` and ``fec_lock`` on
 FCLK, so the whole FEC bus changes only on FCLK rising edges. They are low from
 the first FCLK rising edge after ``lrst_n`` or ``frst_n`` falls at its pin (the
-second at the latest, because the fall takes a few hundred picoseconds to reach
-the output registers) until the FIFOs' read side leaves reset. While FCLK is
+second at the latest, when the fall reaches the output registers too late for
+the first) until the FIFOs' read side leaves reset. While FCLK is
 stopped they hold their values.
 
 Configuration
