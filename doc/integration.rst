@@ -753,6 +753,11 @@ Views and layout checks
   rules.
 - The four lane instances in ``visor_fsi.sv`` are written out one by one, and
   the lane's and the top's clock-tree and routing scripts repeat some steps.
+- The top's hold slack in ``shift`` at FF is +0.8 ps (+1.6 ps in the flat
+  timing), from ``u_lane0/m_smp_data[54]`` to ``u_channel0.cap_data[54]``
+  (R30). It includes the 10 ps hold uncertainty, but it is the thinnest margin
+  of the block, because the routing stage's hold repair and trim work in
+  ``func_a`` and the final ECO repairs hold only where it misses.
 
 Benches and simulation
 ~~~~~~~~~~~~~~~~~~~~~~
