@@ -12,8 +12,8 @@ SYNTH_THREADS=8`` remade the lane's netlist and SDC views, built the top, ran
 the sign-off command on both levels at both grades and in the locked state,
 and ran the own checks. It took 4 hours 6 minutes, with R31 and the flat
 timing runs below beside it for its last two hours. The top's routed DEF is
-``5e0ad1385c033fe454359266a303e57a``, the same as a build of the same commit
-in another checkout.
+``5e0ad1385c033fe454359266a303e57a``, the same as a build of ``a4f017a``,
+whose layout inputs are the same, in another checkout.
 
 RTL mends
 ---------
