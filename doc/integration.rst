@@ -753,6 +753,14 @@ Views and layout checks
   rules.
 - The four lane instances in ``visor_fsi.sv`` are written out one by one, and
   the lane's and the top's clock-tree and routing scripts repeat some steps.
+- Either reset reaches the D inputs of the FEC output registers without a
+  synchronizer, because the testbench requires ``fec_valid``, ``fec_sof``,
+  ``fec_id`` and ``fec_lock`` low at the first falling FCLK edge 0.6 ns after
+  either reset falls, which a synchronized clear cannot meet (Resets). The
+  deframer's ``frame_open`` takes the FIFOs' line-side reset as a synchronous
+  clear, and each FIFO macro's read-clock gate has an enable that the FIFO
+  pointers' asynchronous clear moves, so a reset can reach them off their
+  clock edges too. Their outputs are held in reset or carry no valid word then.
 - The top's hold slack in ``shift`` at FF is +0.8 ps (+1.6 ps in the flat
   timing), from ``u_lane0/m_smp_data[54]`` to ``u_channel0.cap_data[54]``
   (R30). It includes the 10 ps hold uncertainty, but it is the thinnest margin

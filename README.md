@@ -97,7 +97,7 @@ The integration notes give each of these in full under Known limitations.
 - The mode switch with traffic runs at 1,000 MHz only, and the phase sweep checks no outputs.
 - `+test=fifo_resets` reaches only states that traffic reaches, and a few random starts miss the first lock.
 - THRESH's reset value holds for a training amplitude of 48 alone.
-- Five mutants survive, each proved to change nothing at the ports.
+- Five mutants survive the draws of R20 to R30 (four of them in R30's), each proved to change nothing at the ports.
 - The lane's clock mux reset mutant is caught only by the line reset test, an extra bench.
 - No bench run catches a mutant that drops the deframer's `set_valid` term, and a proof covers it.
 - The lane testbench reaches every lane line but does not count at a release.
