@@ -137,6 +137,7 @@ module visor_fsi_tb;
   bit reset_fclk;
   real fclk_assert_ns;
   real fclk_release_ns;
+  real quiet_end_ns;
 
   // output monitor
   always @(negedge fclk) begin
@@ -574,16 +575,22 @@ module visor_fsi_tb;
           end
         end
 
-        // Both resets clear the outputs asynchronously.
-        #(0.6);
+        // Either reset reaches the FEC bus through FCLK flops, so the outputs are low from the
+        // fourth FCLK rising edge after the first reset falls, at the latest, and are checked at
+        // one falling edge at least. Words before it are checked as delivered.
+        repeat (4) @(posedge fclk);
+        #(0.05);
         quiet = 1;
         id_low = 4'hf;
         for (int k = 0; k < 4; k++) begin
           board[k].in_frame = 0;
           board[k].stop_expecting();
         end
-        #((reset_fclk && fclk_release_ns > reset_release_ns ? fclk_release_ns : reset_release_ns)
-          - $realtime);
+        quiet_end_ns = reset_fclk && fclk_release_ns > reset_release_ns ? fclk_release_ns : reset_release_ns;
+        if (quiet_end_ns < $realtime + FCLK_HALF + 0.05) begin
+          quiet_end_ns = $realtime + FCLK_HALF + 0.05;
+        end
+        #(quiet_end_ns - $realtime);
         quiet = 0;
       end
     join_none
