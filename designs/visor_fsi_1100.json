@@ -5,6 +5,7 @@
     "rtl/visor_train_pkg.sv",
     "rtl/visor_lane_pkg.sv",
     "rtl/visor_sync.sv",
+    "rtl/visor_sync_clear.sv",
     "rtl/visor_reset_sync.sv",
     "rtl/visor_clock_gate.sv",
     "rtl/visor_clock_scan_mux.sv",

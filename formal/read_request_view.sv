@@ -8,7 +8,7 @@ module read_request_view
   input  logic                  clk,
   input  logic                  line_rst_next,
   input  logic                  flush_next,
-  input  logic                  fifo_arst_line_n_next,
+  input  logic                  fifo_rst_line_n_next,
   input  logic                  scan_en_next,
   input  logic                  sample_next,
   input  logic [COUNT_BITS-1:0] read_count_next,
@@ -21,7 +21,7 @@ module read_request_view
 
   logic                  line_rst = 1'b1;
   logic                  flush;
-  logic                  fifo_arst_line_n;
+  logic                  fifo_rst_line_n;
   logic                  scan_en;
   logic                  sample;
   logic [COUNT_BITS-1:0] read_count;
@@ -61,7 +61,7 @@ module read_request_view
   always_ff @(posedge clk) begin
     line_rst <= line_rst_next;
     flush <= flush_next;
-    fifo_arst_line_n <= fifo_arst_line_n_next;
+    fifo_rst_line_n <= fifo_rst_line_n_next;
     scan_en <= scan_en_next;
     sample <= sample_next;
     read_count <= read_count_next;
@@ -92,7 +92,7 @@ module read_request_view
     .clk             (clk),
     .line_rst        (line_rst),
     .flush           (flush),
-    .fifo_arst_line_n(fifo_arst_line_n),
+    .fifo_rst_line_n(fifo_rst_line_n),
     .scan_en         (scan_en),
     .set_valid       (set_valid),
     .set_active      (set_active),

@@ -6,7 +6,7 @@ module visor_deframer
   input  logic                  clk,
   input  logic                  line_rst,
   input  logic                  flush,
-  input  logic                  fifo_arst_line_n,
+  input  logic                  fifo_rst_line_n,
   input  logic                  scan_en,
   input  logic                  set_valid,
   input  logic                  set_active,
@@ -111,9 +111,10 @@ module visor_deframer
   end
 
   // After a FIFO write-side reset, output waits for the next payload
-  // start so that the FEC only sees whole frames.
+  // start so that the FEC only sees whole frames. The reset is a line
+  // register, so an FCLK reset reaches this flop only through line flops.
   always_ff @(posedge gclk) begin
-    if (!fifo_arst_line_n) begin
+    if (!fifo_rst_line_n) begin
       frame_open <= 1'b0;
     end else if (apply) begin
       frame_open <= 1'b1;
@@ -204,7 +205,7 @@ module visor_deframer
     !$stable(frame_shift) || !$stable(frame_swap) |-> !payload);
 
   quiet_after_fifo_reset: assert property (@(posedge clk) disable iff (line_rst || !reset_seen)
-    $past(!fifo_arst_line_n) && !fifo_arst_line_n |=> !out_valid);
+    $past(!fifo_rst_line_n) && !fifo_rst_line_n |=> !out_valid);
 
   // Active settings arrive before the read of their start word, so the
   // set_valid term of take_reads never decides whether that word is read.

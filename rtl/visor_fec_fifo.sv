@@ -5,8 +5,9 @@ module visor_fec_fifo
 (
   input  logic               clk,
   input  logic               fclk,
-  input  logic               fifo_arst_line_n,
-  input  logic               fifo_arst_fclk_n,
+  input  logic               fifo_rst_line_n,
+  input  logic               fifo_clr_fclk_n,
+  input  logic               fifo_read_en,
   input  logic               scan_en,
   input  logic               wr_valid,
   input  logic               wr_sof,
@@ -34,6 +35,11 @@ module visor_fec_fifo
   logic [63:0]  sof_flag;
   logic         read_valid;
   logic         read_sof;
+  logic         read_valid_next;
+  logic         read_sof_next;
+  logic         fec_valid_next;
+  logic         fec_sof_next;
+  logic [ID_BITS-1:0] fec_id_next;
   logic [127:0] read_data;
 
   // drop the word when full
@@ -43,9 +49,11 @@ module visor_fec_fifo
 
   // Register the full flag from the next write pointer, so that the write
   // enable fans out straight from two flops. The read pointer seen here
-  // is one cycle old, which only makes the flag conservative.
-  always_ff @(posedge clk or negedge fifo_arst_line_n) begin
-    if (!fifo_arst_line_n) begin
+  // is one cycle old, which only makes the flag conservative. The reset
+  // clears on the clock, so the pointer that FCLK reads never moves while
+  // the line clock is stopped in a line reset.
+  always_ff @(posedge clk) begin
+    if (!fifo_rst_line_n) begin
       write_bin <= '0;
       write_gray <= '0;
       full <= 1'b0;
@@ -87,12 +95,14 @@ module visor_fec_fifo
     .rdata  (read_data[127:64])
   );
 
-  // cross the pointers
-  visor_sync #(
+  // Cross the pointers. The write pointer's synchronizer reads 0 while the
+  // line side's reset is seen on FCLK, so the read side starts again from
+  // the cleared pointer.
+  visor_sync_clear #(
     .WIDTH(7)
   ) u_write_ptr_sync (
     .clk  (fclk),
-    .rst_n(fifo_arst_fclk_n),
+    .clr_n(fifo_clr_fclk_n),
     .d    (write_gray),
     .q    (write_gray_fclk)
   );
@@ -101,18 +111,21 @@ module visor_fec_fifo
     .WIDTH(7)
   ) u_read_ptr_sync (
     .clk  (clk),
-    .rst_n(fifo_arst_line_n),
+    .rst_n(fifo_rst_line_n),
     .d    (read_gray),
     .q    (read_gray_line)
   );
 
-  // read whenever a word is waiting, since the FEC takes every word
+  // Read whenever a word is waiting, since the FEC takes every word. The
+  // read pointer clears with the line side's reset seen on FCLK, and holds
+  // while only the read enable is low, so the line side never sees it move
+  // before its own reset.
   assign empty = (read_gray == write_gray_fclk);
-  assign read = ~empty;
+  assign read = ~empty & fifo_read_en;
   assign read_bin_next = read_bin + 7'd1;
 
-  always_ff @(posedge fclk or negedge fifo_arst_fclk_n) begin
-    if (!fifo_arst_fclk_n) begin
+  always_ff @(posedge fclk) begin
+    if (!fifo_clr_fclk_n) begin
       read_bin <= '0;
       read_gray <= '0;
     end else if (read) begin
@@ -125,24 +138,24 @@ module visor_fec_fifo
   // without a synchronizer. Both are stable when read, because an entry is
   // written at least two FCLK edges before its pointer arrives, and the ID
   // changes one word ahead of a frame and then holds for the whole frame.
+  assign read_valid_next = read;
+  assign read_sof_next = read & sof_flag[read_bin[5:0]];
+
   always_ff @(posedge fclk) begin
-    read_valid <= read;
-    read_sof <= read & sof_flag[read_bin[5:0]];
+    read_valid <= read_valid_next;
+    read_sof <= read_sof_next;
   end
 
-  // register the outputs
+  // Register the outputs. They clear on FCLK while the read enable is low,
+  // which follows both resets only through FCLK flops.
+  assign fec_valid_next = fifo_read_en & read_valid;
+  assign fec_sof_next = fifo_read_en & read_sof;
+  assign fec_id_next = !fifo_read_en ? '0 : read_sof ? wr_id : fec_id;
+
   always_ff @(posedge fclk) begin
-    if (!fifo_arst_fclk_n) begin
-      fec_valid <= 1'b0;
-      fec_sof <= 1'b0;
-      fec_id <= '0;
-    end else begin
-      fec_valid <= read_valid;
-      fec_sof <= read_sof;
-      if (read_sof) begin
-        fec_id <= wr_id;
-      end
-    end
+    fec_valid <= fec_valid_next;
+    fec_sof <= fec_sof_next;
+    fec_id <= fec_id_next;
   end
 
   always_ff @(posedge fclk) begin
@@ -154,25 +167,28 @@ module visor_fec_fifo
   // Each side's checks wait for that side's first reset, because its pointers
   // hold power-up values until then. Simulators also run pass actions on
   // vacuous successes, so each action tests the reset. The reset checks look
-  // one edge later, since a simulator applies an asynchronous reset that is
-  // low from the start only at the next clock edge.
+  // one edge later, since both sides clear on their clocks.
   bit write_reset_seen = 1'b0;
   bit read_reset_seen = 1'b0;
 
-  write_reset_clears: assert property (@(posedge clk) !fifo_arst_line_n |=> write_bin == '0 && write_gray == '0 && !full)
-    if (!$sampled(fifo_arst_line_n)) write_reset_seen = 1'b1;
+  write_reset_clears: assert property (@(posedge clk) !fifo_rst_line_n |=> write_bin == '0 && write_gray == '0 && !full)
+    if (!$sampled(fifo_rst_line_n)) write_reset_seen = 1'b1;
 
-  read_reset_clears: assert property (@(posedge fclk) !fifo_arst_fclk_n |=> read_bin == '0 && read_gray == '0)
-    if (!$sampled(fifo_arst_fclk_n)) read_reset_seen = 1'b1;
+  read_reset_clears: assert property (@(posedge fclk) !fifo_clr_fclk_n |=> read_bin == '0 && read_gray == '0)
+    if (!$sampled(fifo_clr_fclk_n)) read_reset_seen = 1'b1;
+
+  // The FEC bus is quiet in the cycle after a low read enable.
+  read_stop_quiets_bus: assert property (@(posedge fclk) disable iff (!read_reset_seen)
+    !fifo_read_en |=> !fec_valid && !fec_sof && fec_id == '0);
 
   // the word that a full FIFO would drop
-  never_full: assert property (@(posedge clk) disable iff (!fifo_arst_line_n || !write_reset_seen) !(wr_valid && full));
+  never_full: assert property (@(posedge clk) disable iff (!fifo_rst_line_n || !write_reset_seen) !(wr_valid && full));
 
   // Both checks start one cycle after the reset, so a start state from before it is never compared.
-  write_gray_steps: assert property (@(posedge clk) disable iff (!fifo_arst_line_n || !write_reset_seen)
-    $past(fifo_arst_line_n) |-> $onehot0(write_gray ^ $past(write_gray)));
+  write_gray_steps: assert property (@(posedge clk) disable iff (!fifo_rst_line_n || !write_reset_seen)
+    $past(fifo_rst_line_n) |-> $onehot0(write_gray ^ $past(write_gray)));
 
-  read_gray_steps: assert property (@(posedge fclk) disable iff (!fifo_arst_fclk_n || !read_reset_seen)
-    $past(fifo_arst_fclk_n) |-> $onehot0(read_gray ^ $past(read_gray)));
+  read_gray_steps: assert property (@(posedge fclk) disable iff (!fifo_clr_fclk_n || !read_reset_seen)
+    $past(fifo_clr_fclk_n) |-> $onehot0(read_gray ^ $past(read_gray)));
 
 endmodule

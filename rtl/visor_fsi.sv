@@ -35,9 +35,11 @@ module visor_fsi (
   logic             lane_reset;
   logic             line_rst;
   logic             fclk_sync_n;
-  logic             both_sync_n;
-  logic             fifo_arst_line_n;
-  logic             fifo_arst_fclk_n;
+  logic             fifo_req;
+  logic             fifo_req_line;
+  logic             fifo_rst_line_n;
+  logic             fifo_clr_fclk_n;
+  logic             fifo_read_en;
   logic             flush;
 
   // sample path
@@ -84,6 +86,7 @@ module visor_fsi (
   logic [3:0]        locked;
   logic [3:0]        lock_hold;
   logic [3:0]        lock_seen;
+  logic [3:0]        fec_lock_next;
 
   // line clock and FCLK
   visor_clock_mux u_clock_mux (
@@ -127,27 +130,61 @@ module visor_fsi (
     end
   end
 
-  // release the FCLK reset
-  visor_reset_sync u_fclk_reset_sync (
-    .clk      (fec_clk),
-    .rst_in_n (frst_n),
-    .rst_out_n(fclk_sync_n)
+  // FIFO resets. Either reset empties both sides of every FIFO, and its
+  // assertion reaches each register of the other clock only through flops
+  // of that register's own clock, so the FEC bus and every FCLK register
+  // behind it change only on FCLK edges, and frst_n reaches the line side
+  // only through line flops.
+  //
+  // frst_n on FCLK, asserted and released on the clock.
+  visor_sync_clear u_fclk_reset_sync (
+    .clk  (fec_clk),
+    .clr_n(1'b1),
+    .d    (frst_n),
+    .q    (fclk_sync_n)
   );
 
-  // FIFO resets, asserted by either domain and released on each side's clock
-  assign both_sync_n = line_sync_n & fclk_sync_n;
+  // An FCLK reset asks the line side to empty its FIFO side, and holds the
+  // request until that reset is seen back on FCLK, so that no FCLK reset
+  // is missed however short the two clocks make it.
+  always_ff @(posedge fec_clk) begin
+    if (!fclk_sync_n) begin
+      fifo_req <= 1'b1;
+    end else if (!fifo_clr_fclk_n) begin
+      fifo_req <= 1'b0;
+    end
+  end
 
-  visor_reset_sync u_fifo_line_reset_sync (
-    .clk      (line_clk),
-    .rst_in_n (both_sync_n),
-    .rst_out_n(fifo_arst_line_n)
+  visor_sync_clear u_fifo_req_sync (
+    .clk  (line_clk),
+    .clr_n(1'b1),
+    .d    (fifo_req),
+    .q    (fifo_req_line)
   );
 
-  visor_reset_sync u_fifo_fclk_reset_sync (
-    .clk      (fec_clk),
-    .rst_in_n (both_sync_n),
-    .rst_out_n(fifo_arst_fclk_n)
+  // The line side's FIFO reset asserts at once with the line reset, which
+  // stops the line clock, and on the line clock for an FCLK request. The
+  // write pointers clear on the line clock, so they hold while the line
+  // clock is stopped and never move before the read side is stopped.
+  always_ff @(posedge line_clk or negedge line_sync_n) begin
+    if (!line_sync_n) begin
+      fifo_rst_line_n <= 1'b0;
+    end else begin
+      fifo_rst_line_n <= ~fifo_req_line;
+    end
+  end
+
+  // The line side's FIFO reset on FCLK clears the read pointers. Reads and
+  // the FEC bus stop while it, frst_n or the request is active, and resume
+  // only after the line side has left reset, with its write pointers at 0.
+  visor_sync_clear u_fifo_fclk_reset_sync (
+    .clk  (fec_clk),
+    .clr_n(1'b1),
+    .d    (fifo_rst_line_n),
+    .q    (fifo_clr_fclk_n)
   );
+
+  assign fifo_read_en = fclk_sync_n & fifo_clr_fclk_n & ~fifo_req;
 
   // mode switch
   visor_mode_ctrl u_mode_ctrl (
@@ -364,8 +401,9 @@ module visor_fsi (
     .fclk            (fec_clk),
     .line_rst        (line_rst),
     .flush           (flush),
-    .fifo_arst_line_n(fifo_arst_line_n),
-    .fifo_arst_fclk_n(fifo_arst_fclk_n),
+    .fifo_rst_line_n (fifo_rst_line_n),
+    .fifo_clr_fclk_n (fifo_clr_fclk_n),
+    .fifo_read_en    (fifo_read_en),
     .scan_en         (scan_en),
     .lane_data       (lane_data[0]),
     .lane_valid      (lane_valid[0]),
@@ -390,8 +428,9 @@ module visor_fsi (
     .fclk            (fec_clk),
     .line_rst        (line_rst),
     .flush           (flush),
-    .fifo_arst_line_n(fifo_arst_line_n),
-    .fifo_arst_fclk_n(fifo_arst_fclk_n),
+    .fifo_rst_line_n (fifo_rst_line_n),
+    .fifo_clr_fclk_n (fifo_clr_fclk_n),
+    .fifo_read_en    (fifo_read_en),
     .scan_en         (scan_en),
     .lane_data       (lane_data[1]),
     .lane_valid      (lane_valid[1]),
@@ -416,8 +455,9 @@ module visor_fsi (
     .fclk            (fec_clk),
     .line_rst        (line_rst),
     .flush           (flush),
-    .fifo_arst_line_n(fifo_arst_line_n),
-    .fifo_arst_fclk_n(fifo_arst_fclk_n),
+    .fifo_rst_line_n (fifo_rst_line_n),
+    .fifo_clr_fclk_n (fifo_clr_fclk_n),
+    .fifo_read_en    (fifo_read_en),
     .scan_en         (scan_en),
     .lane_data       (lane_data[2]),
     .lane_valid      (lane_valid[2]),
@@ -442,8 +482,9 @@ module visor_fsi (
     .fclk            (fec_clk),
     .line_rst        (line_rst),
     .flush           (flush),
-    .fifo_arst_line_n(fifo_arst_line_n),
-    .fifo_arst_fclk_n(fifo_arst_fclk_n),
+    .fifo_rst_line_n (fifo_rst_line_n),
+    .fifo_clr_fclk_n (fifo_clr_fclk_n),
+    .fifo_read_en    (fifo_read_en),
     .scan_en         (scan_en),
     .lane_data       (lane_data[3]),
     .lane_valid      (lane_valid[3]),
@@ -478,10 +519,11 @@ module visor_fsi (
     .updated   (config_updated)
   );
 
-  // Clear the lock flags at once on either reset, because the sequencer
-  // keeps its old state while the line clock is stopped in reset.
-  always_ff @(posedge line_clk or negedge fifo_arst_line_n) begin
-    if (!fifo_arst_line_n) begin
+  // Clear the lock flags with the FIFOs' line side, at once on a line
+  // reset, because the sequencer keeps its old state while the line clock
+  // is stopped in reset.
+  always_ff @(posedge line_clk or negedge fifo_rst_line_n) begin
+    if (!fifo_rst_line_n) begin
       lock_hold <= '0;
     end else begin
       lock_hold <= locked;
@@ -489,23 +531,21 @@ module visor_fsi (
   end
 
   // lock flags to FCLK
-  visor_sync #(
+  visor_sync_clear #(
     .WIDTH(4)
   ) u_lock_sync (
     .clk  (fec_clk),
-    .rst_n(fifo_arst_fclk_n),
+    .clr_n(1'b1),
     .d    (lock_hold),
     .q    (lock_seen)
   );
 
   // Clear on the clock like the FIFOs' outputs, so that the FEC bus changes
   // only on FCLK edges.
+  assign fec_lock_next = fifo_read_en ? lock_seen : '0;
+
   always_ff @(posedge fec_clk) begin
-    if (!fifo_arst_fclk_n) begin
-      fec_lock <= '0;
-    end else begin
-      fec_lock <= lock_seen;
-    end
+    fec_lock <= fec_lock_next;
   end
 
   // The line clock checks wait for a line reset at the pin, because every

@@ -1,0 +1,33 @@
+// Multi-flop synchronizer without an asynchronous reset
+
+module visor_sync_clear #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic             clr_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage [STAGES];
+
+  // Every stage changes only on the clock, a clear included, so a reset
+  // that drives d or clr_n reaches the registers behind q only through
+  // these flops.
+  always_ff @(posedge clk) begin
+    if (!clr_n) begin
+      for (int i = 0; i < STAGES; i++) begin
+        stage[i] <= '0;
+      end
+    end else begin
+      stage[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        stage[i] <= stage[i-1];
+      end
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
