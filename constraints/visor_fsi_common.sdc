@@ -161,12 +161,16 @@ set_max_delay 800 -ignore_clock_latency -through $lane_state
 
 # FIFO pointers, flags and lock status between the line clock and FCLK
 if {$mode ne "shift"} {
-  set gray_first [get_pins {u_channel*.u_fifo.u_write_ptr_sync.stage[0]*/D u_channel*.u_fifo.u_read_ptr_sync.stage[0]*/D}]
+  set write_gray_first [get_pins {u_channel*.u_fifo.u_write_ptr_sync.stage[0]*/D}]
+  set read_gray_first [get_pins {u_channel*.u_fifo.u_read_ptr_sync.stage[0]*/D}]
   # The FIFO pointers cross in Gray code through two-flop synchronizers; a bound below one period keeps
-  # the bits of a pointer within one code of each other.
-  set_max_delay 800 -ignore_clock_latency -to $gray_first
+  # the bits of a pointer within one code of each other. The write pointer's synchronizer also clears on
+  # FCLK, and that path stays timed.
+  set_max_delay 800 -ignore_clock_latency -from [other_clocks FCLK] -to $write_gray_first
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks FCLK] -to $read_gray_first
   # The synchronizer's first stage resolves the crossing, so there is no hold requirement.
-  set_false_path -hold -to $gray_first
+  set_false_path -hold -from [other_clocks FCLK] -to $write_gray_first
+  set_false_path -hold -from [get_clocks FCLK] -to $read_gray_first
 
   set held_read [get_pins {u_channel*.u_fifo.read_sof*/D u_channel*.u_fifo.fec_id*/D}]
   # The frame-start flag and the subcarrier ID are written on the line clock at least two FCLK edges
@@ -181,14 +185,12 @@ if {$mode ne "shift"} {
   # The synchronizer's first stage resolves the crossing, so there is no hold requirement.
   set_false_path -hold -to $lock_first
 
-  foreach {side clock} [list line $line_clock fclk FCLK] {
-    set fifo_reset [get_pins u_fifo_${side}_reset_sync.stage*/RESETN]
-    # Each FIFO reset asserts at once from the other domain's reset and releases through its own
-    # synchronizer, so the path from the other clock is bounded rather than timed.
-    set_max_delay 800 -ignore_clock_latency -from [other_clocks $clock] -to $fifo_reset
-    # Release is synchronized on this side, so there is no removal requirement.
-    set_false_path -hold -from [other_clocks $clock] -to $fifo_reset
-  }
+  set fifo_reset_first [get_pins {u_fifo_fclk_reset_sync.stage[0]*/D u_fifo_req_sync.stage[0]*/D}]
+  # The FIFO reset passes between the sides as the line side's reset on FCLK and the FCLK side's request
+  # on the line clock, each through a two-flop synchronizer, so the path is bounded rather than timed.
+  set_max_delay 800 -ignore_clock_latency -to $fifo_reset_first
+  # The synchronizer's first stage resolves the crossing, so there is no hold requirement.
+  set_false_path -hold -to $fifo_reset_first
 }
 
 # Scan lock-up latch

@@ -112,16 +112,22 @@ to = ["u_lane*.lrst_n"]
 reason = "each lane releases its own mux flops through a reset synchronizer on each raw clock; the lane's own crossings check verifies that structure inside the lane"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["frst_n"]
 to = ["u_fclk_reset_sync.stage"]
-reason = "the raw FEC reset asserts at once and is released by a synchronizer on FCLK"
+reason = "the raw FEC reset is synchronized on FCLK, where it asserts and releases on the clock, so it reaches the FEC bus and the FIFOs' read side only through FCLK flops"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_line_reset_sync.stage[1]", "u_fclk_reset_sync.stage[1]"]
-to = ["u_fifo_line_reset_sync.stage", "u_fifo_fclk_reset_sync.stage"]
-reason = "either domain's reset asserts both FIFO sides at once, and each side is released by its own synchronizer"
+scheme = "synchroniser"
+from = ["fifo_req"]
+to = ["u_fifo_req_sync.stage"]
+reason = "an FCLK reset asks the line side to empty its FIFO side through this FCLK register, which holds until the line side's FIFO reset is seen back on FCLK"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fifo_rst_line_n"]
+to = ["u_fifo_fclk_reset_sync.stage"]
+reason = "the line side's FIFO reset, a line register that asserts at once with the line reset, is synchronized on FCLK, where it clears the read pointers and stops reads"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -139,7 +145,8 @@ reason = "the lock flags are levels that change once a frame, synchronized on FC
 scheme = "synchroniser"
 from = ["u_channel*.u_fifo.write_gray", "u_channel*.u_fifo.read_gray"]
 to = ["u_channel*.u_fifo.u_write_ptr_sync.stage", "u_channel*.u_fifo.u_read_ptr_sync.stage"]
-reason = "Gray-coded FIFO pointers, each synchronized into the other side's clock"
+gated_by = ["u_fifo_fclk_reset_sync.stage[1]"]
+reason = "Gray-coded FIFO pointers, each synchronized into the other side's clock; the write pointer's synchronizer clears on FCLK with the line side's FIFO reset seen there"
 
 [[crossing]]
 scheme = "qualified"
