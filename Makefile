@@ -57,7 +57,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 # steps of the continuous-integration run, in order, and the top's bench beside them
 TEST_STEPS := proof-report proof-report-case line-reset-test line-reset-test-case lane-en-lock-test lane-en-lock-test-case \
-  fec-reset-test fec-reset-test-case bench-lane bench-grade synth-lane place-lane check-placed \
+  fec-reset-test fec-reset-test-case reset-crossing-test reset-crossing-test-case bench-lane bench-grade synth-lane place-lane check-placed \
   check-placed-case check-spares-placed-visor_lane equiv-lane synth-top early-lane early-top check-floorplan
 TEST_SIDE_STEPS := bench-top
 
@@ -77,7 +77,7 @@ help:
 	@echo "targets: synth LEVEL=visor_lane|visor_fsi, synth-lane, synth-top, place-lane, check-placed,"
 	@echo "         check-placed-case, equiv-lane,"
 	@echo "         early, bench, sim, fourstate, proof-report, formal, formal-case, check-spares, spare-mix,"
-	@echo "         line-reset-test, lane-en-lock-test, fec-reset-test and their -case targets,"
+	@echo "         line-reset-test, lane-en-lock-test, fec-reset-test, reset-crossing-test and their -case targets,"
 	@echo "         test, signoff, views, versions, clean"
 
 # synthesis
@@ -260,6 +260,49 @@ fec-reset-test-case:
 	grep -qx "0 passed, $$runs failed" build/fec_reset/unfixed.log \
 	  || { echo "fec-reset-test-case: the runs did not all fail"; tail -n 5 build/fec_reset/unfixed.log; exit 1; }; \
 	echo "fec-reset-test-case: both runs fail at every reset, as they must"
+
+# lrst_n alone at 20 points of an FCLK period, and frst_n alone at 20 points of an FCLK period and of a
+# line clock period, with the D inputs behind the FEC bus watched against their clocks
+RESET_CROSSING_OFFSETS := 20
+
+.PHONY: reset-crossing-test reset-crossing-test-case
+reset-crossing-test:
+	SIM="$(SIM)" OFFSETS=$(RESET_CROSSING_OFFSETS) bash scripts/reset_crossing_test.sh rtl build/reset_crossing/rtl
+
+# The test must fail on a read enable that also takes both reset pins, and on a line-side FIFO reset that
+# frst_n also clears at once, at every offset of every run and only by D inputs that change off their own
+# clock: fec_clk for the first, line_clk for the second. lrst_n never meets the second edit, which runs
+# frst_n alone. $(1) is the case, $(2) its runs, $(3) the clock and $(4) the changes that each reset
+# must report.
+define reset_crossing_case
+	@if RUNS="$(2)" SIM="$(SIM)" OFFSETS=$(RESET_CROSSING_OFFSETS) bash scripts/reset_crossing_test.sh $(1) \
+	    build/reset_crossing/$(1) > build/reset_crossing/$(1).log 2>&1; then \
+	  echo "reset-crossing-test-case: the test passed case $(1)"; exit 1; \
+	fi
+	@fault="BENCH FAIL: .*: [^ ]* changed at .* after the latest $(3) rise at"; \
+	runs=0; \
+	for run in $(2); do \
+	  runs=$$((runs + 1)); \
+	  log=build/reset_crossing/$(1)/$${run%%:*}_$${run##*:}.log; \
+	  resets=$$(grep -c "reset_crossing: reset [0-9]*, " $$log); \
+	  failed=$$(grep -c "reset_crossing: reset [0-9]*, .* $(4) off their clock: FAIL$$" $$log); \
+	  others=$$(grep -h "BENCH FAIL: " $$log | grep -vc "$$fault"); \
+	  if [ $$resets -ne $(RESET_CROSSING_OFFSETS) ] || [ $$failed -ne $$resets ] || [ $$others -ne 0 ]; then \
+	    echo "reset-crossing-test-case: $$log fails other than by D inputs off $(3) at every offset"; \
+	    grep -h "BENCH FAIL: " $$log | grep -v "$$fault" | head -n 3; tail -n 2 $$log; exit 1; \
+	  fi; \
+	  echo "  $(1), $$run: $$failed of $$resets offsets fail by D inputs off $(3) alone, such as"; \
+	  grep -m 2 "$$fault" $$log | sed "s/^.*BENCH FAIL: /    /"; \
+	done; \
+	grep -qx "0 passed, $$runs failed" build/reset_crossing/$(1).log \
+	  || { echo "reset-crossing-test-case: the runs of case $(1) did not all fail"; tail -n 3 build/reset_crossing/$(1).log; exit 1; }
+endef
+
+reset-crossing-test-case:
+	@mkdir -p build/reset_crossing
+	$(call reset_crossing_case,read_enable_pins,line:fclk fclk:fclk fclk:line,fec_clk,[1-9][0-9]* FCLK and 0 line D changes)
+	$(call reset_crossing_case,line_clear_pin,fclk:fclk fclk:line,line_clk,0 FCLK and [1-9][0-9]* line D changes)
+	@echo "reset-crossing-test-case: both cases fail at every offset, as they must"
 
 # equivalence proofs of mutants that change nothing at the ports, and their bad cases
 formal:
@@ -825,5 +868,5 @@ versions:
 
 # Remove only what this Makefile writes, since build/ may be shared.
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) signoff sim fourstate test line_reset lane_en_lock fec_reset)
+	rm -rf $(addprefix build/,$(LEVELS) signoff sim fourstate test line_reset lane_en_lock fec_reset reset_crossing)
 
