@@ -18,7 +18,7 @@ rm -f "$out"/*.log "$out"/files.f
 # gather sources: RTL, macro and cell models, bench
 files=$(python3 scripts/design_info.py design.json files) || exit 1
 
-# The unfixed copy clears fec_lock asynchronously with the FIFOs' FCLK reset.
+# The unfixed copy clears fec_lock at once with either reset pin.
 if [ "$case" = unfixed ]; then
   sed -f "$edit" rtl/visor_fsi.sv > "$out/visor_fsi.edited.sv" || exit 1
   changed=$(diff rtl/visor_fsi.sv "$out/visor_fsi.edited.sv" | grep -c '^>')

@@ -30,15 +30,21 @@ module visor_fec_reset_tb;
   // A reset edge closer than this to any clock edge moves on to the next FCLK period.
   localparam real EDGE_CLEARANCE_NS = 0.005;
 
-  // After frst_n rises, fifo_arst_fclk_n releases at the fourth FCLK edge and the line side's FIFO
-  // reset two line edges after the second. lock_hold then reloads on the next line edge and reaches
-  // fec_lock through two synchronizer stages and the output register, about eight FCLK edges in
-  // all. The bench allows four more.
+  // The FEC bus is low from this FCLK rise after either reset falls. The specification allows the
+  // fourth when the fall meets the synchronizer's setup window, which zero-delay simulation lacks.
+  localparam int QUIET_RISE = 3;
+
+  // frst_n sets the FIFO request at the third FCLK rise after its fall. The request reaches
+  // fifo_rst_line_n in up to three line edges and comes back as fifo_clr_fclk_n in two FCLK edges,
+  // the request clears one edge later, and fifo_rst_line_n rises up to three line edges after
+  // that. lock_hold reloads at the next line edge and reaches fec_lock through two synchronizer
+  // stages and the output register. With 1 ns clocks that ends at most 16 FCLK edges after the
+  // fall, which is 12 after the release of a 4 ns reset.
   localparam int LOCK_RETURN_EDGES = 12;
 
   // The deframer reads a payload start word READ_DISTANCE sample words after its pin cycle, and the
-  // FIFO write side leaves reset within a few cycles of frst_n, so a frame read within this margin of
-  // the release may or may not be the first one delivered.
+  // FIFO write side leaves reset up to eight line cycles after frst_n rises, so a frame read within
+  // this margin of the release may or may not be the first one delivered.
   localparam real RESUME_MARGIN_NS = 10.0;
 
   // ports
@@ -405,13 +411,13 @@ module visor_fec_reset_tb;
     end
     assert_ns = edge_ns - lead_ns;
     release_ns = assert_ns + length_ns;
-    quiet_from_ns = edge_ns;
+    quiet_from_ns = edge_ns + (QUIET_RISE - 1) * 2.0 * FCLK_HALF;
     quiet_until_ns = release_ns;
     quiet_edges = 0;
     off_edge = 0;
 
-    // The pin falls, the scoreboards take the drop or the gap, and the FIFOs lose their words at the
-    // FCLK rise.
+    // The pin falls, the scoreboards take the drop or the gap, and the FIFOs stop delivering at the
+    // third FCLK rise. Words before it must still be whole words of the open frame.
     fork
       begin
         #(assert_ns - $realtime);
@@ -429,7 +435,7 @@ module visor_fec_reset_tb;
             board[k].ignore_lock = 1;
           end
         end
-        #(edge_ns + 0.1 - $realtime);
+        #(quiet_from_ns + 0.1 - $realtime);
         id_low = 4'hf;
         for (int k = 0; k < 4; k++) begin
           board[k].in_frame = 0;
