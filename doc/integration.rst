@@ -388,9 +388,10 @@ Resets
 ------
 
 ``lrst_n`` resets the line side and ``frst_n`` the FCLK side. Both are active
-low and assert asynchronously, and the block releases each on its own clocks,
-so you may drive them from any clock or none. The order of assertion and
-release is free.
+low and asynchronous at the pins. ``lrst_n`` asserts on the line side at once,
+``frst_n`` is taken by a synchronizer on FCLK, and the block releases each on
+its own clocks, so you may drive them from any clock or none. FCLK must run
+while either reset is low. The order of assertion and release is free.
 
 .. list-table:: Reset lengths
    :header-rows: 1
@@ -412,21 +413,21 @@ configuration registers to their reset values, so send your configuration
 packets again after it. With ``mode_sel`` high at the release, the block starts
 in mode A and switches to B at once (Mode switch). An FCLK reset alone leaves
 the search and the locks running, and the FEC sees its next word at the next
-frame start, with ``fec_sof``. Either reset empties the FIFOs at once, because
-their pointers and synchronizers reset asynchronously. ``fec_valid``,
-``fec_sof``, ``fec_id`` and ``fec_lock`` are cleared on FCLK instead. They are
-low from the first FCLK rising edge after either reset falls at its pin (the
-second at the latest, when the fall reaches the output registers too late for
-the first) until the FIFOs' read side leaves reset, and they hold
-their values while FCLK is stopped. The read side leaves reset two FCLK edges
-after both resets have been released through their synchronizers, so nothing
-reaches the FEC bus until ``lrst_n`` and ``frst_n`` are both high.
+frame start, with ``fec_sof``.
 
-The fall of either reset reaches these four output registers without a
-synchronizer on FCLK, so a fall within their setup window of an FCLK edge can
-leave an output metastable at that edge. Ignore the FEC bus in the FCLK cycle
-in which either reset falls, or hold your own input stage in reset with the
-same reset.
+Either reset empties the FIFOs. A line reset clears their line side at once,
+and an FCLK reset reaches the line side as a request that FCLK holds until the
+line side's FIFO reset is seen back on FCLK. Each side takes the other side's
+reset only through a two-flop synchronizer on its own clock, and its pointers
+clear on that clock. ``fec_valid``, ``fec_sof``, ``fec_id`` and ``fec_lock``
+are low from the third FCLK rising edge after either reset falls at its pin
+(the fourth at the latest, when the fall meets the synchronizer's setup window)
+until the FIFOs' read side leaves reset. Words delivered before that edge are
+whole words of the stream, so you need not ignore the bus around a reset. The
+read side leaves reset two FCLK edges after the line side has, and the line
+side leaves only after both resets are high, so nothing reaches the FEC bus
+until ``lrst_n`` and ``frst_n`` are both high. While FCLK is stopped the
+outputs hold their values.
 
 Mode switch
 -----------
@@ -753,14 +754,6 @@ Views and layout checks
   rules.
 - The four lane instances in ``visor_fsi.sv`` are written out one by one, and
   the lane's and the top's clock-tree and routing scripts repeat some steps.
-- Either reset reaches the D inputs of the FEC output registers without a
-  synchronizer, because the testbench requires ``fec_valid``, ``fec_sof``,
-  ``fec_id`` and ``fec_lock`` low at the first falling FCLK edge 0.6 ns after
-  either reset falls, which a synchronized clear cannot meet (Resets). The
-  deframer's ``frame_open`` takes the FIFOs' line-side reset as a synchronous
-  clear, and each FIFO macro's read-clock gate has an enable that the FIFO
-  pointers' asynchronous clear moves, so a reset can reach them off their
-  clock edges too. Their outputs are held in reset or carry no valid word then.
 - The top's hold slack in ``shift`` at FF is +0.8 ps (+1.6 ps in the flat
   timing), from ``u_lane0/m_smp_data[54]`` to ``u_channel0.cap_data[54]``
   (R30). It includes the 10 ps hold uncertainty, but it is the thinnest margin

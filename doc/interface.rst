@@ -159,11 +159,14 @@ at the decision that drops the lock and at a mode switch. Words of a frame that
 had started are still delivered after it falls.
 
 Either reset clears ``fec_valid``, ``fec_sof``, ``fec_id`` and ``fec_lock`` on
-FCLK, so the whole FEC bus changes only on FCLK rising edges. They are low from
-the first FCLK rising edge after ``lrst_n`` or ``frst_n`` falls at its pin (the
-second at the latest, when the fall reaches the output registers too late for
-the first) until the FIFOs' read side leaves reset. While FCLK is
-stopped they hold their values.
+FCLK, and its fall reaches these registers, and every FCLK register behind
+them, only through a two-flop synchronizer on FCLK. The whole FEC bus therefore
+changes only on FCLK rising edges and only from timed FCLK paths. The four
+outputs are low from the third FCLK rising edge after ``lrst_n`` or ``frst_n``
+falls at its pin (the fourth at the latest, when the fall meets the
+synchronizer's setup window) until the FIFOs' read side leaves reset. A word
+delivered before that edge is a whole word of the stream. While FCLK is
+stopped the outputs hold their values, and the FCLK side takes neither reset.
 
 Configuration
 -------------
@@ -551,8 +554,8 @@ Resets
      - as ``lrst_n`` alone
      - as ``lrst_n`` alone
 
-Both resets assert asynchronously, and they may be asserted and released in
-either order. While a reset is active no port behind it takes a transfer. At
+Both resets are asynchronous at the pins, and they may be asserted and released
+in either order. While a reset is active no port behind it takes a transfer. At
 the pins, the first word the block takes after ``lrst_n`` rises is the one in
 the cycle that ends with the ninth rising LCLKA edge after the rise, counting
 the first edge after the rise as the first. When the rise meets the setup
@@ -573,13 +576,18 @@ effect.
 
 ``lrst_n`` must stay low for at least 8.0 ns (8 LCLKA or 6 LCLKB cycles), and
 ``frst_n`` for at least 4.0 ns (4 FCLK or 3 LCLKB cycles). When both are
-applied together, 8.0 ns holds. Every flop that a reset must clear either
-resets asynchronously or is cleared by the fixed sequence that runs after the
-release (specification, Resets), so the length of the pulse does not change
-what is cleared. The lengths only have to let the clock gates whose enables
-were cleared finish the pulse in progress, which takes at most half an LCLKB
-cycle (0.67 ns), and they keep a wide margin over it. The testbench applies
-exactly these lengths.
+applied together, 8.0 ns holds. ``lrst_n`` clears the line side at once, and
+the line side's FIFO reset that it asserts stays low until after the release,
+so FCLK sees it whatever the pulse length. ``frst_n`` is taken by a synchronizer
+on FCLK, so FCLK must run while it is low and it must span two FCLK rising
+edges; 4.0 ns spans four. The FCLK side then holds its request to the line side
+until the line side's FIFO reset is seen back on FCLK, so the FIFOs are emptied
+whole however the two clocks fall. Beyond that, every flop that a reset must
+clear either resets asynchronously or is cleared by the fixed sequence that
+runs after the release (specification, Resets), so the length of the pulse
+does not change what is cleared. The lengths also let the clock gates whose
+enables were cleared finish the pulse in progress, which takes at most half an
+LCLKB cycle (0.67 ns). The testbench applies exactly these lengths.
 
 Mode switch
 -----------

@@ -83,8 +83,6 @@ take one: `make flat-timing-case-grades`, `clock-report-case-grades`, `check-vie
 The integration notes give each of these in full under Known limitations.
 
 - Release 1.3's locked-state power goal (142.42 mW) is missed at 157.31 mW and stays open.
-- Either reset reaches the FEC output registers' D inputs without a synchronizer, because the
-  testbench requires them low 0.6 ns after the reset falls; the FEC must ignore that FCLK cycle.
 - The top's hold in shift at FF is +0.8 ps (+1.6 ps flat), the thinnest margin of the release.
 - The FIFO macros' write clocks are not gated, because gates there broke the clock skew target.
 - The memory macros' power and timing are estimates from typical-only models.
