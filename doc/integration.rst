@@ -523,7 +523,7 @@ The scan flops are SDFH cells, which have only an inverted output, and no
 inverter stands between them. A chain with an even number of flops therefore
 returns its data true, and one with an odd number inverted.
 
-.. list-table:: Scan chains of the routed netlists (R30)
+.. list-table:: Scan chains of the routed netlists (R32)
    :header-rows: 1
 
    * - chains
@@ -536,18 +536,19 @@ returns its data true, and one with an odd number inverted.
      - 843
      - inverted
    * - 16, 17, 18
-     - 1,008
+     - 1,046
      - true
    * - 19
-     - 1,006 (line flops, the lock-up latch, then the FCLK flops)
+     - 1,044 (line flops, the lock-up latch, then the FCLK flops)
      - true
 
-The chains hold 17,510 flops in all, 3,370 in each lane and 4,030 at the top.
-The longest chain has 1,008 flops, so one load takes 1,008 SCLK cycles
-(5.04 us at 200 MHz). The chains are stitched again with every layout run, so
+The chains hold 17,662 flops in all, 3,370 in each lane and 4,182 at the top.
+The longest chain has 1,046 flops, so one load takes 1,046 SCLK cycles
+(5.23 us at 200 MHz). The chains are stitched again with every layout run, so
 take their lengths from the scan shift log of the netlist that you receive.
 The clock mux flops on the raw clocks, the first stage of every synchronizer,
-every flop with an asynchronous reset (the FIFO pointers among them) and the
+every flop with an asynchronous reset (the lock flags and the line side's FIFO
+reset among them) and the
 spare flops (Spare cells) are on no chain.
 
 The top's chains do not keep to one clock domain, because every flop runs on
