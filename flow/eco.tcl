@@ -137,9 +137,12 @@ set_opt_config -close_reachable 0
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
+# In shift a margin of 15 ps also takes in hundreds of scan inputs that meet hold, so ECO_HOLD_MARGIN
+# narrows it there.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
 if {[sta::worst_slack_cmd min] < 0} {
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_delay_cells
 }
 detailed_placement
