@@ -106,10 +106,15 @@ module visor_line_reset_tb;
   longint cycles;
   bit monitor_on;
   bit quiet;
+  int sclk_rises;
 
   function automatic void progress(string text);
     $display("[%0.1f ns] line_reset: %s", $realtime, text);
   endfunction
+
+  always @(posedge sclk) begin
+    sclk_rises++;
+  end
 
   // output monitor
   // test_mode passes SCLK to the FEC side too, so the outputs are sampled at SCLK's falling edge.
@@ -211,6 +216,7 @@ module visor_line_reset_tb;
     #(0.1);
     lrst_n = 1'b0;
     frst_n = !with_fclk;
+    sclk_rises = 0;
     mode_sel = mode_b;
     #(LINE_RESET_NS);
     lrst_n = 1'b1;
@@ -295,6 +301,9 @@ module visor_line_reset_tb;
 
     // start on LCLKA
     line_reset(1, 0);
+    // The FEC side takes the resets on its own clock, SCLK in test mode, so its outputs are known
+    // from the third SCLK rise after the fall.
+    wait (sclk_rises >= 3);
     monitor_on = 1;
     put_idles(32);
     progress("both resets released, every mux on LCLKA");
