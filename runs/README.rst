@@ -78,6 +78,16 @@ R31   lane    1,100 MHz release,     +17.0 ps    0          +12.2 ps  0         
               SIGNOFF PASS
 R31   top     1,100 MHz release,     +42.2 ps    0          +0.8 ps   0          0          3,573
               SIGNOFF PASS
+R32   lane    GDS, SIGNOFF PASS      +95.4 ps    0          +12.2 ps  0          0          3,922
+R32   top     GDS, SIGNOFF PASS      +119.8 ps   0          +12.1 ps  0          0          3,776
+R32   lane    1,100 MHz, PASS        +17.0 ps    0          +12.2 ps  0          0          3,922
+R32   top     1,100 MHz, PASS        +28.8 ps    0          +12.1 ps  0          0          3,776
+R33   lane    release, SIGNOFF PASS  +95.4 ps    0          +12.2 ps  0          0          3,922
+R33   top     release, SIGNOFF PASS  +119.8 ps   0          +12.1 ps  0          0          3,776
+R33   lane    1,100 MHz release,     +17.0 ps    0          +12.2 ps  0          0          3,922
+              SIGNOFF PASS
+R33   top     1,100 MHz release,     +28.8 ps    0          +12.1 ps  0          0          3,776
+              SIGNOFF PASS
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -189,6 +199,12 @@ Records:
   clean clone: both levels at both grades, the locked state and every own
   check, with the tests of both mends.
 - ``r31_release_1_5.rst``: the release bars at both grades on R30's layouts.
+- ``r32_release_1_6_signoff.rst``: release 1.6, whose resets reach the FEC bus
+  and the FIFOs' other side only through flops of their own clock, with a new
+  top layout and a final ECO pass in shift, signed off in a clean clone at
+  both grades with the locked state and every own check, and the
+  reset-crossing test that fails before the mend.
+- ``r33_release_1_6.rst``: the release bars at both grades on R32's layouts.
 - ``own_timing_checks_grades.rst``: flat timing, the clock report, the views
   check and the derate case with their failing cases at both speed grades on
   R20's layouts, with partial timing runs at 1,100 MHz (G1); the clock report
