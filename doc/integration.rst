@@ -10,12 +10,33 @@ contains the four hardened lanes (``visor_lane``) and the 16 memory macros, so
 you handle neither separately. The interface specification gives what the
 block does at its ports, and the specification gives the design. These notes
 give what you need to place, connect, time and test the block. Figures name the
-run that produced them (runs/). R30 is release 1.5, built and signed off by
-one ``make signoff`` in a clean clone with the outline, pins and scan chains
-described here, and R31 its release run.
+run that produced them (runs/). R32 is release 1.6, built by make and signed
+off in a clean clone with the outline, pins and scan chains described here,
+and R33 its release run.
 
 Changes
 -------
+
+Release 1.6 mends the path of either reset to the FEC bus. Before, either reset
+cleared both sides of the FIFOs at once, and the same signals were the
+synchronous clears of ``fec_valid``, ``fec_sof``, ``fec_id`` and ``fec_lock``,
+so a reset that fell just before an FCLK edge could leave an output
+metastable, and ``frst_n`` reached the line side in the same way. Each side
+now takes the other side's reset only through a two-flop synchronizer on its
+own clock (Resets). The four outputs are low from the third FCLK rising edge
+after either reset falls (the fourth at the latest), where release 1.5 gave
+the first, and you need not ignore the bus around a reset. ``frst_n`` is now
+taken on FCLK, so FCLK must run while a reset is low. The FIFO pointers are
+scan flops now, so the top's chains have 1,046 flops where they
+had 1,008 (Scan), and a last ECO pass in ``shift`` repairs the hold that their
+crossing between clock branches leaves there. The outline, pins, lane and
+constraints at the ports are release 1.5's, but the top's clock trees are new:
+FCLK's mean arrival at the FEC side's port registers is 311.4 ps at SS, 27.7 ps
+later than in release 1.5, so balance the FEC's clock to it (Clocks). The top's hold in ``shift`` at FF
+rises from +0.8 ps to +14.0 ps. Both levels pass sign-off and its release bars
+at both grades (R32, R33). The block takes 158.2 mW searching and 157.9 mW
+locked at 1,000 MHz, and 173.7 mW and 173.3 mW at 1,100 MHz. The
+hand-off views replace release 1.5's.
 
 Release 1.5 adds spare cells to both levels for a later functional change in
 the metal layers alone (Spare cells), and mends two faults of the top's RTL. A
@@ -139,8 +160,9 @@ south edge.
 The signal pins stand at a pitch of 0.192 um, so each FEC group takes 25.9 um
 and the front-end group 98.7 um. The top has 1,103 signal pins and each lane
 351. Both pin tables were written from the routed layouts of R07 and R08, and
-R13, R20, R23, R25 and R30 have every pin in the same place. The LEF view gives the shape and layer of
-every pin, and you should take pin positions from it.
+R13, R20, R23, R25, R30 and R32 have every pin in the same place. The LEF view
+gives the shape and layer of every pin, and you should take pin positions from
+it.
 
 Hand-off views
 --------------
@@ -207,11 +229,11 @@ chip's own timing the top's Liberty views stand for the whole block.
 ``make check-views-grades`` times each level's Liberty views at SS, TT and FF
 in ``func_a`` and ``func_b`` with the level's port constraints at each grade,
 and compares every port path with the flat timing of the routed netlists. On
-the layouts of R30, with the views written as Derates in the views describes,
+the layouts of R32, with the views written as Derates in the views describes,
 every port with a port delay is within the check's margin at both levels and
-both grades. The largest difference is +46.2 ps at the top (``scan_in[16]``,
+both grades. The largest difference is +47.3 ps at the top (``scan_in[16]``,
 ``func_b``) and +25.0 ps at the lane (``s_chk_valid``), in setup at SS,
-against 106.7 ps at 1,000 MHz and 100.6 ps at 1,100 MHz (R30).
+against 106.7 ps at 1,000 MHz and 100.6 ps at 1,100 MHz (R32).
 
 Ports that carry only a bound (``lrst_n``, ``frst_n`` and ``mode_sel`` at the
 top) are not carried by the views. Such a bound ends at the view's setup arc,
@@ -317,23 +339,23 @@ and late arrival.
      - skew (limit 100 ps)
      - run
    * - LCLKA, ``func_a``
-     - 413.4 ps
-     - 83.9 ps
-     - R30
+     - 434.5 ps
+     - 85.5 ps
+     - R32
    * - LCLKB, ``func_b``
-     - 409.4 ps
-     - 81.2 ps
-     - R30
+     - 414.9 ps
+     - 83.6 ps
+     - R32
    * - FCLK, ``func_a`` and ``func_b``
-     - 311.2 ps
-     - 54.8 ps
-     - R30
+     - 336.5 ps
+     - 55.8 ps
+     - R32
 
-At the top's port registers, the sign-off clock check of R30 reads a mean
-arrival of 283.7 ps for FCLK at SS (210.4 ps at TT and 168.8 ps at FF) over
-the FEC output registers, and 455.8 ps for SCLK in ``shift``. The largest
-spread of the port registers around their mean is 12.1 ps (SCLK at FF),
-against 5% of the period (45 ps at 1,100 MHz). The sample bus's port registers
+At the top's port registers, the sign-off clock check of R32 reads a mean
+arrival of 311.4 ps for FCLK at SS (230.4 ps at TT and 184.0 ps at FF) over
+the FEC side's 541 port registers, and 456.8 ps for SCLK in ``shift``. The
+largest spread of the port registers around their mean is 18.1 ps (SCLK at
+FF), against 5% of the period (45 ps at 1,100 MHz). The sample bus's port registers
 sit in the lanes, and their arrival is not reported apart from the others.
 
 Port timing
@@ -470,18 +492,18 @@ under 450 ps and asks for lock within one full search after the return.
      - run
    * - SS, seeds 1 to 3
      - 484 ps
-     - R30
+     - R32
    * - TT, seed 1
      - 489 ps
-     - R30
+     - R32
    * - FF, seeds 1 to 3
-     - 493 ps
-     - R30
+     - 491 ps
+     - R32
 
 The relock is judged in the run with zero-delay cells that precedes each
 delayed run, on the same netlists. The longest relock after the
 return was 5.04 us against the 82.26 us of one full search in
-mode A (R30). Each seed switches once in each direction, and the seed changes
+mode A (R32). Each seed switches once in each direction, and the seed changes
 the data and not the phase of the switch. These runs use the 1,000 MHz
 grade's clocks.
 
@@ -490,7 +512,7 @@ each direction, by delaying the idle clock before each switch, at either
 grade's clocks, with SS and FF delays, and reads every mux output. It checks
 the pulses and that the switch ends, not the outputs or the relock.
 
-.. list-table:: Shortest mux output pulse over 32 phases each way (R30)
+.. list-table:: Shortest mux output pulse over 32 phases each way (R32)
    :header-rows: 1
 
    * - grade
@@ -499,11 +521,11 @@ the pulses and that the switch ends, not the outputs or the relock.
      - limit
    * - 1,000 MHz
      - 483 ps
-     - 492 ps
+     - 490 ps
      - 450 ps
    * - 1,100 MHz
      - 438 ps
-     - 447 ps
+     - 445 ps
      - 409 ps
 
 At every phase the shortest pulse is the line clock's own low phase, trimmed
@@ -567,13 +589,13 @@ Spare cells
 
 From release 1.5 both levels carry spare cells for a functional change in the
 metal layers alone. They stand in clusters after placement, each cluster
-within 30 um of every cell of the control units that it serves: 21 clusters at
+within 30 um of every cell of the control units that it serves: 19 clusters at
 the top (sequencer, configuration parser, deframers, FIFO control and mode
 controller) and 2 in each lane (search schedule, report path and clock mux),
-R30. The farthest control cell lies 25.19 um from a complete cluster at the top
+R32. The farthest control cell lies 25.81 um from a complete cluster at the top
 and 24.85 um in the lane.
 
-.. list-table:: Spare cells of each level (R30)
+.. list-table:: Spare cells of each level (R32)
    :header-rows: 1
 
    * - level
@@ -582,11 +604,11 @@ and 24.85 um in the lane.
      - gates
      - of them
    * - top
-     - 21
-     - 21, 21
-     - 252
-     - ICGx2, NAND2, NOR2, AOI21, OAI21, OAI22, XOR2, BUFx2 21 each, AO32
-       and INVx2 42 each
+     - 19
+     - 19, 19
+     - 228
+     - ICGx2, NAND2, NOR2, AOI21, OAI21, OAI22, XOR2, BUFx2 19 each, AO32
+       and INVx2 38 each
    * - lane (each of four)
      - 2
      - 4, 2
@@ -602,8 +624,8 @@ change that uses one reconnects its pins in the metal layers and leaves its
 place, so the sign-off command's frozen check with the base layers kept can
 judge it. An SDFH spare joins a scan chain only if the change also moves the
 next flop's scan input onto it, and the chain then grows by one flop. The
-spares' leakage, which ``make power-breakdown`` reports apart, is 44.9 nW at
-the top and 5.2 nW in each lane (R30).
+spares' leakage, which ``make power-breakdown`` reports apart, is 40.6 nW at
+the top and 5.2 nW in each lane (R32).
 
 Power and supply
 ----------------
@@ -629,7 +651,7 @@ same workload on clocks 10% faster (497.4 to 2,361.0 ns and 18,218.7 to
 21,014.2 ns). Both windows are timed at TT in ``func_a``, on the routed
 netlists with the workload's activity.
 
-The figures below are release 1.5's (R30), at TT in ``func_a``. Use the search
+The figures below are release 1.6's (R32), at TT in ``func_a``. Use the search
 state for the supply's worst case and the locked state for the leaf's running
 power. The memories' share is an estimate: their Liberty gives the clock-pin
 and pin energies of the kit's memory models, and the limits add 4 mW for each
@@ -647,24 +669,24 @@ lookahead macro and 2 mW for each FIFO macro at every instance (4.4 mW and
      - 19.3 mW
    * - sixteen macros, Liberty
      - 34.5 mW
-     - 67.2 mW
+     - 67.1 mW
    * - sixteen macros, assumed by the limits
      - 48.0 mW
      - 48.0 mW
    * - top clock network, with the register clock pins
-     - 3.8 mW
-     - 6.1 mW
+     - 3.9 mW
+     - 6.2 mW
    * - top registers, logic, repair and hold buffers
      - 7.5 mW
-     - 16.6 mW
+     - 17.3 mW
    * - block
-     - 158.0 mW
-     - 157.3 mW
+     - 158.2 mW
+     - 157.9 mW
 
 At 1,100 MHz each lane takes 17.64 mW searching and 5.31 mW locked, and the
-block 173.5 mW and 172.7 mW, with 52.8 mW assumed for the macros.
+block 173.7 mW and 173.3 mW, with 52.8 mW assumed for the macros.
 
-.. list-table:: Static IR drop by state (VDD / VSS, R30)
+.. list-table:: Static IR drop by state (VDD / VSS, R32)
    :header-rows: 1
 
    * - grade and state
@@ -675,13 +697,13 @@ block 173.5 mW and 172.7 mW, with 52.8 mW assumed for the macros.
      - 1.484% / 1.588%
    * - 1,000 MHz, locked
      - 0.316% / 0.353%
-     - 1.348% / 1.504%
+     - 1.343% / 1.449%
    * - 1,100 MHz, searching
      - 0.354% / 0.388%
      - 1.631% / 1.745%
    * - 1,100 MHz, locked
      - 0.347% / 0.388%
-     - 1.479% / 1.652%
+     - 1.474% / 1.593%
 
 The memories draw their clock energy on every edge, so each lookahead macro's
 clock and each FIFO macro's read clock is gated to its accesses. In the search
@@ -718,17 +740,17 @@ Known limitations
 Power and the memories
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The block takes 157.31 mW in the locked state at 1,000 MHz (R30, 159.11 mW
-  in R25). Release 1.3's goal of at most 142.42 mW, 10% below the baseline's
+- The block takes 157.86 mW in the locked state at 1,000 MHz (R32, 157.31 mW
+  in R30). Release 1.3's goal of at most 142.42 mW, 10% below the baseline's
   158.24 mW (R18), is missed and stays open in ``signoff/pending``. In the
   locked state every lookahead macro is written or read in every cycle and
   each FIFO port carries 496 of every 512 words, so the clock gates save
   little there (Power and supply). The limits' 48 mW for the macros, the
-  memories' 67.2 mW of Liberty power and the lanes' 19.3 mW leave 22.7 mW to
-  the top's own logic (R30), which would have to fall by two thirds to meet the
+  memories' 67.1 mW of Liberty power and the lanes' 19.3 mW leave 23.5 mW to
+  the top's own logic (R32), which would have to fall by two thirds to meet the
   goal. The three attempts of R19 each came within 0.7 mW of the baseline. The
   1,000 MHz grade's own goals, at most 3% over release 1.3 in each state, are
-  met (158.04 mW searching and 157.31 mW locked, R30).
+  met (158.18 mW searching and 157.86 mW locked, R32).
 - The FIFO macros' write clocks are not gated. With gates there, the eight
   gates in the north-east corner set the line clock's tree latency, and its
   skew through both levels came out at 102.5 ps (R19). Those write clocks drew
@@ -755,11 +777,6 @@ Views and layout checks
   rules.
 - The four lane instances in ``visor_fsi.sv`` are written out one by one, and
   the lane's and the top's clock-tree and routing scripts repeat some steps.
-- The top's hold slack in ``shift`` at FF is +0.8 ps (+1.6 ps in the flat
-  timing), from ``u_lane0/m_smp_data[54]`` to ``u_channel0.cap_data[54]``
-  (R30). It includes the 10 ps hold uncertainty, but it is the thinnest margin
-  of the block, because the routing stage's hold repair and trim work in
-  ``func_a`` and the final ECO repairs hold only where it misses.
 
 Benches and simulation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -810,7 +827,7 @@ Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
 - The same five mutants survive the sign-off draws of R20, R23 and R25, and
-  four of them survive R30's, which did not draw the fifth. Two of the lane's
+  four of them survive R30's and R32's, which did not draw the fifth. Two of the lane's
   30 mutants survive, the buffered check report's send condition held at 0
   (``visor_lane_report``) and slot 6's ``last_slot`` load value. At the top one
   of 30 mutants survives (the FIFO read gate's enable held high at the macro),
