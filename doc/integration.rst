@@ -791,9 +791,16 @@ Benches and simulation
   at 1,100 MHz. In the simulator of ``make sim``, the grade's run
   ``+test=resets,check_clear,fifo_resets`` fails. After a line and FCLK reset
   in the first synchronizer stage cycle, lane 0 does not lock within the 3,084
-  cycles that the bench allows. Sign-off's runs of the same bench pass, all
-  twelve runs pass in that simulator at 1,000 MHz, and the cause is not known.
-  No make target runs the grade's bench in that simulator.
+  cycles that the bench allows. Sign-off's runs of the same bench pass, and
+  all twelve runs pass in that simulator at 1,000 MHz. The cause is in the
+  bench: that simulator makes LCLKA's half period 455 ps, so ``lrst_n`` rises
+  19 ps after an LCLKA edge, and the bench, which drives each word 50 ps after
+  an edge, sends every word after the release one cycle early. The
+  configuration packet's header then falls in the cycle that ends with the
+  eighth LCLKA rise after the release, before the first word that the block
+  takes, in the cycle that ends with the ninth (interface specification,
+  Resets). The block drops the packet as specified, and lane 0 searches with
+  the reset values of ID_MASK and LANE_EN. No make target runs the grade's bench in that simulator.
 - The design's assertions are checked in the simulator's runs of the bench
   (``make sim``, ``make fourstate``). Sign-off builds its bench runs without
   assertions.
