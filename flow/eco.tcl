@@ -137,13 +137,53 @@ set_opt_config -close_reachable 0
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-# In shift a margin of 15 ps also takes in hundreds of scan inputs that meet hold, so ECO_HOLD_MARGIN
-# narrows it there.
+# The repair pads every end under the margin (ECO_HOLD_MARGIN, 15 ps unless set), or with
+# ECO_HOLD_ENDS=failing only the ends that miss hold: their capture clock pins take the margin as extra
+# hold uncertainty while the repair runs with none, so ends that meet hold get no cell. Options that only
+# this router has, to keep no slack in hand at ends that meet hold, come from the tool layer.
+set missed_hold_options {}
+if {[info exists ::env(PNR_OPTIONS)]} {
+  source $::env(PNR_OPTIONS)
+}
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
+set hold_ends [expr {[info exists ::env(ECO_HOLD_ENDS)] ? $::env(ECO_HOLD_ENDS) : "all"}]
+if {$hold_ends ni {all failing}} {
+  puts "eco: ECO_HOLD_ENDS is $hold_ends, not all or failing"
+  exit 1
+}
 if {[sta::worst_slack_cmd min] < 0} {
+  set widened {}
+  if {$hold_ends eq "failing"} {
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 \
+                        -endpoint_path_count 1] {
+      set end [$path_end pin]
+      set clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $end] -filter "is_clock"]
+      if {[llength $clock_pin] != 1} {
+        puts "eco: [get_full_name $end] misses hold and has no single clock pin to widen"
+        exit 1
+      }
+      if {[get_full_name $clock_pin] in [lmap pin $widened {get_full_name $pin}]} {
+        continue
+      }
+      # The pin's own uncertainty replaces the clock's, whose share the slack shows with the pin's set to 0
+      set slack [get_property $end slack_min]
+      set_clock_uncertainty -hold 0 $clock_pin
+      set clock_share [expr {[get_property $end slack_min] - $slack}]
+      set_clock_uncertainty -hold [expr {$clock_share + $hold_margin}] $clock_pin
+      lappend widened $clock_pin
+    }
+    puts "eco: [llength $widened] ends miss hold and take a margin of $hold_margin ps"
+  }
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $hold_margin
+  if {$hold_ends eq "failing"} {
+    repair_timing -hold -hold_margin 0 {*}$missed_hold_options
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   set_dont_use $hold_delay_cells
+  foreach clock_pin $widened {
+    unset_clock_uncertainty -hold $clock_pin
+  }
 }
 detailed_placement
 

@@ -6,12 +6,52 @@
 # the margin and a guard, and a cell goes only if its delay fits the budget of every end that it feeds,
 # which then shrinks by that delay. At FIFO macro pins the slack fell by up to 1.6 times the delay taken
 # out before them, so at the pins of macros and lanes a cell counts twice its delay. Cells on scan paths,
-# and on paths that the loaded mode leaves untimed, stay for the mode that needs them.
+# and on paths that the loaded mode leaves untimed, stay for the mode that needs them. A cell can carry a
+# timed path and an untimed one at once: at a FIFO pointer synchronizer's first stage the clear's path on
+# FCLK is timed in operation and the pointer's path from the line clock is not, while shift clocks both
+# from SCLK and times its hold. So a cell stays too when a start in its fan-in runs on a clock that none of
+# its ends runs on.
+
+# Names of the clocks that reach any of the pins
+proc pin_clock_names {pins} {
+  set names [dict create]
+  foreach pin $pins {
+    foreach clock [get_property $pin clocks] {
+      dict set names [get_name $clock] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+# Whether a start in the cell's fan-in runs on a clock that none of its ends' cells runs on. Output ports
+# have no cell and count for neither.
+proc hold_cell_crosses {name ends} {
+  set end_clocks {}
+  set end_cells 0
+  foreach pin $ends {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell]} {
+      incr end_cells
+      lappend end_clocks {*}[pin_clock_names [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+  if {!$end_cells} {
+    return 0
+  }
+  foreach clock [pin_clock_names [get_fanin -to [get_pins $name/A] -flat -startpoints_only]] {
+    if {$clock ni $end_clocks} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc trim_hold_cells {margin {guard 3.0}} {
   global macro_masters lane_masters
   set blocks [concat $macro_masters $lane_masters]
   set budget [dict create]
   set chosen {}
+  set crossing 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![string match hold* $name]} {
@@ -56,11 +96,16 @@ proc trim_hold_cells {margin {guard 3.0}} {
     if {!$fits} {
       continue
     }
+    if {[hold_cell_crosses $name $ends]} {
+      incr crossing
+      continue
+    }
     foreach {end cost} $costs {
       dict set budget $end [expr {[dict get $budget $end] - $cost}]
     }
     lappend chosen $name
   }
+  puts "hold_trim: $crossing cells on paths from another clock kept"
   if {[llength $chosen]} {
     remove_buffers {*}$chosen
   }
