@@ -119,8 +119,8 @@ build/visor_fsi/eco_parasitics/visor_fsi_SS.spef build/visor_fsi/eco_parasitics/
 	  flow/parasitics.tcl > build/visor_fsi/eco_parasitics.log 2>&1 || { tail -n 30 build/visor_fsi/eco_parasitics.log; exit 1; }
 
 # Repair the slew of the scan enable tree, which the routing stage's timer does not see, then what mode B's
-# trees and shift's leave, since the stages before time mode A alone. The shift pass pads only the ends
-# that miss hold there, by 8 ps, since a margin for every end also took in hundreds of ends that meet hold.
+# trees and shift's leave, since the stages before time mode A alone. Each pass pads only the ends that
+# miss hold, the shift pass by 8 ps.
 build/visor_fsi/6_final.odb build/visor_fsi/6_final.def build/visor_fsi/6_final.v build/visor_fsi/6_final.gds &: \
     build/visor_fsi/6_2_clock_pins.odb build/visor_fsi/eco_parasitics/visor_fsi_SS.spef flow/eco.tcl flow/merge_gds.py \
     build/visor_lane/6_final.gds
@@ -134,7 +134,7 @@ build/visor_fsi/6_final.odb build/visor_fsi/6_final.def build/visor_fsi/6_final.
 	  || { tail -n 30 build/visor_fsi/6_eco_func_b.log; exit 1; }
 	@grep "^eco: " build/visor_fsi/6_eco_func_b.log
 	@echo "6_eco of visor_fsi in shift"
-	LEVEL=visor_fsi MODE=shift ECO_INPUT=6_final.odb ECO_HOLD_ENDS=failing ECO_HOLD_MARGIN=8 $(PNR) flow/eco.tcl > build/visor_fsi/6_eco_shift.log 2>&1 \
+	LEVEL=visor_fsi MODE=shift ECO_INPUT=6_final.odb ECO_HOLD_MARGIN=8 $(PNR) flow/eco.tcl > build/visor_fsi/6_eco_shift.log 2>&1 \
 	  || { tail -n 30 build/visor_fsi/6_eco_shift.log; exit 1; }
 	@grep "^eco: " build/visor_fsi/6_eco_shift.log
 	@echo "GDS of visor_fsi"

@@ -107,11 +107,18 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   set sized 0
   foreach inst $drivers {
-    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[RLS]+)$} [[$inst getMaster] getName] -> drive vt]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^HB[1-4]xp67_(ASAP7_75t_[RLS]+)$} $master -> vt]} {
+      # A hold cell has the weakest drive and no larger size, so it takes the two-drive buffer of its Vt,
+      # and the hold repair below pads its ends if they then miss. Left to the whole repair, one hold cell
+      # on a 43 um net, the last net over a limit, had 773 buffers put on 481 nets (R34's first build).
+      set next BUFx2
+    } elseif {[regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[RLS]+)$} $master -> drive vt]} {
+      set next [lindex $drives [expr {[lsearch -exact $drives $drive] + 1}]]
+    } else {
       puts "eco: [$inst getName] drives a net over a limit and is no buffer"
       continue
     }
-    set next [lindex $drives [expr {[lsearch -exact $drives $drive] + 1}]]
     if {$next ne ""} {
       # a lane input buffer is dont-touch against repair, and keeps that mark at its new size
       set held [$inst isDoNotTouch]
@@ -137,16 +144,16 @@ set_opt_config -close_reachable 0
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-# The repair pads every end under the margin (ECO_HOLD_MARGIN, 15 ps unless set), or with
-# ECO_HOLD_ENDS=failing only the ends that miss hold: their capture clock pins take the margin as extra
-# hold uncertainty while the repair runs with none, so ends that meet hold get no cell. Options that only
-# this router has, to keep no slack in hand at ends that meet hold, come from the tool layer.
+# The repair pads only the ends that miss hold, by the margin (ECO_HOLD_MARGIN, 15 ps unless set): their
+# capture clock pins take the margin as extra hold uncertainty while the repair runs with none, so ends
+# that meet hold get no cell. Options that only this router has, to keep no slack in hand at ends that
+# meet hold, come from the tool layer. ECO_HOLD_ENDS=all pads every end under the margin instead.
 set missed_hold_options {}
 if {[info exists ::env(PNR_OPTIONS)]} {
   source $::env(PNR_OPTIONS)
 }
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
-set hold_ends [expr {[info exists ::env(ECO_HOLD_ENDS)] ? $::env(ECO_HOLD_ENDS) : "all"}]
+set hold_ends [expr {[info exists ::env(ECO_HOLD_ENDS)] ? $::env(ECO_HOLD_ENDS) : "failing"}]
 if {$hold_ends ni {all failing}} {
   puts "eco: ECO_HOLD_ENDS is $hold_ends, not all or failing"
   exit 1
