@@ -88,6 +88,18 @@ R33   lane    1,100 MHz release,     +17.0 ps    0          +12.2 ps  0         
               SIGNOFF PASS
 R33   top     1,100 MHz release,     +28.8 ps    0          +12.1 ps  0          0          3,776
               SIGNOFF PASS
+R34   top     first build, locked    see record  -          -         -          -          -
+              power only
+R34   lane    GDS, SIGNOFF PASS      +95.4 ps    0          +12.2 ps  0          0          3,922
+R34   top     GDS, SIGNOFF PASS      +120.4 ps   0          +11.9 ps  0          0          3,606
+R34   lane    1,100 MHz, PASS        +17.0 ps    0          +12.2 ps  0          0          3,922
+R34   top     1,100 MHz, PASS        +29.4 ps    0          +11.9 ps  0          0          3,606
+R35   lane    release, SIGNOFF PASS  +95.4 ps    0          +12.2 ps  0          0          3,922
+R35   top     release, SIGNOFF PASS  +120.4 ps   0          +11.9 ps  0          0          3,606
+R35   lane    1,100 MHz release,     +17.0 ps    0          +12.2 ps  0          0          3,922
+              SIGNOFF PASS
+R35   top     1,100 MHz release,     +29.4 ps    0          +11.9 ps  0          0          3,606
+              SIGNOFF PASS
 ====  ======  =====================  ==========  =========  ========  =========  =========  ==============
 
 Records:
@@ -205,6 +217,12 @@ Records:
   both grades with the locked state and every own check, and the
   reset-crossing test that fails before the mend.
 - ``r33_release_1_6.rst``: the release bars at both grades on R32's layouts.
+- ``r34_release_1_7_signoff.rst``: release 1.7, whose top keeps the hold cells
+  that shift needs at the FIFO crossings, pads only the ends that miss hold in
+  its final ECO and sizes a hold cell over a limit instead of buffering the
+  top again, signed off in a clean clone at both grades with the locked state
+  and every own check, with the power breakdown against R30's layout.
+- ``r35_release_1_7.rst``: the release bars at both grades on R34's layouts.
 - ``own_timing_checks_grades.rst``: flat timing, the clock report, the views
   check and the derate case with their failing cases at both speed grades on
   R20's layouts, with partial timing runs at 1,100 MHz (G1); the clock report

@@ -7,19 +7,19 @@ visor_fsi,bench_search_start_ns,545.5
 visor_fsi,bench_window_end_ns,23091.5
 visor_fsi,bench_window_start_ns,20019.5
 visor_fsi,bench_words_per_cycle,1
-visor_fsi,cell_area_um2,3776.45
+visor_fsi,cell_area_um2,3605.9
 visor_fsi,core_area_um2,51214.7
 visor_fsi,die_area_um2,52217.6
 visor_fsi,excepted_endpoints,464
 visor_fsi,exceptions,27
-visor_fsi,hold_slack_ns,0.012097
+visor_fsi,hold_slack_ns,0.011893
 visor_fsi,max_delays_ns,1.2
 visor_fsi,period_ns,1
-visor_fsi,power_mw,158.182
-visor_fsi,setup_slack_ns,0.119796
+visor_fsi,power_mw,157.977
+visor_fsi,setup_slack_ns,0.120393
 visor_fsi,synth_cells,14103
 visor_fsi,timed_endpoints,34651
-visor_fsi,wire_length_um,464223
+visor_fsi,wire_length_um,462856
 visor_fsi-eco,bench_cycles,23756
 visor_fsi-eco,bench_locked_end_ns,23091.5
 visor_fsi-eco,bench_locked_start_ns,20019.5
@@ -41,7 +41,7 @@ visor_fsi-eco,setup_slack_ns,0.065561
 visor_fsi-eco,synth_cells,14049
 visor_fsi-eco,timed_endpoints,34687
 visor_fsi-eco,wire_length_um,441315
-visor_fsi-locked,power_mw,157.86
+visor_fsi-locked,power_mw,157.161
 visor_fsi_1100,bench_cycles,23756
 visor_fsi_1100,bench_locked_end_ns,21014.2
 visor_fsi_1100,bench_locked_start_ns,18218.7
@@ -50,20 +50,20 @@ visor_fsi_1100,bench_search_start_ns,497.4
 visor_fsi_1100,bench_window_end_ns,21014.2
 visor_fsi_1100,bench_window_start_ns,18218.7
 visor_fsi_1100,bench_words_per_cycle,1
-visor_fsi_1100,cell_area_um2,3776.45
+visor_fsi_1100,cell_area_um2,3605.9
 visor_fsi_1100,core_area_um2,51214.7
 visor_fsi_1100,die_area_um2,52217.6
 visor_fsi_1100,excepted_endpoints,464
 visor_fsi_1100,exceptions,27
-visor_fsi_1100,hold_slack_ns,0.012097
+visor_fsi_1100,hold_slack_ns,0.011893
 visor_fsi_1100,max_delays_ns,1.2
 visor_fsi_1100,period_ns,0.909
-visor_fsi_1100,power_mw,173.665
-visor_fsi_1100,setup_slack_ns,0.028796
+visor_fsi_1100,power_mw,173.44
+visor_fsi_1100,setup_slack_ns,0.029393
 visor_fsi_1100,synth_cells,14103
 visor_fsi_1100,timed_endpoints,34651
-visor_fsi_1100,wire_length_um,464223
-visor_fsi_1100-locked,power_mw,173.302
+visor_fsi_1100,wire_length_um,462856
+visor_fsi_1100-locked,power_mw,172.534
 visor_lane,bench_cycles,23756
 visor_lane,bench_locked_end_ns,23091.5
 visor_lane,bench_locked_start_ns,20019.5
