@@ -10,12 +10,25 @@ contains the four hardened lanes (``visor_lane``) and the 16 memory macros, so
 you handle neither separately. The interface specification gives what the
 block does at its ports, and the specification gives the design. These notes
 give what you need to place, connect, time and test the block. Figures name the
-run that produced them (runs/). R32 is release 1.6, built by make and signed
+run that produced them (runs/). R34 is release 1.7, built by make and signed
 off in a clean clone with the outline, pins and scan chains described here,
-and R33 its release run.
+and R35 its release run.
 
 Changes
 -------
+
+Release 1.7 has release 1.6's RTL, constraints, outline, pins, scan chains and
+lane, with a new top layout whose clock trees are release 1.6's. Its hold and
+design-rule repairs add no cells that no end needs: the routing stage keeps
+the hold cells that ``shift`` needs where the FIFO pointers cross between
+clock branches, every pass of the final ECO pads only the ends that miss hold,
+and the ECO sizes a hold cell that drives a net over a limit instead of
+buffering the whole top again. The top carries 1,967 hold cells where release
+1.6 had 3,407, and 246 other repair buffers where it had 1,012. The top's hold
+at FF is +11.9 ps in every mode. Both levels pass sign-off and its release
+bars at both grades (R34, R35). The block takes 158.0 mW searching and
+157.2 mW locked at 1,000 MHz, and 173.4 mW and 172.5 mW at 1,100 MHz. The
+hand-off views replace release 1.6's.
 
 Release 1.6 mends the path of either reset to the FEC bus. Before, either reset
 cleared both sides of the FIFOs at once, and the same signals were the
@@ -160,7 +173,7 @@ south edge.
 The signal pins stand at a pitch of 0.192 um, so each FEC group takes 25.9 um
 and the front-end group 98.7 um. The top has 1,103 signal pins and each lane
 351. Both pin tables were written from the routed layouts of R07 and R08, and
-R13, R20, R23, R25, R30 and R32 have every pin in the same place. The LEF view
+R13, R20, R23, R25, R30, R32 and R34 have every pin in the same place. The LEF view
 gives the shape and layer of every pin, and you should take pin positions from
 it.
 
@@ -229,11 +242,11 @@ chip's own timing the top's Liberty views stand for the whole block.
 ``make check-views-grades`` times each level's Liberty views at SS, TT and FF
 in ``func_a`` and ``func_b`` with the level's port constraints at each grade,
 and compares every port path with the flat timing of the routed netlists. On
-the layouts of R32, with the views written as Derates in the views describes,
+the layouts of R34, with the views written as Derates in the views describes,
 every port with a port delay is within the check's margin at both levels and
-both grades. The largest difference is +47.3 ps at the top (``scan_in[16]``,
+both grades. The largest difference is +48.8 ps at the top (``scan_in[16]``,
 ``func_b``) and +25.0 ps at the lane (``s_chk_valid``), in setup at SS,
-against 106.7 ps at 1,000 MHz and 100.6 ps at 1,100 MHz (R32).
+against 106.7 ps at 1,000 MHz and 100.6 ps at 1,100 MHz (R34).
 
 Ports that carry only a bound (``lrst_n``, ``frst_n`` and ``mode_sel`` at the
 top) are not carried by the views. Such a bound ends at the view's setup arc,
@@ -339,22 +352,22 @@ and late arrival.
      - skew (limit 100 ps)
      - run
    * - LCLKA, ``func_a``
-     - 434.5 ps
-     - 85.5 ps
-     - R32
+     - 436.7 ps
+     - 86.8 ps
+     - R34
    * - LCLKB, ``func_b``
-     - 414.9 ps
-     - 83.6 ps
-     - R32
+     - 416.4 ps
+     - 85.1 ps
+     - R34
    * - FCLK, ``func_a`` and ``func_b``
-     - 336.5 ps
-     - 55.8 ps
-     - R32
+     - 336.8 ps
+     - 56.6 ps
+     - R34
 
-At the top's port registers, the sign-off clock check of R32 reads a mean
-arrival of 311.4 ps for FCLK at SS (230.4 ps at TT and 184.0 ps at FF) over
-the FEC side's 541 port registers, and 456.8 ps for SCLK in ``shift``. The
-largest spread of the port registers around their mean is 18.1 ps (SCLK at
+At the top's port registers, the sign-off clock check of R34 reads a mean
+arrival of 311.6 ps for FCLK at SS (230.6 ps at TT and 184.2 ps at FF) over
+the FEC side's 541 port registers, and 457.4 ps for SCLK in ``shift``. The
+largest spread of the port registers around their mean is 18.2 ps (SCLK at
 FF), against 5% of the period (45 ps at 1,100 MHz). The sample bus's port registers
 sit in the lanes, and their arrival is not reported apart from the others.
 
@@ -491,19 +504,19 @@ under 450 ps and asks for lock within one full search after the return.
      - shortest pulse (limit 450 ps)
      - run
    * - SS, seeds 1 to 3
-     - 484 ps
-     - R32
+     - 485 ps
+     - R34
    * - TT, seed 1
-     - 489 ps
-     - R32
+     - 490 ps
+     - R34
    * - FF, seeds 1 to 3
-     - 491 ps
-     - R32
+     - 492 ps
+     - R34
 
 The relock is judged in the run with zero-delay cells that precedes each
 delayed run, on the same netlists. The longest relock after the
 return was 5.04 us against the 82.26 us of one full search in
-mode A (R32). Each seed switches once in each direction, and the seed changes
+mode A (R34). Each seed switches once in each direction, and the seed changes
 the data and not the phase of the switch. These runs use the 1,000 MHz
 grade's clocks.
 
@@ -512,7 +525,7 @@ each direction, by delaying the idle clock before each switch, at either
 grade's clocks, with SS and FF delays, and reads every mux output. It checks
 the pulses and that the switch ends, not the outputs or the relock.
 
-.. list-table:: Shortest mux output pulse over 32 phases each way (R32)
+.. list-table:: Shortest mux output pulse over 32 phases each way (R34)
    :header-rows: 1
 
    * - grade
@@ -520,12 +533,12 @@ the pulses and that the switch ends, not the outputs or the relock.
      - FF
      - limit
    * - 1,000 MHz
-     - 483 ps
-     - 490 ps
+     - 484 ps
+     - 491 ps
      - 450 ps
    * - 1,100 MHz
-     - 438 ps
-     - 445 ps
+     - 439 ps
+     - 446 ps
      - 409 ps
 
 At every phase the shortest pulse is the line clock's own low phase, trimmed
@@ -545,7 +558,7 @@ The scan flops are SDFH cells, which have only an inverted output, and no
 inverter stands between them. A chain with an even number of flops therefore
 returns its data true, and one with an odd number inverted.
 
-.. list-table:: Scan chains of the routed netlists (R32)
+.. list-table:: Scan chains of the routed netlists (R34)
    :header-rows: 1
 
    * - chains
@@ -592,10 +605,10 @@ metal layers alone. They stand in clusters after placement, each cluster
 within 30 um of every cell of the control units that it serves: 19 clusters at
 the top (sequencer, configuration parser, deframers, FIFO control and mode
 controller) and 2 in each lane (search schedule, report path and clock mux),
-R32. The farthest control cell lies 25.81 um from a complete cluster at the top
+R34. The farthest control cell lies 25.81 um from a complete cluster at the top
 and 24.85 um in the lane.
 
-.. list-table:: Spare cells of each level (R32)
+.. list-table:: Spare cells of each level (R34)
    :header-rows: 1
 
    * - level
@@ -625,7 +638,7 @@ place, so the sign-off command's frozen check with the base layers kept can
 judge it. An SDFH spare joins a scan chain only if the change also moves the
 next flop's scan input onto it, and the chain then grows by one flop. The
 spares' leakage, which ``make power-breakdown`` reports apart, is 40.6 nW at
-the top and 5.2 nW in each lane (R32).
+the top and 5.2 nW in each lane (R34).
 
 Power and supply
 ----------------
@@ -651,7 +664,7 @@ same workload on clocks 10% faster (497.4 to 2,361.0 ns and 18,218.7 to
 21,014.2 ns). Both windows are timed at TT in ``func_a``, on the routed
 netlists with the workload's activity.
 
-The figures below are release 1.6's (R32), at TT in ``func_a``. Use the search
+The figures below are release 1.7's (R34), at TT in ``func_a``. Use the search
 state for the supply's worst case and the locked state for the leaf's running
 power. The memories' share is an estimate: their Liberty gives the clock-pin
 and pin energies of the kit's memory models, and the limits add 4 mW for each
@@ -669,7 +682,7 @@ lookahead macro and 2 mW for each FIFO macro at every instance (4.4 mW and
      - 19.3 mW
    * - sixteen macros, Liberty
      - 34.5 mW
-     - 67.1 mW
+     - 67.2 mW
    * - sixteen macros, assumed by the limits
      - 48.0 mW
      - 48.0 mW
@@ -677,16 +690,16 @@ lookahead macro and 2 mW for each FIFO macro at every instance (4.4 mW and
      - 3.9 mW
      - 6.2 mW
    * - top registers, logic, repair and hold buffers
-     - 7.5 mW
-     - 17.3 mW
+     - 7.3 mW
+     - 16.5 mW
    * - block
-     - 158.2 mW
-     - 157.9 mW
+     - 158.0 mW
+     - 157.2 mW
 
 At 1,100 MHz each lane takes 17.64 mW searching and 5.31 mW locked, and the
-block 173.7 mW and 173.3 mW, with 52.8 mW assumed for the macros.
+block 173.4 mW and 172.5 mW, with 52.8 mW assumed for the macros.
 
-.. list-table:: Static IR drop by state (VDD / VSS, R32)
+.. list-table:: Static IR drop by state (VDD / VSS, R34)
    :header-rows: 1
 
    * - grade and state
@@ -697,13 +710,13 @@ block 173.7 mW and 173.3 mW, with 52.8 mW assumed for the macros.
      - 1.484% / 1.588%
    * - 1,000 MHz, locked
      - 0.316% / 0.353%
-     - 1.343% / 1.449%
+     - 1.345% / 1.210%
    * - 1,100 MHz, searching
      - 0.354% / 0.388%
      - 1.631% / 1.745%
    * - 1,100 MHz, locked
      - 0.347% / 0.388%
-     - 1.474% / 1.593%
+     - 1.476% / 1.329%
 
 The memories draw their clock energy on every edge, so each lookahead macro's
 clock and each FIFO macro's read clock is gated to its accesses. In the search
@@ -740,17 +753,17 @@ Known limitations
 Power and the memories
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The block takes 157.86 mW in the locked state at 1,000 MHz (R32, 157.31 mW
-  in R30). Release 1.3's goal of at most 142.42 mW, 10% below the baseline's
+- The block takes 157.16 mW in the locked state at 1,000 MHz (R34). Release
+  1.3's goal of at most 142.42 mW, 10% below the baseline's
   158.24 mW (R18), is missed and stays open in ``signoff/pending``. In the
   locked state every lookahead macro is written or read in every cycle and
   each FIFO port carries 496 of every 512 words, so the clock gates save
   little there (Power and supply). The limits' 48 mW for the macros, the
-  memories' 67.1 mW of Liberty power and the lanes' 19.3 mW leave 23.5 mW to
-  the top's own logic (R32), which would have to fall by two thirds to meet the
+  memories' 67.2 mW of Liberty power and the lanes' 19.3 mW leave 22.6 mW to
+  the top's own logic (R34), which would have to fall by two thirds to meet the
   goal. The three attempts of R19 each came within 0.7 mW of the baseline. The
   1,000 MHz grade's own goals, at most 3% over release 1.3 in each state, are
-  met (158.18 mW searching and 157.86 mW locked, R32).
+  met (157.98 mW searching and 157.16 mW locked, R34).
 - The FIFO macros' write clocks are not gated. With gates there, the eight
   gates in the north-east corner set the line clock's tree latency, and its
   skew through both levels came out at 102.5 ps (R19). Those write clocks drew
@@ -834,7 +847,7 @@ Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
 - The same five mutants survive the sign-off draws of R20, R23 and R25, and
-  four of them survive R30's and R32's, which did not draw the fifth. Two of the lane's
+  four of them survive R30's, R32's and R34's, which did not draw the fifth. Two of the lane's
   30 mutants survive, the buffered check report's send condition held at 0
   (``visor_lane_report``) and slot 6's ``last_slot`` load value. At the top one
   of 30 mutants survives (the FIFO read gate's enable held high at the macro),

@@ -11,29 +11,31 @@ func_b), the FEC side on FCLK and scan shift on SCLK (shift). One layout is sign
 speed grades: LCLKA and FCLK run at 1.0 GHz and LCLKB at 750 MHz at the 1,000 MHz grade, and at
 1.1 GHz and 825 MHz at the 1,100 MHz grade.
 
-![The routed top of release 1.6: four lanes at the west, lookahead macros and the FIFO column at the east, spare clusters ringed](doc/images/visor_fsi_final_small.png)
+![The routed top of release 1.7: four lanes at the west, lookahead macros and the FIFO column at the east, spare clusters ringed](doc/images/visor_fsi_final_small.png)
 
 ## Status
 
-**Release 1.6 is signed off at both speed grades, at commit `9f0a279`.** Make built the top from
-that commit's files, and a clean clone of it, holding copies of both layout folders that make found
-up to date, ran the sign-off command on both levels at both grades and in the locked state, and
-every own check (run R32). Both levels end SIGNOFF PASS at both grades, every own check passes,
-and the release bars (run R33) end SIGNOFF PASS on both levels at both grades. A second clean
-clone with an empty build folder rebuilt both routed DEFs the same. The only open row is release
-1.3's locked-state power goal (`signoff/pending`).
+**Release 1.7 is signed off at both speed grades, at commit `f5a471a`.** Make built both levels
+from that commit's files, and a clean clone of it, holding copies of both layout folders that make
+found up to date, ran the sign-off command on both levels at both grades and in the locked state,
+and every own check (run R34). Both levels end SIGNOFF PASS at both grades, every own check passes
+(`make formal` in its second run: in the first, one proof reached its time limit beside two
+sign-off runs), and the release bars (run R35) end SIGNOFF PASS on both levels at both grades. A
+second clean clone with an empty build folder rebuilt both routed DEFs the same. The only open row
+is release 1.3's locked-state power goal (`signoff/pending`).
 
-Release 1.6 mends the path of either reset to the FEC bus. Each side of the FIFOs now takes the
-other side's reset only through a two-flop synchronizer on its own clock, so the FEC bus and every
-register behind it change only on FCLK edges, from timed FCLK paths, and the outputs are low from
-the third FCLK rise after a reset falls (`make reset-crossing-test`, which fails before the mend).
-The FIFO pointers became scan flops, so the top's chains have 1,046 flops, and the top's final ECO
-gained a pass in shift that repairs the hold that their crossing between clock branches leaves
-there. The integration notes (Changes) give each release's changes.
+Release 1.7 has release 1.6's RTL, constraints, outline, pins and lane, with a new top layout that
+carries no hold cells or buffers that no end needs. The routing stage keeps the hold cells that
+shift needs where the FIFO pointers cross between clock branches, the final ECO pads only the ends
+that miss hold, and it sizes a hold cell that drives a net over a limit instead of buffering the
+whole top again. The block takes 157.16 mW in the locked state at 1,000 MHz. Release 1.6 mended
+the path of either reset to the FEC bus, so that the bus and every register behind it change only
+on FCLK edges (`make reset-crossing-test`). The integration notes (Changes) give each release's
+changes.
 
 ## Targets
 
-The figures are release 1.6's, from R32 unless a row names another run. Setup
+The figures are release 1.7's, from R34 unless a row names another run. Setup
 is at SS with the 5% derates and hold at FF, on the parasitics that sign-off extracted, and power
 at TT in func_a on the routed netlists with the workload's activity at each grade's clocks.
 
@@ -44,29 +46,29 @@ at TT in func_a on the routed netlists with the workload's activity at each grad
 | accumulate loop | one cycle | one adder and one select | the same | RTL, `visor_correlator` |
 | setup, lane | 0 at SS, all modes | +95.4 ps func_a, +231.9 ps func_b and shift | +17.0 ps func_a, +231.9 ps func_b and shift | sign-off |
 | hold, lane | 0 at FF | +12.2 ps | +12.2 ps | sign-off |
-| setup, top | 0 at SS, all modes | +119.8 ps func_a, +171.9 ps func_b, +293.5 ps shift | +28.8 ps func_a, +80.9 ps func_b, +240.2 ps shift | sign-off |
-| hold, top | 0 at FF | +12.1 ps func_a, +13.5 ps func_b, +14.0 ps shift | the same | sign-off |
-| setup, flat through both levels | 0 at SS | +108.0 ps func_a, +171.9 ps func_b, +240.7 ps shift | +17.0 ps func_a, +80.9 ps func_b, +240.2 ps shift | `make flat-timing-grades` |
-| hold, flat through both levels | 0 at FF | +12.1 ps func_a, +12.6 ps func_b and shift | the same | `make flat-timing-grades` |
+| setup, top | 0 at SS, all modes | +120.4 ps func_a, +226.9 ps func_b, +292.9 ps shift | +29.4 ps func_a, +152.3 ps func_b, +241.7 ps shift | sign-off |
+| hold, top | 0 at FF | +11.9 ps in each mode | the same | sign-off |
+| setup, flat through both levels | 0 at SS | +108.0 ps func_a, +226.9 ps func_b, +240.7 ps shift | +17.0 ps func_a, +152.3 ps func_b, +240.7 ps shift | `make flat-timing-grades` |
+| hold, flat through both levels | 0 at FF | +11.9 ps in each mode | the same | `make flat-timing-grades` |
 | port delays | front end 400 ps (364 ps) in A, 530 ps (482 ps) in B; FEC 500 ps (455 ps) | in the constraints, met | in the constraints, met | sign-off |
-| clock insertion through both levels | at most 600 ps at SS | LCLKA 434.5 ps, LCLKB 414.9 ps, FCLK 336.5 ps | the same | `make flat-timing-grades` |
-| clock skew through both levels | at most 100 ps at SS | LCLKA 85.5 ps, LCLKB 83.6 ps, FCLK 55.8 ps | the same | `make flat-timing-grades` |
+| clock insertion through both levels | at most 600 ps at SS | LCLKA 436.7 ps, LCLKB 416.4 ps, FCLK 336.8 ps | the same | `make flat-timing-grades` |
+| clock skew through both levels | at most 100 ps at SS | LCLKA 86.8 ps, LCLKB 85.1 ps, FCLK 56.6 ps | the same | `make flat-timing-grades` |
 | clock slew | 60 ps at TT | registers: lane 27.3 ps, top 23.9 ps; every tree pin: at most 54.6 ps | the same | sign-off, `make clock-report-grades` |
-| SLVT share | at most 35% at each level and overall | lane 9.8%, top 3.9%, overall 8.6% | the same | `make check-cells` |
+| SLVT share | at most 35% at each level and overall | lane 9.8%, top 4.1%, overall 8.7% | the same | `make check-cells` |
 | utilization at placement | lane 58%, top 52% | 57.5%, 52.6%, spares included | the same | `make check-floorplan-visor_*` |
 | outline | lane at most 6,897 um2, top at most 52,218 um2 | 6,896.7 um2 and 52,217.6 um2, as frozen | the same | sign-off |
 | plain channels between lanes | at most 12 um | 2.19 um | the same | `make check-routed` |
 | routing layers | lane M6, top M7 | lane M6, top M7 | the same | sign-off |
-| power, search state | goal at 1,000 MHz: at most 164.30 mW, 3% over R20 | lane 16.05 mW, block 158.18 mW | lane 17.64 mW, block 173.66 mW | sign-off |
-| power, locked state | goal at 1,000 MHz: at most 163.70 mW, 3% over R20; release 1.3's 142.42 mW open | lane 4.84 mW, block 157.86 mW (release 1.3's goal **missed, open**) | lane 5.31 mW, block 173.30 mW | sign-off |
-| static IR drop, worse rail | lane 1.0%, top 2.0%, macros at 4 and 2 mW (4.4 and 2.2 mW) | searching: lane 0.353%, top 1.588%; locked: lane 0.353%, top 1.449% | searching: lane 0.388%, top 1.745%; locked: lane 0.388%, top 1.593% | sign-off |
+| power, search state | goal at 1,000 MHz: at most 164.30 mW, 3% over R20 | lane 16.05 mW, block 157.98 mW | lane 17.64 mW, block 173.44 mW | sign-off |
+| power, locked state | goal at 1,000 MHz: at most 163.70 mW, 3% over R20; release 1.3's 142.42 mW open | lane 4.84 mW, block 157.16 mW (release 1.3's goal **missed, open**) | lane 5.31 mW, block 172.53 mW | sign-off |
+| static IR drop, worse rail | lane 1.0%, top 2.0%, macros at 4 and 2 mW (4.4 and 2.2 mW) | searching: lane 0.353%, top 1.588%; locked: lane 0.353%, top 1.345% | searching: lane 0.388%, top 1.745%; locked: lane 0.388%, top 1.476% | sign-off |
 | scan | 20 chains, every chain returns its pattern | all 20 returned | the same | `make scan-shift-top` |
-| mode switch, shortest mux output pulse | 450 ps (409 ps), relock within one full search | 484 ps at SS, 489 ps at TT, 491 ps at FF (locked bench, seeds 1 to 3); 483 ps at SS and 490 ps at FF over 32 phases each way; relock 5.04 us against 82.26 us | 438 ps at SS and 445 ps at FF over 32 phases each way | `make mode-switch`, `make mode-switch-sweep-grades` |
+| mode switch, shortest mux output pulse | 450 ps (409 ps), relock within one full search | 485 ps at SS, 490 ps at TT, 492 ps at FF (locked bench, seeds 1 to 3); 484 ps at SS and 491 ps at FF over 32 phases each way; relock 5.04 us against 82.26 us | 439 ps at SS and 446 ps at FF over 32 phases each way | `make mode-switch`, `make mode-switch-sweep-grades` |
 | control outputs after reset | never unknown | 0 unknown | the same | `make fourstate` |
 | coverage | 90% of lines and branches | lane 100%, 100%; top 98.4%, 97.9% | the same, on the grade's bench | sign-off |
 | mutants | 85%, control 70% | lane 93.3%, 100%; top 96.7%, 95.0% | the same, on the grade's bench | sign-off |
-| Liberty views against flat timing | within the margin | no arc missing, at most +47.3 ps at the top and +25.0 ps at the lane | the same | `make check-views-grades` |
-| hold cells and repair buffers at the top | not to push placement past 52% | 3,407 hold cells, 8,138 rebuffers (R30: 1,330 and 8,014; R25: 5,411 and 6,913) | the same | count in the final DEF |
+| Liberty views against flat timing | within the margin | no arc missing, at most +48.8 ps at the top and +25.0 ps at the lane | the same | `make check-views-grades` |
+| hold cells and repair buffers at the top | not to push placement past 52% | 1,967 hold cells, 8,138 rebuffers, 246 other repair buffers (R32: 3,407, 8,138 and 1,012; R30: 1,330, 8,014 and 276) | the same | count in the final DEF |
 | spare cells | a cluster within 30 um of every control cell | top 19 clusters, lane 2 each; worst distance 24.85 um in a lane, 25.81 um at the top | the same | `make check-spares` |
 
 The own checks are seen to fail on a bad input by their failing cases, at both grades where they
@@ -81,7 +83,7 @@ take one: `make flat-timing-case-grades`, `clock-report-case-grades`, `check-vie
 
 The integration notes give each of these in full under Known limitations.
 
-- Release 1.3's locked-state power goal (142.42 mW) is missed at 157.31 mW and stays open.
+- Release 1.3's locked-state power goal (142.42 mW) is missed at 157.16 mW and stays open.
 - The FIFO macros' write clocks are not gated, because gates there broke the clock skew target.
 - The memory macros' power and timing are estimates from typical-only models.
 - The locked runs show the throughput and die area goals as not measured.
@@ -93,7 +95,7 @@ The integration notes give each of these in full under Known limitations.
 - The mode switch with traffic runs at 1,000 MHz only, and the phase sweep checks no outputs.
 - `+test=fifo_resets` reaches only states that traffic reaches, and a few random starts miss the first lock.
 - THRESH's reset value holds for a training amplitude of 48 alone.
-- Five mutants survive the draws of R20 to R32 (four of them in R30's and R32's), each proved to change nothing at the ports.
+- Five mutants survive the draws of R20 to R34 (four of them in R30's, R32's and R34's), each proved to change nothing at the ports.
 - The lane's clock mux reset mutant is caught only by the line reset test, an extra bench.
 - No bench run catches a mutant that drops the deframer's `set_valid` term, and a proof covers it.
 - The lane testbench reaches every lane line but does not count at a release.
@@ -123,11 +125,16 @@ and the make commands below, whose thread counts repeat the recorded layouts exa
 
 | release | commit | make commands |
 |---|---|---|
+| 1.7 (R34, R35) | `f5a471a` | `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 PNR_THREADS=8 SYNTH_THREADS=8`, then `make release SIGNOFF_CORES=8` |
 | 1.6 (R32, R33) | `9f0a279` | `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 PNR_THREADS=8 SYNTH_THREADS=8`, then `make release SIGNOFF_CORES=8` |
 | 1.5 (R30, R31) | `53a2225` | `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 PNR_THREADS=8 SYNTH_THREADS=8`, then `make release SIGNOFF_CORES=8` |
 | 1.4 (R25, R26) | `808399d` | `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 PNR_THREADS=8 SYNTH_THREADS=8`, then `make release SIGNOFF_CORES=8` |
 | 1.3 | `9308f08` | `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 PNR_THREADS=8`, then `make release` (its lock check fails against today's lock, which adds the 1,100 MHz grade's limits) |
 | 1.2, the THRESH ECO on release 1.1's routed top | `0fb5eff` | `make signoff SIGNOFF_CORES=8 PNR_THREADS=8`, then `make release-eco` |
+
+Release 1.6's last ECO pass in shift padded every end under 8 ps. `flow/eco.tcl` keeps that repair
+as `ECO_HOLD_ENDS=all`, which no make target of release 1.7 uses; it runs as release 1.6 ran it at
+`9f0a279`.
 
 The RTL is in `rtl/`, the benches in `tb/` and `tests/` (inputs written here in `tests/cases/`),
 the SDC in `constraints/`, the layout scripts in `flow/`, the own checks in `scripts/`, the
