@@ -57,7 +57,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 # steps of the continuous-integration run, in order, and the top's bench beside them
 TEST_STEPS := proof-report proof-report-case line-reset-test line-reset-test-case lane-en-lock-test lane-en-lock-test-case \
-  fec-reset-test fec-reset-test-case reset-crossing-test reset-crossing-test-case bench-lane bench-grade synth-lane place-lane check-placed \
+  fec-reset-test fec-reset-test-case check-buffer-test check-buffer-test-case reset-crossing-test reset-crossing-test-case bench-lane bench-grade synth-lane place-lane check-placed \
   check-placed-case check-spares-placed-visor_lane equiv-lane synth-top early-lane early-top check-floorplan
 TEST_SIDE_STEPS := bench-top
 
@@ -77,7 +77,8 @@ help:
 	@echo "targets: synth LEVEL=visor_lane|visor_fsi, synth-lane, synth-top, place-lane, check-placed,"
 	@echo "         check-placed-case, equiv-lane,"
 	@echo "         early, bench, sim, fourstate, proof-report, formal, formal-case, check-spares, spare-mix,"
-	@echo "         line-reset-test, lane-en-lock-test, fec-reset-test, reset-crossing-test and their -case targets,"
+	@echo "         line-reset-test, lane-en-lock-test, fec-reset-test, check-buffer-test, reset-crossing-test"
+	@echo "         and their -case targets,"
 	@echo "         test, signoff, views, versions, clean"
 
 # synthesis
@@ -260,6 +261,36 @@ fec-reset-test-case:
 	grep -qx "0 passed, $$runs failed" build/fec_reset/unfixed.log \
 	  || { echo "fec-reset-test-case: the runs did not all fail"; tail -n 5 build/fec_reset/unfixed.log; exit 1; }; \
 	echo "fec-reset-test-case: both runs fail at every reset, as they must"
+
+# The lane's check report buffer with the link held across three or four check reports: the dropped
+# ones come from a new arming at another ID and phase, or from a frame without its training word
+.PHONY: check-buffer-test check-buffer-test-case
+check-buffer-test:
+	SIM="$(SIM)" bash scripts/check_buffer_test.sh rtl build/check_buffer/rtl
+
+# The test must fail on a buffer that loads in every cycle but the one that stores a report, in every
+# run, by the payload that the buffered report carries alone
+check_buffer_fault := BENCH FAIL: window [0-9]* (.*) from the buffer: link kind 1
+
+check-buffer-test-case:
+	@mkdir -p build/check_buffer
+	@if SIM="$(SIM)" bash scripts/check_buffer_test.sh unfixed build/check_buffer/unfixed > build/check_buffer/unfixed.log 2>&1; then \
+	  echo "check-buffer-test-case: the test passed a check buffer that follows the check slot after storing"; exit 1; \
+	fi
+	@runs=0; \
+	for log in build/check_buffer/unfixed/*_seed*.log; do \
+	  [ -f $$log ] || continue; \
+	  runs=$$((runs + 1)); \
+	  others=$$(grep -h "BENCH FAIL: " $$log | grep -v "$(check_buffer_fault)"); \
+	  if ! grep -q "$(check_buffer_fault)" $$log || [ -n "$$others" ]; then \
+	    echo "check-buffer-test-case: $$log fails other than by the buffered report's payload"; echo "$$others" | head -n 3; exit 1; \
+	  fi; \
+	  grep -m 1 "$(check_buffer_fault)" $$log | sed "s/^.*BENCH FAIL: /  /"; \
+	done; \
+	if [ $$runs -eq 0 ] || ! grep -qx "0 passed, $$runs failed" build/check_buffer/unfixed.log; then \
+	  echo "check-buffer-test-case: the runs did not all fail"; tail -n 5 build/check_buffer/unfixed.log; exit 1; \
+	fi; \
+	echo "check-buffer-test-case: all $$runs runs fail by the buffered report's payload, as they must"
 
 # lrst_n alone at 20 points of an FCLK period, and frst_n alone at 20 points of an FCLK period and of a
 # line clock period, with the D inputs behind the FEC bus watched against their clocks

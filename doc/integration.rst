@@ -872,6 +872,22 @@ Mutants and coverage
   assertion ``settings_before_start`` checks it in every run of ``make sim``.
   Settings right at the specification's deadline would need the term, so it
   stays, and the mutant checks count the mutant as a survivor if they draw it.
+- A lane mutant that loads the buffered check report in every cycle except
+  the one that stores a report (``visor_lane_report``, ``if (store_check)``
+  inverted) passes every run of the locked benches. In the lane testbench's
+  ``check_held`` test, every check report that the full buffer drops comes
+  from the same arming and the same training word as the buffered one, so
+  the words that the mutant loads equal the stored ones. The check buffer test
+  (``tests/check_buffer``, ``make check-buffer-test``) holds the link from the
+  start, so that the first check report waits on the link and the second in
+  the buffer, and makes the dropped reports differ from the buffered one: a
+  new arming at another ID and phase (``+case=rearm``, two reports dropped)
+  or a frame without its training word (``+case=lost``, one dropped). It
+  compares the link with its model in every cycle, at seeds 1 and 2 of each
+  case. All four runs fail on that mutant, by the payload of the report sent
+  from the buffer alone (``make check-buffer-test-case``). The test runs as an
+  extra bench of the lane at both grades, so it counts in sign-off's mutant
+  and coverage checks but not at a release.
 - The lane testbench (``tb/visor_lane_tb.sv``) reaches every line of the lane
   (R20, R23, R25), but it runs as an extra bench, so it does not count at a
   release and does not run on the lane's netlists. The top's testbench alone

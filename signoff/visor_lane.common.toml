@@ -155,6 +155,12 @@ top = "visor_lane_tb"
 files = ["tb/visor_tb_pkg.sv", "tb/visor_lane_tb.sv"]
 plusargs = ["+test=groups", "+test=swap", "+test=held", "+test=groups +seed=2", "+test=check", "+test=check +seed=3", "+test=check_held", "+test=flush", "+test=modeb", "+test=testmode"]
 
+# check report buffer with the link held, against dropped reports that differ from the buffered one
+[[extra_bench]]
+top = "visor_check_buffer_tb"
+files = ["tb/visor_tb_pkg.sv", "tests/check_buffer/visor_check_buffer_tb.sv"]
+plusargs = ["+case=rearm +seed=1", "+case=rearm +seed=2", "+case=lost +seed=1", "+case=lost +seed=2"]
+
 # line reset with LCLKA stopped in test mode, then a switch to LCLKB, on the top's ports
 [[extra_bench]]
 top = "visor_line_reset_tb"

@@ -1,0 +1,1 @@
+s/^    if (store_check) begin$/    if (!(store_check)) begin/
