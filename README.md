@@ -109,7 +109,7 @@ Verilator and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs through `.ci/run`: the proof of the lane's report link, the line reset test, the LANE_EN lock test, the FEC reset test, the lane's check buffer test and the reset-crossing test, each with its failing case (two for the last), the bench, design and lock checks with coverage and mutants at both levels, the 1,100 MHz grade's bench (`make bench-grade`, which also checks that its files are what `scripts/grade_bench.py` writes), the lane through global placement at the 1,100 MHz constraints with the placed-lane check and its failing cases, the spare check of the placed lane and its equivalence proof, the lane through routing to its timing views, the early sign-off of both levels at both grades and the floorplan check, with the top's bench beside them. It took 32.8 minutes at commit `9aa7ffd`, alone, with an empty HOME and build folder (23 steps), most of it in the top's bench step with its mutants and the overlap tests' extra bench (27.5 minutes beside the other steps) |
+| `make test` | what CI runs through `.ci/run`: the proof of the lane's report link, the line reset test, the LANE_EN lock test, the FEC reset test, the lane's check buffer test and the reset-crossing test, each with its failing case (two for the last), the bench, design and lock checks with coverage and mutants at both levels, the 1,100 MHz grade's bench (`make bench-grade`, which also checks that its files are what `scripts/grade_bench.py` writes), the lane through global placement at the 1,100 MHz constraints with the placed-lane check and its failing cases, the spare check of the placed lane and its equivalence proof, the lane through routing to its timing views, the early sign-off of both levels at both grades and the floorplan check, with the top's bench beside them. It took 43.2 minutes at commit `0b9762b`, alone, with an empty HOME and build folder (25 steps), most of it in the top's bench step with its mutants and the overlap tests' extra bench (31.7 minutes beside the other steps) and the lane's bench step (19.3 minutes), over the 20-minute aim |
 | `make signoff` | builds both levels to GDS from a clean checkout with the hand-off views, runs the sign-off command on the lane and the top at 1,000 MHz (`signoff/visor_lane.toml`, `visor_fsi.toml`) and at 1,100 MHz (`visor_lane_1100.toml`, `visor_fsi_1100.toml`), then `make signoff-locked` (the lane's whole run and the top's power and drop in the workload's locked window, at both grades), then the project's own checks, each with its own verdict. `SIGNOFF_FLAGS=--record` also writes the runs' figures to `runs/signoff.csv` |
 | `GRADE=1000` | any target at the 1,000 MHz grade. The constraints take the grade from `VISOR_GRADE` (1000 or 1100), which the Makefile sets from `GRADE` (1100 for the layout) and each sign-off configuration sets in its modes |
 | `make release` | the sign-off command with the release bars on both levels at both grades |
