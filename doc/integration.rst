@@ -874,9 +874,10 @@ Mutants and coverage
   stays, and the mutant checks count the mutant as a survivor if they draw it.
 - A lane mutant that loads the buffered check report in every cycle except
   the one that stores a report (``visor_lane_report``, ``if (store_check)``
-  inverted) passes every run of the locked benches. In the lane testbench's
-  ``check_held`` test, every check report that the full buffer drops comes
-  from the same arming and the same training word as the buffered one, so
+  inverted) passes all ten runs of the lane testbench in the project's
+  simulator. In its ``check_held`` test, every check report that the full
+  buffer drops comes from the same arming and the same training word as the
+  buffered one, so
   the words that the mutant loads equal the stored ones. The check buffer test
   (``tests/check_buffer``, ``make check-buffer-test``) holds the link from the
   start, so that the first check report waits on the link and the second in
